@@ -289,11 +289,11 @@ Autocorrelation and power sum complete        40           2L+8
 CORDIC, increment and P0 ready                62           2L+30
 First pass, a symbol issued every 4 cycles    63 to 123    2L+31 to 6L+27
 Second pass                                   127 to 187   6L+31 to 10L+27
-Update loop, first product to last update     82 to 210    2L+50 to 10L+50
-Estimate written                              213          10L+53
+Update loop, first product to last update     83 to 211    2L+51 to 10L+51
+Estimate written                              214          10L+54
 ============================================  ===========  ===============
 
-The estimate is written in cycle 113 at L = 6 and 233 at L = 18, inside the
+The estimate is written in cycle 114 at L = 6 and 234 at L = 18, inside the
 slot and within the specification's limit of 300 cycles.
 
 Pipelining
@@ -307,9 +307,11 @@ The front end carries a symbol through the table address, the sine and then
 the cosine from one quarter-wave table, the rotation of the X polarization and
 then of the Y polarization on one set of multipliers, two energy stages, the
 power recursion, normalization, the reciprocal, two stages of the step
-mantissa, and four stages of the step times sample, which handles one of the
-four components a cycle on one multiplier. The first loop step of a symbol
-comes 18 cycles after its issue. The power recursion is a one-cycle loop on
+mantissa, and five stages of the step times sample, which handles one of the
+four components a cycle on one multiplier. Its rounding shift by s takes two
+stages, a shift by s - 1 and then ``(a + 1) >> 1``, which gives the same
+result as ``rnd(a, s)``. The first loop step of a symbol comes 19 cycles after
+its issue. The power recursion is a one-cycle loop on
 its own register.
 
 The two rows of W share one update datapath of eight multipliers. One
@@ -327,6 +329,13 @@ in the cycle before it, from the values that the weight and error registers
 take at that edge, so no operand select lies in front of the multipliers. The
 two output steps share their sample operands and the two update steps their
 v operands, which are therefore loaded once.
+
+The real part of each column is a difference of two products. It is formed as
+``a b + (~a') b' + b'``, because ``-a'`` equals ``~a' + 1``, so the product
+stage has no subtractor. The autocorrelation keeps one term for each
+polarization and adds both in its accumulator, and the CORDIC output products
+split the angle and the power sum into three parts of seven or eight bits.
+Each of these changes keeps every value bit for bit.
 
 Verification
 ------------

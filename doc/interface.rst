@@ -360,8 +360,9 @@ are given in the following table.
 Address    Name            Type  Reset      Content
 =========  ==============  ====  =========  =====================================
 0x00       identity        RO    0xB3A1     fixed value
-0x04+p     threshold p     RW    0x0020     [7:0] detection threshold of port p,
-                                            unsigned 4.4 (0x20 = 2.0)
+0x04+p     threshold p     RW    2L         [7:0] detection threshold of port p,
+                                            unsigned 4.4, reset value L/8 for
+                                            L = CORR_LEN (0x000C at 6)
 0x08       step            RW    below      [7:0] NLMS step mu0
 0x09       forgetting      RW    below      [2:0] power forgetting shift s,
                                             lambda = 1 - 2^-s

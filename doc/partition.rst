@@ -133,13 +133,46 @@ candidate, and the peak index is that i, or 0 without a candidate. The peak
 marks the last symbol-centred preamble sample.
 
 For a noise-free preamble with equal power on both polarizations behind a
-unitary polarization matrix, M/E at the peak is L/4 (4.0 at L = 16), while
-noise and random payload give M/E of about 1 on average. The threshold must
-lie between the two. The default of 2.0 lies below L/4 only from L = 10 on,
-so at L = 6 and L = 8 the ring has to set it lower. At the default a window
-of noise alone is often flagged as detected, because M/E of noise exceeds 2.0
-at some of the candidate samples. In the model case ``window_basic`` all 11
-noise-only subcarriers of the second window are flagged.
+unitary polarization matrix, M/E at the peak is L/4 (4.0 at L = 16, 1.5 at
+L = 6), while noise and random payload give M/E of about 1 on average. The
+threshold default therefore scales with L. It is L/8 in 4.4 format, which is
+2L as an integer (0x20 at L = 16, 0x0C at L = 6), and both the partition and
+the ring node's threshold registers take it from the same CORR_LEN. At the
+default a window of noise alone is often flagged as detected, because M/E of
+noise exceeds the default at some of the candidate samples. In the model case
+``window_basic`` all 11 noise-only subcarriers of the second window are
+flagged.
+
+The ratio alone cannot tell a preamble from noise at small L. The model
+measured M/E at the true peak of 200 bursts (offsets 0, +-0.5 and +-0.95 of
+the range, 4 rotations, 10 payloads, amplitude 40, noise deviation 2) and the
+largest M/E in each of 160 noise-only subcarrier windows and 10 payload-only
+windows with the same noise (``python3 model/partition.py --detection
+--corr-len L``). The results are given in the following table.
+
+==============================  ==========  ==========  ==========
+Figure                          L = 6       L = 8       L = 16
+==============================  ==========  ==========  ==========
+Threshold default (M/E)         0.750       1.000       2.000
+True peak M/E, smallest         0.675       1.682       2.446
+True peak M/E, median           1.314       2.247       3.518
+True peak M/E, largest          1.714       2.572       4.090
+Bursts at or above default      66.5 %      100 %       100 %
+Noise-only windows, largest     2.676       2.884       3.529
+Noise-only windows flagged      100 %       100 %       95.0 %
+Payload-only windows, largest   2.231       2.542       2.673
+Payload-only windows flagged    100 %       100 %       70.0 %
+==============================  ==========  ==========  ==========
+
+At L = 6, the size set for the design, the largest ratio over noise or payload
+is above the largest true peak, so no threshold separates a preamble from an
+empty window. Every burst at 0 and +-0.5 of the offset range reaches the
+default, but only 13 of the 80 bursts at +-0.95 do, because the peak falls to
+about half its value at the edge of the range. The detected flag is therefore
+weak at L = 6. Where a burst is present the peak search still takes the
+largest M, not the largest ratio, so the coarse timing of a burst that passes
+the threshold is found as at larger L. This is a known limit of sizing
+CORR_LEN for cell count, and the detection rule is unchanged.
 
 The window start of an entry must lie from 1 to 129 - 2L samples before the
 first symbol-centred preamble sample (1 to 97 at L = 16). A preamble whose

@@ -383,6 +383,8 @@ written by about cycle 244 at 18. If the update loop cannot close in four
 stages at the slow corner, an iteration interval of five cycles ends the slot
 at about cycle 238, and at about 262 at 18. The second pass may then overlap
 the first reads of the next slot, because it reads only the local store. The
+estimator as built closes the loop in four cycles and does not overlap slots,
+so an interval of five would end the second pass at ``CORR_LEN`` = 18 after its slot. The
 cycles as built are given in the Cycle budget section of the Estimator
 chapter.
 

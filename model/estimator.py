@@ -613,7 +613,7 @@ def angle_rtl():
 def preamble_rtl():
     lines = [banner("estimator_preamble.sv", "preamble signs of the NLMS targets"),
              "module estimator_preamble #(\n",
-             "  parameter int CORR_LEN = 16\n",
+             "  parameter int CORR_LEN = %d\n" % partition.DESIGN_CORR_LEN,
              ") (\n",
              "  output logic [CORR_LEN-1:0] negative_x,\n",
              "  output logic [CORR_LEN-1:0] negative_y\n",

@@ -16,8 +16,13 @@ SUBCARRIERS      = 16
 WINDOW_SAMPLES   = 128
 COUNTER_MODULUS  = 1 << 32
 LATE_LIMIT       = 1 << 31
-DEFAULT_THRESHOLD = 0x20
 CORR_LENGTHS     = tuple(range(6, 20, 2))
+DESIGN_CORR_LEN  = 6
+
+
+def default_threshold(corr_len):
+    """Threshold default, CORR_LEN / 8 in unsigned 4.4."""
+    return 2 * corr_len
 
 # -----------------------------------------------------------------------------
 # Preamble tables
@@ -193,12 +198,12 @@ class PartitionModel:
     on where in a span the design lands raises AmbiguousCase.
     """
 
-    def __init__(self, corr_len=16, threshold=DEFAULT_THRESHOLD,
+    def __init__(self, corr_len=DESIGN_CORR_LEN, threshold=None,
                  reload_span=16, grant_span=16, trailer_span=48):
         if corr_len not in CORR_LENGTHS:
             raise ValueError("CORR_LEN must be even, 6 to 18")
         self.corr_len = corr_len
-        self.threshold = threshold
+        self.threshold = default_threshold(corr_len) if threshold is None else threshold
         self.reload_span = reload_span
         self.grant_span = grant_span
         self.trailer_span = trailer_span
@@ -447,6 +452,53 @@ def offset_sweep(corr_len=16, fractions=(0.0, 0.5, -0.5, 0.95, -0.95), seeds=20,
     return rows
 
 
+
+def window_ratios(samples, corr_len, subcarriers=range(SUBCARRIERS)):
+    """Ratios M/E of each subcarrier at every sample whose taps all lie in samples."""
+    windows = []
+    for k in subcarriers:
+        ratios = []
+        for n in range(2 * corr_len - 1, len(samples)):
+            e = energy(samples, n, k, corr_len)
+            if e > 0:
+                ratios.append(metric(samples, n, k, corr_len) / e)
+        windows.append(ratios)
+    return windows
+
+
+def detection_figures(corr_len=DESIGN_CORR_LEN, fractions=(0.0, 0.5, -0.5, 0.95, -0.95),
+                      seeds=10, rotations=(0.0, 0.4, 0.8, 1.2), amplitude=40.0, noise=2.0):
+    """Ratio M/E at the true peak of bursts against noise-only and payload-only windows.
+
+    The detector takes a sample when M/E >= threshold / 16. Bursts carry the
+    unit bench cases' amplitude and noise. Noise-only windows have the same
+    noise and no burst, and payload-only windows are bursts with the preamble
+    cut off. Returns the peak ratios and the two lists of windows, each a list
+    of ratios.
+    """
+    lead_in = 4 * corr_len
+    peaks = []
+    for fraction in fractions:
+        for seed in range(seeds):
+            for rotation in rotations:
+                pairs = burst(corr_len, payload=2 * corr_len, amplitude=amplitude,
+                              rotation=rotation, phase=0.3 * seed, offset=fraction,
+                              noise=noise, seed=seed + 11)
+                samples = build_stream(lead_in + len(pairs), [(0, lead_in, pairs)], seed=seed)
+                n = peak_position(lead_in, corr_len)
+                peaks.append(metric(samples, n, 0, corr_len) / energy(samples, n, 0, corr_len))
+    noise_only = []
+    payload_only = []
+    for seed in range(seeds):
+        samples = build_stream(WINDOW_SAMPLES, [], noise=noise, seed=100 + seed)
+        noise_only += window_ratios(samples, corr_len)
+        pairs = burst(corr_len, payload=WINDOW_SAMPLES, amplitude=amplitude,
+                      rotation=0.3 * seed, phase=0.5 * seed, offset=0.5, noise=noise, seed=200 + seed)
+        samples = build_stream(WINDOW_SAMPLES, [(0, 0, pairs[2 * corr_len:])], seed=300 + seed)
+        payload_only += window_ratios(samples, corr_len, subcarriers=(0,))
+    return peaks, noise_only, payload_only
+
+
 # -----------------------------------------------------------------------------
 # Case files
 # -----------------------------------------------------------------------------
@@ -507,14 +559,14 @@ def case_definitions():
     bursts = spread_bursts(corr_len, 200, positions, seed=10, offsets=(0.0, 0.3, -0.3))
     bursts += spread_bursts(corr_len, 700, [(k, 40) for k in range(0, SUBCARRIERS, 3)], seed=40)
     cases["window_basic"] = dict(
-        corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=1100, bursts=bursts,
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=1100, bursts=bursts,
         entries=[(200, 0x1111), (700, 0x2222)], grants=[0, 450], gap=20)
 
     # Preamble before and at the window start
     early = [(0, -12), (1, -1), (2, 0), (3, 1), (4, 2), (5, -30), (6, 97), (7, 98),
              (8, -12), (9, 0), (10, 1), (11, 50), (12, -2), (13, 3), (14, 60), (15, 96)]
     cases["early_preamble"] = dict(
-        corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=600,
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=600,
         bursts=spread_bursts(corr_len, 300, early, seed=70, noise=1.0),
         entries=[(300, 0x5151)], grants=[0], gap=10)
 
@@ -528,35 +580,35 @@ def case_definitions():
         (0x80000000 - 200, 0x0A06),
     ]
     cases["late_and_wrap"] = dict(
-        corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=700,
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=700,
         bursts=spread_bursts(corr_len, 400, [(k, 20 + 3 * k) for k in range(SUBCARRIERS)], seed=90),
         entries=entries, grants=[0], gap=0)
 
     # Windows without credit
     entries = [(100, 0x0C01), (300, 0x0C02), (380, 0x0C03), (700, 0x0C04), (1000, 0x0C05)]
     cases["no_credit"] = dict(
-        corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=1200,
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=1200,
         bursts=spread_bursts(corr_len, 300, [(k, 10 + 5 * k) for k in range(SUBCARRIERS)], seed=120)
         + spread_bursts(corr_len, 700, [(k, 30) for k in range(0, SUBCARRIERS, 2)], seed=150),
         entries=entries, grants=[150, 560], gap=30)
 
     # Two grants before a window still give one credit
     cases["double_grant"] = dict(
-        corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=600,
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=600,
         bursts=spread_bursts(corr_len, 100, [(k, 10 + 2 * k) for k in range(SUBCARRIERS)], seed=390),
         entries=[(100, 0x0B01), (350, 0x0B02)], grants=[-100, 40], gap=10)
 
     # Frequency offset across the specified range
     offsets = (0.0, 0.5, -0.5, 0.95, -0.95)
     cases["offset_range"] = dict(
-        corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=500,
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=500,
         bursts=spread_bursts(corr_len, 100, [(k, 4 + 2 * k) for k in range(SUBCARRIERS)],
                              seed=170, offsets=offsets, noise=0.0),
         entries=[(100, 0x0F0F)], grants=[0], gap=0)
 
     # Every other correlation length
-    for corr_len, threshold in ((6, 0x10), (8, 0x18), (10, DEFAULT_THRESHOLD), (12, DEFAULT_THRESHOLD),
-                                (14, DEFAULT_THRESHOLD), (18, DEFAULT_THRESHOLD)):
+    for corr_len in (6, 8, 10, 12, 14, 18):
+        threshold = default_threshold(corr_len)
         positions = [(k, 1 + 5 * k) for k in range(SUBCARRIERS) if 1 + 5 * k + 2 * corr_len < 128]
         cases["corr_len_%d" % corr_len] = dict(
             corr_len=corr_len, threshold=threshold, length=500,
@@ -569,13 +621,13 @@ def case_definitions():
         second = spread_bursts(corr_len, 760 + 150, [(k, 60 - 3 * k) for k in range(SUBCARRIERS)],
                                seed=260)
         cases[name] = dict(
-            corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=1200, bursts=first + second,
+            corr_len=corr_len, threshold=default_threshold(corr_len), length=1200, bursts=first + second,
             entries=[(100, 0x0D01), (700, 0x0D02), (150, 0x0D03)], grants=[0, 300, 50], gap=10,
             reset=dict(count=760, kind=kind, entries=2, grants=2))
 
     # A window from the first sample after reset, with the grant before it
     cases["start_at_zero"] = dict(
-        corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=300,
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=300,
         bursts=spread_bursts(corr_len, 0, [(k, 1 + 2 * k) for k in range(SUBCARRIERS)], seed=360),
         entries=[(0, 0x0000)], grants=[-100], gap=20)
 
@@ -585,7 +637,7 @@ def case_definitions():
         pairs = burst(corr_len, payload=0, rotation=0.2 * k, phase=0.5 * k, offset=0.1, seed=330 + k)
         bursts += [(k, 100 + 1 + k, pairs), (k, 100 + 50 + k, pairs)]
     cases["equal_peaks"] = dict(
-        corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=400, bursts=bursts,
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=400, bursts=bursts,
         entries=[(100, 0x0E0E)], grants=[0], gap=10, noise=0.0)
 
     # Full-scale preambles, the largest sums the datapath must hold
@@ -595,7 +647,7 @@ def case_definitions():
         for k in range(SUBCARRIERS):
             bursts.append((k, 120 + 2 * k, [(x, x) for x in symbols]))
         cases["full_scale_%d" % corr_len] = dict(
-            corr_len=corr_len, threshold=DEFAULT_THRESHOLD, length=400, bursts=bursts,
+            corr_len=corr_len, threshold=default_threshold(corr_len), length=400, bursts=bursts,
             entries=[(100, 0x0F5F)], grants=[0], gap=5)
     return cases
 
@@ -634,6 +686,7 @@ def main():
     parser.add_argument("--tables", action="store_true")
     parser.add_argument("--offset", action="store_true")
     parser.add_argument("--sweep", action="store_true")
+    parser.add_argument("--detection", action="store_true")
     parser.add_argument("--cases", metavar="DIR")
     parser.add_argument("--corr-len", type=int, default=16)
     args = parser.parse_args()
@@ -655,6 +708,20 @@ def main():
         for fraction, count, worst_side, lost_side, worst_any, lost_any in offset_sweep(args.corr_len):
             print("%+.2f   %4d    %5.2f      %4d       %5.2f      %4d"
                   % (fraction, count, worst_side, lost_side, worst_any, lost_any))
+    if args.detection:
+        peaks, noise_only, payload_only = detection_figures(args.corr_len)
+        threshold = default_threshold(args.corr_len) / 16
+        peaks.sort()
+        print("CORR_LEN %d, threshold default 0x%02x (ratio %.3f)"
+              % (args.corr_len, default_threshold(args.corr_len), threshold))
+        print("true peak     bursts  %4d  smallest %.3f  median %.3f  largest %.3f  detected %5.1f %%"
+              % (len(peaks), peaks[0], peaks[len(peaks) // 2], peaks[-1],
+                 100.0 * sum(r >= threshold for r in peaks) / len(peaks)))
+        for name, windows in (("noise only", noise_only), ("payload only", payload_only)):
+            largest = [max(ratios) for ratios in windows]
+            print("%-12s  windows %4d  largest %.3f  median window largest %.3f  windows detected %5.1f %%"
+                  % (name, len(windows), max(largest), sorted(largest)[len(largest) // 2],
+                     100.0 * sum(r >= threshold for r in largest) / len(largest)))
     if args.cases:
         build_cases(args.cases)
 

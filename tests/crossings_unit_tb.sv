@@ -4,7 +4,9 @@
 
 `timescale 1ps/1fs
 
-module crossings_unit_tb;
+module crossings_unit_tb #(
+  parameter int CORR_LEN = 6
+);
 
   // ---------------------------------------------------------------------------
   // Clocks and controls
@@ -81,7 +83,10 @@ module crossings_unit_tb;
   logic         entry_pop = 1'b0;
   logic         win_grant = 1'b0;
   logic         grant;
-  logic [7:0]   cfg_data = 8'h20;
+  // Threshold default of the partition, CORR_LEN / 8 in unsigned 4.4
+  localparam logic [7:0] THRESHOLD_DEFAULT = 8'(2 * CORR_LEN);
+
+  logic [7:0]   cfg_data = THRESHOLD_DEFAULT;
   logic         cfg_load = 1'b0;
   logic         ring_alive = 1'b0;
   logic [7:0]   threshold;
@@ -140,7 +145,9 @@ module crossings_unit_tb;
     .grant     (grant)
   );
 
-  port_config u_config (
+  port_config #(
+    .THRESHOLD_DEFAULT (THRESHOLD_DEFAULT)
+  ) u_config (
     .clk         (clk_port),
     .rst_n       (rst_n_port),
     .cfg_data    (cfg_data),
@@ -423,7 +430,7 @@ module crossings_unit_tb;
     @(posedge clk_ring);
     #10;
     ring_alive = 1'b0;
-    cfg_data = 8'h20;
+    cfg_data = THRESHOLD_DEFAULT;
     cfg_load = 1'b0;
     repeat (4) @(posedge clk_ring);
     #10;
@@ -744,13 +751,13 @@ module crossings_unit_tb;
     wait_core(40);
     ring_reset();
     wait_core(60);
-    check(threshold === 8'h20, "ring reset after an odd count of writes restores the default");
+    check(threshold === THRESHOLD_DEFAULT, "ring reset after an odd count of writes restores the default");
     ring_write(8'h62);
     ring_write(8'h63);
     wait_core(40);
     ring_reset();
     wait_core(60);
-    check(threshold === 8'h20, "ring reset after an even count of writes restores the default");
+    check(threshold === THRESHOLD_DEFAULT, "ring reset after an even count of writes restores the default");
 
     // A toggle while the ring is in reset is dropped
     ring_write(8'h71);
@@ -779,6 +786,23 @@ module crossings_unit_tb;
     rst_port_n = 1'b1;
     wait_alive();
     check(threshold === 8'h81, "threshold reloaded after a port reset");
+
+    // Port reset with the ring in reset keeps the default until the ring starts
+    @(posedge clk_ring);
+    #10;
+    ring_alive = 1'b0;
+    cfg_data = 8'h91;
+    rst_port_n = 1'b0;
+    #16000;
+    rst_port_n = 1'b1;
+    wait_alive();
+    wait_core(40);
+    check(threshold === THRESHOLD_DEFAULT, "threshold at its default after a port reset with the ring in reset");
+    @(posedge clk_ring);
+    #10;
+    ring_alive = 1'b1;
+    wait_core(60);
+    check(threshold === 8'h91, "cfg_data loaded when the ring starts after a port reset");
 
     // Event bursts on every bit, counted in the ring domain
     pulse_events(2, 4);

@@ -286,7 +286,7 @@ module estimator_tb;
         || $isunknown(expected[rounds * 64 - 1])) begin
       $display("case %s does not fit the bench (CORR_LEN %0d)", case_folder, CORR_LEN);
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1, "estimator bench failed");
     end
     mu0          = params[1][7:0];
     lambda_shift = params[2][2:0];
@@ -313,6 +313,7 @@ module estimator_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $fatal(1, "estimator bench failed");
     end
     $finish;
   end
@@ -322,7 +323,7 @@ module estimator_tb;
     #(64'd710 * (MAX_ROUNDS + 1) * (ROUND_CYCLES + 1000));
     $display("watchdog: the case did not finish");
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "estimator bench stopped by its watchdog");
   end
 
 endmodule

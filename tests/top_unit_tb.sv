@@ -4,10 +4,15 @@
 
 `timescale 1ns/1ps
 
-module top_unit_tb;
+module top_unit_tb #(
+  parameter int CORR_LEN = 6
+);
 
   localparam real CORE_HALF = 0.3545;
   localparam real RING_HALF = 5.0;
+
+  // Threshold default of the partition, CORR_LEN / 8 in unsigned 4.4
+  localparam logic [7:0] THRESHOLD_DEFAULT = 8'(2 * CORR_LEN);
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -396,6 +401,7 @@ module top_unit_tb;
   logic [2:0]      lambda_shift;
 
   ring_node #(
+    .THRESHOLD_DEFAULT    (THRESHOLD_DEFAULT),
     .MU0_DEFAULT          (8'h20),
     .LAMBDA_SHIFT_DEFAULT (3'd4)
   ) u_ring (
@@ -458,7 +464,7 @@ module top_unit_tb;
     ring_read(8'h00, value);
     check(value == 16'hB3A1, $sformatf("ring: identity read %h", value));
     ring_read(8'h06, value);
-    check(value == 16'h0020, $sformatf("ring: threshold default read %h", value));
+    check(value == {8'h00, THRESHOLD_DEFAULT}, $sformatf("ring: threshold default read %h", value));
     ring_read(8'h30, value);
     check(value == 16'h0000, "ring: unlisted address not zero");
     ring_access(1'b0, 6'd5, 8'h00, 16'h1234, value);
@@ -474,7 +480,7 @@ module top_unit_tb;
     ring_read(8'h06, value);
     check(value == 16'h0035, "ring: threshold 2 read back wrong");
     ring_access(1'b1, 6'd3, 8'h05, 16'h0077, value);
-    check(cfg_data[1] == 8'h20, "ring: write for another node taken");
+    check(cfg_data[1] == THRESHOLD_DEFAULT, "ring: write for another node taken");
 
     // Estimator configuration reaches the core domain
     check(mu0 == 8'h20 && lambda_shift == 3'd4, "ring: core configuration not at its default");
@@ -534,7 +540,7 @@ module top_unit_tb;
     rst_n_ring = 1'b1;
     ring_cycles(4);
     ring_read(8'h06, value);
-    check(value == 16'h0020, "ring: threshold not back at default after ring reset");
+    check(value == {8'h00, THRESHOLD_DEFAULT}, "ring: threshold not back at default after ring reset");
     check(mu0 == 8'h20 && lambda_shift == 3'd4, "ring: core configuration not reloaded after ring reset");
     ring_read(8'h19, value);
     check(value == 16'd0, "ring: counter not cleared by ring reset");
@@ -682,6 +688,7 @@ module top_unit_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL (%0d mismatches)", errors);
+      $fatal(1, "top unit bench failed");
     end
     $finish;
   end
@@ -689,7 +696,7 @@ module top_unit_tb;
   initial begin
     #200000;
     $display("BENCH FAIL (watchdog)");
-    $finish;
+    $fatal(1, "top unit bench stopped by its watchdog");
   end
 
 endmodule

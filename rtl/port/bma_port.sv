@@ -3,7 +3,7 @@
 // =============================================================================
 
 module bma_port #(
-  parameter int CORR_LEN = 16
+  parameter int CORR_LEN = 6
 ) (
   input  logic [511:0] ch_data,
   input  logic         ch_valid,
@@ -123,7 +123,13 @@ module bma_port #(
     .grant     (grant)
   );
 
-  port_config u_port_config (
+  // The threshold default is CORR_LEN / 8 in 4.4, near the peak ratio of a
+  // burst with power on both polarizations. The ring node's default must match.
+  localparam logic [7:0] THRESHOLD_DEFAULT = 8'(2 * CORR_LEN);
+
+  port_config #(
+    .THRESHOLD_DEFAULT (THRESHOLD_DEFAULT)
+  ) u_port_config (
     .clk         (clk_port),
     .rst_n       (rst_n_port),
     .cfg_data    (cfg_data),

@@ -2,7 +2,9 @@
 // port_config.sv : threshold load and event toggles
 // =============================================================================
 
-module port_config (
+module port_config #(
+  parameter logic [7:0] THRESHOLD_DEFAULT = 8'h0C
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] cfg_data,
@@ -12,8 +14,6 @@ module port_config (
   input  logic [2:0] event_pulse,
   output logic [2:0] stat_event
 );
-
-  localparam logic [7:0] THRESHOLD_DEFAULT = 8'h20;
 
   // ---------------------------------------------------------------------------
   // Threshold

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module preamble_correlator #(
-  parameter int CORR_LEN = 16
+  parameter int CORR_LEN = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -64,15 +64,19 @@ module window_fifo (
   // Read side
   // ---------------------------------------------------------------------------
 
-  logic                     write_alive;
-  logic [POINTER_WIDTH-1:0] write_gray_sync;
-  logic                     read_active;
-  logic [POINTER_WIDTH-1:0] read_binary;
-  logic [POINTER_WIDTH-1:0] read_binary_next;
-  logic [POINTER_WIDTH-1:0] read_gray;
-  logic                     not_empty;
-  logic [1:0]               read_flags;
-  logic [511:0]             read_data;
+  localparam int SLICES      = 8;
+  localparam int SLICE_WIDTH = 512 / SLICES;
+
+  logic                          write_alive;
+  logic [POINTER_WIDTH-1:0]      write_gray_sync;
+  logic                          read_active;
+  logic [POINTER_WIDTH-1:0]      read_binary;
+  logic [POINTER_WIDTH-1:0]      read_binary_next;
+  logic [POINTER_WIDTH-1:0]      read_gray;
+  logic                          not_empty;
+  logic [SLICES-1:0][DEPTH-1:0]  read_select;
+  logic [1:0]                    read_flags;
+  logic [511:0]                  read_data;
 
   // The port clock stops while rst_port_n is low, so the write pointer is
   // cleared only once that clock runs again. The read side therefore waits
@@ -116,11 +120,33 @@ module window_fifo (
     end
   end
 
+  // One-hot read select, one copy for each 64-bit slice of the word. The
+  // copies keep the select fan-out at 64, and the pointer stays off the
+  // 512-bit data path.
+  always_ff @(posedge read_clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!read_active) begin
+        read_select[slice] <= DEPTH'(1);
+      end else if (not_empty) begin
+        read_select[slice] <= {read_select[slice][DEPTH-2:0], read_select[slice][DEPTH-1]};
+      end
+    end
+  end
+
   // Storage is read across the clock boundary. The word was written at least
   // two read clocks before its pointer value is seen here.
   always_ff @(posedge read_clk) begin
-    if (not_empty) begin
-      read_data <= storage[read_binary[2:0]][511:0];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [SLICE_WIDTH-1:0] gathered;
+      gathered = '0;
+      for (int word = 0; word < DEPTH; word++) begin
+        if (read_select[slice][word]) begin
+          gathered = gathered | storage[word][slice * SLICE_WIDTH +: SLICE_WIDTH];
+        end
+      end
+      if (not_empty) begin
+        read_data[slice * SLICE_WIDTH +: SLICE_WIDTH] <= gathered;
+      end
     end
   end
 
@@ -130,12 +156,28 @@ module window_fifo (
   // Overflow check
   // ---------------------------------------------------------------------------
 
-  // The writer has no full flag, so a write into a full FIFO is an error.
-  always_ff @(posedge write_clk) begin
-    if (write_rst_n && write_enable) begin
+`ifndef SYNTHESIS
+  // A random start state can hold any pointers, so the check waits for the
+  // first write-side reset. The writer has no full flag, so a write into a
+  // full FIFO is an error.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge write_clk) begin
+    if (reset_seen && write_rst_n && write_enable) begin
       assert (write_binary - read_binary != POINTER_WIDTH'(DEPTH))
         else $error("window_fifo: write into a full FIFO");
     end
   end
+`endif
 
 endmodule

@@ -47,6 +47,16 @@ module bma_top (
   output logic [1023:0] bus_out
 );
 
+  // ---------------------------------------------------------------------------
+  // Design sizing
+  // ---------------------------------------------------------------------------
+
+  // The partitions are hardened at their own default CORR_LEN and placed
+  // without overrides. This value must equal that default, because it sets
+  // the estimator's preamble length and the ring node's threshold default.
+  localparam int         CORR_LEN          = 6;
+  localparam logic [7:0] THRESHOLD_DEFAULT = 8'(2 * CORR_LEN);
+
   logic clk_core_root;
   logic clk_ring_root;
   logic rst_n_core;
@@ -303,7 +313,9 @@ module bma_top (
   // Estimator and estimate stream
   // ---------------------------------------------------------------------------
 
-  estimator u_estimator (
+  estimator #(
+    .CORR_LEN (CORR_LEN)
+  ) u_estimator (
     .clk               (clk_core_root),
     .rst_n             (rst_n_core),
     .mu0               (mu0),
@@ -341,7 +353,9 @@ module bma_top (
   // Configuration ring
   // ---------------------------------------------------------------------------
 
-  ring_node u_ring (
+  ring_node #(
+    .THRESHOLD_DEFAULT (THRESHOLD_DEFAULT)
+  ) u_ring (
     .clk_ring      (clk_ring_root),
     .rst_n_ring    (rst_n_ring),
     .clk_core      (clk_core_root),

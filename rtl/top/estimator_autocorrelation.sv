@@ -68,22 +68,26 @@ module estimator_autocorrelation (
     return 17'($signed(cross_high[pol][k])) * 17'sd16 + 17'($signed(cross_low[pol][k]));
   endfunction
 
-  logic signed [18:0] term_re;
-  logic signed [18:0] term_im;
-  logic        [17:0] term_power;
+  // Each polarization keeps its own term, and the accumulator adds both, so
+  // that the pair stage holds two products rather than four.
+  logic [1:0][17:0] term_re;
+  logic [1:0][17:0] term_im;
+  logic [1:0][16:0] term_power;
   logic               term_valid;
   logic               term_newer;
   logic               term_last;
 
   always_ff @(posedge clk) begin
-    logic signed [18:0] squares;
-    term_re <= 19'(product(0, 0)) + 19'(product(0, 1)) + 19'(product(1, 0)) + 19'(product(1, 1));
-    term_im <= 19'(product(0, 2)) - 19'(product(0, 3)) + 19'(product(1, 2)) - 19'(product(1, 3));
-    squares = '0;
-    for (int k = 0; k < 4; k++) begin
-      squares += 19'($signed(square_high[k])) * 19'sd16 + 19'($signed(square_low[k]));
+    for (int pol = 0; pol < 2; pol++) begin
+      logic signed [17:0] squares;
+      term_re[pol] <= 18'(product(pol, 0)) + 18'(product(pol, 1));
+      term_im[pol] <= 18'(product(pol, 2)) - 18'(product(pol, 3));
+      squares = '0;
+      for (int k = 2 * pol; k < 2 * pol + 2; k++) begin
+        squares += 18'($signed(square_high[k])) * 18'sd16 + 18'($signed(square_low[k]));
+      end
+      term_power[pol] <= 17'(squares);
     end
-    term_power <= 18'(squares);
   end
 
   // Accumulation
@@ -109,10 +113,10 @@ module estimator_autocorrelation (
       sum_im <= '0;
       power  <= '0;
     end else if (term_valid) begin
-      power <= power + 22'(term_power);
+      power <= power + 22'(term_power[0]) + 22'(term_power[1]);
       if (term_newer) begin
-        sum_re <= sum_re + 22'(term_re);
-        sum_im <= sum_im + 22'(term_im);
+        sum_re <= sum_re + 22'($signed(term_re[0])) + 22'($signed(term_re[1]));
+        sum_im <= sum_im + 22'($signed(term_im[0])) + 22'($signed(term_im[1]));
       end
     end
   end

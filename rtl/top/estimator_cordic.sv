@@ -3,7 +3,7 @@
 // =============================================================================
 
 module estimator_cordic #(
-  parameter int CORR_LEN = 16
+  parameter int CORR_LEN = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -88,19 +88,23 @@ module estimator_cordic #(
     end
   end
 
-  // Increment = angle x round(2^16 / CORR_LEN), rounded
+  // Increment = angle x round(2^16 / CORR_LEN), rounded. The angle is split
+  // in three seven-bit parts to keep each partial product short.
   logic signed [27:0] increment_high;
+  logic signed [27:0] increment_middle;
   logic signed [27:0] increment_low;
   logic               increment_stage;
 
   always_ff @(posedge clk) begin
-    increment_high <= 28'($signed(z[20:8])) * $signed({1'b0, RECIPROCAL});
-    increment_low  <= 28'($signed({1'b0, z[7:0]})) * $signed({1'b0, RECIPROCAL});
+    increment_high   <= 28'($signed(z[20:14])) * $signed({1'b0, RECIPROCAL});
+    increment_middle <= 28'($signed({1'b0, z[13:7]})) * $signed({1'b0, RECIPROCAL});
+    increment_low    <= 28'($signed({1'b0, z[6:0]})) * $signed({1'b0, RECIPROCAL});
   end
 
   always_ff @(posedge clk) begin
     logic signed [35:0] product;
-    product   = 36'(increment_high) * 36'sd256 + 36'(increment_low) + 36'sd32768;
+    product   = 36'(increment_high) * 36'sd16384 + 36'(increment_middle) * 36'sd128
+              + 36'(increment_low) + 36'sd32768;
     increment <= 18'(product >>> 16);
   end
 
@@ -116,16 +120,19 @@ module estimator_cordic #(
 
   // Preamble power = power sum x round(2^16 / CORR_LEN) / 2^10, rounded
   logic [25:0] power_high;
+  logic [25:0] power_middle;
   logic [25:0] power_low;
 
   always_ff @(posedge clk) begin
-    power_high <= 26'(power[21:11]) * 26'(RECIPROCAL);
-    power_low  <= 26'(power[10:0]) * 26'(RECIPROCAL);
+    power_high   <= 26'(power[21:14]) * 26'(RECIPROCAL);
+    power_middle <= 26'(power[13:7]) * 26'(RECIPROCAL);
+    power_low    <= 26'(power[6:0]) * 26'(RECIPROCAL);
   end
 
   always_ff @(posedge clk) begin
     logic [36:0] product;
-    product     = 37'(power_high) * 37'd2048 + 37'(power_low) + 37'd512;
+    product     = 37'(power_high) * 37'd16384 + 37'(power_middle) * 37'd128
+                + 37'(power_low) + 37'd512;
     start_power <= 24'(product >> 10);
   end
 

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module estimator_derotator #(
-  parameter int CORR_LEN = 16
+  parameter int CORR_LEN = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

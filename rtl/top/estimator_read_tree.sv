@@ -3,7 +3,7 @@
 // =============================================================================
 
 module estimator_read_tree #(
-  parameter int CORR_LEN = 16
+  parameter int CORR_LEN = 6
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -24,7 +24,7 @@ module estimator_step_sample (
   // Hold the sample for the product and the loop. Symbols arrive every four
   // cycles, so a chain of registers carries it from the derotator, each
   // holding it for four cycles.
-  logic [10:0]     symbol_delay;
+  logic [11:0]     symbol_delay;
   logic [3:0][8:0] held_sample;
   logic [4:0]      held_index;
   logic            held_second_pass;
@@ -38,15 +38,15 @@ module estimator_step_sample (
   logic            product_second_pass;
   logic            product_last;
 
-  assign lane_start = symbol_delay[10];
+  assign lane_start = symbol_delay[11];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbol_delay <= '0;
       lane_valid   <= 1'b0;
     end else begin
-      symbol_delay <= {symbol_delay[9:0], symbol_valid};
-      lane_valid   <= symbol_delay[10];
+      symbol_delay <= {symbol_delay[10:0], symbol_valid};
+      lane_valid   <= symbol_delay[11];
     end
   end
 
@@ -113,28 +113,37 @@ module estimator_step_sample (
     sum_shift     <= product_shift;
   end
 
-  // Round, shift by 9 to 22 and saturate to 16 bits
-  logic [1:0] valid_delay;
+  // Round, shift by 9 to 22 and saturate to 16 bits, in two steps. The
+  // product is shifted by s - 1 first and rounded after, since
+  // (p + 2^(s-1)) >> s equals ((p >> (s-1)) + 1) >> 1.
+  logic [2:0]         valid_delay;
+  logic signed [31:0] shifted;
+  logic [1:0]         shifted_component;
+
+  always_ff @(posedge clk) begin
+    shifted           <= $signed(product) >>> (sum_shift - 5'd1);
+    shifted_component <= sum_component;
+  end
+
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[0], symbol_delay[6] || symbol_delay[7] || symbol_delay[8] || symbol_delay[9]};
+      valid_delay <= {valid_delay[1:0], symbol_delay[6] || symbol_delay[7] || symbol_delay[8] || symbol_delay[9]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_delay[1]) begin
+    if (valid_delay[2]) begin
       logic signed [32:0] rounded;
-      rounded = 33'($signed(product)) + (33'sd1 <<< (sum_shift - 5'd1));
-      rounded = rounded >>> sum_shift;
+      rounded = (33'(shifted) + 33'sd1) >>> 1;
       if (rounded > 33'sd32767) begin
-        scaled[sum_component] <= 16'h7FFF;
+        scaled[shifted_component] <= 16'h7FFF;
       end else if (rounded < -33'sd32768) begin
-        scaled[sum_component] <= 16'h8000;
+        scaled[shifted_component] <= 16'h8000;
       end else begin
-        scaled[sum_component] <= 16'(rounded);
+        scaled[shifted_component] <= 16'(rounded);
       end
     end
   end

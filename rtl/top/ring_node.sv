@@ -3,6 +3,7 @@
 // =============================================================================
 
 module ring_node #(
+  parameter logic [7:0] THRESHOLD_DEFAULT    = 8'h0C,
   parameter logic [7:0] MU0_DEFAULT          = 8'h40,
   parameter logic [2:0] LAMBDA_SHIFT_DEFAULT = 3'd3
 ) (
@@ -79,7 +80,7 @@ module ring_node #(
 
   always_ff @(posedge clk_ring) begin
     if (!rst_n_ring) begin
-      cfg_data          <= {4{8'h20}};
+      cfg_data          <= {4{THRESHOLD_DEFAULT}};
       mu0_ring          <= MU0_DEFAULT;
       lambda_shift_ring <= LAMBDA_SHIFT_DEFAULT;
       threshold_written <= 4'b0000;
