@@ -1,0 +1,267 @@
+# ==============================================================================
+# Makefile : Mallard-BMA synthesis, floorplan and placement
+# ==============================================================================
+
+THREADS ?= 8
+PYTHON  ?= python3
+BUILD   := build
+
+LEVELS := bma_port bma_top
+MODES  := func_full func_reduced scan_shift
+
+.DEFAULT_GOAL := all
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR     := flow
+export THREADS
+
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+
+# LVT is named first: flops and clock buffers take the first threshold.
+kit_libs = $(foreach vt,LVT RVT SLVT, \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+export LIB_FILES_SS := $(strip $(call kit_libs,SS))
+export LIB_FILES_TT := $(strip $(call kit_libs,TT))
+export LIB_FILES_FF := $(strip $(call kit_libs,FF))
+export TECH_LEF     := $(KIT_LEF)/asap7_tech_1x_201209.lef
+export SC_LEFS      := $(foreach tag,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+SRAMS     := fakeram7_128x64 fakeram7_64x256
+SRAM_LEFS := $(foreach ram,$(SRAMS),$(KIT_LEF)/$(ram).lef)
+SRAM_LIBS := $(foreach ram,$(SRAMS),$(KIT_LIB)/$(ram).lib)
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+bma_port_RTL         := $(shell $(PYTHON) flow/design_files.py designs/bma_port.json)
+bma_port_BLACKBOXES  :=
+bma_port_MACRO_LEFS  :=
+bma_port_MACRO_LIBS  :=
+bma_port_MACRO_FAST  :=
+bma_port_SCAN_CHAINS := 16
+bma_port_DENSITY     := 0.68
+bma_port_INPUTS      :=
+bma_port_WIRES       :=
+
+# The top sees each partition as a hard macro through its abstract and its
+# timing views, and reads the partition's RTL only for the port list.
+bma_top_RTL          := $(shell $(PYTHON) flow/design_files.py design.json)
+bma_top_BLACKBOXES   := bma_port
+bma_top_MACRO_LEFS   := $(SRAM_LEFS) $(BUILD)/bma_port/bma_port.lef
+bma_top_MACRO_LIBS   := $(SRAM_LIBS) $(BUILD)/bma_port/bma_port_SS.lib
+bma_top_MACRO_FAST   := $(SRAM_LIBS) $(BUILD)/bma_port/bma_port_FF.lib
+bma_top_SCAN_CHAINS  := 8
+bma_top_DENSITY      := 0.60
+bma_top_INPUTS       := $(BUILD)/bma_port/bma_port.lef $(BUILD)/bma_port/bma_port_SS.lib
+
+# The top's long nets (bus, buffer data, estimator reads) run on M6 and M7,
+# which carry no straps.
+bma_top_WIRES        := M6 M7
+
+# Synthesis lists only the SRAM views: the partition stays a black box there.
+bma_port_SYNTH_LEFS :=
+bma_port_SYNTH_LIBS :=
+bma_top_SYNTH_LEFS  := $(SRAM_LEFS)
+bma_top_SYNTH_LIBS  := $(SRAM_LIBS)
+
+SYNTH_EFFORT ?= medium
+SYNTH_PARAMETERS_bma_port ?=
+SYNTH_PARAMETERS_bma_top  ?=
+
+# Each mode file sources the level's common constraints, so stamps hash every
+# constraint file of the level. Synthesis and placement take the main mode.
+mode_sdc   = constraints/$(1)/$(2).sdc
+synth_sdc  = $(call mode_sdc,$(1),func_full)
+view_sdc   = constraints/$(1)/views.sdc
+level_sdcs = $(sort $(wildcard constraints/$(1)/*.sdc))
+
+# ------------------------------------------------------------------------------
+# Environment of each step
+# ------------------------------------------------------------------------------
+
+level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) \
+  SDC_FILE="$(call mode_sdc,$(1),func_full)" VIEW_SDC="$(call view_sdc,$(1))" \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+  MACRO_LIBS_FAST="$($(1)_MACRO_FAST)" \
+  SCAN_CHAINS=$($(1)_SCAN_CHAINS) PLACE_DENSITY=$($(1)_DENSITY) \
+  SIGNAL_WIRE_LAYERS="$($(1)_WIRES)"
+
+synth_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) \
+  VERILOG_FILES="$($(1)_RTL)" VERILOG_INCLUDE_DIRS="" \
+  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS_$(1))" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+  SYNTH_SDC="$(call synth_sdc,$(1))" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  MACRO_LEFS="$($(1)_SYNTH_LEFS)" MACRO_LIBS="$($(1)_SYNTH_LIBS)"
+
+STAMP = $(PYTHON) flow/stamp.py
+LAYOUT_COMMON := flow/common/setup.tcl flow/common/plan.tcl tools/tools.mk $(sort $(wildcard tools/hooks/*.tcl))
+
+# ------------------------------------------------------------------------------
+# Stages of one level
+# ------------------------------------------------------------------------------
+
+# Each stage has a content stamp of its scripts, inputs and settings. The
+# stamp is rewritten only when that content changes, and the stage depends on
+# the stamp alone, so file dates never redo a stage.
+
+# $(call stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT,EXTRA_INPUTS)
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb $(5)
+	@$$(STAMP) $$@ --files $(LAYOUT_COMMON) $(4) \
+	  $(BUILD)/$(1)/$(3).odb $(5) $(call level_sdcs,$(1)) \
+	  --values '$$(call level_env,$(1))'
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
+	@echo "== $(1) $(2)"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(call level_env,$(1)) $$(call layout,$(4),$(BUILD)/$(1)/logs/$(2).log)
+endef
+
+define level_rules
+$(BUILD)/$(1)/stamps/1_synth.sum: FORCE
+	@mkdir -p $(BUILD)/$(1)
+	@$$(STAMP) $$@ --files tools/synth.tcl tools/tools.mk $($(1)_RTL) $(call level_sdcs,$(1)) \
+	  --values '$$(call synth_env,$(1))' '$(LIB_FILES_SS)'
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth.sum
+	@echo "== $(1) 1_synth"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(call synth_env,$(1)) $$(call synthesize,$(BUILD)/$(1)/logs/1_synth.log)
+	@$(PYTHON) flow/cell_report.py $(BUILD)/$(1)/1_synth.v --top $(1) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $($(1)_SYNTH_LEFS) > $(BUILD)/$(1)/reports/1_synth_vt.txt
+	@cat $(BUILD)/$(1)/reports/1_synth_vt.txt
+
+$(BUILD)/$(1)/stamps/2_floorplan.sum: FORCE $(BUILD)/$(1)/1_synth.v $($(1)_INPUTS)
+	@$$(STAMP) $$@ --files $(LAYOUT_COMMON) flow/$(1)/floorplan.tcl \
+	  $(BUILD)/$(1)/1_synth.v $($(1)_INPUTS) $(call level_sdcs,$(1)) \
+	  --values '$$(call level_env,$(1))'
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/2_floorplan.sum
+	@echo "== $(1) 2_floorplan"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(call level_env,$(1)) $$(call layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
+
+$(call stage_rules,$(1),3_pdn,2_floorplan,flow/$(1)/pdn.tcl,)
+$(call stage_rules,$(1),4_scan_swap,3_pdn,flow/common/scan_swap.tcl,)
+$(call stage_rules,$(1),5_global_place,4_scan_swap,flow/common/global_place.tcl,)
+$(call stage_rules,$(1),6_scan_stitch,5_global_place,flow/common/scan_stitch.tcl,)
+$(call stage_rules,$(1),7_detail_place,6_scan_stitch,flow/common/detail_place.tcl,)
+
+$(BUILD)/$(1)/stamps/8_timing.sum: FORCE $(BUILD)/$(1)/7_detail_place.odb
+	@$$(STAMP) $$@ --files $(LAYOUT_COMMON) flow/common/timing.tcl \
+	  $(BUILD)/$(1)/7_detail_place.odb $(call level_sdcs,$(1)) \
+	  --values '$$(call level_env,$(1))'
+
+$(BUILD)/$(1)/reports/8_timing.txt: $(BUILD)/$(1)/stamps/8_timing.sum
+	@echo "== $(1) 8_timing"
+	@rm -f $(BUILD)/$(1)/reports/8_timing_*
+	@$(foreach mode,$(MODES),$$(call level_env,$(1)) MODE=$(mode) \
+	  MODE_SDC="$(call mode_sdc,$(1),$(mode))" \
+	  $$(call layout,flow/common/timing.tcl,$(BUILD)/$(1)/logs/8_timing_$(mode).log) &&) true
+	@cat $(foreach mode,$(MODES),$(BUILD)/$(1)/reports/8_summary_$(mode).txt) > $$@
+	@cat $$@
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/3_pdn.odb
+place-$(1): $(BUILD)/$(1)/7_detail_place.odb $(BUILD)/$(1)/reports/8_timing.txt
+check-$(1): place-$(1)
+	$(PYTHON) flow/check_floorplan.py $(1) --build $(BUILD)/$(1)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ------------------------------------------------------------------------------
+# Partition size trials
+# ------------------------------------------------------------------------------
+
+# CORR_LEN sets the partition size. A trial synthesizes the partition at
+# another value, for the cell count that decides it.
+$(BUILD)/bma_port/corr_len_%/1_synth.v: FORCE
+	@mkdir -p $(dir $@)logs
+	@$(call synth_env,bma_port) RESULTS_DIR=$(dir $@) SYNTH_PARAMETERS=CORR_LEN=$* \
+	  $(call synthesize,$(dir $@)logs/1_synth.log)
+	@$(PYTHON) flow/cell_report.py $@ --top bma_port --lef $(TECH_LEF) $(SC_LEFS) \
+	  > $(dir $@)reports/1_synth_vt.txt
+	@echo "CORR_LEN=$*"; cat $(dir $@)reports/1_synth_vt.txt
+
+# ------------------------------------------------------------------------------
+# Partition views for the top
+# ------------------------------------------------------------------------------
+
+# Each timing view is written in a session of its own corner, from the
+# placement SDC without driving cells, because a session with both corners
+# gives the fast view the slow clock-to-output.
+$(BUILD)/bma_port/stamps/9_views.sum: FORCE $(BUILD)/bma_port/7_detail_place.odb
+	@$(STAMP) $@ --files $(LAYOUT_COMMON) flow/bma_port/views.tcl \
+	  $(BUILD)/bma_port/7_detail_place.odb $(call level_sdcs,bma_port) \
+	  --values '$(call level_env,bma_port)'
+
+VIEW_CORNERS := SS TT FF
+VIEWS := $(BUILD)/bma_port/bma_port.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bma_port/bma_port_$(corner).lib)
+
+$(VIEWS) &: $(BUILD)/bma_port/stamps/9_views.sum
+	@echo "== bma_port 9_views"
+	@$(foreach corner,$(VIEW_CORNERS),$(call level_env,bma_port) VIEW_CORNER=$(corner) \
+	  $(call layout,flow/bma_port/views.tcl,$(BUILD)/bma_port/logs/9_views_$(corner).log) &&) true
+
+views: $(VIEWS)
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Pictures are drawn by OpenROAD from the DEF, since it cannot read the
+# layout tool's database, and then averaged down to a small file.
+bma_port_PICTURE_WIDTH  := 600
+bma_port_PICTURE_FACTOR := 2
+bma_top_PICTURE_WIDTH   := 2400
+bma_top_PICTURE_FACTOR  := 4
+
+$(BUILD)/%/stamps/picture.sum: FORCE $(BUILD)/%/7_detail_place.odb
+	@$(STAMP) $@ --files flow/common/picture.tcl flow/picture.py $(BUILD)/$*/7_detail_place.def \
+	  --values "$($*_PICTURE_WIDTH) $($*_PICTURE_FACTOR)"
+
+doc/images/%_placement.png: $(BUILD)/%/stamps/picture.sum
+	@echo "== $* picture"
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/7_detail_place.def \
+	  IMAGE_FILE=$(BUILD)/$*/picture.ppm IMAGE_WIDTH=$($*_PICTURE_WIDTH) \
+	  MACRO_LEFS="$($*_MACRO_LEFS)" \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
+	@$(PYTHON) flow/picture.py $(BUILD)/$*/picture.ppm $@ --factor $($*_PICTURE_FACTOR)
+
+# ------------------------------------------------------------------------------
+# Aggregate targets
+# ------------------------------------------------------------------------------
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placement.png)
+check: $(foreach level,$(LEVELS),check-$(level))
+
+# The flow at full size as far as it reaches, held to the floorplan rules.
+ci-flow: place check
+
+all: place views pictures
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:
+
+.PHONY: all synth floorplan place pictures check ci-flow views clean FORCE

@@ -1,0 +1,285 @@
+===========================
+Floorplan and physical plan
+===========================
+
+Mallard-BMA is laid out in two levels. The partition ``bma_port`` is placed
+once and used four times as a hard macro in ``bma_top``. Data flows from the
+channelizer pins on the south edge of each partition to its window pins on
+the north edge, up into the burst buffers straight above it, and from there
+to the estimator band and the north pins of the die. Every size below is in
+microns and follows from the synthesis area of the partition and the kit's
+macro views. The scripts find cells, macros and pins by name pattern, so the
+numbers here and in ``flow/common/plan.tcl`` are the only place where
+positions are set.
+
+All partition edges and offsets are multiples of 0.432 um in x (site width
+0.054 um and M5 pitch 0.048 um) and 2.16 um in y (row height 0.27 um and M4
+pitch 0.048 um). A partition or macro placed on that grid keeps its rows and
+pin tracks in step with the top.
+
+.. image:: images/bma_top_placement.png
+   :width: 600
+
+1. Partition size
+=================
+
+1.1 Correlation length
+----------------------
+
+The correlation length sets the partition size. It is the even value from 6
+to 18 whose synthesized cell count comes nearest the planned 68,000 cells.
+The counts of the trial synthesis are given in the following table (run 02
+of the run records, all at the slow corner with the partition's
+``func_full`` constraints).
+
+==========  ========  ========  ===========  ==========
+CORR_LEN    Cells     Flops     Area (um2)   SLVT share
+==========  ========  ========  ===========  ==========
+16          111,129   37,484    16,945.1     6.5 %
+14          104,626   34,636    15,894.8     6.5 %
+12           99,393   31,788    14,874.3     9.0 %
+10           91,734   28,940    13,754.2     6.6 %
+8            84,349   26,092    12,617.4     6.4 %
+6            78,149   23,244    11,565.0     7.6 %
+==========  ========  ========  ===========  ==========
+
+Every value lies above 68,000 cells, so CORR_LEN = 6 is chosen. About 55,000
+cells are arithmetic of the correlators and detectors that does not scale
+with the correlation length. The partition stays under the specification's
+ceiling of 136,000 cells at every value, and at CORR_LEN = 6 under the
+110,000 cells that one level can be signed off with on this machine.
+
+1.2 Outline
+-----------
+
+The outline is set from the synthesis area at CORR_LEN = 6 at 62%
+utilization after the scan swap, with a height of about 1.8 times the width.
+The derivation is given in the following table.
+
+=============================================  =============
+Quantity                                       Value
+=============================================  =============
+Synthesized cell area                          11,565 um2
+Scan flops (plain flops less 52 DFFASRHQN)     23,192
+Area added by the swap, 0.0729 um2 a flop      1,691 um2
+Area after the swap                            13,256 um2
+Core at 62%                                    21,380 um2
+Core width at height 1.8 x width               109.0 um
+Core margin on every side                      1.08 um
+Die, snapped to the 0.432 and 2.16 um grid     110.592 x 200.880 um
+Core                                           108.432 x 198.720 um
+Utilization after the swap                     61.5 %
+=============================================  =============
+
+The first estimate of about 110 by 198 um in the specification holds. The
+floorplan check holds the utilization after the scan swap to 62% +/- 2
+points and the placed utilization to 70% at most. The partition RTL has
+grown since (81,220 cells and 11,829 um2 in run 09), which gives 63.3% after
+the swap, inside that band.
+
+2. Partition floorplan
+======================
+
+2.1 Bands and strips
+--------------------
+
+The partition is organised south to north in the order of its data flow. The
+bands are listed in the following table.
+
+=====================  ==============  ==========================================
+Band                   Height          Contents
+=====================  ==============  ==========================================
+Input band             6.48 um         ``u_port_input``: 512 input flops and valid
+Subcarrier strips      154.44 um       correlator and detector k in strip k
+North band             37.80 um        window FIFO, schedule FIFO, configuration,
+                                       reset bridge, core clock mux
+=====================  ==============  ==========================================
+
+Strip k lies above the south pins of subcarrier k, so the strips run west to
+east in subcarrier order. A centre column of 7.344 um between strips 7 and 8
+holds the port clock pins, the capture controller and the port clock mux.
+The mux is fenced into a box of 6.048 um at the centre of the partition, so
+that its tree reaches the south input flops and the north FIFO alike.
+
+The bands and strips are placement guides. In a first, wire-driven global
+placement each holds its own module's cells and the unnamed logic that most
+of a cell's neighbours belong to, up to 70% of its rows. The guides are then
+removed and the timing-driven global placement goes on from those places,
+because the placer closes every fence to cells of no group, and repair and
+clock-tree buffers must be free to go anywhere. Only the clock mux box stays
+a fence. Run 05 of the run records gives the placement with and without
+guides.
+
+2.2 Pins
+--------
+
+Every partition pin is on M5, which is the highest routing layer of the
+partition. The pin plan is given in the following table.
+
+=========================================  =======  =================================================
+Pins                                       Edge     Place
+=========================================  =======  =================================================
+``ch_data[32k+31:32k]``                    south    span of subcarrier k, bit order west to east
+``ch_valid``, ``clk_pf``, ``clk_ph``       south    centre column
+``rst_port_n``, ``rate_sel``               south    centre column
+``win_data[64j+63:64j]``                   north    under column j mod 4 of the buffer group above
+``scan_in[i]``, ``scan_out[i]``            north    i-th sixteenth of the edge, west to east
+Other window, schedule and clock pins      north    anywhere on the edge, as wire length gives
+Configuration and statistics pins          north    anywhere on the edge, as wire length gives
+=========================================  =======  =================================================
+
+The span of subcarrier k is 6.372 um wide. Spans 0 to 7 start 2.16 um from
+the west edge, and spans 8 to 15 start past the centre column.
+
+3. Top floorplan
+================
+
+3.1 Die
+-------
+
+The die is built up from the partition row. The bands from south to north
+are given in the following table.
+
+=====================  ==============  ===================================================
+Band                   Height          Contents
+=====================  ==============  ===================================================
+South strip            4.32 um         channelizer, port clock, reset and rate pins
+Partition row          200.88 um       ``u_port0`` to ``u_port3``, bus register strips
+Staging band           13.92 um        window writer p above partition p
+Buffer band            47.52 um        32 burst buffers, logic channels
+Estimator band         51.84 um        two estimate banks at the centre, estimator
+North strip            4.32 um         schedule, estimate, ring, clock, reset and scan pins
+=====================  ==============  ===================================================
+
+The die is 499.824 by 322.800 um. Its width is two bus strips of 11.232 um,
+four partitions of 110.592 um and three channels of 11.664 um, which keeps
+every channel under the specification's 12 um. The partitions are placed R0
+at y = 4.32 um and x = 11.232 + 122.256 p um.
+
+3.2 Bus registers
+-----------------
+
+The 1,024-bit bus enters on the west edge and leaves on the east edge on M6,
+one pin every third M6 track (0.192 um) in bit order over the height of the
+partition row. Its three register stages stand in the west strip, the middle
+channel between ``u_port1`` and ``u_port2``, and the east strip. Each stage
+is fenced in 32 bands of 32 bits, each band facing the pins of its bits, so
+that every bit crosses the row on a straight line over the partitions. Run
+04 of the run records gives the effect of the bands.
+
+3.3 Burst buffer field
+----------------------
+
+The kit's views give the macro sizes in the following table.
+
+=================  ==================  ======  =======================
+Macro              Size                Count   Pins
+=================  ==================  ======  =======================
+fakeram7_128x64    16.72 x 21.60 um    32      M4, west edge at R0
+fakeram7_64x256    33.25 x 46.80 um    2       M4, west edge at R0
+=================  ==================  ======  =======================
+
+The eight buffers of port p form a group straight above partition p, in two
+rows of four columns. Buffer 8p + j stands in column j mod 4 and row j div
+4. Columns 0 and 2 are mirrored (MY) and columns 1 and 3 are not (R0), so
+each column pair turns its M4 pins into a 14.04 um logic channel between the
+two columns. The group layout is given in the following table.
+
+=====================================  =============
+Quantity                               Value
+=====================================  =============
+Column width                           16.72 um
+Logic channel in each column pair      14.04 um
+Gap between the two pairs              6.048 um
+Group width                            101.008 um
+Margin to the partition pitch          4.792 um each side
+Rows                                   2 x 21.60 um
+Row gap                                2.16 um
+Halo above and below the group         1.08 um
+Buffer band height                     47.52 um
+=====================================  =============
+
+The buffer band is thus 1.52 um taller than the first estimate of about 46
+um in the specification. Each window writer is fenced in the staging band
+above its own partition, between the partition's window pins and the bottom
+row of its buffers.
+
+3.4 Estimator band
+------------------
+
+The two estimate banks stand side by side at the centre of the estimator
+band, 12.096 um apart, the west bank R0 and the east bank MY, so that both
+turn their pins outwards to the estimator logic around them. The banks are
+centred in the band on the 2.16 um grid.
+
+3.5 Macro rules
+---------------
+
+Every macro is fixed, R0 or MY, on the 0.432 by 2.16 um grid, with a halo of
+1.08 um that keeps rows away from its edges.
+
+4. Power grid
+=============
+
+The partition has M1 and M2 follow-pin rails and M5 straps, and its supply
+pins are the M5 straps. The top has the same rails and straps in its cell
+areas, an M5 macro grid over the SRAM M4 supply bars, and an M8 and M9 mesh
+joined to M5 by via stacks. M6 and M7 carry no straps. The shapes are listed
+in the following table.
+
+========  ========================  =========  ========  =========  ==========
+Level     Layer                     Width      Spacing   Pitch      Offset
+========  ========================  =========  ========  =========  ==========
+both      M1, M2 follow-pins        0.018 um             0.54 um    0
+both      M5 straps                 0.120 um   0.072 um  5.40 um    1.512 um
+top       M5 over SRAMs             0.120 um   0.072 um  2.70 um    0.700 um
+top       M8 straps                 1.600 um   1.600 um  20.00 um   4.000 um
+top       M9 straps                 1.600 um   1.600 um  20.00 um   4.000 um
+========  ========================  =========  ========  =========  ==========
+
+The via stacks from M5 to M8 are cut at a pitch of 0.078 um and those from
+M8 to M9 at 0.114 um, because the grid tool's default arrays break the kit's
+via spacing above M6. The top's supply pins are its M9 straps. Every supply
+shape of both levels is connected (grid check in ``3_pdn``). Static IR drop
+has not been analysed yet.
+
+5. Scan chains
+==============
+
+Plain flops are swapped for ASAP7 SDFH flops after the floorplan, with the
+same D, CLK and QN connections and SE on ``scan_en``. Synchronizer stages,
+reset synchronizers and the clock mux enable stages are DFFASRHQN cells with
+an asynchronous clear, for which no scan flop exists, so they stay plain and
+never join a chain. A chain therefore never ends on a synchronizer stage.
+
+After global placement the scan flops are stitched by location. Each flop is
+traced through buffers, inverters and clock gates to the root of its clock
+tree, which is a clock mux output. Chains are shared out among the trees in
+proportion to their flops, so that no chain crosses a tree. A tree's flops
+are cut into vertical strips of equal count, one a chain, and each chain
+runs south through the west half of its strip and back north through the
+east half, row band by row band, so that both ends lie near the scan pins on
+the north edge. Chain i takes ``scan_in[i]`` and ``scan_out[i]``. SDFH has
+only a QN output, so every link inverts.
+
+The chain lengths of run 09 are given in the following table.
+
+==========  ======  ==========================  ==========================
+Level       Chains  Tree                        Flops per chain
+==========  ======  ==========================  ==========================
+bma_port    15      port clock (mux output)     1,522 or 1,523
+bma_port    1       partition clk_core          723
+bma_top     7       clk_core                    1,476 or 1,477
+bma_top     1       clk_ring                    339
+==========  ======  ==========================  ==========================
+
+``scan_en`` is buffered as a tree by the placement repair. The floorplan
+check traces every link from QN to the next SI through buffers and
+inverters, and from ``scan_in[i]`` and to ``scan_out[i]``.
+
+6. Routing layers
+=================
+
+The partition routes signals and clocks on M2 to M5 and the top on M2 to M7.
+The top's long nets (bus, buffer data, estimator reads) are estimated with
+the wire values of M6 and M7, on which they will run.

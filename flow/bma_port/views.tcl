@@ -1,0 +1,43 @@
+# ==============================================================================
+# views.tcl : partition abstract and one timing view
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+set corner $::env(VIEW_CORNER)
+read_kit_liberty $corner
+read_db $results_dir/7_detail_place.odb
+set_wire_values
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# A driving cell on the clock ports would be counted into every arc of the
+# view, so the view is written from a copy of the SDC without those lines.
+set index 0
+foreach file $::env(VIEW_SDC) {
+  set source [open $file]
+  set lines [split [read $source] "\n"]
+  close $source
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
+  set view_sdc $results_dir/views_${corner}_$index.sdc
+  set copy [open $view_sdc w]
+  puts $copy [join $kept "\n"]
+  close $copy
+  read_sdc $view_sdc
+  incr index
+}
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
+  $results_dir/${design_name}_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/$design_name.lef
+}

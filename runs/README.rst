@@ -1,0 +1,65 @@
+====
+Runs
+====
+
+Each run below was made with the Makefile of its time at 8 threads, at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and ideal clocks, on
+the mode constraints of ``constraints/``. CORR_LEN = 6 was passed to the
+partition's synthesis on the make command line while the RTL default was
+still 16. No run has reached clock tree synthesis or routing, so overflow is
+the final density overflow of global placement, and no DRC count exists yet.
+
+1. Run table
+============
+
+The runs are listed in the following table. Slack is in ps, worst over the
+three modes, and area is the placed standard-cell area in um2 (synthesis
+area for runs 01 and 02). Each record is a file of this folder.
+
+===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
+Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area    Record
+===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
+01   bma_port  synthesis      -152.1  -182,956.0                           22,382  01_corr_len.rst
+02   bma_port  synthesis                                                   11,565  01_corr_len.rst
+03   bma_port  placement      +46.4   0           -9.7                n/a  13,677  03_partition_guides.rst
+04a  bma_top   placement      -726.6  -151,833.1  -7.3                n/a          04_top_bus.rst
+04d  bma_top   placement      -456.3  -35,273.2   -7.3                n/a          04_top_bus.rst
+05   bma_port  placement      +21.4   0           -9.4      0.097     n/a  13,885  03_partition_guides.rst
+06   bma_top   placement      -454.6  -8,343.4    -7.3      0.088     n/a  10,381  06_first_full_flow.rst
+07   both      check                                                               07_floorplan_check.rst
+08   bma_top   placement      -453.7  -3,476.6    -7.9      0.089     n/a  10,266
+09   bma_port  placement      +37.3   0           -9.4      0.097     n/a  13,902  09_fresh_checkout.rst
+09   bma_top   placement      -454.1  -14,763.7   -7.9      0.089     n/a  10,137  09_fresh_checkout.rst
+10   bma_port  placement      failed                                               10_default_corr_len.rst
+===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
+
+Run 01 is the synthesis estimate of the RTL of its time. The placement
+logs of runs 03 and 04 were overwritten by later runs, so their overflow
+and the area of run 04 were not kept. In runs 04d, 06, 08 and 09 the worst path
+is the clk_core to clk_ring crossing into the port-alive synchronizers,
+which the top constraints do not bound yet. The worst clk_core path of run
+06 misses by 59.0 ps in the estimator. Run 08 repeats run 06 after a
+clean-up of the Makefile, on the RTL of 22:40 UTC. The partition netlist and
+placement came out the same, and the top (40,046 synthesized cells) misses
+clk_core by 71.0 ps in the estimator lane. Run 09 is the flow as it stands
+now, repeated in a fresh copy of the work tree with the same figures.
+
+2. Slack by mode
+================
+
+The placed slack of run 09 by mode is given in the following table, in ps
+(``reports/8_summary_<mode>.txt`` of each level).
+
+========  ============  =========  =========  ========  =========
+Level     Mode          Setup WNS  Setup TNS  Hold WNS  Hold TNS
+========  ============  =========  =========  ========  =========
+bma_port  func_full     +37.3      0          -7.4      -3,044.7
+bma_port  func_reduced  +102.5     0          -7.4      -3,044.7
+bma_port  scan_shift    +150.8     0          -9.4      -3,127.1
+bma_top   func_full     -454.1     -14,763.7  -7.3      -15,813.8
+bma_top   func_reduced  -454.1     -14,763.7  -7.3      -15,813.8
+bma_top   scan_shift    +175.6     0          -7.9      -15,821.7
+========  ============  =========  =========  ========  =========
+
+Hold is not repaired before the clock tree, so its misses are expected at
+this stage.
