@@ -94,13 +94,23 @@ covers it. Where that test does not exist yet, the entry is marked planned.
 |     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | modelled sources               |
 |     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           |                                |
 +-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | Detection candidates start at index 2    | partition unit testbench, case |
-|     | before the start. The delay line still holds   |          | CORR_LEN - 1, so the whole preamble lies | early_preamble (preambles from |
-|     | the earlier samples, so a full peak is found   |          | in the window. The start must lie from 1 | 30 samples before the window   |
-|     | at index 19 and the flag is set. The estimator |          | to 129 - 2 CORR_LEN samples before the   | to index 98). planned: the     |
-|     | reads indices -12 to -1 from addresses 116 to  |          | preamble.                                | same case in the top bench     |
-|     | 127, which hold later burst data, and sends a  |          |                                          |                                |
-|     | wrong estimate marked detected.                |          |                                          |                                |
+| S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | The peak is searched over every window   | model edge figures (python3    |
+|     | before the start. The delay line still holds   |          | index with the samples from before the   | model/partition.py --edges) at |
+|     | the earlier samples, so a full peak is found   |          | window in the delay line, and the flag   | L = 6 and 16, partition unit   |
+|     | at index 19 and the flag is set. The estimator |          | is set only when the peak passes the     | testbench, case early_preamble |
+|     | reads indices -12 to -1 from addresses 116 to  |          | threshold and lies at index              | (preambles from 30 samples     |
+|     | 127, which hold later burst data, and sends a  |          | 2 CORR_LEN - 1 or later. The true peak   | before the window to index     |
+|     | wrong estimate marked detected. Starting the   |          | of an early preamble then wins over its  | 98), top bench test early      |
+|     | candidates at index 2 CORR_LEN - 1 alone left  |          | side peak. Early bursts flagged at L =   |                                |
+|     | the side peak about CORR_LEN samples later,    |          | 16 fell from 2031 to 204 of 2480, all    |                                |
+|     | which passed the threshold.                    |          | but 4 of them at +-0.95 of the offset    |                                |
+|     |                                                |          | range or with the whole preamble before  |                                |
+|     |                                                |          | the window, where payload is the largest |                                |
+|     |                                                |          | metric. At L = 6 the payload is the      |                                |
+|     |                                                |          | largest metric in most windows, and 855  |                                |
+|     |                                                |          | of 880 stay flagged (open). The start    |                                |
+|     |                                                |          | must lie from 1 to 129 - 2 CORR_LEN      |                                |
+|     |                                                |          | samples before the preamble.             |                                |
 +-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
 | S2  | The MAC sends eight entries for port 0, 100 us | high     | sched_ready is low while the holding     | planned: top bench run filling |
 |     | apart, and then one for port 1 that opens in   |          | stage keeps an entry for a port without  | one port and checking that no  |

@@ -147,8 +147,9 @@ fields are given in the following table.
 ===========  =========  ======================================================
 Bits         Field      Meaning
 ===========  =========  ======================================================
-8k+6:8k      peak       window index of the peak of subcarrier k, 0 if none
-8k+7         detected   subcarrier k has a detection candidate
+8k+6:8k      peak       window index of the largest metric of subcarrier k
+8k+7         detected   the peak passes the threshold and lies at index
+                        2 CORR_LEN - 1 or later
 143:128      tag        tag of the schedule entry
 175:144      start      start of the schedule entry
 511:176      zero       zero
@@ -258,9 +259,18 @@ sample reaches ``chp_data``, and the schedule path of its port is empty. After
 an entry leaves the capture controller, the next entry is compared from the
 third port clock cycle on, so its start must lie at least 16 samples after the
 start of the previous entry, or after the sample at which that entry was
-dropped. A detection candidate is a window index from ``2 CORR_LEN - 1`` to
-127, so a preamble that begins at or before window index 0 is not detected.
-The resulting
+dropped.
+
+The peak of a subcarrier is the window index with the largest metric M, the
+earliest on equal metrics, taken over all 128 indices while the correlator
+still holds the valid samples from before the window. The metric is 0 for the
+samples with counts 0 to ``2 CORR_LEN - 1`` after a port reset. The trailer
+always carries the peak index. The detected flag is set only when the peak
+passes the threshold (``E > 0`` and ``16 M >= T E`` at that index) and its
+index is ``2 CORR_LEN - 1`` or later. A preamble that begins before the window
+has its true peak before that index, so its subcarrier is not flagged unless
+payload later in the window correlates more strongly than the true peak. A
+preamble that begins at window index 0 is not flagged either. The resulting
 placement of the start before the preamble is derived in the Window margin
 section of the Mallard-BMA Specification.
 

@@ -120,17 +120,30 @@ clock gate, and have no reset.
 Detection
 ---------
 
-The detector compares the metric with the threshold times the energy. Window
-sample i, with i from 0 to 127, is a candidate when all of the following hold:
+The detector searches every window for the peak of each subcarrier, the
+window index i from 0 to 127 with the largest M(i). Where two indices have
+equal M the earlier one is kept. The correlator keeps shifting between
+windows, so at small i the metric reads valid samples from before the window.
+The peak passes the threshold when both of the following hold:
 
-* ``i >= 2L - 1``, so that the 2L samples that end at i lie inside the window
 * ``E(i) > 0``
 * ``16 M(i) >= T E(i)``, with T the threshold register in 4.4 format
 
-The peak is the candidate with the largest M. Where two candidates have equal
-M the earlier one is kept. The detected flag is set when there is any
-candidate, and the peak index is that i, or 0 without a candidate. The peak
-marks the last symbol-centred preamble sample.
+The detected flag is set when the peak passes and its index is 2L - 1 or
+later, so that the whole preamble that ends at the peak lies in the window.
+The trailer carries the peak index in both cases. With the flag set it marks
+the last symbol-centred preamble sample. With the flag clear it is the index
+of the largest metric, which the estimator does not use.
+
+A preamble that begins before the window has its true peak before index
+2L - 1, or before the window altogether. Its side peak L samples later reads
+only one half of the preamble and reaches about half the true peak, so it
+does not become the peak of the window and the subcarrier is not flagged. The
+subcarrier is still flagged when payload later in the window correlates more
+strongly than the true peak, which is the same event that misplaces the
+coarse timing of a burst inside the window (Offset range section). A
+preamble that the window cuts at its end is outside this rule. Its true peak
+lies beyond index 127, and its side peak can be flagged.
 
 For a noise-free preamble with equal power on both polarizations behind a
 unitary polarization matrix, M/E at the peak is L/4 (4.0 at L = 16, 1.5 at
@@ -139,8 +152,8 @@ threshold default therefore scales with L. It is L/8 in 4.4 format, which is
 2L as an integer (0x20 at L = 16, 0x0C at L = 6), and both the partition and
 the ring node's threshold registers take it from the same CORR_LEN. At the
 default a window of noise alone is often flagged as detected, because M/E of
-noise exceeds the default at some of the candidate samples. In the model case
-``window_basic`` all 11 noise-only subcarriers of the second window are
+noise exceeds the default at its largest metric. In the model case
+``window_basic`` 4 of the 10 noise-only subcarriers of the second window are
 flagged.
 
 The ratio alone cannot tell a preamble from noise at small L. The model
@@ -159,25 +172,57 @@ True peak M/E, median           1.314       2.247       3.518
 True peak M/E, largest          1.714       2.572       4.090
 Bursts at or above default      66.5 %      100 %       100 %
 Noise-only windows, largest     2.676       2.884       3.529
-Noise-only windows flagged      100 %       100 %       95.0 %
+Noise-only windows at default   100 %       100 %       95.0 %
 Payload-only windows, largest   2.231       2.542       2.673
-Payload-only windows flagged    100 %       100 %       70.0 %
+Payload-only at default         100 %       100 %       70.0 %
 ==============================  ==========  ==========  ==========
 
 At L = 6, the size set for the design, the largest ratio over noise or payload
 is above the largest true peak, so no threshold separates a preamble from an
 empty window. Every burst at 0 and +-0.5 of the offset range reaches the
 default, but only 13 of the 80 bursts at +-0.95 do, because the peak falls to
-about half its value at the edge of the range. The detected flag is therefore
-weak at L = 6. Where a burst is present the peak search still takes the
-largest M, not the largest ratio, so the coarse timing of a burst that passes
-the threshold is found as at larger L. This is a known limit of sizing
-CORR_LEN for cell count, and the detection rule is unchanged.
+about half its value at the edge of the range. At L = 6 the payload also
+correlates more strongly than the true peak in most windows, so the peak is
+usually found in the payload. The detected flag and the coarse timing are
+therefore weak at L = 6. This is a known limit of sizing CORR_LEN for cell
+count.
 
 The window start of an entry must lie from 1 to 129 - 2L samples before the
 first symbol-centred preamble sample (1 to 97 at L = 16). A preamble whose
 first sample is at window index 0 ends its true peak at index 2L - 2 and is
-not a candidate.
+not flagged.
+
+The rule was measured with the model on windows that carry one burst on each
+subcarrier, at the default threshold, offsets 0, +-0.5 and +-0.95 of the
+range, amplitude 40 and noise deviation 2, with 4L samples before the window
+(``python3 model/partition.py --edges --corr-len L``). A burst counts as
+early when its first preamble sample lies 1 to 2L - 1 samples before the
+window, and as inside when it lies at index 1 to 129 - 2L. The noise-only and
+payload-only windows are 160 subcarrier windows each. The earlier rule, which
+flagged a subcarrier when any index from 2L - 1 on passed the threshold and
+reported the largest of those, was measured on the same windows. The results
+are given in the following table.
+
+==============================  =============  =============  =============  =============
+Windows flagged                 L = 6          L = 6 earlier  L = 16         L = 16 earlier
+==============================  =============  =============  =============  =============
+Early bursts                    855 of 880     880 of 880     204 of 2480    2031 of 2480
+Inside bursts                   9264 of 9360   9360 of 9360   7760 of 7760   7760 of 7760
+Inside, at the true peak        1243           1243           7550           7550
+Noise-only windows              141 of 160     160 of 160     87 of 160      150 of 160
+Payload-only windows            150 of 160     160 of 160     108 of 160     121 of 160
+==============================  =============  =============  =============  =============
+
+At L = 16 the rule removes the side peaks. Of the 204 early bursts still
+flagged, 183 are at +-0.95 of the offset range, where payload correlates more
+strongly than the weakened true peak. The other 21 are at 0 and +-0.5. Of
+those, 17 start 2L - 1 samples early, so their true peak lies before the
+window, which then holds payload only, and 4 are among the other 1,440 early
+bursts. Bursts inside the window are flagged as before, and the same 7,550
+are flagged at their true peak. At L = 6 the peak of most windows lies in the
+payload, so an early burst is flagged almost as often as a payload-only
+window, and 96 inside bursts whose largest metric fails the threshold are no
+longer flagged.
 
 Capture
 -------
@@ -246,11 +291,12 @@ Stage  Correlator and detector                             Capture path
 1      newer-half sums, byte part products                 sample register, tags
 2      part products of the squares, sample power P        write register to the FIFO
 3      squares summed by pairs, running energy E
-4      metric M, T x E part products
+4      metric M (0 in the warm-up), T x E part products
 5      T x E
-6      candidate flag
-7      peak value, index and detected flag                 trailer ready
-8                                                          trailer in the write register
+6      threshold flag
+7      peak value, index and threshold flag                trailer ready
+8                                                          trailer in the write register,
+                                                           index checked against 2L - 1
 =====  ==================================================  ================================
 
 Each squarer and multiplier spans two stages, with the part products of a
@@ -264,11 +310,11 @@ Reset and warm-up
 The delay lines and the pipeline data registers have no reset. The valid
 flags, the energy sums, the peak registers, the counter, the entry and window
 state and the credit are reset synchronously from the port domain reset. The
-subtraction of ``P(n-2L)`` is masked until 2L valid samples have arrived, so
-the running energy is exact from then on. Every candidate lies at window
-index 2L - 1 or later, so every tap it reads holds a sample received after
-reset, and the metric and energy of a candidate do not depend on the delay
-line contents at reset.
+first 2L valid samples after reset (counts 0 to 2L - 1) are the warm-up. In
+the warm-up the subtraction of ``P(n-2L)`` is masked, so the running energy
+is exact from then on, and the metric register is cleared. A window that
+opens near count 0 therefore sees M = 0 at the warm-up samples, and the peak
+search and the trailer never depend on the delay line contents at reset.
 
 Offset range
 ------------
@@ -313,32 +359,36 @@ holds each window until its trailer and counts a window that a new first word
 or the end of the run cuts short as abandoned. The cases are listed in the
 following table.
 
-==============  ==  ============================================================
-Case            L   Content
-==============  ==  ============================================================
-window_basic    16  two windows, preambles from index 1 to 91, noise-only
-                    subcarriers in the second
-start_at_zero   16  a window from count 0 after reset, so the first candidate
-                    reads the first samples after reset
-equal_peaks     16  two identical preambles a subcarrier without noise, so the
-                    earlier of two equal metrics must be kept
-port_reset      16  rst_port_n for 20 ns in the middle of the second window,
-                    then a new stream from count 0 with one window
-core_reset      16  the same with rst_core_n
-early_preamble  16  preambles starting from 30 samples before the window to
-                    index 98, including index 0 and 1
-late_and_wrap   16  four late entries, two with starts across the 2^32 wrap and
-                    two with d just below 2^31, then a window, then an entry
-                    with d just above 2^31 that waits
-no_credit       16  entries before the first grant and while a window is
-                    pending, two windows with credit
-double_grant    16  two grants before one window, then an entry that must be
-                    dropped because the credit does not count past one
-offset_range    16  offsets 0, +-0.5 and +-0.95 of the range, no noise
-full_scale_L    16  preambles at full scale on both polarizations, which
-                    bring Q, M and E to their largest values (also L = 18)
-corr_len_L      L   one window for each other L from 6 to 18
-==============  ==  ============================================================
+================  ==  ============================================================
+Case              L   Content
+================  ==  ============================================================
+window_basic      16  two windows, preambles from index 1 to 91, noise-only
+                      subcarriers in the second
+start_at_zero     16  a window from count 0 after reset, so the first 2L indices
+                      fall in the warm-up with M = 0
+equal_peaks       16  two identical preambles a subcarrier without noise, so the
+                      earlier of two equal metrics must be kept
+port_reset        16  rst_port_n for 20 ns in the middle of the second window,
+                      then a new stream from count 0 with one window
+core_reset        16  the same with rst_core_n
+early_preamble    16  preambles starting from 30 samples before the window to
+                      index 98, including index 0 and 1, of which only those
+                      from index 1 on are flagged at their true peak, and one
+                      cut at the window end that is flagged at its side peak
+early_preamble_6  6   preambles from 11 samples before the window to one past
+                      the latest start, most of them flagged in the payload
+late_and_wrap     16  four late entries, two with starts across the 2^32 wrap and
+                      two with d just below 2^31, then a window, then an entry
+                      with d just above 2^31 that waits
+no_credit         16  entries before the first grant and while a window is
+                      pending, two windows with credit
+double_grant      16  two grants before one window, then an entry that must be
+                      dropped because the credit does not count past one
+offset_range      16  offsets 0, +-0.5 and +-0.95 of the range, no noise
+full_scale_L      16  preambles at full scale on both polarizations, which
+                      bring Q, M and E to their largest values (also L = 18)
+corr_len_L        L   one window for each other L from 6 to 18
+================  ==  ============================================================
 
 The testbench takes CORR_LEN as a parameter, which must match the case, and
 the plusargs listed in the following table. It prints ``BENCH PASS`` or

@@ -131,32 +131,37 @@ def metric(history, n, subcarrier, corr_len):
 def energy(history, n, subcarrier, corr_len):
     total = 0
     for m in range(corr_len):
+        if n - 2 * m < 0:
+            break
         tap = history[n - 2 * m][subcarrier]
         total += sum(v * v for v in tap)
     return total
 
 
-def is_candidate(index, metric_value, energy_value, corr_len, threshold):
-    return (index >= 2 * corr_len - 1
-            and energy_value > 0
-            and 16 * metric_value >= threshold * energy_value)
+def passes_threshold(metric_value, energy_value, threshold):
+    return energy_value > 0 and 16 * metric_value >= threshold * energy_value
 
 
 def detect_window(history, first, corr_len, threshold):
-    """Peak search over the window whose sample 0 is history[first]."""
+    """Peak search over the window whose sample 0 is history[first].
+
+    history starts at count 0 after the port reset. The metric is 0 during the
+    warm-up (counts 0 to 2L-1), because the delay lines have no reset.
+    """
     result = []
     for k in range(SUBCARRIERS):
-        detected = False
         peak_index = 0
-        peak_metric = 0
-        for i in range(2 * corr_len - 1, WINDOW_SAMPLES):
-            m = metric(history, first + i, k, corr_len)
-            e = energy(history, first + i, k, corr_len)
-            if is_candidate(i, m, e, corr_len, threshold):
-                if not detected or m > peak_metric:
-                    detected = True
-                    peak_metric = m
-                    peak_index = i
+        peak_metric = -1
+        peak_energy = 0
+        for i in range(WINDOW_SAMPLES):
+            n = first + i
+            m = metric(history, n, k, corr_len) if n >= 2 * corr_len else 0
+            if m > peak_metric:
+                peak_index = i
+                peak_metric = m
+                peak_energy = energy(history, n, k, corr_len)
+        detected = (peak_index >= 2 * corr_len - 1
+                    and passes_threshold(peak_metric, peak_energy, threshold))
         result.append((detected, peak_index, peak_metric))
     return result
 
@@ -499,6 +504,60 @@ def detection_figures(corr_len=DESIGN_CORR_LEN, fractions=(0.0, 0.5, -0.5, 0.95,
     return peaks, noise_only, payload_only
 
 
+def edge_figures(corr_len=DESIGN_CORR_LEN, fractions=(0.0, 0.5, -0.5, 0.95, -0.95),
+                 amplitude=40.0, noise=2.0, seed=500):
+    """Flagged windows by where the preamble starts, at the default threshold.
+
+    Each window carries one burst on every subcarrier, the first preamble
+    sample at window index position. Returns a dict of (flagged, at the true
+    peak, bursts) for the positions before the window (1 to 2L-1 samples early)
+    and inside it (1 to 129-2L), and of (flagged, windows) for noise-only and
+    payload-only subcarrier windows.
+    """
+    threshold = default_threshold(corr_len)
+    lead_in = 4 * corr_len
+    length = lead_in + WINDOW_SAMPLES
+    groups = {"early": range(-(2 * corr_len - 1), 0),
+              "inside": range(1, WINDOW_SAMPLES + 2 - 2 * corr_len)}
+    figures = {}
+    for name, positions in groups.items():
+        flagged = at_peak = bursts = 0
+        for fraction in fractions:
+            for position in positions:
+                pairs_list = []
+                for k in range(SUBCARRIERS):
+                    pairs = burst(corr_len, payload=WINDOW_SAMPLES // 2 + corr_len, amplitude=amplitude,
+                                  rotation=0.3 * k, phase=0.7 * k + 0.1 * position, offset=fraction,
+                                  carrier_phase=0.4 * k, noise=noise, seed=seed + 17 * position + k)
+                    pairs_list.append((k, lead_in + position, pairs))
+                samples = build_stream(length, pairs_list, seed=seed + position)
+                for detected, peak, _ in detect_window(samples, lead_in, corr_len, threshold):
+                    flagged += detected
+                    at_peak += detected and peak == position + 2 * corr_len - 2
+                    bursts += 1
+        figures[name] = (flagged, at_peak, bursts)
+    noise_flagged = noise_windows = 0
+    payload_flagged = payload_windows = 0
+    for number in range(10):
+        samples = build_stream(length, [], noise=noise, seed=seed + 1000 + number)
+        for detected, _, _ in detect_window(samples, lead_in, corr_len, threshold):
+            noise_flagged += detected
+            noise_windows += 1
+        pairs_list = []
+        for k in range(SUBCARRIERS):
+            pairs = burst(corr_len, payload=length, amplitude=amplitude, rotation=0.3 * k,
+                          phase=0.5 * number, offset=fractions[k % len(fractions)], noise=noise,
+                          seed=seed + 2000 + 16 * number + k)
+            pairs_list.append((k, 0, pairs[2 * corr_len:]))
+        samples = build_stream(length, pairs_list, seed=seed + 3000 + number)
+        for detected, _, _ in detect_window(samples, lead_in, corr_len, threshold):
+            payload_flagged += detected
+            payload_windows += 1
+    figures["noise"] = (noise_flagged, noise_windows)
+    figures["payload"] = (payload_flagged, payload_windows)
+    return figures
+
+
 # -----------------------------------------------------------------------------
 # Case files
 # -----------------------------------------------------------------------------
@@ -570,7 +629,16 @@ def case_definitions():
         bursts=spread_bursts(corr_len, 300, early, seed=70, noise=1.0),
         entries=[(300, 0x5151)], grants=[0], gap=10)
 
+    # The same at the design's CORR_LEN, from 2L-1 samples early to one past the latest start
+    corr_len = 6
+    early = [(k, k - 11) for k in range(11)] + [(11, 0), (12, 1), (13, 50), (14, 117), (15, 118)]
+    cases["early_preamble_6"] = dict(
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=400,
+        bursts=spread_bursts(corr_len, 200, early, seed=75, noise=1.0),
+        entries=[(200, 0x5656)], grants=[0], gap=10)
+
     # Late entries, the modular compare and a waiting entry
+    corr_len = 16
     entries = [
         (0xFFFFFFF0, 0x0A01),
         (0x80000000 + 600, 0x0A02),
@@ -687,6 +755,7 @@ def main():
     parser.add_argument("--offset", action="store_true")
     parser.add_argument("--sweep", action="store_true")
     parser.add_argument("--detection", action="store_true")
+    parser.add_argument("--edges", action="store_true")
     parser.add_argument("--cases", metavar="DIR")
     parser.add_argument("--corr-len", type=int, default=16)
     args = parser.parse_args()
@@ -719,9 +788,20 @@ def main():
                  100.0 * sum(r >= threshold for r in peaks) / len(peaks)))
         for name, windows in (("noise only", noise_only), ("payload only", payload_only)):
             largest = [max(ratios) for ratios in windows]
-            print("%-12s  windows %4d  largest %.3f  median window largest %.3f  windows detected %5.1f %%"
+            print("%-12s  windows %4d  largest %.3f  median window largest %.3f  windows at default %5.1f %%"
                   % (name, len(windows), max(largest), sorted(largest)[len(largest) // 2],
                      100.0 * sum(r >= threshold for r in largest) / len(largest)))
+    if args.edges:
+        figures = edge_figures(args.corr_len)
+        print("CORR_LEN %d, threshold default 0x%02x" % (args.corr_len, default_threshold(args.corr_len)))
+        for name, label in (("early", "preamble 1 to 2L-1 early"), ("inside", "preamble inside")):
+            flagged, at_peak, bursts = figures[name]
+            print("%-26s bursts %5d  flagged %5d (%5.1f %%)  at the true peak %5d"
+                  % (label, bursts, flagged, 100.0 * flagged / bursts, at_peak))
+        for name, label in (("noise", "noise only"), ("payload", "payload only")):
+            flagged, windows = figures[name]
+            print("%-26s windows %4d  flagged %5d (%5.1f %%)"
+                  % (label, windows, flagged, 100.0 * flagged / windows))
     if args.cases:
         build_cases(args.cases)
 

@@ -145,10 +145,10 @@ module bma_port #(
   // ---------------------------------------------------------------------------
 
   logic         warm;
-  logic         peak_clear;
+  logic         peak_load;
   logic         peak_enable;
   logic [6:0]   peak_position;
-  logic [15:0]  detected;
+  logic [15:0]  peak_passed;
   logic [111:0] peak_index;
 
   for (genvar k = 0; k < 16; k++) begin : g_subcarrier
@@ -174,10 +174,10 @@ module bma_port #(
       .threshold     (threshold),
       .energy        (energy),
       .metric        (metric),
-      .peak_clear    (peak_clear),
+      .peak_load     (peak_load),
       .peak_enable   (peak_enable),
       .peak_position (peak_position),
-      .detected      (detected[k]),
+      .peak_passed   (peak_passed[k]),
       .peak_index    (peak_index[7*k +: 7])
     );
   end
@@ -202,10 +202,10 @@ module bma_port #(
     .entry_pop     (entry_pop),
     .grant         (grant),
     .warm          (warm),
-    .peak_clear    (peak_clear),
+    .peak_load     (peak_load),
     .peak_enable   (peak_enable),
     .peak_position (peak_position),
-    .detected      (detected),
+    .peak_passed   (peak_passed),
     .peak_index    (peak_index),
     .write_enable  (write_enable),
     .write_word    (write_word),

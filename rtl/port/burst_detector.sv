@@ -1,5 +1,5 @@
 // =============================================================================
-// burst_detector.sv : threshold compare and peak tracking, one subcarrier
+// burst_detector.sv : threshold compare and peak search, one subcarrier
 // =============================================================================
 
 module burst_detector (
@@ -8,10 +8,10 @@ module burst_detector (
   input  logic [7:0]  threshold,
   input  logic [20:0] energy,
   input  logic [23:0] metric,
-  input  logic        peak_clear,
+  input  logic        peak_load,
   input  logic        peak_enable,
   input  logic [6:0]  peak_position,
-  output logic        detected,
+  output logic        peak_passed,
   output logic [6:0]  peak_index
 );
 
@@ -66,16 +66,17 @@ module burst_detector (
   // Stage 7: peak
   // ---------------------------------------------------------------------------
 
-  // A later candidate replaces the peak only when strictly larger.
+  // Every window sample takes part, and a later one replaces the peak only
+  // when strictly larger. The threshold result travels with the peak.
   logic [23:0] peak_metric;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || peak_clear) begin
-      detected    <= 1'b0;
+    if (!rst_n) begin
+      peak_passed <= 1'b0;
       peak_index  <= '0;
       peak_metric <= '0;
-    end else if (peak_enable && candidate && (!detected || metric_candidate > peak_metric)) begin
-      detected    <= 1'b1;
+    end else if (peak_load || (peak_enable && metric_candidate > peak_metric)) begin
+      peak_passed <= candidate;
       peak_index  <= peak_position;
       peak_metric <= metric_candidate;
     end

@@ -14,10 +14,10 @@ module capture_controller #(
   output logic         entry_pop,
   input  logic         grant,
   output logic         warm,
-  output logic         peak_clear,
+  output logic         peak_load,
   output logic         peak_enable,
   output logic [6:0]   peak_position,
-  input  logic [15:0]  detected,
+  input  logic [15:0]  peak_passed,
   input  logic [111:0] peak_index,
   output logic         write_enable,
   output logic [513:0] write_word,
@@ -171,7 +171,7 @@ module capture_controller #(
 
   // The tags follow each sample down the correlator and detector pipeline,
   // so that the peak registers see the window index of their sample.
-  logic       tag_clear    [1:PEAK_STAGE];
+  logic       tag_load     [1:PEAK_STAGE];
   logic       tag_enable   [1:PEAK_STAGE];
   logic       tag_last     [1:PEAK_STAGE+1];
   logic [6:0] tag_position [1:PEAK_STAGE];
@@ -179,18 +179,18 @@ module capture_controller #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 1; k <= PEAK_STAGE; k++) begin
-        tag_clear[k]  <= 1'b0;
+        tag_load[k]   <= 1'b0;
         tag_enable[k] <= 1'b0;
       end
       for (int k = 1; k <= PEAK_STAGE + 1; k++) begin
         tag_last[k] <= 1'b0;
       end
     end else begin
-      tag_clear[1]  <= window_sample && (sample_index == 7'd0);
-      tag_enable[1] <= window_sample && (sample_index >= 7'(FIRST_CANDIDATE));
+      tag_load[1]   <= window_sample && (sample_index == 7'd0);
+      tag_enable[1] <= window_sample;
       tag_last[1]   <= window_sample && (sample_index == 7'd127);
       for (int k = 2; k <= PEAK_STAGE; k++) begin
-        tag_clear[k]  <= tag_clear[k-1];
+        tag_load[k]   <= tag_load[k-1];
         tag_enable[k] <= tag_enable[k-1];
       end
       for (int k = 2; k <= PEAK_STAGE + 1; k++) begin
@@ -206,7 +206,7 @@ module capture_controller #(
     end
   end
 
-  assign peak_clear    = tag_clear[PEAK_STAGE];
+  assign peak_load     = tag_load[PEAK_STAGE];
   assign peak_enable   = tag_enable[PEAK_STAGE];
   assign peak_position = tag_position[PEAK_STAGE];
   assign trailer_due   = tag_last[PEAK_STAGE+1];
@@ -220,11 +220,13 @@ module capture_controller #(
   logic         stage_first;
   logic [511:0] trailer;
 
+  // A peak before index 2L-1 belongs to a preamble that started before the
+  // window, so its subcarrier is not flagged even when the peak passed.
   always_comb begin
     trailer = '0;
     for (int k = 0; k < 16; k++) begin
       trailer[8*k +: 7] = peak_index[7*k +: 7];
-      trailer[8*k+7]    = detected[k];
+      trailer[8*k+7]    = peak_passed[k] && (peak_index[7*k +: 7] >= 7'(FIRST_CANDIDATE));
     end
     trailer[143:128] = window_tag;
     trailer[175:144] = window_start;

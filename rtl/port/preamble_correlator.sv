@@ -72,7 +72,7 @@ module preamble_correlator #(
   // ---------------------------------------------------------------------------
 
   logic [3:1] valid_stage;
-  logic [2:1] warm_stage;
+  logic [3:1] warm_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +80,7 @@ module preamble_correlator #(
       warm_stage  <= '0;
     end else begin
       valid_stage <= {valid_stage[2:1], sample_valid};
-      warm_stage  <= {warm_stage[1], warm};
+      warm_stage  <= {warm_stage[2:1], warm};
     end
   end
 
@@ -172,8 +172,14 @@ module preamble_correlator #(
     end
   end
 
+  // The metric is held at zero until the delay lines hold only samples
+  // received since reset, because they have no reset of their own.
   always_ff @(posedge clk) begin
-    metric <= 24'(square_pair[0]) + 24'(square_pair[1]) + 24'(half_power_delay[CORR_LEN-1]);
+    if (!warm_stage[3]) begin
+      metric <= '0;
+    end else begin
+      metric <= 24'(square_pair[0]) + 24'(square_pair[1]) + 24'(half_power_delay[CORR_LEN-1]);
+    end
   end
 
   // ---------------------------------------------------------------------------
