@@ -301,8 +301,9 @@ The preamble is ``CORR_LEN`` symbols long on each polarization and consists of
 two identical halves. Each correlator matches both received polarizations to
 each half of the X-pol preamble separately and sums the squared magnitudes, so
 that the frequency offset does not cancel the two halves against each other
-(section 7.6). A sample is a detection candidate only when the whole
-preamble lies inside the window (section 7.7). The peak marks the last
+(section 7.6). The peak is searched over the whole window, and a subcarrier
+is flagged only when that peak lies where the whole preamble is inside the
+window (section 7.7). The peak marks the last
 symbol-centred preamble sample. The correlator and detector arithmetic and
 the preamble tables are given in the Partition chapter.
 
@@ -583,8 +584,8 @@ Window margin
 -------------
 
 The preamble spans ``2L`` samples. Its peak is at the last symbol-centred
-sample, ``2L - 2`` samples after the first, and a peak counts only from window
-index ``2L - 1`` on, so that the estimator finds the whole preamble in the
+sample, ``2L - 2`` samples after the first, and a subcarrier is flagged only
+when its peak lies at window index ``2L - 1`` or later, so that the estimator finds the whole preamble in the
 buffer. The start value in a schedule entry must therefore lie from 1 to
 ``129 - 2L`` samples before the first preamble sample: 1 to 97 samples (up to
 69 ns at full rate) at L = 16, 1 to 93 at L = 18 and 1 to 117 at L = 6. A
