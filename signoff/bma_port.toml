@@ -1,0 +1,115 @@
+# ==============================================================================
+# bma_port.toml : port partition sign-off configuration
+# ==============================================================================
+
+include = "signoff/bma_port.limits.toml"
+design  = "designs/bma_port.json"
+
+[files]
+synth = "build/bma_port/1_synth.v"
+def   = "build/bma_port/final.def"
+gds   = "build/bma_port/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func_full"
+sdc  = ["constraints/bma_port/func_full.sdc"]
+
+[[mode]]
+name = "func_reduced"
+sdc  = ["constraints/bma_port/func_reduced.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/bma_port/scan_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets, derived from the top's
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["ch_data", "ch_valid"]
+modes     = ["func_full", "func_reduced", "scan_shift"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name      = ["sched_data", "sched_valid"]
+modes     = ["func_full", "func_reduced", "scan_shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["sched_ready", "win_data", "win_valid", "win_first", "win_last", "win_alive"]
+modes      = ["func_full", "func_reduced", "scan_shift"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["scan_shift"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = ["scan_out"]
+modes      = ["scan_shift"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ------------------------------------------------------------------------------
+# Clock crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_port_n", "rst_core_n"]
+reason = "asynchronous resets, released through the partition reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rate_sel", "u_port_clock_mux.u_enable_*_sync.gen_bit*.u_hold"]
+reason = "glitch-free port clock mux: each enable synchronizer reads the static select and the other two enables, and the clock mux testbench covers every switch"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["win_grant"]
+reason = "clk_core grant toggle from the window writer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_load", "ring_alive"]
+reason = "clk_ring load toggle and ring state from the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_data"]
+reason = "held static by the ring node and sampled after the synchronized cfg_load toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_partition_reset.u_port_reset.*", "u_partition_reset.u_core_reset.*"]
+reason = "reset state of one domain seen by the other through win_alive and the FIFO alive flags"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_window_fifo.write_gray", "u_schedule_fifo.write_gray", "u_schedule_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_window_fifo.gen_word*", "u_schedule_fifo.storage*"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
