@@ -199,23 +199,129 @@ $(BUILD)/bma_port/corr_len_%/1_synth.v: FORCE
 	@echo "CORR_LEN=$*"; cat $(dir $@)reports/1_synth_vt.txt
 
 # ------------------------------------------------------------------------------
+# Clock trees, routing and finish
+# ------------------------------------------------------------------------------
+
+# Skew aims of the tree builder. The partition's 60 ps is its own limit, and
+# the top keeps half of the 120 ps across the hierarchy for its own tree.
+bma_port_CTS_MAX_SKEW := 50
+bma_top_CTS_MAX_SKEW  := 60
+bma_port_HOLD_MARGIN  := 5
+bma_top_HOLD_MARGIN   := 10
+bma_port_ROUTING      := M2-M5
+bma_top_ROUTING       := M2-M7
+
+route_env = $(call level_env,$(1)) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
+  HOLD_MARGIN=$($(1)_HOLD_MARGIN) ROUTING_LAYERS=$($(1)_ROUTING) \
+  MODES="$(MODES)" MODE_SDCS="$(foreach mode,$(MODES),$(call mode_sdc,$(1),$(mode)))"
+
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/*/hold_scope.tcl)
+
+# $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT)
+define route_stage_rules
+$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb
+	@$$(STAMP) $$@ --files $(ROUTE_COMMON) $(4) \
+	  $(BUILD)/$(1)/$(3).odb $(call level_sdcs,$(1)) \
+	  --values '$$(call route_env,$(1))'
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
+	@echo "== $(1) $(2)"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(call route_env,$(1)) $$(call layout,$(4),$(BUILD)/$(1)/logs/$(2).log)
+endef
+
+define route_level_rules
+$(call route_stage_rules,$(1),10_cts,7_detail_place,flow/common/cts.tcl)
+$(call route_stage_rules,$(1),11_global_route,10_cts,flow/common/global_route.tcl)
+$(call route_stage_rules,$(1),12_detail_route,11_global_route,flow/common/detail_route.tcl)
+$(call route_stage_rules,$(1),13_final,12_detail_route,flow/common/finish.tcl)
+
+$(BUILD)/$(1)/stamps/14_timing.sum: FORCE $(BUILD)/$(1)/13_final.odb
+	@$$(STAMP) $$@ --files $(ROUTE_COMMON) flow/common/final_timing.tcl \
+	  $(BUILD)/$(1)/13_final.odb $(BUILD)/$(1)/final.spef $(call level_sdcs,$(1)) \
+	  --values '$$(call route_env,$(1))'
+
+$(BUILD)/$(1)/reports/14_timing.txt: $(BUILD)/$(1)/stamps/14_timing.sum
+	@echo "== $(1) 14_timing"
+	@rm -f $(BUILD)/$(1)/reports/14_summary_*
+	@$(foreach mode,$(MODES),$$(call route_env,$(1)) MODE=$(mode) \
+	  MODE_SDC="$(call mode_sdc,$(1),$(mode))" \
+	  $$(call layout,flow/common/final_timing.tcl,$(BUILD)/$(1)/logs/14_timing_$(mode).log) &&) true
+	@cat $(foreach mode,$(MODES),$(BUILD)/$(1)/reports/14_summary_$(mode).txt) > $$@
+	@cat $$@
+
+cts-$(1): $(BUILD)/$(1)/10_cts.odb
+route-$(1): $(BUILD)/$(1)/12_detail_route.odb
+final-$(1): $(BUILD)/$(1)/13_final.odb $(BUILD)/$(1)/reports/14_timing.txt
+
+.PHONY: cts-$(1) route-$(1) final-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_level_rules,$(level))))
+
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+
+.PHONY: route final
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# KLayout merges the kit's cell layouts, and at the top the partition's own
+# GDS, into the final DEF. The kit has no layout for the fakeram macros, so
+# they stay empty cells.
+KIT_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+bma_port_GDS_BLOCKS :=
+bma_top_GDS_BLOCKS  := $(BUILD)/bma_port/final.gds
+
+define gds_rules
+$(BUILD)/$(1)/stamps/gds.sum: FORCE $(BUILD)/$(1)/13_final.odb $($(1)_GDS_BLOCKS)
+	@$$(STAMP) $$@ --files flow/gds.py $(BUILD)/$(1)/final.def $($(1)_GDS_BLOCKS) \
+	  --values '$(KIT_GDS) $($(1)_MACRO_LEFS)'
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.sum
+	@echo "== $(1) gds"
+	@$(GDS_PYTHON) flow/gds.py $(BUILD)/$(1)/final.def $$@ --tech $(KIT_LYT) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS) \
+	  --gds $(KIT_GDS) $($(1)_GDS_BLOCKS) --allow-empty 'fakeram7_.*' \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/logs/gds.log
+
+gds-$(1): $(BUILD)/$(1)/final.gds
+.PHONY: gds-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+gds: $(foreach level,$(LEVELS),gds-$(level))
+
+.PHONY: gds
+
+# ------------------------------------------------------------------------------
 # Partition views for the top
 # ------------------------------------------------------------------------------
 
 # Each timing view is written in a session of its own corner, from the
 # placement SDC without driving cells, because a session with both corners
 # gives the fast view the slow clock-to-output.
-$(BUILD)/bma_port/stamps/9_views.sum: FORCE $(BUILD)/bma_port/7_detail_place.odb
+# The views come from the routed partition and its extracted wires.
+VIEW_ENV := VIEW_STAGE=13_final VIEW_SPEF=$(BUILD)/bma_port/final.spef
+
+$(BUILD)/bma_port/stamps/9_views.sum: FORCE $(BUILD)/bma_port/13_final.odb
 	@$(STAMP) $@ --files $(LAYOUT_COMMON) flow/bma_port/views.tcl \
-	  $(BUILD)/bma_port/7_detail_place.odb $(call level_sdcs,bma_port) \
-	  --values '$(call level_env,bma_port)'
+	  $(BUILD)/bma_port/13_final.odb $(BUILD)/bma_port/final.spef $(call level_sdcs,bma_port) \
+	  --values '$(call level_env,bma_port) $(VIEW_ENV)'
 
 VIEW_CORNERS := SS TT FF
 VIEWS := $(BUILD)/bma_port/bma_port.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bma_port/bma_port_$(corner).lib)
 
 $(VIEWS) &: $(BUILD)/bma_port/stamps/9_views.sum
 	@echo "== bma_port 9_views"
-	@$(foreach corner,$(VIEW_CORNERS),$(call level_env,bma_port) VIEW_CORNER=$(corner) \
+	@$(foreach corner,$(VIEW_CORNERS),$(call level_env,bma_port) $(VIEW_ENV) VIEW_CORNER=$(corner) \
 	  $(call layout,flow/bma_port/views.tcl,$(BUILD)/bma_port/logs/9_views_$(corner).log) &&) true
 
 views: $(VIEWS)
@@ -244,6 +350,20 @@ doc/images/%_placement.png: $(BUILD)/%/stamps/picture.sum
 	  || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@$(PYTHON) flow/picture.py $(BUILD)/$*/picture.ppm $@ --factor $($*_PICTURE_FACTOR)
 
+# The routed pictures are drawn the same way from the final DEF.
+$(BUILD)/%/stamps/picture_routed.sum: FORCE $(BUILD)/%/13_final.odb
+	@$(STAMP) $@ --files flow/common/picture.tcl flow/picture.py $(BUILD)/$*/final.def \
+	  --values "$($*_PICTURE_WIDTH) $($*_PICTURE_FACTOR)"
+
+doc/images/%_routed.png: $(BUILD)/%/stamps/picture_routed.sum
+	@echo "== $* routed picture"
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/final.def \
+	  IMAGE_FILE=$(BUILD)/$*/picture_routed.ppm IMAGE_WIDTH=$($*_PICTURE_WIDTH) \
+	  MACRO_LEFS="$($*_MACRO_LEFS)" \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/logs/picture_routed.log; exit 1; }
+	@$(PYTHON) flow/picture.py $(BUILD)/$*/picture_routed.ppm $@ --factor $($*_PICTURE_FACTOR)
+
 # ------------------------------------------------------------------------------
 # Aggregate targets
 # ------------------------------------------------------------------------------
@@ -252,10 +372,11 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placement.png)
+routed-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
 check: $(foreach level,$(LEVELS),check-$(level))
 
 # The flow at full size as far as it reaches, held to the floorplan rules.
-ci-flow: place check
+ci-flow: place check route
 
 all: place views pictures
 
@@ -264,4 +385,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place pictures check ci-flow views clean FORCE
+.PHONY: all synth floorplan place pictures routed-pictures check ci-flow views clean FORCE

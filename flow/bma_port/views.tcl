@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/common/setup.tcl
 
 set corner $::env(VIEW_CORNER)
 read_kit_liberty $corner
-read_db $results_dir/7_detail_place.odb
+set view_stage [expr {[env_list VIEW_STAGE] ne "" ? $::env(VIEW_STAGE) : "7_detail_place"}]
+read_db $results_dir/$view_stage.odb
 set_wire_values
 
 # ------------------------------------------------------------------------------
@@ -29,7 +30,14 @@ foreach file $::env(VIEW_SDC) {
   incr index
 }
 
-estimate_parasitics -placement
+# A routed partition is timed on its extracted wires and its built tree, so
+# that the views carry the tree's insertion for the top to balance against.
+if {[env_list VIEW_SPEF] ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Views

@@ -114,6 +114,19 @@ foreach {stage left right} $stage_columns {
     for {set bit $first} {$bit <= $last} {incr bit} {
       lappend cells {*}[get_cells "u_bus.u_stage_$stage.q\\\[$bit\\\]*"]
     }
+
+    # The fence shuts out every cell of no group, so the inverter that drives
+    # each bus_out pin from the east stage joins its band. Left out, it was
+    # placed in the channel between u_port2 and u_port3, 125 um from its pin.
+    if {$stage eq "east"} {
+      for {set bit $first} {$bit <= $last} {incr bit} {
+        set drivers [get_pins -quiet -of_objects [get_nets "bus_out\\\[$bit\\\]"] -filter "direction == output"]
+        foreach driver $drivers {
+          lappend cells {*}[get_cells -of_objects $driver]
+        }
+      }
+    }
+
     set bottom [expr {max($row_bottom, [bus_pin_y $first] - 0.5)}]
     set top [expr {min($row_top, [bus_pin_y $last] + 0.5)}]
     incr fenced [fence bus_${stage}_$first [list [list $left $bottom $right $top]] $cells]

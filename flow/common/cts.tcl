@@ -1,0 +1,217 @@
+# ==============================================================================
+# cts.tcl : clock trees and post-tree repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
+
+load_stage_corners 7_detail_place
+set_mode [main_mode]
+read_constraints
+set_layout_dont_use
+keep_instantiated_cells
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Fences
+# ------------------------------------------------------------------------------
+
+# A fence closes its rows to cells of no group, tree and hold buffers among
+# them. The bus stages fill narrow strips, whose leaf buffers would otherwise
+# stand outside the strip on long wires, so every fence is lifted once its
+# cells are placed.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off the clock net
+# here and hung on the nearest leaf net of the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram7_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# LVT buffers only: an RVT tree takes about 387 ps of insertion in the
+# partition, over its 380 ps limit.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The glitch-free mux samples its select on each raw source, and its enable
+# synchronizers must see that source at the same time as their clock gate.
+# A tree would delay them to the register latency, so every load of a clock
+# port other than a clock gate, a clock mux cell or a block is taken off
+# before the tree and put back on the clock gate's net afterwards.
+set held_pins {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![string match clk_* [$bterm getName]]} {
+    continue
+  }
+  set anchor ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set anchor $iterm
+    } elseif {![$master isBlock] && ![string match *clock_mux.u_clock_or [$inst getName]]} {
+      lappend others $iterm
+    }
+  }
+  if {$anchor eq "" || [llength $others] == 0} {
+    continue
+  }
+  foreach iterm $others {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $kept
+    lappend held_pins [list $iterm $anchor]
+  }
+}
+puts "cts: [llength $held_pins] mux synchronizer clock pins held off the tree"
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > [stage_report 10_cts_before.txt]
+clock_tree_synthesis \
+  -buf_list $tree_buffers \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40
+
+foreach entry $held_pins {
+  lassign $entry iterm anchor
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm connect [$anchor getNet]
+  $inst setDoNotTouch $kept
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin joins the net one level above the register leaf whose
+# driver lies nearest, among the nets of the clock that it was taken from. On
+# the leaf net itself the SRAM pins came 54 ps later than the registers on
+# average, which the SRAM read paths paid for.
+proc leaf_parents_of {root_net} {
+  set parents [dict create]
+  set pending [list [list $root_net $root_net]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net parent
+    set pending [lrange $pending 1 end]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set out [[$iterm getInst] findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend pending [list [$out getNet] $net]
+          set buffered 1
+        }
+      }
+    }
+    if {!$buffered} {
+      dict set parents $net $parent
+    }
+  }
+  return $parents
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root_net
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  dict for {net parent} [leaf_parents_of $root_net] {
+    set location [driver_location $net]
+    if {$location eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $parent
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets after the tree
+# ------------------------------------------------------------------------------
+
+# Port delays count from the mean arrival at the registers, which the
+# constraints can only find once the tree stands, so they are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_other_modes
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > [stage_report 10_cts_skew.txt]
+report_clock_latency -digits 1 >> [stage_report 10_cts_skew.txt]
+report_checks -path_delay min -digits 1 -group_path_count 3 > [stage_report 10_cts_hold_paths.txt]
+report_checks -path_delay max -digits 1 -group_path_count 3 > [stage_report 10_cts_setup_paths.txt]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Tree and hold cells change the loads of enables and resets, so slew and
+# load are repaired once more before timing.
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_hold
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns > [stage_report 10_cts_slack.txt]
+report_worst_slack -max >> [stage_report 10_cts_slack.txt]
+report_worst_slack -min >> [stage_report 10_cts_slack.txt]
+report_design_area >> [stage_report 10_cts_slack.txt]
+
+save_stage 10_cts

@@ -1,0 +1,37 @@
+# ==============================================================================
+# final_timing.tcl : routed slack of one mode at both corners
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
+
+load_stage_corners 13_final
+set ::clock_tree_built 1
+read_constraints $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $results_dir/final.spef
+read_spef -corner fast $results_dir/final.spef
+
+set mode $::env(MODE)
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# Setup is read at the slow corner and hold at the fast one, each with the
+# derates of the mode file.
+set summary [open [stage_report 14_summary_$mode.txt] w]
+puts $summary [format "%-13s setup_wns_ps %9.1f  setup_tns_ps %12.1f  hold_wns_ps %9.1f  hold_tns_ps %12.1f" \
+  $mode \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+  [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+close $summary
+
+set paths [stage_report 14_timing_${mode}_paths.txt]
+report_checks -path_delay max -corner slow -digits 1 > $paths
+report_checks -path_delay min -corner fast -digits 1 >> $paths
+report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $paths
+report_clock_skew -digits 1 > [stage_report 14_clocks_$mode.txt]
+report_clock_latency -digits 1 >> [stage_report 14_clocks_$mode.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [stage_report 14_checks_$mode.txt]
