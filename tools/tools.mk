@@ -53,3 +53,5 @@ tool-versions:
 	@$(EQUIV_TOOL) --version | head -n 1
 
 .PHONY: tool-versions
+
+include tools/checks_tools.mk
