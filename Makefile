@@ -386,3 +386,9 @@ clean:
 FORCE:
 
 .PHONY: all synth floorplan place pictures routed-pictures check ci-flow views clean FORCE
+
+# ------------------------------------------------------------------------------
+# Own checks and sign-off
+# ------------------------------------------------------------------------------
+
+include checks/checks.mk

@@ -1,0 +1,276 @@
+# ==============================================================================
+# checks.mk : the project's own checks and the sign-off run
+# ==============================================================================
+
+CHECKS         := $(BUILD)/checks
+CHECK_CORNERS  := SS TT FF
+TIMING_CORNERS := SS FF
+
+# The checks judge each level's final database and the flow's extracted
+# parasitics of it. Until the flow routes, they take the placed database and
+# say so. CHECK_STAGE=final asks for the final one alone, as the sign-off run
+# does, and the name of another stage (10_cts) takes that stage's database.
+CHECK_STAGE ?= newest
+
+final_odb  := 13_final.odb
+final_def  := final.def
+placed_odb := 7_detail_place.odb
+placed_def := 7_detail_place.def
+
+# CHECK_STAGE_bma_top and CHECK_STAGE_bma_port set one level alone.
+check_stage = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+
+check_database = $(if $(filter final,$(call check_stage,$(1))),$(BUILD)/$(1)/$(final_$(2)),$(if \
+  $(filter newest,$(call check_stage,$(1))),$(firstword $(wildcard $(BUILD)/$(1)/$(final_$(2))) \
+  $(BUILD)/$(1)/$(placed_$(2))),$(BUILD)/$(1)/$(call check_stage,$(1)).$(2)))
+
+check_macro_libs = $(if $(filter bma_top,$(1)),$(SRAM_LIBS) $(BUILD)/bma_port/bma_port_$(2).lib)
+
+# Each database has its own export folder, so a netlist of the placed
+# database is never taken for the final one.
+check_export = $(CHECKS)/$(1)/export_$(basename $(notdir $(call check_database,$(1),odb)))
+
+# A loop step adds its name to the failures and goes on, so that every
+# figure is reported. The step fails at the end if any one did.
+define check_result
+echo "$(1) failed, see $(2)"; grep -qE '^(PASS|FAIL) ' $(2) || tail -n 5 $(2); failed="$$failed $(1)"
+endef
+
+check_exit = if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Netlist and parasitics of each level
+# ------------------------------------------------------------------------------
+
+# The export runs again only when its database is newer. The database is no
+# prerequisite, so that a check never starts a flow stage of its own.
+check-export:
+	@for level in $(LEVELS); do \
+	  case $$level in \
+	    bma_port) database=$(call check_database,bma_port,odb); folder=$(call check_export,bma_port);; \
+	    bma_top) database=$(call check_database,bma_top,odb); folder=$(call check_export,bma_top);; \
+	  esac; \
+	  [ -f $$database ] || { echo "no database $$database"; exit 1; }; \
+	  [ $$folder/netlist.v -nt $$database ] && [ $$folder/netlist.v -nt checks/export.tcl ] && continue; \
+	  mkdir -p $$folder; \
+	  case $$level in bma_port) libs="";; bma_top) libs="$(call check_macro_libs,bma_top,SS)";; esac; \
+	  spef=""; \
+	  [ $$(basename $$database) = $(final_odb) ] && spef=$(BUILD)/$$level/final.spef; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CHECK_LEVEL=$$level CHECK_CORNER=SS \
+	  CHECK_LIBS="$(LIB_FILES_SS)" CHECK_MACRO_LIBS="$$libs" CHECK_OUT=$$folder CHECK_DATABASE=$$database \
+	  CHECK_FLOW_SPEF=$$spef \
+	  $(call check_layout,checks/export.tcl,$$folder/export.log) \
+	    || { tail -n 20 $$folder/export.log; rm -f $$folder/netlist.v; exit 1; }; \
+	  tail -n 1 $$folder/export.log; \
+	done
+
+# ------------------------------------------------------------------------------
+# 1. Clock trees
+# ------------------------------------------------------------------------------
+
+# The partition runs first at each corner and mode, because the top adds the
+# partition's own clk_core insertion to each partition pin.
+check-clock-tree: check-export
+	@mkdir -p $(CHECKS)/clock_tree/bma_port $(CHECKS)/clock_tree/bma_top
+	@failed=""; \
+	for corner in $(CHECK_CORNERS); do \
+	  for mode in $(MODES); do \
+	    for level in $(LEVELS); do \
+	      case $$corner in \
+	        SS) libs="$(LIB_FILES_SS)" ;; TT) libs="$(LIB_FILES_TT)" ;; FF) libs="$(LIB_FILES_FF)" ;; \
+	      esac; \
+	      macros=""; \
+	      if [ $$level = bma_top ]; then macros="$(SRAM_LIBS) $(BUILD)/bma_port/bma_port_$$corner.lib"; fi; \
+	      case $$level in \
+	        bma_port) database=$(call check_database,bma_port,odb); export=$(call check_export,bma_port);; \
+	        bma_top) database=$(call check_database,bma_top,odb); export=$(call check_export,bma_top);; \
+	      esac; \
+	      log=$(CHECKS)/clock_tree/$$level/$${corner}_$$mode.log; \
+	      PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CHECK_LEVEL=$$level CHECK_CORNER=$$corner \
+	      CHECK_LIBS="$$libs" CHECK_MACRO_LIBS="$$macros" CHECK_MODE=$$mode \
+	      CHECK_DATABASE=$$database CHECK_OUT=$(CHECKS)/clock_tree/$$level \
+	      CHECK_SPEF=$$export/parasitics.spef \
+	      CHECK_PARTITION_FIGURES=$(CHECKS)/clock_tree/bma_port/$${corner}_$$mode.tsv \
+	      $(call check_layout,checks/clock_tree.tcl,$$log) \
+	        || { $(call check_result,clock_tree_$${level}_$${corner}_$$mode,$$log); }; \
+	      grep -E '^(PASS|FAIL) ' $$log | sed "s/^/$$level $$corner $$mode  /"; \
+	    done; \
+	  done; \
+	done; \
+	$(check_exit)
+
+# ------------------------------------------------------------------------------
+# 2. Flat timing across the hierarchy
+# ------------------------------------------------------------------------------
+
+check-flat-timing: check-export
+	@mkdir -p $(CHECKS)/flat_timing
+	@clocks=$(if $(filter $(final_odb),$(notdir $(call check_database,bma_top,odb))),propagated,ideal); \
+	failed=""; \
+	for mode in $(MODES); do \
+	  $(PYTHON) checks/flat_constraints.py $$mode $(CHECKS)/flat_timing/$$mode.sdc \
+	    || { failed="$$failed constraints_$$mode"; continue; }; \
+	  for corner in $(TIMING_CORNERS); do \
+	    case $$corner in SS) libs="$(LIB_FILES_SS)" ;; FF) libs="$(LIB_FILES_FF)" ;; esac; \
+	    log=$(CHECKS)/flat_timing/$${corner}_$$mode.log; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CHECK_LEVEL=bma_top CHECK_CORNER=$$corner \
+	    CHECK_LIBS="$$libs" CHECK_MACRO_LIBS="$(SRAM_LIBS)" CHECK_MODE=$$mode \
+	    CHECK_TOP_EXPORT=$(call check_export,bma_top) CHECK_PARTITION_EXPORT=$(call check_export,bma_port) \
+	    CHECK_FLAT_SDC=$(CHECKS)/flat_timing/$$mode.sdc CHECK_CLOCKS=$$clocks \
+	    CHECK_OUT=$(CHECKS)/flat_timing \
+	    $(call check_layout,checks/flat_timing.tcl,$$log) \
+	      || { $(call check_result,flat_timing_$${corner}_$$mode,$$log); }; \
+	    grep -E '^(PASS|FAIL) ' $$log | sed "s/^/$$corner  /"; \
+	  done; \
+	done; \
+	$(check_exit)
+
+# ------------------------------------------------------------------------------
+# 3. Threshold mix, utilization and channels
+# ------------------------------------------------------------------------------
+
+check-layout:
+	@mkdir -p $(CHECKS)/layout
+	@failed=""; \
+	$(PYTHON) checks/layout_figures.py bma_port $(call check_database,bma_port,def) \
+	  --build $(BUILD)/bma_port > $(CHECKS)/layout/bma_port.txt || failed="$$failed bma_port"; \
+	cat $(CHECKS)/layout/bma_port.txt; \
+	$(PYTHON) checks/layout_figures.py bma_top $(call check_database,bma_top,def) \
+	  --build $(BUILD)/bma_top --partition-lef $(BUILD)/bma_port/bma_port.lef \
+	  > $(CHECKS)/layout/bma_top.txt || failed="$$failed bma_top"; \
+	cat $(CHECKS)/layout/bma_top.txt; \
+	$(check_exit)
+
+# ------------------------------------------------------------------------------
+# 4. Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+check-scan: check-export
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  case $$level in bma_port) netlist=$(call check_export,bma_port)/netlist.v;; \
+	    bma_top) netlist=$(call check_export,bma_top)/netlist.v;; esac; \
+	  build=$(CHECKS)/scan/$$level; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/scan_shift.py $$level $$netlist \
+	    --stitch-report $(BUILD)/$$level/reports/6_scan_stitch.txt \
+	    --partition-netlist $(call check_export,bma_port)/netlist.v --build $$build \
+	    || { failed="$$failed $$level"; continue; }; \
+	  log=$$build/simulation.log; \
+	  $(call check_simulate,$$build/files.f,scan_shift_tb,,$$log) \
+	    && grep -q '^SCAN PASS all' $$log \
+	    || { $(call check_result,scan_$$level,$$log); }; \
+	  grep '^SCAN' $$log; \
+	done; \
+	$(check_exit)
+
+# ------------------------------------------------------------------------------
+# 5. Control outputs after reset, four states
+# ------------------------------------------------------------------------------
+
+# The top runs with the partitions' synthesized netlists in place of their
+# black boxes, and with the SRAM models of macros/.
+reset_x_files_bma_port := $(BUILD)/bma_port/1_synth.v
+reset_x_files_bma_top  := macros/fakeram7_128x64.sv macros/fakeram7_64x256.sv \
+  $(BUILD)/bma_port/1_synth.v $(BUILD)/bma_top/1_synth.v
+reset_x_define_bma_top := -DRESET_TOP
+
+check-reset-x:
+	@mkdir -p $(CHECKS)/reset_x
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) tests/asap7_lvt_cells.py $(CHECKS)/reset_x/cells.v > /dev/null
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  case $$level in bma_port) files="$(reset_x_files_bma_port)"; define="";; \
+	    bma_top) files="$(reset_x_files_bma_top)"; define="$(reset_x_define_bma_top)";; esac; \
+	  list=$(CHECKS)/reset_x/$$level.f; \
+	  for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do echo "-v $$model"; done > $$list; \
+	  printf '%s\n' $(CHECKS)/reset_x/cells.v $$files checks/reset_x_tb.sv >> $$list; \
+	  for rate in 0 1; do \
+	    log=$(CHECKS)/reset_x/$${level}_rate$$rate.log; \
+	    $(call check_simulate,$$list,reset_x_tb,$$define +rate_sel=$$rate,$$log) \
+	      && grep -q '^RESET PASS' $$log \
+	      || { $(call check_result,reset_x_$${level}_rate$$rate,$$log); continue; }; \
+	    echo "$$level rate_sel $$rate: $$(grep '^RESET PASS' $$log)"; \
+	  done; \
+	done; \
+	$(check_exit)
+
+# ------------------------------------------------------------------------------
+# 6. Equivalence of the last netlist and the RTL
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE_WALL_S ?= 5400
+
+check_blackboxes_bma_top := bma_port
+
+define check_equivalence_rules
+check-equivalence-$(1): check-export
+	@rm -rf $(CHECKS)/equivalence/$(1)
+	@mkdir -p $(CHECKS)/equivalence/$(1)/in
+	@$$(call check_reference,$(1),$(LIB_FILES_SS) $(SRAM_LIBS),$(check_blackboxes_$(1)),\
+	  $(CHECKS)/equivalence/$(1)/in/ref.v,$($(1)_RTL),$(CHECKS)/equivalence/$(1)/reference.log) \
+	  || { tail -n 20 $(CHECKS)/equivalence/$(1)/reference.log; exit 1; }
+	@$(PYTHON) checks/equivalence_inputs.py $(1) $(call check_export,$(1))/netlist.v \
+	  --stages $(BUILD)/$(1)/1_synth_stages --work $(CHECKS)/equivalence/$(1) \
+	  --lib $(LIB_FILES_SS) $(SRAM_LIBS) --wall $(EQUIVALENCE_WALL_S) --threads $(CHECK_THREADS)
+	@start=$$$$(date +%s); \
+	$$(call check_prove,$(CHECKS)/equivalence/$(1),prove.log); code=$$$$?; \
+	echo "equivalence $(1): exit $$$$code in $$$$(( $$$$(date +%s) - start )) s"; \
+	tail -n 3 $(CHECKS)/equivalence/$(1)/prove.log; \
+	[ $$$$code -eq 0 ]
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_equivalence_rules,$(level))))
+
+check-equivalence:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-equivalence-$$level || failed="$$failed $$level"; \
+	done; \
+	$(check_exit)
+
+# ------------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------------
+
+CHECK_TARGETS := check-clock-tree check-flat-timing check-layout check-scan check-reset-x check-equivalence
+
+# Every check runs whatever the others give, and the target fails if one did.
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  echo "== $$target"; \
+	  start=$$(date +%s); \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
+	  echo "== $$target took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	$(check_exit)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels are built to their final views first. The sign-off command then
+# runs whole on each level, one at a time, the partition first, and every own
+# check follows on the final databases. Only SIGNOFF PASS at both levels and
+# every check passing make this target pass.
+SIGNOFF_OUT  := $(BUILD)/signoff-make
+SIGNOFF_JOBS ?= 4
+
+# The verdicts are kept in a file between the steps, so that the sign-off
+# runs stay out of the recipe line that calls make again.
+signoff: final views $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	@mkdir -p $(SIGNOFF_OUT)
+	@: > $(SIGNOFF_OUT)/failed.txt
+	@for level in $(LEVELS); do \
+	  log=$(SIGNOFF_OUT)/$$level.log; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level > $$log 2>&1; \
+	  verdict=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
+	  echo "$$level: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || echo "signoff_$$level" >> $(SIGNOFF_OUT)/failed.txt; \
+	done
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_STAGE=final || echo checks >> $(SIGNOFF_OUT)/failed.txt
+	@failed="$$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed.txt)"; \
+	if [ -n "$$failed" ]; then echo "FAILED: $$failed"; exit 1; fi
+
+.PHONY: check-export check-clock-tree check-flat-timing check-layout check-scan check-reset-x \
+  check-equivalence $(foreach level,$(LEVELS),check-equivalence-$(level)) checks signoff

@@ -1,0 +1,78 @@
+# ==============================================================================
+# flat_timing.tcl : setup and hold across the hierarchy
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set mode $::env(CHECK_MODE)
+set top_dir $::env(CHECK_TOP_EXPORT)
+set partition_dir $::env(CHECK_PARTITION_EXPORT)
+
+# The partition's timing view is left out, so that each partition instance
+# is linked to its own netlist.
+read_corner_liberty
+read_verilog $partition_dir/netlist.v
+read_verilog $top_dir/netlist.v
+link_design bma_top
+
+set partitions [get_cells -quiet -filter "ref_name == bma_port" *]
+if {[llength $partitions] != 4} {
+  error "found [llength $partitions] partition instances, 4 expected"
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+set top_parasitics [load_parasitics $top_dir/parasitics.spef]
+foreach inst $partitions {
+  set partition_parasitics [load_parasitics $partition_dir/parasitics.spef [get_full_name $inst]]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Clocks are propagated once the trees are built, and ideal before. The port
+# budgets then refer to the mean arrival at the port registers, which the
+# constraints find only when told before they are read that a tree is built.
+set ::clock_tree_built [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
+read_sdc $::env(CHECK_FLAT_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------------------------
+
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns  [worst_slack -min]
+set hold_tns  [total_negative_slack -min]
+
+foreach value [list $setup_wns $hold_wns] {
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    error "no slack found in mode $mode at $corner"
+  }
+}
+
+set report $out_dir/${corner}_${mode}_paths.txt
+report_checks -path_delay max -group_path_count 10 -format end > $report
+report_checks -path_delay max -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay min -digits 1 >> $report
+check_setup -verbose > $out_dir/${corner}_${mode}_setup_check.txt
+
+set clocks $::env(CHECK_CLOCKS)
+set handle [open $out_dir/${corner}_$mode.txt w]
+puts $handle [format "%-12s %-2s %-10s setup_wns_ps %9.1f setup_tns_ps %12.1f hold_wns_ps %9.1f hold_tns_ps %12.1f" \
+  $mode $corner $clocks $setup_wns $setup_tns $hold_wns $hold_tns]
+close $handle
+
+puts "flat_timing $mode $corner: [llength $partitions] partitions, $clocks clocks"
+puts "top parasitics $top_parasitics, partition parasitics $partition_parasitics"
+verdict_at_least "setup WNS $mode" $setup_wns 0.0 "TNS [format %.1f $setup_tns] ps"
+verdict_at_least "hold WNS $mode"  $hold_wns  0.0 "TNS [format %.1f $hold_tns] ps"
+
+finish flat_timing
