@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -21,15 +22,19 @@ import partition
 SUBCARRIERS    = 16
 WINDOW_SAMPLES = 128
 LEAD_SAMPLES   = 32
-DATASETS       = 16
-INDEX_WORDS    = 48
+DATASETS       = 18
+INDEX_WORDS    = 80
+INDEX_KIND     = 16
+INDEX_CUT      = 48
 
 KIND_NORMAL    = 0
 KIND_OFFSET    = 1
 KIND_EARLY     = 2
 KIND_THRESHOLD = 3
+KIND_EDGE      = 4
 
-KINDS = [KIND_NORMAL] * 8 + [KIND_OFFSET] * 3 + [KIND_EARLY] * 2 + [KIND_THRESHOLD] * 3
+KINDS = ([KIND_NORMAL] * 8 + [KIND_OFFSET] * 3 + [KIND_EARLY] * 2 + [KIND_THRESHOLD] * 3
+         + [KIND_EDGE] * 2)
 
 OFFSETS = (0.0, 0.5, -0.5, 0.95, -0.95, 0.25, -0.25, 0.75,
            -0.75, 0.9, -0.9, 0.1, -0.1, 0.6, -0.6, 0.0)
@@ -99,6 +104,120 @@ def make_dataset(kind, corr_len, rng):
     return samples, starts
 
 
+# -----------------------------------------------------------------------------
+# Threshold edge
+# -----------------------------------------------------------------------------
+
+# At the default threshold T (4.4) a peak passes when 16 M >= T E. An edge peak
+# meets it with equality, and a peak under it misses by two steps of E, so a rise
+# of E by one or a fall by two flips one of the two.
+EDGE_NOISE = 2
+
+
+def edge_balance(metric_value, energy_value, threshold):
+    return 16 * metric_value - threshold * energy_value
+
+
+def edge_taps(corr_len, below, rng):
+    """Symbol-spaced taps, oldest first, whose peak lies on or just under the edge.
+
+    X-pol follows the preamble with amplitudes a (I) and b (Q). Y-pol is
+    orthogonal to each half of the X-pol preamble, so it adds energy and no
+    metric. With h = CORR_LEN / 2 and T = 4 h, the balance 16 M - T E is then
+    4 h (6 h (a^2 + b^2) - sum(Y^2)), and the Y-pol values make it 0 on the
+    edge or -8 h under it, the smallest step, because every orthogonal vector
+    has an even sum of squares.
+    """
+    half = corr_len // 2
+    pattern = partition.PREAMBLE_HALF_X[half]
+    for attempt in range(100000):
+        a = rng.randrange(6, 20)
+        b = rng.randrange(0, 12)
+        target = 6 * half * (a * a + b * b) + (2 if below else 0)
+        # Sum of squares of the Y-pol values over both halves and both parts
+        parts = []
+        total = 0
+        for part in range(3):
+            vector = orthogonal_vector(pattern, rng, 24)
+            parts.append(vector)
+            total += sum(v * v for v in vector)
+        rest = target - total
+        vector = orthogonal_with_energy(pattern, rest, rng)
+        if vector is None:
+            continue
+        parts.append(vector)
+        rng.shuffle(parts)
+        taps = []
+        for m in range(corr_len):
+            h, j = divmod(m, half)
+            taps.append((pattern[j] * a, pattern[j] * b, parts[2 * h][j], parts[2 * h + 1][j]))
+        powers = [sum(v * v for v in tap) for tap in taps]
+        if any(2 * sum((p >> bit) & 1 for p in powers) == corr_len for bit in range(2, 11)):
+            continue
+        return taps
+    raise SystemExit("no edge taps found")
+
+
+def orthogonal_vector(pattern, rng, limit):
+    """Integer vector with zero correlation to the half pattern."""
+    while True:
+        vector = [rng.randrange(-limit, limit + 1) for _ in pattern[:-1]]
+        last = -sum(p * v for p, v in zip(pattern, vector)) * pattern[-1]
+        if abs(last) <= 127:
+            return vector + [last]
+
+
+ORTHOGONAL = {}
+
+
+def orthogonal_with_energy(pattern, energy_value, rng):
+    """An orthogonal vector whose squares sum to the given energy.
+
+    Only its last three values are used, so the table stays small at every
+    CORR_LEN.
+    """
+    if energy_value < 0:
+        return None
+    key = tuple(pattern)
+    if key not in ORTHOGONAL:
+        table = {}
+        tail = pattern[-3:]
+        for head in itertools.product(range(-60, 61), repeat=2):
+            last = -(tail[0] * head[0] + tail[1] * head[1]) * tail[2]
+            if abs(last) <= 127:
+                vector = [0] * (len(pattern) - 3) + list(head) + [last]
+                table.setdefault(sum(v * v for v in vector), []).append(vector)
+        ORTHOGONAL[key] = table
+    choices = ORTHOGONAL[key].get(energy_value)
+    return list(rng.choice(choices)) if choices else None
+
+
+def make_edge_dataset(number, corr_len, rng):
+    """Even subcarriers on the edge and odd ones just under it, or the reverse."""
+    threshold = partition.default_threshold(corr_len)
+    length = LEAD_SAMPLES + WINDOW_SAMPLES
+    samples = [[tuple(rng.randrange(-EDGE_NOISE, EDGE_NOISE + 1) for _ in range(4))
+                for _ in range(SUBCARRIERS)] for _ in range(length)]
+    background = [list(sample) for sample in samples]
+    for k in range(SUBCARRIERS):
+        below = (k + number) % 2 == 1
+        for attempt in range(500):
+            for n in range(length):
+                samples[n][k] = background[n][k]
+            peak = rng.randrange(2 * corr_len + 8, WINDOW_SAMPLES - 8)
+            for m, tap in enumerate(edge_taps(corr_len, below, rng)):
+                samples[LEAD_SAMPLES + peak - 2 * (corr_len - 1 - m)][k] = tap
+            detected, index, _ = partition.detect_window(samples, LEAD_SAMPLES, corr_len, threshold)[k]
+            n = LEAD_SAMPLES + peak
+            balance = edge_balance(partition.metric(samples, n, k, corr_len),
+                                   partition.energy(samples, n, k, corr_len), threshold)
+            if detected != below and index == peak and balance == (-4 * corr_len if below else 0):
+                break
+        else:
+            raise SystemExit("subcarrier %d of edge dataset %d: no peak on its own" % (k, number))
+    return samples
+
+
 def expected(samples, corr_len, threshold, mu0, lambda_shift):
     """Trailer detection fields and the 16 estimate words, with tag 0 and index k."""
     detection = partition.detect_window(samples, LEAD_SAMPLES, corr_len, threshold)
@@ -164,7 +283,20 @@ def main():
     trailers_out = []
     words_out = []
     cut_masks = []
+    edge_rng = random.Random(args.seed + 1)
     for number, kind in enumerate(KINDS):
+        if kind == KIND_EDGE:
+            samples = make_edge_dataset(number, args.corr_len, edge_rng)
+            results = [expected(samples, args.corr_len, t, mu0, lambda_shift) for t in thresholds(args.corr_len)]
+            samples_out.extend(partition.pack_sample(s) for s in samples)
+            cut_masks.append(0)
+            for trailer, words, _ in results:
+                trailers_out.append(trailer & ((1 << 128) - 1))
+                words_out.extend(words)
+            print("dataset %2d kind %d: detected %s of 16 at thresholds %s, on and under the edge"
+                  % (number, kind, [sum(d[0] for d in r[2]) for r in results],
+                     ", ".join("0x%02x" % t for t in thresholds(args.corr_len))))
+            continue
         for attempt in range(50):
             samples, starts = make_dataset(kind, args.corr_len, rng)
             results = [expected(samples, args.corr_len, t, mu0, lambda_shift) for t in thresholds(args.corr_len)]
@@ -193,8 +325,8 @@ def main():
     for t, value in enumerate(thresholds(args.corr_len)):
         index[8 + t] = value
     for d, kind in enumerate(KINDS):
-        index[16 + d] = kind
-        index[32 + d] = cut_masks[d]
+        index[INDEX_KIND + d] = kind
+        index[INDEX_CUT + d] = cut_masks[d]
 
     os.makedirs(args.out, exist_ok=True)
     write_lines(os.path.join(args.out, "index.hex"), 32, index)

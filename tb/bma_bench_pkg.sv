@@ -15,7 +15,7 @@ package bma_bench_pkg;
   localparam int WINDOW_SAMPLES  = 128;
   localparam int LEAD_SAMPLES    = 32;
   localparam int DATASET_WORDS   = LEAD_SAMPLES + WINDOW_SAMPLES;
-  localparam int DATASETS        = 16;
+  localparam int DATASETS        = 18;
   localparam int THRESHOLDS      = 2;
   localparam int SLOT_CYCLES     = 256;
   localparam int ROUND_CYCLES    = 64 * SLOT_CYCLES;
@@ -38,14 +38,15 @@ package bma_bench_pkg;
   localparam int INDEX_LAMBDA_SHIFT = 4;
   localparam int INDEX_THRESHOLD    = 8;
   localparam int INDEX_KIND         = 16;
-  localparam int INDEX_CUT          = 32;
-  localparam int INDEX_WORDS        = 48;
+  localparam int INDEX_CUT          = 48;
+  localparam int INDEX_WORDS        = 80;
 
   // Dataset kinds
   localparam int KIND_NORMAL    = 0;
   localparam int KIND_OFFSET    = 1;
   localparam int KIND_EARLY     = 2;
   localparam int KIND_THRESHOLD = 3;
+  localparam int KIND_EDGE      = 4;
 
   // Stat event counters on the ring
   localparam int EVENT_CAPTURED  = 0;

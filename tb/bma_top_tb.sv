@@ -453,8 +453,22 @@ module bma_top_tb;
   int          sched_stall_cycles;
   int          sched_accepted;
 
+  bit  burst_watch;
+  real burst_first_accept [PORTS];
+  real burst_last_accept  [PORTS];
+  int  burst_accepted     [PORTS];
+
   always @(posedge clk_core) begin
     if (sched_valid && sched_ready) begin
+      if (burst_watch) begin
+        int port;
+        port = sched_queue[0][49:48];
+        if (burst_accepted[port] == 0) begin
+          burst_first_accept[port] = now();
+        end
+        burst_last_accept[port] = now();
+        burst_accepted[port]++;
+      end
       void'(sched_queue.pop_front());
       sched_accepted++;
     end else if (sched_valid) begin
@@ -1107,6 +1121,9 @@ module bma_top_tb;
   logic [63:0]   bus_seed;
 
   always @(posedge clk_core) begin
+    if (scan_mode) begin
+      bus_edges = 0;
+    end
     if (bus_edges >= 3) begin
       bus_checks++;
       if (bus_out !== bus_history[2]) begin
@@ -1205,6 +1222,7 @@ module bma_top_tb;
       "workload": begin
         ready_percent = 80;
         watchdog_us = 40.0;
+        valid_percent[2] = 95;
       end
       "resets":   watchdog_us = 30.0;
       "transfer": watchdog_us = 20.0;
@@ -1248,13 +1266,16 @@ module bma_top_tb;
   // ===========================================================================
 
   // Keep every port busy: each window opens as soon as its port holds a credit
+  // The first two windows of a port at the default threshold hold the edge datasets
   task automatic keep_ports_busy(int last_round, int kind, int threshold [PORTS], int first_choice);
     bit  active [PORTS];
+    int  planned [PORTS];
     int  choice;
     int  id;
     choice = first_choice;
     for (int p = 0; p < PORTS; p++) begin
       active[p] = 1'b1;
+      planned[p] = 0;
     end
     forever begin
       int  port;
@@ -1277,18 +1298,26 @@ module bma_top_tb;
         active[port] = 1'b0;
         continue;
       end
-      plan_at(port, open_time, pick_dataset(kind, choice), threshold[port], id);
-      choice++;
+      if (threshold[port] == 0 && planned[port] < 2) begin
+        plan_at(port, open_time, pick_dataset(KIND_EDGE, planned[port]), 0, id);
+      end else begin
+        plan_at(port, open_time, pick_dataset(kind, choice), threshold[port], id);
+        choice++;
+      end
+      planned[port]++;
     end
   endtask
 
+  // Each register is read twice, because a read must leave it as it was
   task automatic check_identity();
     ring_expect(8'h00, 16'hB3A1, "identity");
     for (int p = 0; p < PORTS; p++) begin
       ring_expect(8'(8'h04 + p), 16'(threshold_value[0]), "threshold default");
     end
-    ring_expect(8'h08, 16'(default_mu0), "step default");
-    ring_expect(8'h09, 16'(default_lambda_shift), "forgetting default");
+    for (int repeat_read = 0; repeat_read < 2; repeat_read++) begin
+      ring_expect(8'h08, 16'(default_mu0), "step default");
+      ring_expect(8'h09, 16'(default_lambda_shift), "forgetting default");
+    end
   endtask
 
   task automatic read_latency(output int latency);
@@ -1311,10 +1340,10 @@ module bma_top_tb;
 
     check_identity();
 
-    // Ports 2 and 3 detect at the higher threshold, where flags depend on the ratio
-    ring_write(8'h06, 16'(threshold_value[1]));
+    // Ports 1 and 3 detect at the higher threshold, where flags depend on the ratio
+    ring_write(8'h05, 16'(threshold_value[1]));
     ring_write(8'h07, 16'(threshold_value[1]));
-    keep_ports_busy(2, KIND_BURSTS, '{0, 0, 1, 1}, 0);
+    keep_ports_busy(2, KIND_BURSTS, '{0, 1, 0, 1}, 0);
     wait_bursts(3);
     check_windows("workload");
 
@@ -1485,6 +1514,44 @@ module bma_top_tb;
     end
     wait_until(window_done_high[id] + cycles(EVENT_MARGIN));
     check_counters("all resets");
+    scan_start();
+  endtask
+
+  // In scan mode every domain runs on clk_scan, the port domains included, so
+  // sched_ready rises only once each port has left reset on its scan clock
+  task automatic scan_start();
+    real released;
+    real ready_time;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rst_port_n[p] = 1'b0;
+    end
+    #(RING_RESET_NS);
+    scan_mode = 1'b1;
+    #(2.0 * scan_period);
+    rst_ring_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      rst_port_n[p] = 1'b1;
+    end
+    rst_core_n = 1'b1;
+    released = now();
+    ready_time = -1.0;
+    while (now() < released + 60.0 * scan_period) begin
+      @(posedge clk_core);
+      if (ready_time < 0.0 && sched_ready === 1'b1) begin
+        ready_time = now();
+      end
+    end
+    if (ready_time < 0.0) begin
+      fail("scan mode: sched_ready stays low, a port domain has no clock");
+    end else if (ready_time < released + 10.0 * scan_period) begin
+      fail($sformatf("scan mode: sched_ready rose %0.1f ns after the release, before the port domains on clk_scan",
+                     ready_time - released));
+    end
+    if (est_valid !== 1'b0) begin
+      fail("scan mode: est_valid is high with no round finished");
+    end
   endtask
 
   // Every reset asserted in one instant, each held for its minimum length
@@ -1627,6 +1694,53 @@ module bma_top_tb;
     check_windows("schedule");
     wait_cycles(400);
     check_counters("schedule");
+    late_burst();
+  endtask
+
+  // Late entries for every port in turn, faster than the toggles can leave, so each
+  // pending count stops at its limit of 255. From the first late drop a toggle leaves
+  // every 32 port cycles, so a port counts 255 plus those sent while entries arrive.
+  task automatic late_burst();
+    localparam int ENTRIES = 400;
+    localparam int SLACK   = 24;
+    logic [15:0] count_before [PORTS];
+    logic [15:0] count_after;
+
+    for (int p = 0; p < PORTS; p++) begin
+      ring_read(8'(8'h18 + p), count_before[p]);
+      burst_accepted[p] = 0;
+    end
+    burst_watch = 1'b1;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send_entry(schedule_entry(sample_count[p] - 32'd1000 - 32'(i), 16'(i), 2'(p)));
+      end
+    end
+    while (sched_queue.size() > 0) begin
+      @(posedge clk_core);
+    end
+    burst_watch = 1'b0;
+    wait_cycles(64);
+    wait_until(now() + port_period(0) * 32.0 * 260.0 + cycles(EVENT_MARGIN));
+
+    for (int p = 0; p < PORTS; p++) begin
+      real span;
+      int  sent_low;
+      int  sent_high;
+      int  count;
+      span = burst_last_accept[p] - burst_first_accept[p];
+      sent_low = $rtoi((span - cycles(SLACK)) / (32.0 * port_period(p)));
+      sent_high = $rtoi((span + cycles(SLACK)) / (32.0 * port_period(p))) + 2;
+      ring_read(8'(8'h18 + p), count_after);
+      count = int'(16'(count_after - count_before[p]));
+      if (burst_accepted[p] != ENTRIES || 255 + sent_high >= ENTRIES) begin
+        fail($sformatf("bench: late burst on port %0d took %0d entries and cannot reach the pending limit",
+                       p, burst_accepted[p]));
+      end else if (count < 254 + sent_low || count > 255 + sent_high) begin
+        fail($sformatf("late burst on port %0d counted %0d late entries of %0d, expected %0d to %0d",
+                       p, count, ENTRIES, 254 + sent_low, 255 + sent_high));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1661,7 +1775,7 @@ module bma_top_tb;
     // Round 0: port 0 completes inside its own slots and waits a round, port 1 just
     // before its first slot, port 2 inside its slots, port 3 at its first slot (either
     // round). Each is followed by a window that finds no credit.
-    plan_at(0, credit_from(0) + cycles(16), pick_dataset(KIND_NORMAL, 0), 0, id);
+    plan_at(0, credit_from(0) + cycles(16), pick_dataset(KIND_EARLY, 1), 0, id);
     plan_at(0, now() + cycles(PLAN_LEAD + 400), pick_dataset(KIND_NORMAL, 1), 0, id);
     plan_done_by(1, slot_time(0, 16) - cycles(EPOCH_MARGIN + 8), pick_dataset(KIND_OFFSET, 0), 0, id);
     plan_at(1, now() + cycles(PLAN_LEAD + 400), pick_dataset(KIND_NORMAL, 2), 0, id);
