@@ -392,3 +392,25 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 include checks/checks.mk
+
+# ------------------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------------------
+
+# The model's self-tests run first, then every generated case is written
+# again and compared with the committed one, so stale cases fail here.
+MODEL_OUT := $(BUILD)/model
+
+model:
+	@rm -rf $(MODEL_OUT) && mkdir -p $(MODEL_OUT)
+	$(PYTHON) model/estimator.py selftest
+	$(PYTHON) model/estimator.py tables --check
+	$(PYTHON) model/partition.py --offset
+	$(PYTHON) model/partition.py --cases $(MODEL_OUT)/partition > /dev/null
+	$(PYTHON) model/estimator.py cases --out $(MODEL_OUT)/estimator > /dev/null
+	$(PYTHON) model/cases.py --out $(MODEL_OUT)/bench > /dev/null
+	diff -r $(MODEL_OUT)/partition tests/cases/partition
+	diff -r $(MODEL_OUT)/estimator tests/cases/estimator
+	diff -r $(MODEL_OUT)/bench tests/cases/bench
+
+.PHONY: model
