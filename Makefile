@@ -414,3 +414,12 @@ model:
 	diff -r $(MODEL_OUT)/bench tests/cases/bench
 
 .PHONY: model
+
+# ------------------------------------------------------------------------------
+# Unit testbenches
+# ------------------------------------------------------------------------------
+
+units:
+	THREADS=$(THREADS) bash tests/run_units.sh
+
+.PHONY: units

@@ -14,215 +14,266 @@ Findings
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it: ordinary traffic, limits, errors and
 mode changes, and the budgets. A second review of the plan added cases S1 to
-S6, and cases D1 to D9 were found while the specification was written. Each
-finding is given in the following table with its fix and the test or run that
-covers it. Where that test does not exist yet, the entry is marked planned.
+S6, and cases D1 to D10 were found while the specification and the reference
+model were written. Each finding is given in the following table with its fix
+and the tests or runs that cover it. Where a finding is covered only in part,
+or its check has not passed yet, the entry says so.
 
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| ID  | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                     |
-+=====+================================================+==========+==========================================+================================+
-| R1  | Buffer p was released at the end of the slots  | high     | Four buffer states (free, filling, held, | planned: top bench run with    |
-|     | of port p whether or not it had been taken. A  |          | taken). Only a taken buffer is released  | windows completing in every    |
-|     | window opening at cycle 1,000 of a round was   |          | and only then is a new credit granted.   | phase of a round, asserting    |
-|     | released unread at cycle 4,096, and one still  |          | Service within 20,480 cycles of the      | that no buffer is read and     |
-|     | filling then got its credit back, so the next  |          | trailer is specified.                    | written in one cycle           |
-|     | window wrote buffer 0 while the estimator read |          |                                          |                                |
-|     | it.                                            |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R2  | A correlation coherent over both identical     | medium   | Each half is correlated separately and   | model offset sweep and the     |
-|     | halves reaches 2 cos(phi/2) times one half. At |          | the squared magnitudes are summed, so    | partition unit testbench case  |
-|     | 35 MHz and CORR_LEN = 16 the true peak was     |          | the true peak is twice the side peak     | offset_range at 0, 50% and 95% |
-|     | 0.64 times the side peak, and the index landed |          | over an offset below fs/(2 CORR_LEN).    | of the range, both signs. The  |
-|     | 16 samples off.                                |          | That range is specified.                 | sweep leaves a weakness,       |
-|     |                                                |          |                                          | listed as D8                   |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R3  | The credit return was a 709 ps pulse, which    | medium   | The credit is a toggle (win_grant),      | planned: partition bench run   |
-|     | holds no clk_ph rising edge in 25% of cases.   |          | synchronized and edge-detected in the    | in func_reduced with many      |
-|     | One lost return stopped the port for good.     |          | port domain.                             | windows per port, counting     |
-|     |                                                |          |                                          | every grant                    |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R4  | Pulsing rst_port1_n at cycle 5,000, inside the | high     | The top owns the buffer state. A         | planned: top bench run         |
-|     | slots of port 1, set buffer 1 free and         |          | partition reset drops only a filling     | resetting each port in each    |
-|     | restored the credit. The next window wrote     |          | window, held and taken buffers keep      | buffer state                   |
-|     | buffer 10 while slot 21 read it.               |          | their state, and the partition leaves    |                                |
-|     |                                                |          | reset with no credit.                    |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R5  | The core reset did not reach the capture       | high     | Core and port resets are bridged into    | planned: top bench run with a  |
-|     | controller. A 20-cycle core reset from word 60 |          | both partition domains, the capture      | core reset in each cycle of a  |
-|     | let words 83 to 127 be stored as samples 0 to  |          | controller abandons an open window, and  | window transfer                |
-|     | 44 and served as fresh.                        |          | win_first marks sample 0 so that the     |                                |
-|     |                                                |          | writer discards words until a window     |                                |
-|     |                                                |          | starts.                                  |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R6  | A port reset that reached one side of the      | high     | A partition reset clears both FIFO       | planned: top bench runs with   |
-|     | schedule FIFO replayed five old entries.       |          | sides, the router discards and counts    | late, early and back-to-back   |
-|     | Holding ready low for a port in reset stalled  |          | entries for a port in reset, and an      | entries, entries for a port in |
-|     | the other ports for 8.6 rounds. The rule 'more |          | entry is late when (count - start) mod   | reset, and a counter wrap      |
-|     | than 2^31 behind' dropped an entry 4,000       |          | 2^32 lies from 1 to 2^31 - 1.            |                                |
-|     | samples ahead and kept one 100 samples behind  |          |                                          |                                |
-|     | for 3 s.                                       |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R7  | Started from all ones with clk_scan idle, the  | high     | The enable stages are non-scan flops     | tests/run_clock_mux.sh: six    |
-|     | scan enable never cleared and clk_pf was never |          | cleared asynchronously by the port       | ordered pairs, old source      |
-|     | passed. A scan_mode change 100 ps into a       |          | reset, the old source runs four of its   | stopped after four cycles,     |
-|     | clk_core high phase gave a 100 ps pulse from a |          | cycles after a select change, and        | start from all ones and at     |
-|     | static mux.                                    |          | scan_mode changes only while every reset | random, BENCH PASS on RTL and  |
-|     |                                                |          | is asserted.                             | on the mux cells of the        |
-|     |                                                |          |                                          | synthesized partition netlist, |
-|     |                                                |          |                                          | in Verilator and the           |
-|     |                                                |          |                                          | simulator. planned: the routed |
-|     |                                                |          |                                          | netlist                        |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R8  | After a port reset the configuration depended  | medium   | Receivers take their last-seen value     | planned: top bench runs with   |
-|     | on whether the number of ring writes was odd   |          | from the synchronized level on leaving   | each reset alone and a ring    |
-|     | or even, and resetting a stat_event sender     |          | reset, the configuration is loaded once  | write before and after it      |
-|     | counted an event that never happened.          |          | after every partition reset, and event   |                                |
-|     |                                                |          | receivers ignore a sender in reset.      |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R9  | At CORR_LEN = 16 the partition needs about     | high     | The outline is 110 x 198 um and the die  | planned: first synthesis cell  |
-|     | 11,950 um2 before growth, which is 72% of the  |          | 498 x 320 um, set from the first         | count and the placement        |
-|     | first outline of 96 x 173 um.                  |          | synthesis area and checked in CI.        | utilization check              |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R10 | An RVT-first choice gave about 387 ps of port  | medium   | LVT is named first, RVT is swapped in on | planned: placed slow-corner    |
-|     | tree insertion against 380 ps, cost 36 ps in   |          | paths with slack, SLVT is kept to 35%    | timing in every mode and the   |
-|     | every flop stage, and left the NLMS loop       |          | for the estimator loop and detector      | Vt-share script                |
-|     | unable to close in four stages.                |          | multipliers, and an iteration interval   |                                |
-|     |                                                |          | of five is the stated fallback.          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | planned: sign-off IR-drop      |
-|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | check at both levels with the  |
-|     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | modelled sources               |
-|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | The peak is searched over every window   | model edge figures (python3    |
-|     | before the start. The delay line still holds   |          | index with the samples from before the   | model/partition.py --edges) at |
-|     | the earlier samples, so a full peak is found   |          | window in the delay line, and the flag   | L = 6 and 16, partition unit   |
-|     | at index 19 and the flag is set. The estimator |          | is set only when the peak passes the     | testbench, case early_preamble |
-|     | reads indices -12 to -1 from addresses 116 to  |          | threshold and lies at index              | (preambles from 30 samples     |
-|     | 127, which hold later burst data, and sends a  |          | 2 CORR_LEN - 1 or later. The true peak   | before the window to index     |
-|     | wrong estimate marked detected. Starting the   |          | of an early preamble then wins over its  | 98), top bench test early      |
-|     | candidates at index 2 CORR_LEN - 1 alone left  |          | side peak. Early bursts flagged at L =   |                                |
-|     | the side peak about CORR_LEN samples later,    |          | 16 fell from 2031 to 204 of 2480, all    |                                |
-|     | which passed the threshold.                    |          | but 4 of them at +-0.95 of the offset    |                                |
-|     |                                                |          | range or with the whole preamble before  |                                |
-|     |                                                |          | the window, where payload is the largest |                                |
-|     |                                                |          | metric. At L = 6 the payload is the      |                                |
-|     |                                                |          | largest metric in most windows, and 855  |                                |
-|     |                                                |          | of 880 stay flagged (open). The start    |                                |
-|     |                                                |          | must lie from 1 to 129 - 2 CORR_LEN      |                                |
-|     |                                                |          | samples before the preamble.             |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S2  | The MAC sends eight entries for port 0, 100 us | high     | sched_ready is low while the holding     | planned: top bench run filling |
-|     | apart, and then one for port 1 that opens in   |          | stage keeps an entry for a port without  | one port and checking that no  |
-|     | 20 us. Port 0 holds six, so either two entries |          | room, and the MAC sends entries in order | entry is lost and the stream   |
-|     | are lost without a count or the port 1 entry   |          | of opening time across all ports.        | stalls                         |
-|     | waits behind them and arrives late.            |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S3  | Write a threshold once, so that cfg_load is 1, | medium   | A ring_alive level reaches every         | planned: top bench runs with   |
-|     | then pulse rst_ring_n alone. The partition     |          | configuration receiver. cfg_load is      | one and with two writes before |
-|     | sees an event and loads the default, but after |          | ignored while it is low, and cfg_data is | a ring reset, reading every    |
-|     | two writes it keeps the old value while the    |          | loaded once when it rises.               | threshold back                 |
-|     | register reads the default. The ports can end  |          |                                          |                                |
-|     | with different thresholds.                     |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S4  | After rst_core_n alone, sched_ready rose while | high     | After a core reset sched_ready stays low | planned: top bench run         |
-|     | win_alive was still low for two or more        |          | until every port has win_alive high or   | offering an entry in the first |
-|     | cycles, so an entry sent in the first cycle    |          | its own reset asserted.                  | cycle after the core reset     |
-|     | was accepted and discarded.                    |          |                                          | ends                           |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S5  | Four overdue entries dropped in consecutive    | medium   | Each source keeps a pending count for    | planned: partition and top     |
-|     | clk_pf cycles toggle one stat_event bit four   |          | each kind and sends toggles at least 32  | bench runs dropping bursts of  |
-|     | times in 2.8 ns, and the 100 MHz ring node     |          | source cycles apart.                     | entries and comparing the      |
-|     | sees no change.                                |          |                                          | counters                       |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S6  | With clk_pf passed, rst_port0_n falls 50 ps    | high     | Each source passes a latch-based clock   | tests/run_clock_mux.sh: reset  |
-|     | after a rising edge, clears the enable at once |          | gate driven by its enable, so an         | asserted in the high and the   |
-|     | and closes the gate while clk_pf is high. The  |          | asynchronous clear takes effect only in  | low phase of each source,      |
-|     | output pulse of about 50 ps reaches 20,000     |          | the low phase.                           | BENCH PASS on RTL and on the   |
-|     | flops.                                         |          |                                          | synthesized partition netlist. |
-|     |                                                |          |                                          | A copy of the mux with AND     |
-|     |                                                |          |                                          | gates in place of the clock    |
-|     |                                                |          |                                          | gates fails it. planned: the   |
-|     |                                                |          |                                          | routed netlist                 |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D1  | Raised as: the 46 um buffer band cannot hold   | low      | The layout of two rows of four is kept.  | planned: floorplan check of    |
-|     | 32 macros of 33.25 x 46.8 um. The              |          | The floorplan sets the keep-out above    | macro legality, keep-outs and  |
-|     | fakeram7_128x64 outline is 16.72 x 21.6 um,    |          | and below the field to 1.4 um or less,   | band heights                   |
-|     | and 33.25 x 46.8 um is the fakeram7_64x256     |          | or grows the band to 47.2 um.            |                                |
-|     | bank. Eight buffers in two rows of four take   |          |                                          |                                |
-|     | 66.9 x 43.2 um, which fits, but leaves 1.4 um  |          |                                          |                                |
-|     | of keep-out north and south of the field,      |          |                                          |                                |
-|     | against the 2 um row halo that the stock flow  |          |                                          |                                |
-|     | sets.                                          |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D2  | The window FIFO write side sees the read       | medium   | The write side has no full check. The    | tests/crossings_unit_tb.sv,    |
-|     | pointer only after its own synchronizer delay. |          | occupancy bound of 6 words in 8 is       | which runs clk_pf 1% faster    |
-|     | With clk_pf 1% fast and ch_valid always high,  |          | derived in the specification and         | than clk_core against the      |
-|     | its view of the occupancy reaches about 10     |          | excludes overflow.                       | overflow assertion of the      |
-|     | words while the true occupancy stays at 6 or   |          |                                          | window FIFO and checks the     |
-|     | less. A write side that held back on a full    |          |                                          | occupancy. planned: its check  |
-|     | flag would drop words of a window.             |          |                                          | tightened from 7 words to the  |
-|     |                                                |          |                                          | bound of 6                     |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | planned: sign-off port budget  |
-|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | and timing checks at both      |
-|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | corners in every mode          |
-|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  |                                |
-|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     |                                |
-|     | least 530 ps. The channelizer inputs, with a   |          | insertion.                               |                                |
-|     | minimum input delay of zero, need about 320 ps |          |                                          |                                |
-|     | of hold delay on 2,052 inputs.                 |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D4  | Port 1 keeps its clock but its channelizer     | medium   | None in hardware, because the block      | planned: top bench run with    |
-|     | stops sending valid samples. Its counter       |          | cannot tell a quiet port from an idle    | ch1_valid held low, then       |
-|     | stops, its head entry never opens or turns     |          | one. The integration notes require that  | rst_port1_n asserted, checking |
-|     | late, its six places fill, and the next entry  |          | a port whose stream or clock stops is    | that the other ports go on     |
-|     | for port 1 stalls the schedule for every port. |          | held in reset, so that the router        |                                |
-|     |                                                |          | discards its entries.                    |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D5  | The banks swap at a round end only if the      | high     | After a core reset the other bank counts | planned: top bench run         |
-|     | streamer has sent all 64 words of the other    |          | as sent, so round 1 follows round 0      | checking that round 1 starts   |
-|     | bank. After a core reset the other bank was    |          | without a gap.                           | 16,384 cycles after round 0    |
-|     | never filled, so a streamer that starts with   |          |                                          | and that the first 64 words    |
-|     | its sent flag clear holds round 1 for ever and |          |                                          | leave                          |
-|     | est_valid never rises.                         |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D6  | stat_event[0] is 1 after an odd number of      | medium   | The ring node treats partition p as in   | planned: top bench runs with   |
-|     | windows and rst_core_n pulses. The partition   |          | reset from the assertion of rst_portp_n  | odd event counts and each      |
-|     | clears stat_event at its next port clock edge, |          | or rst_core_n until win_alive[p] is high | reset alone, comparing the     |
-|     | while win_alive falls at the next clk_core     |          | again.                                   | counters                       |
-|     | edge, which can come later, and a clk_ring     |          |                                          |                                |
-|     | edge between the two counts a window that      |          |                                          |                                |
-|     | never happened. After a port reset the port    |          |                                          |                                |
-|     | clock starts only at the release, so           |          |                                          |                                |
-|     | stat_event clears after the raw reset has      |          |                                          |                                |
-|     | gone, and a view taken from the reset pins     |          |                                          |                                |
-|     | alone counts the change.                       |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D7  | With the latch-based gates of S6, a source     | medium   | A source that is not running must rest   | tests/run_clock_mux.sh on RTL, |
-|     | that stands still high from power-up never     |          | low. The integration notes state the     | start from all ones with       |
-|     | opens its latch, so a latch that powers up set |          | rule, and the clock-mux testbench starts | clk_scan resting low, BENCH    |
-|     | holds the mux output high and no other source  |          | from all ones with clk_scan resting low. | PASS. A source resting high at |
-|     | is passed, whatever the port reset does.       |          |                                          | power-up is not run, because   |
-|     |                                                |          |                                          | the rule excludes it           |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D8  | With payload after the preamble, the payload   | medium   | Open. The specification states the       | model offset sweep (Offset     |
-|     | adds its own correlation. In the model sweep   |          | measured limit of about half the range   | range section of the Partition |
-|     | of 80 bursts for each offset at CORR_LEN = 16, |          | at CORR_LEN = 16.                        | chapter). planned: a bench     |
-|     | the true peak lost to another sample in 4      |          |                                          | case near the edge of the      |
-|     | bursts at +0.5 of the range and in 28 and 24   |          |                                          | range listed as a known miss   |
-|     | bursts at +0.95 and -0.95, so the coarse       |          |                                          |                                |
-|     | timing fails in about a third of bursts near   |          |                                          |                                |
-|     | the edge of the specified range.               |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
-| D9  | The plan counted 20,200 flops in the           | high     | The outline and the die are derived from | planned: first synthesis area  |
-|     | partition. The correlators also keep the Q and |          | the first synthesis area after the swap  | of bma_port and the placement  |
-|     | power histories and two pipeline stages in     |          | to scan flops, as the specification      | utilization check              |
-|     | every multiplier, so the design holds about    |          | states, and CORR_LEN is chosen by the    |                                |
-|     | 36,000 registers at CORR_LEN = 16, 13,100 um2  |          | cell-count rule.                         |                                |
-|     | as scan flops, against 13,500 um2 of cells     |          |                                          |                                |
-|     | that the 110 x 198 um outline holds at 62%.    |          |                                          |                                |
-+-----+------------------------------------------------+----------+------------------------------------------+--------------------------------+
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| ID  | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                                   |
++=====+================================================+==========+==========================================+==============================================+
+| R1  | Buffer p was released at the end of the slots  | high     | Four buffer states (free, filling, held, | Top bench run credit: windows that complete  |
+|     | of port p whether or not it had been taken. A  |          | taken). Only a taken buffer is released  | inside the port's own slots, just before its |
+|     | window opening at cycle 1,000 of a round was   |          | and only then is a new credit granted.   | first slot and at it, each followed by a     |
+|     | released unread at cycle 4,096, and one still  |          | Service within 20,480 cycles of the      | window that must find no credit.             |
+|     | filling then got its credit back, so the next  |          | trailer is specified.                    | tests/top_unit_tb.sv: a released buffer      |
+|     | window wrote buffer 0 while the estimator read |          |                                          | grants again. tests/estimator_tb.sv: reads   |
+|     | it.                                            |          |                                          | come only from the taken buffer of the slot. |
+|     |                                                |          |                                          | A buffer read and written in one cycle is    |
+|     |                                                |          |                                          | not seen at the ports, and shows only as     |
+|     |                                                |          |                                          | estimate words that differ from the model.   |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R2  | A correlation coherent over both identical     | medium   | Each half is correlated separately and   | Model offset sweep, the partition unit case  |
+|     | halves reaches 2 cos(phi/2) times one half. At |          | the squared magnitudes are summed, so    | offset_range (0, +-0.5 and +-0.95 of the     |
+|     | 35 MHz and CORR_LEN = 16 the true peak was     |          | the true peak is twice the side peak     | range, L = 16) and top bench run credit      |
+|     | 0.64 times the side peak, and the index landed |          | over an offset below fs/(2 CORR_LEN).    | (offsets up to +-0.95, L = 6). The benches   |
+|     | 16 samples off.                                |          | That range is specified.                 | compare with the model. The sweep leaves a   |
+|     |                                                |          |                                          | weakness, listed as D8.                      |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R3  | The credit return was a 709 ps pulse, which    | medium   | The credit is a toggle (win_grant),      | Partition bench run reduced: 24 windows on   |
+|     | holds no clk_ph rising edge in 25% of cases.   |          | synchronized and edge-detected in the    | clk_ph, each with its own grant, every one   |
+|     | One lost return stopped the port for good.     |          | port domain.                             | checked. Top bench run credit: ports 2 and 3 |
+|     |                                                |          |                                          | in func_reduced with gaps in the stream.     |
+|     |                                                |          |                                          | tests/crossings_unit_tb.sv: one pulse for    |
+|     |                                                |          |                                          | each grant toggle, and none from a toggle    |
+|     |                                                |          |                                          | just before a port reset.                    |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R4  | Pulsing rst_port1_n at cycle 5,000, inside the | high     | The top owns the buffer state. A         | Top bench run resets: a port reset with the  |
+|     | slots of port 1, set buffer 1 free and         |          | partition reset drops only a filling     | buffer taken, held and filling and with an   |
+|     | restored the credit. The next window wrote     |          | window, held and taken buffers keep      | unused credit, each followed by a window     |
+|     | buffer 10 while slot 21 read it.               |          | their state, and the partition leaves    | whose credit is checked.                     |
+|     |                                                |          | reset with no credit.                    | tests/top_unit_tb.sv: a partition reset      |
+|     |                                                |          |                                          | leaves held and taken buffers alone, and     |
+|     |                                                |          |                                          | win_alive low while filling drops the        |
+|     |                                                |          |                                          | window.                                      |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R5  | The core reset did not reach the capture       | high     | Core and port resets are bridged into    | Top bench run transfer: a core reset at each |
+|     | controller. A 20-cycle core reset from word 60 |          | both partition domains, the capture      | of 200 cycles from the window opening, on    |
+|     | let words 83 to 127 be stored as samples 0 to  |          | controller abandons an open window, and  | all four ports. Partition bench run resets   |
+|     | 44 and served as fresh.                        |          | win_first marks sample 0 so that the     | and the partition unit cases port_reset and  |
+|     |                                                |          | writer discards words until a window     | core_reset: resets in the middle of a        |
+|     |                                                |          | starts.                                  | window. tests/crossings_unit_tb.sv: window   |
+|     |                                                |          |                                          | FIFO reset in mid-window.                    |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R6  | A port reset that reached one side of the      | high     | A partition reset clears both FIFO       | Top bench run schedule: late entries on both |
+|     | schedule FIFO replayed five old entries.       |          | sides, the router discards and counts    | sides of the limit, an early entry, two      |
+|     | Holding ready low for a port in reset stalled  |          | entries for a port in reset, and an      | entries with one start, entries for a port   |
+|     | the other ports for 8.6 rounds. The rule 'more |          | entry is late when (count - start) mod   | in reset discarded and counted, and an entry |
+|     | than 2^31 behind' dropped an entry 4,000       |          | 2^32 lies from 1 to 2^31 - 1.            | exactly 2^31 behind cleared by a port reset. |
+|     | samples ahead and kept one 100 samples behind  |          |                                          | Partition bench run schedule and the         |
+|     | for 3 s.                                       |          |                                          | partition unit case late_and_wrap.           |
+|     |                                                |          |                                          | tests/crossings_unit_tb.sv: schedule FIFO    |
+|     |                                                |          |                                          | with either reset in mid-traffic. The        |
+|     |                                                |          |                                          | counter cannot wrap in a run, so a wrap is   |
+|     |                                                |          |                                          | covered only by start values across 0 and    |
+|     |                                                |          |                                          | 2^31.                                        |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R7  | Started from all ones with clk_scan idle, the  | high     | The enable stages are non-scan flops     | tests/run_clock_mux.sh: six ordered pairs,   |
+|     | scan enable never cleared and clk_pf was never |          | cleared asynchronously by the port       | old source stopped after four cycles, start  |
+|     | passed. A scan_mode change 100 ps into a       |          | reset, the old source runs four of its   | from all ones and at random, BENCH PASS on   |
+|     | clk_core high phase gave a 100 ps pulse from a |          | cycles after a select change, and        | RTL and on the mux cells of the synthesized  |
+|     | static mux.                                    |          | scan_mode changes only while every reset | partition netlist, in Verilator and the      |
+|     |                                                |          | is asserted.                             | simulator. Not run on the routed netlist,    |
+|     |                                                |          |                                          | because tests/extract_clock_mux.py stops at  |
+|     |                                                |          |                                          | the clock buffer that drives the mux input   |
+|     |                                                |          |                                          | (clkbuf_0_clk_pf). The script is not run by  |
+|     |                                                |          |                                          | make or CI.                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R8  | After a port reset the configuration depended  | medium   | Receivers take their last-seen value     | Top bench runs resets (each port reset and   |
+|     | on whether the number of ring writes was odd   |          | from the synchronized level on leaving   | the ring reset alone in mid-traffic,         |
+|     | or even, and resetting a stat_event sender     |          | reset, the configuration is loaded once  | counters compared) and schedule (one and two |
+|     | counted an event that never happened.          |          | after every partition reset, and event   | writes before a ring reset alone, a port     |
+|     |                                                |          | receivers ignore a sender in reset.      | reset after it, a threshold change by ring). |
+|     |                                                |          |                                          | Partition bench run config.                  |
+|     |                                                |          |                                          | tests/crossings_unit_tb.sv: ring reset after |
+|     |                                                |          |                                          | an odd and an even number of writes, and a   |
+|     |                                                |          |                                          | port reset alone reloads from the ring.      |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R9  | At CORR_LEN = 16 the partition needs about     | high     | The outline is 110 x 198 um and the die  | Runs 01 and 02: first synthesis counts,      |
+|     | 11,950 um2 before growth, which is 72% of the  |          | 498 x 320 um, set from the first         | which set CORR_LEN = 6 and the outline.      |
+|     | first outline of 96 x 173 um.                  |          | synthesis area and checked in CI.        | flow/check_floorplan.py in CI (runs 07 and   |
+|     |                                                |          |                                          | 12): outline, aspect and utilization after   |
+|     |                                                |          |                                          | scan swap. check-layout on the first routed  |
+|     |                                                |          |                                          | partition: 63.7% after scan swap.            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R10 | An RVT-first choice gave about 387 ps of port  | medium   | LVT is named first, RVT is swapped in on | check-clock-tree on the first routed         |
+|     | tree insertion against 380 ps, cost 36 ps in   |          | paths with slack, SLVT is kept to 35%    | databases: port tree insertion 225.9 ps and  |
+|     | every flop stage, and left the NLMS loop       |          | for the estimator loop and detector      | skew 40.1 ps at SS. check-layout: SLVT 6.9%  |
+|     | unable to close in four stages.                |          | multipliers, and an iteration interval   | (partition) and 9.9% (top). Run 11: routed   |
+|     |                                                |          | of five is the stated fallback.          | partition setup slack +15.8, +63.4 and       |
+|     |                                                |          |                                          | +140.2 ps in the three modes. Run 12: placed |
+|     |                                                |          |                                          | setup slack met in every mode at both        |
+|     |                                                |          |                                          | levels. Not met yet: check-flat-timing       |
+|     |                                                |          |                                          | misses setup by 8.0 ps at SS in func_full    |
+|     |                                                |          |                                          | and func_reduced (estimate bank to           |
+|     |                                                |          |                                          | u_streamer.est_data).                        |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Not passed yet. The IR-drop check of the     |
+|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | whole sign-off run at both levels is listed  |
+|     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | in signoff/pending, and no run has measured  |
+|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | IR drop.                                     |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | The peak is searched over every window   | Met only in part. Partition bench run early  |
+|     | before the start. The delay line still holds   |          | index with the samples from before the   | (test=early, seed=6) fails and is a listed   |
+|     | the earlier samples, so a full peak is found   |          | window in the delay line, and the flag   | miss in signoff/pending: some preambles cut  |
+|     | at index 19 and the flag is set. The estimator |          | is set only when the peak passes the     | by the window are still flagged. Model edge  |
+|     | reads indices -12 to -1 from addresses 116 to  |          | threshold and lies at index              | figures (python3 model/partition.py --edges, |
+|     | 127, which hold later burst data, and sends a  |          | 2 CORR_LEN - 1 or later. The true peak   | L = 6 and 16). Partition unit cases          |
+|     | wrong estimate marked detected. Starting the   |          | of an early preamble then wins over its  | early_preamble (L = 16, preambles from 30    |
+|     | candidates at index 2 CORR_LEN - 1 alone left  |          | side peak. Early bursts flagged at       | samples before the window to index 98) and   |
+|     | the side peak about CORR_LEN samples later,    |          | L = 16 fell from 2031 to 204 of 2480,    | early_preamble_6. Top bench run credit: cut  |
+|     | which passed the threshold.                    |          | all but 4 of them at +-0.95 of the       | preambles at both thresholds, and peaks      |
+|     |                                                |          | offset range or with the whole preamble  | before index 2 CORR_LEN - 1 that pass the    |
+|     |                                                |          | before the window, where payload is the  | threshold.                                   |
+|     |                                                |          | largest metric. At L = 6 the payload is  |                                              |
+|     |                                                |          | the largest metric in most windows, and  |                                              |
+|     |                                                |          | 855 of 880 stay flagged (open). The      |                                              |
+|     |                                                |          | start must lie from 1 to                 |                                              |
+|     |                                                |          | 129 - 2 CORR_LEN samples before the      |                                              |
+|     |                                                |          | preamble.                                |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| S2  | The MAC sends eight entries for port 0, 100 us | high     | sched_ready is low while the holding     | Top bench run schedule: seven entries for    |
+|     | apart, and then one for port 1 that opens in   |          | stage keeps an entry for a port without  | port 1 fill its path, the entry for port 2   |
+|     | 20 us. Port 0 holds six, so either two entries |          | room, and the MAC sends entries in order | waits behind them, and the stream must stall |
+|     | are lost without a count or the port 1 entry   |          | of opening time across all ports.        | at least 100 cycles with no window lost.     |
+|     | waits behind them and arrives late.            |          |                                          | tests/top_unit_tb.sv: head of line.          |
+|     |                                                |          |                                          | Partition bench run schedule: six entries    |
+|     |                                                |          |                                          | against five places.                         |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| S3  | Write a threshold once, so that cfg_load is 1, | medium   | A ring_alive level reaches every         | Top bench run schedule: one write on port 2  |
+|     | then pulse rst_ring_n alone. The partition     |          | configuration receiver. cfg_load is      | and two on port 3 before a ring reset alone, |
+|     | sees an event and loads the default, but after |          | ignored while it is low, and cfg_data is | then a port reset, with the following        |
+|     | two writes it keeps the old value while the    |          | loaded once when it rises.               | windows compared with the model at the       |
+|     | register reads the default. The ports can end  |          |                                          | default threshold. Partition bench run       |
+|     | with different thresholds.                     |          |                                          | config: ring_alive low and rising.           |
+|     |                                                |          |                                          | tests/crossings_unit_tb.sv: ring reset after |
+|     |                                                |          |                                          | an odd and an even number of writes.         |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| S4  | After rst_core_n alone, sched_ready rose while | high     | After a core reset sched_ready stays low | Top bench run transfer: after each core      |
+|     | win_alive was still low for two or more        |          | until every port has win_alive high or   | reset the entries of the next four windows   |
+|     | cycles, so an entry sent in the first cycle    |          | its own reset asserted.                  | wait in the stream from the first cycle, and |
+|     | was accepted and discarded.                    |          |                                          | none may be discarded. tests/top_unit_tb.sv: |
+|     |                                                |          |                                          | sched_ready low in reset and until every     |
+|     |                                                |          |                                          | port is alive.                               |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| S5  | Four overdue entries dropped in consecutive    | medium   | Each source keeps a pending count for    | Partition bench run schedule: 300 late drops |
+|     | clk_pf cycles toggle one stat_event bit four   |          | each kind and sends toggles at least 32  | back to back against the pending limit of    |
+|     | times in 2.8 ns, and the 100 MHz ring node     |          | source cycles apart.                     | 255. Top bench run schedule: four late       |
+|     | sees no change.                                |          |                                          | entries dropped back to back, three drops    |
+|     |                                                |          |                                          | without credit, router discards, and 400     |
+|     |                                                |          |                                          | late entries for every port, counted over    |
+|     |                                                |          |                                          | the ring. tests/crossings_unit_tb.sv: event  |
+|     |                                                |          |                                          | bursts on every bit and saturation at 255.   |
+|     |                                                |          |                                          | tests/top_unit_tb.sv: five router discards   |
+|     |                                                |          |                                          | in consecutive cycles.                       |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| S6  | With clk_pf passed, rst_port0_n falls 50 ps    | high     | Each source passes a latch-based clock   | tests/run_clock_mux.sh: reset asserted in    |
+|     | after a rising edge, clears the enable at once |          | gate driven by its enable, so an         | the high and the low phase of each source,   |
+|     | and closes the gate while clk_pf is high. The  |          | asynchronous clear takes effect only in  | BENCH PASS on RTL and on the synthesized     |
+|     | output pulse of about 50 ps reaches 20,000     |          | the low phase.                           | partition netlist. A copy of the mux with    |
+|     | flops.                                         |          |                                          | AND gates in place of the clock gates fails  |
+|     |                                                |          |                                          | it. tests/crossings_unit_tb.sv: a port reset |
+|     |                                                |          |                                          | 50 ps into a clk_pf high phase. Not run on   |
+|     |                                                |          |                                          | the routed netlist (see R7).                 |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D1  | Raised as: the 46 um buffer band cannot hold   | low      | The layout of two rows of four is kept.  | flow/check_floorplan.py in CI: macro count,  |
+|     | 32 macros of 33.25 x 46.8 um. The              |          | The floorplan sets the keep-out above    | orientation, grid and places inside the      |
+|     | fakeram7_128x64 outline is 16.72 x 21.6 um,    |          | and below the field to 1.4 um or less,   | buffer band, and no cell within 1.08 um of a |
+|     | and 33.25 x 46.8 um is the fakeram7_64x256     |          | or grows the band to 47.2 um.            | macro. It failed in run 07 on a copy with    |
+|     | bank. Eight buffers in two rows of four take   |          |                                          | one buffer turned, and passed in run 12.     |
+|     | 66.9 x 43.2 um, which fits, but leaves 1.4 um  |          |                                          |                                              |
+|     | of keep-out north and south of the field,      |          |                                          |                                              |
+|     | against the 2 um row halo that the stock flow  |          |                                          |                                              |
+|     | sets.                                          |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D2  | The window FIFO write side sees the read       | medium   | The write side has no full check. The    | tests/crossings_unit_tb.sv, which runs       |
+|     | pointer only after its own synchronizer delay. |          | occupancy bound of 6 words in 8 is       | clk_pf 1% faster than clk_core against the   |
+|     | With clk_pf 1% fast and ch_valid always high,  |          | derived in the specification and         | overflow assertion of the window FIFO and    |
+|     | its view of the occupancy reaches about 10     |          | excludes overflow.                       | checks the occupancy. Its check still allows |
+|     | words while the true occupancy stays at 6 or   |          |                                          | 7 words, one more than the bound of 6.       |
+|     | less. A write side that held back on a full    |          |                                          |                                              |
+|     | flag would drop words of a window.             |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | Not passed yet. The port budget and timing   |
+|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | checks of the whole sign-off run are listed  |
+|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | in signoff/pending. check-flat-timing on the |
+|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | first routed databases misses hold on        |
+|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | bus_out by 5.4 ps at SS and 12.1 ps at FF in |
+|     | least 530 ps. The channelizer inputs, with a   |          | insertion.                               | scan_shift. check-clock-tree: clk_core skew  |
+|     | minimum input delay of zero, need about 320 ps |          |                                          | 127.4 ps at SS against 120 ps.               |
+|     | of hold delay on 2,052 inputs.                 |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D4  | Port 1 keeps its clock but its channelizer     | medium   | None in hardware, because the block      | In part. Top bench run schedule holds port 0 |
+|     | stops sending valid samples. Its counter       |          | cannot tell a quiet port from an idle    | in reset while its entries are discarded and |
+|     | stops, its head entry never opens or turns     |          | one. The integration notes require that  | counted and port 2 goes on. A stream that    |
+|     | late, its six places fill, and the next entry  |          | a port whose stream or clock stops is    | stops before the reset is not run.           |
+|     | for port 1 stalls the schedule for every port. |          | held in reset, so that the router        |                                              |
+|     |                                                |          | discards its entries.                    |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D5  | The banks swap at a round end only if the      | high     | After a core reset the other bank counts | Every top bench run: the first estimate      |
+|     | streamer has sent all 64 words of the other    |          | as sent, so round 1 follows round 0      | burst must leave one round after the core    |
+|     | bank. After a core reset the other bank was    |          | without a gap.                           | release and each later burst exactly 16,384  |
+|     | never filled, so a streamer that starts with   |          |                                          | cycles after the one before. Run workload    |
+|     | its sent flag clear holds round 1 for ever and |          |                                          | covers three rounds, and run credit holds    |
+|     | est_valid never rises.                         |          |                                          | est_ready over a round end.                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D6  | stat_event[0] is 1 after an odd number of      | medium   | The ring node treats partition p as in   | Top bench runs resets and transfer: each     |
+|     | windows and rst_core_n pulses. The partition   |          | reset from the assertion of rst_portp_n  | reset alone and all together in mid-traffic, |
+|     | clears stat_event at its next port clock edge, |          | or rst_core_n until win_alive[p] is high | counters read over the ring and compared.    |
+|     | while win_alive falls at the next clk_core     |          | again.                                   | tests/top_unit_tb.sv: an odd count on port 3 |
+|     | edge, which can come later, and a clk_ring     |          |                                          | and a toggle while port 3 is in reset, which |
+|     | edge between the two counts a window that      |          |                                          | must not count.                              |
+|     | never happened. After a port reset the port    |          |                                          |                                              |
+|     | clock starts only at the release, so           |          |                                          |                                              |
+|     | stat_event clears after the raw reset has      |          |                                          |                                              |
+|     | gone, and a view taken from the reset pins     |          |                                          |                                              |
+|     | alone counts the change.                       |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D7  | With the latch-based gates of S6, a source     | medium   | A source that is not running must rest   | tests/run_clock_mux.sh on RTL, start from    |
+|     | that stands still high from power-up never     |          | low. The integration notes state the     | all ones with clk_scan resting low, BENCH    |
+|     | opens its latch, so a latch that powers up set |          | rule, and the clock-mux testbench starts | PASS. A source resting high at power-up is   |
+|     | holds the mux output high and no other source  |          | from all ones with clk_scan resting low. | not run, because the rule excludes it.       |
+|     | is passed, whatever the port reset does.       |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D8  | With payload after the preamble, the payload   | medium   | Open. The specification states the       | Model offset sweep (Offset range section of  |
+|     | adds its own correlation. In the model sweep   |          | measured limit of about half the range   | the Partition chapter). Top bench run credit |
+|     | of 80 bursts for each offset at CORR_LEN = 16, |          | at CORR_LEN = 16.                        | places offsets up to +-0.95 of the range,    |
+|     | the true peak lost to another sample in 4      |          |                                          | but the benches compare with the model,      |
+|     | bursts at +0.5 of the range and in 28 and 24   |          |                                          | which has the same weakness, so no case      |
+|     | bursts at +0.95 and -0.95, so the coarse       |          |                                          | shows the miss. No known-miss case is        |
+|     | timing fails in about a third of bursts near   |          |                                          | listed.                                      |
+|     | the edge of the specified range.               |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D9  | The plan counted 20,200 flops in the           | high     | The outline and the die are derived from | Runs 01 and 02 (bma_port synthesis area at   |
+|     | partition. The correlators also keep the Q and |          | the first synthesis area after the swap  | each CORR_LEN) and run 10 (CORR_LEN = 16     |
+|     | power histories and two pipeline stages in     |          | to scan flops, as the specification      | does not place in the outline).              |
+|     | every multiplier, so the design holds about    |          | states, and CORR_LEN is chosen by the    | flow/check_floorplan.py in CI checks         |
+|     | 36,000 registers at CORR_LEN = 16, 13,100 um2  |          | cell-count rule.                         | utilization after scan swap.                 |
+|     | as scan flops, against 13,500 um2 of cells     |          |                                          |                                              |
+|     | that the 110 x 198 um outline holds at 62%.    |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D10 | At CORR_LEN = 6, the value that the cell count | high     | Open. CORR_LEN = 6 is the value nearest  | Model detection and edge figures (python3    |
+|     | sets, the largest M/E of noise alone (2.676)   |          | the planned 68,000 cells (runs 01 and    | model/partition.py --detection and --edges,  |
+|     | and of payload alone (2.231) lies above the    |          | 02), and the outline is sized for it     | L = 6), given in the Detection section of    |
+|     | largest true peak (1.714), so no threshold     |          | (D9). The specification states the       | the Partition chapter. Partition unit case   |
+|     | tells a preamble from an empty window. At the  |          | figures as a known limit of sizing       | early_preamble_6. The benches compare with   |
+|     | default threshold 141 of 160 noise-only and    |          | CORR_LEN for cell count.                 | the model, so no run fails on this weakness. |
+|     | 150 of 160 payload-only windows are flagged,   |          |                                          |                                              |
+|     | only 1,243 of 9,360 bursts inside the window   |          |                                          |                                              |
+|     | are flagged at their true peak, and 13 of 80   |          |                                          |                                              |
+|     | bursts at +-0.95 of the offset range reach the |          |                                          |                                              |
+|     | threshold.                                     |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 
 Cases that held
 ===============
