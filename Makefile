@@ -421,5 +421,6 @@ model:
 
 units:
 	THREADS=$(THREADS) bash tests/run_units.sh
+	bash tests/run_clock_mux.sh --build $(BUILD)/clock_mux
 
 .PHONY: units
