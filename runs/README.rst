@@ -2,12 +2,13 @@
 Runs
 ====
 
-Each run below was made with the Makefile of its time at 8 threads, at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and ideal clocks, on
-the mode constraints of ``constraints/``. CORR_LEN = 6 was passed to the
-partition's synthesis on the make command line while the RTL default was
-still 16. No run has reached clock tree synthesis or routing, so overflow is
-the final density overflow of global placement, and no DRC count exists yet.
+Each run below was made with the Makefile of its time, at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV derates, on the mode constraints of
+``constraints/``. Up to run 10, clocks were ideal, CORR_LEN = 6 was passed
+to the partition's synthesis on the make command line while the RTL default
+was still 16, and the overflow is the final density overflow of global
+placement. Runs 11 and 12 go through the clock tree and detailed routing,
+and their DRC count is the router's.
 
 1. Run table
 ============
