@@ -113,3 +113,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["sched_data[48]", "sched_data[49]", "sched_data[50]", "sched_data[51]",
+          "sched_data[52]", "sched_data[53]", "sched_data[54]", "sched_data[55]",
+          "sched_data[56]", "sched_data[57]", "sched_data[58]", "sched_data[59]",
+          "sched_data[60]", "sched_data[61]", "sched_data[62]", "sched_data[63]"]
+reason = "the port field and the reserved bits of a schedule entry are used by the top's router; the partition stores the whole entry and reads only its start and tag"
