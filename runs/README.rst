@@ -34,6 +34,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 10   bma_port  placement      failed                                               10_default_corr_len.rst
 12   bma_port  routing        +43.8   0           -11.7               0            12_ci_trial.rst
 12   bma_top   routing        +43.0   0                               0            12_ci_trial.rst
+13   bma_port  sign-off       +21.1               +5.4                0    14,724  13_partition_signoff.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement

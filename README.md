@@ -19,15 +19,17 @@ each port's eight burst buffers above it, and the two estimate banks in the
 estimator band.
 
 **The design is not signed off.** Both levels reach detailed routing with no
-router DRC violation, but `signoff run` has not yet given SIGNOFF PASS at
-either level, and the open items stand in `signoff/pending` with their
-figures. The RTL is not frozen.
+router DRC violation. The first whole `signoff run` of the partition passed
+its layout, timing, DRC, LVS and equivalence checks, but not yet its bench,
+electrical and workload checks, and the top has had no whole run. The open
+items stand in `signoff/pending` with their figures. The RTL is not frozen.
 
 ## Targets and results
 
 The targets are the specification's. Each result names the run that made
 it: the CI trial is `bash .ci/run` on commit `d44f06c` in a fresh clone
-(runs/12_ci_trial.rst), the checks are `make checks` on the routed databases
+(runs/12_ci_trial.rst), the partition's whole sign-off run is that of
+01:03 UTC on the same layout (runs/13_partition_signoff.rst), the checks are `make checks` on the routed databases
 of 01:13 UTC (checks/README.rst), and the bench figures come from the
 workload run of the top testbench on commit `b239d11`.
 
@@ -36,7 +38,8 @@ workload run of the top testbench on commit `b239d11`.
 | Clock period, clk_core, clk_pf / clk_ph | 709 ps / 943 ps | constraints at these periods | met |
 | Placed setup WNS, slow corner, bma_port (func_full, func_reduced, scan_shift) | 0 ps | +26.8, +101.6, +146.5 ps (CI trial) | met |
 | Placed setup WNS, slow corner, bma_top | 0 ps | +43.0, +43.0, +430.1 ps (CI trial) | met |
-| Routed setup / hold, bma_port, flow's own timing | 0 ps | +43.8 / -11.7 ps (CI trial) | hold open |
+| Routed setup / hold, bma_port, whole sign-off run, every mode and corner | 0 ps | +21.1 / +5.4 ps (runs/13_partition_signoff.rst) | met |
+| DRC, LVS, antennas, routing of the routed partition, sign-off run | no marker | pass (runs/13_partition_signoff.rst) | met |
 | Router DRC violations, unrouted nets, antennas | 0 | 0, 0, 0 at both levels (CI trial) | met |
 | Flat timing across the hierarchy, slow corner setup | 0 ps | -8.0 ps (estimate bank to est_data) | open |
 | Flat timing, hold at the fast corner | 0 ps | -12.1 ps (scan_shift, bus_out) | open |
