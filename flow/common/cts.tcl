@@ -117,10 +117,9 @@ foreach entry $held_pins {
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the net one level above the register leaf whose
-# driver lies nearest, among the nets of the clock that it was taken from. On
-# the leaf net itself the SRAM pins came 54 ps later than the registers on
-# average, which the SRAM read paths paid for.
+# Each SRAM clock pin joins the register leaf net whose driver lies nearest,
+# among the nets of the clock that it was taken from. Joining the net one
+# level above instead cost the top 3.5 ps of setup and 1,017 ps of TNS.
 proc leaf_parents_of {root_net} {
   set parents [dict create]
   set pending [list [list $root_net $root_net]]
@@ -169,7 +168,7 @@ foreach entry $sram_clock_pins {
     }
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$distance < $best_distance} {
-      set best $parent
+      set best $net
       set best_distance $distance
     }
   }
