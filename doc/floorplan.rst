@@ -283,3 +283,61 @@ inverters, and from ``scan_in[i]`` and to ``scan_out[i]``.
 The partition routes signals and clocks on M2 to M5 and the top on M2 to M7.
 The top's long nets (bus, buffer data, estimator reads) are estimated with
 the wire values of M6 and M7, on which they will run.
+
+7. Clock trees
+==============
+
+Each tree is built from the clock ports with LVT buffers (BUFx4 to BUFx16f),
+at most 20 sinks a leaf and a skew aim of 50 ps in the partition and 60 ps at
+the top. The enable synchronizers of the port clock mux are taken off the
+port nets while the tree is built and put back on their clock gate's net, so
+that they keep the timing of the raw source that the gate samples. The
+fences are lifted before the tree, so that leaf and hold buffers can stand
+in the bus strips. The 34 SRAM clock pins are taken off the clock net before
+the tree and each joins the register leaf net whose driver lies nearest.
+
+The trees of the routed layouts are given in the following table (slow
+corner, mean of early and late arrival, from the clock port, runs 13 and 14
+of the run records).
+
+=========  ==========  =====  ==================  ===============  ==========
+Level      Clock       Sinks  Mean arrival        Spread           Limit
+=========  ==========  =====  ==================  ===============  ==========
+bma_port   clk_pf      22877  296 ps              port skew 11 ps  60 ps
+bma_port   clk_core    809    149 ps
+bma_top    clk_core    10169  436 ps registers    420 to 496 ps
+bma_top    clk_core    34     490 ps SRAM pins    463 to 527 ps
+=========  ==========  =====  ==================  ===============  ==========
+
+The port clock reaches the mux output at 78 to 93 ps, so the insertion from
+the mux output is about 210 ps against the 380 ps limit. The partition's
+``clk_core`` pins are reached at 276 to 290 ps, and the partition adds a
+mean of 149 ps, so across the hierarchy the registers spread over about
+76 ps and the latest SRAM pin lies 108 ps from the earliest register, under
+the 120 ps limit, with 527 ps of insertion against 650 ps. Flat timing has
+not been run to confirm these figures.
+
+8. Routed layouts
+=================
+
+Repair after the tree and at global route reads all three modes at the slow
+and fast corners, and hold repair may use the HB delay cells. The routed
+figures are given in the following table (runs 11 and 14).
+
+=========================  ============  ============
+Figure                     bma_port      bma_top
+=========================  ============  ============
+Global route overflow      0             0 (525 over the 25% margin)
+Router rule violations     0             0
+Unrouted nets              0             0
+func_full setup WNS        +15.8 ps      -8.0 ps
+func_full hold WNS         +5.5 ps       -152.8 ps
+Cell area with macros      14,810 um2    115,394 um2
+=========================  ============  ============
+
+The top's hold misses all lie on the channelizer feedthroughs into the
+partition pins, whose minimum input delay counts from the top's port clock
+while the partition view asks for hold against its own registers.
+
+.. image:: images/bma_top_routed.png
+   :width: 600

@@ -32,9 +32,11 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 09   bma_port  placement      +37.3   0           -9.4      0.097     n/a  13,902  09_fresh_checkout.rst
 09   bma_top   placement      -454.1  -14,763.7   -7.9      0.089     n/a  10,137  09_fresh_checkout.rst
 10   bma_port  placement      failed                                               10_default_corr_len.rst
+11   bma_port  routing        +15.8   0           +5.5      0         0    14,810  11_partition_route.rst
 12   bma_port  routing        +43.8   0           -11.7               0            12_ci_trial.rst
 12   bma_top   routing        +43.0   0                               0            12_ci_trial.rst
 13   bma_port  sign-off       +21.1               +5.4                0    14,724  13_partition_signoff.rst
+14   bma_top   routing        -8.0    -34.0       -152.8    0         0            14_top_route.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
