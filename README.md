@@ -39,6 +39,7 @@ workload run of the top testbench on commit `b239d11`.
 | Placed setup WNS, slow corner, bma_port (func_full, func_reduced, scan_shift) | 0 ps | +26.8, +101.6, +146.5 ps (CI trial) | met |
 | Placed setup WNS, slow corner, bma_top | 0 ps | +43.0, +43.0, +430.1 ps (CI trial) | met |
 | Routed setup / hold, bma_port, whole sign-off run, every mode and corner | 0 ps | +21.1 / +5.4 ps (runs/13_partition_signoff.rst) | met |
+| Routed setup / hold, bma_top, flow's timing of func_full | 0 ps | -8.0 / -152.8 ps (runs/14_top_route.rst) | open |
 | DRC, LVS, antennas, routing of the routed partition, sign-off run | no marker | pass (runs/13_partition_signoff.rst) | met |
 | Router DRC violations, unrouted nets, antennas | 0 | 0, 0, 0 at both levels (CI trial) | met |
 | Flat timing across the hierarchy, slow corner setup | 0 ps | -8.0 ps (estimate bank to est_data) | open |
