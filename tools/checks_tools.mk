@@ -46,3 +46,14 @@ endef
 define check_prove
 ( cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1 )
 endef
+
+# ------------------------------------------------------------------------------
+# Clock-mux testbench
+# ------------------------------------------------------------------------------
+
+# Verilator from all ones and from random, the simulator from all ones.
+# $(call check_clock_mux,NETLIST,FOLDER,LOG)
+define check_clock_mux
+bash tests/run_clock_mux.sh --netlist $(1) --build $(2) --simulators "verilator hook" \
+  --hook tools/simulate_all_ones.sh > $(3) 2>&1
+endef
