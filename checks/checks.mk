@@ -229,10 +229,26 @@ check-equivalence:
 	$(check_exit)
 
 # ------------------------------------------------------------------------------
+# 7. Port clock mux on the partition netlist
+# ------------------------------------------------------------------------------
+
+check-clock-mux: check-export
+	@rm -rf $(CHECKS)/clock_mux
+	@mkdir -p $(CHECKS)/clock_mux
+	@log=$(CHECKS)/clock_mux/run.log; \
+	echo "netlist of $$(head -n 1 $(call check_export,bma_port)/source.txt)"; \
+	$(call check_clock_mux,$(call check_export,bma_port)/netlist.v,$(CHECKS)/clock_mux,$$log); code=$$?; \
+	grep -E '^(mux output|.*: BENCH (PASS|FAIL))' $$log || tail -n 5 $$log; \
+	[ $$code -eq 0 ]
+
+.PHONY: check-clock-mux
+
+# ------------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------------
 
-CHECK_TARGETS := check-clock-tree check-flat-timing check-layout check-scan check-reset-x check-equivalence
+CHECK_TARGETS := check-clock-tree check-flat-timing check-layout check-scan check-reset-x check-equivalence \
+  check-clock-mux
 
 # Every check runs whatever the others give, and the target fails if one did.
 checks:

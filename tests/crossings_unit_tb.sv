@@ -615,7 +615,7 @@ module crossings_unit_tb #(
     check(window_mismatches == 0 && window_stale_words == 0, "window words arrive in order and intact");
     check(window_words_read == 6 * 129, "every window word is read");
     $display("window words read %0d of %0d", window_words_read, 6 * 129);
-    check(window_occupancy_max <= 7, "window FIFO occupancy stays at most 7");
+    check(window_occupancy_max <= 6, "window FIFO occupancy stays at most 6");
     $display("window FIFO occupancy maximum %0d words", window_occupancy_max);
 
     // Window FIFO, sparse words
@@ -851,12 +851,15 @@ module crossings_unit_tb #(
     check(unknown_port_clock == 0, "port clock never unknown after reset");
 
     $display("crossings_unit: %0d passed, %0d failed", passed, failed);
+    // A run in Verilator goes on to the end of the time step after $finish,
+    // so only one of the two verdicts may be reachable.
     if (failed == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "crossings_unit: %0d checks missed", failed);
     end
-    $display("BENCH FAIL");
-    $fatal(1, "crossings_unit: %0d checks missed", failed);
   end
 
   // Watchdog
