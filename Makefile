@@ -157,7 +157,7 @@ $(call stage_rules,$(1),3_pdn,2_floorplan,flow/$(1)/pdn.tcl,)
 $(call stage_rules,$(1),4_scan_swap,3_pdn,flow/common/scan_swap.tcl,)
 $(call stage_rules,$(1),5_global_place,4_scan_swap,flow/common/global_place.tcl,)
 $(call stage_rules,$(1),6_scan_stitch,5_global_place,flow/common/scan_stitch.tcl,)
-$(call stage_rules,$(1),7_detail_place,6_scan_stitch,flow/common/detail_place.tcl,)
+$(call stage_rules,$(1),7_detail_place,6_scan_stitch,flow/common/detail_place.tcl,$(wildcard flow/$(1)/port_buffers.tcl))
 
 $(BUILD)/$(1)/stamps/8_timing.sum: FORCE $(BUILD)/$(1)/7_detail_place.odb
 	@$$(STAMP) $$@ --files $(LAYOUT_COMMON) flow/common/timing.tcl \
@@ -215,7 +215,7 @@ route_env = $(call level_env,$(1)) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
   HOLD_MARGIN=$($(1)_HOLD_MARGIN) ROUTING_LAYERS=$($(1)_ROUTING) \
   MODES="$(MODES)" MODE_SDCS="$(foreach mode,$(MODES),$(call mode_sdc,$(1),$(mode)))"
 
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/*/hold_scope.tcl)
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/*/hold_scope.tcl flow/*/post_tree.tcl)
 
 # $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT)
 define route_stage_rules

@@ -136,7 +136,7 @@ delay's clock.
 =================================  =========  ========  =========  =========
 Partition ports                    Outside    Top       Partition  Delay
 =================================  =========  ========  =========  =========
-ch_data, ch_valid (in)             45%        10%       45%        55%
+ch_data, ch_valid (in)             45%        3%        52%        48%
 sched_data, sched_valid (in)       none       40%       60%        40%
 win_data, win_valid, win_first,    none       60%       40%        60%
 win_last, win_alive, sched_ready
@@ -145,11 +145,32 @@ scan_in (in, scan_shift)           50%        10%       40%        60%
 scan_out (out, scan_shift)         50%        10%       40%        60%
 =================================  =========  ========  =========  =========
 
-The channelizer input has no register at the top, only a buffer in the south
-port strip and a few microns of wire, for which 10% (70.9 ps at clk_pf) is
-ample. That leaves 45% of the port period (319.1 ps at clk_pf, 424.4 ps at
-clk_ph) for the wire to the input flops at the south edge of the partition,
+The channelizer input has no register at the top, only an input buffer in
+the south port strip and a few microns of wire to the partition pin, while
+the port clock reaches that pin through the top's clock root buffer. The
+buffer and wire less the root buffer take under 10 ps at the slow corner, so
+3% (21.3 ps at clk_pf) is ample. That leaves 52% of the port period (368.7 ps
+at clk_pf, 490.4 ps at clk_ph) for the partition's input buffer, its hold
+delay chain, the wire to the input flops at the south edge of the partition,
 their setup time and the setup margin.
+
+Because no top register sees these inputs, the top times them from its own
+port clock pin, and only the top's clock root buffer lies between that pin
+and the partition's. The partition therefore counts the channelizer delays
+from the port clock edge at its own pin, not from the mean arrival at its
+registers. The maximum is 48% of the period after that edge, which is the
+top's 45% and its wire less the root buffer, and the minimum is 8 ps before
+it, the root buffer at the fast corner. The port registers are about 200 ps
+down the tree at the fast corner and 340 ps at the slow one, so the partition
+closes that hold itself, with a chain of seven delay cells behind each input
+buffer and what hold repair adds. The chains must meet hold at the fast
+corner and setup at the slow one together. The SLVT delay cell was chosen
+because its delay changes least between the corners, about 2.4 times against
+1.7 times for the clock tree. Measured from the mean register arrival, as the
+sign-off command counts port budgets, the maximum is 48% of the period less
+the insertion delay, about 5% at the slow corner, and the partition's
+sign-off configuration holds it to at least 3%. In scan_shift the delays
+count from the mean arrival as elsewhere.
 
 The schedule entries leave a router register in the staging band directly
 above the partition, so the top needs only its clock-to-output time and about

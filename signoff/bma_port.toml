@@ -30,9 +30,17 @@ sdc  = ["constraints/bma_port/scan_shift.sdc"]
 # Port budgets, derived from the top's
 # ------------------------------------------------------------------------------
 
+# The channelizer inputs count from the port clock at the partition pin, 48%
+# of the period there, which leaves about 5% after the slow corner's mean
+# insertion delay of about 300 ps to the port registers.
 [[timing.port]]
 name      = ["ch_data", "ch_valid"]
-modes     = ["func_full", "func_reduced", "scan_shift"]
+modes     = ["func_full", "func_reduced"]
+input_pct = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["ch_data", "ch_valid"]
+modes     = ["scan_shift"]
 input_pct = [0.0, 55.0]
 
 [[timing.port]]

@@ -37,12 +37,18 @@ source /opt/signoff/sdc.tcl
 
 set port_period 943.0
 set core_period 709.0
-set port_reference [at_mean_arrival clk_ph]
 set core_reference [at_mean_arrival clk_core]
 
 # Channelizer stream
-set_input_delay {*}$port_reference -max [expr {0.55 * $port_period}] [get_ports {ch_data[*] ch_valid}]
-set_input_delay {*}$port_reference -min 0.0                           [get_ports {ch_data[*] ch_valid}]
+# No top register sees these inputs, so the top times them from its own
+# clk_ph port, and only its clock root buffer lies between that port and this
+# pin. They count from the clock edge at the partition pin, not from the mean
+# register arrival: at most 48% of the period after it (the top's 45% and its
+# wire, less the root buffer) and at least 8 ps before it (the root buffer at
+# the fast corner). Hold against the port registers, about 200 ps down the
+# tree at the fast corner, is closed inside the partition.
+set_input_delay -clock clk_ph -max [expr {0.48 * $port_period}] [get_ports {ch_data[*] ch_valid}]
+set_input_delay -clock clk_ph -min -8.0                            [get_ports {ch_data[*] ch_valid}]
 
 # Schedule entries
 set_input_delay  {*}$core_reference -max [expr {0.40 * $core_period}] [get_ports {sched_data[*] sched_valid}]

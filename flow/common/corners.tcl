@@ -25,7 +25,9 @@ proc main_mode {} {
 # Repair after the tree sees every mode, each at both corners, so that a hold
 # miss of scan shift or a setup miss of the reduced rate is mended too. The
 # scenes of a mode must stand before its constraints are read, because the
-# port budgets find their reference register through them.
+# port budgets find their reference register through them. The main mode
+# takes the level's hold scope here too, because setup repair pads hold on
+# its own before repair_hold runs.
 proc read_other_modes {} {
   set slow_libs [concat [kit_liberty_files SS] [env_list MACRO_LIBS]]
   set fast_libs [concat [kit_liberty_files FF] [env_list MACRO_LIBS_FAST]]
@@ -38,6 +40,7 @@ proc read_other_modes {} {
     source_hold_scope
   }
   set_mode [main_mode]
+  source_hold_scope
 }
 
 # A level may name paths that its hold repair leaves alone, in every mode, in

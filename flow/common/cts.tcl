@@ -196,6 +196,16 @@ report_checks -path_delay min -digits 1 -group_path_count 3 > [stage_report 10_c
 report_checks -path_delay max -digits 1 -group_path_count 3 > [stage_report 10_cts_setup_paths.txt]
 
 # ------------------------------------------------------------------------------
+# Level cells after the tree
+# ------------------------------------------------------------------------------
+
+set post_tree $::env(FLOW_DIR)/$::design_name/post_tree.tcl
+if {[file exists $post_tree]} {
+  source $post_tree
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

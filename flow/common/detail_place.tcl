@@ -10,6 +10,16 @@ set_layout_dont_use
 keep_instantiated_cells
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# A level that buffers its ports does so once the scan chains reach theirs.
+set port_buffers $::env(FLOW_DIR)/$::design_name/port_buffers.tcl
+if {[file exists $port_buffers]} {
+  source $port_buffers
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

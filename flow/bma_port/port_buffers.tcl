@@ -1,0 +1,56 @@
+# ==============================================================================
+# port_buffers.tcl : a buffer at every partition input
+# ==============================================================================
+
+# Every input that switches drives one buffer at its pin, so that the top sees
+# a single small load and no partition logic hangs on a top net. buffer_ports
+# leaves out inputs that the main mode holds by case analysis (scan_mode and
+# scan_en), so those and any other input still without a buffer get theirs
+# one at a time. Clock inputs keep their trees.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+
+buffer_ports -inputs -buffer_cell $port_buffer_cell
+
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer_cell} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer
+  incr added
+}
+puts "port_buffers: $added inputs buffered one at a time"
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $port_buffer_cell} {
+    lappend missing [$bterm getName]
+  }
+}
+if {[llength $missing] > 0} {
+  error "port_buffers: [llength $missing] inputs without a buffer: [lrange $missing 0 9]"
+}
