@@ -375,8 +375,15 @@ pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placement.png)
 routed-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
 check: $(foreach level,$(LEVELS),check-$(level))
 
-# The flow at full size as far as it reaches, held to the floorplan rules.
-ci-flow: place check route
+# The flow at full size through routing and its routed timing, held to the
+# floorplan rules.
+ci-flow: place check route final
+
+# The routed reports and logs of every level, held to the gate's rules.
+ci-gate:
+	$(PYTHON) checks/flow_gate.py $(LEVELS) --build $(BUILD) --pending signoff/pending --modes $(MODES)
+
+.PHONY: ci-gate
 
 all: place views pictures
 

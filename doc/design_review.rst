@@ -81,13 +81,15 @@ or its check has not passed yet, the entry says so.
 | R7  | Started from all ones with clk_scan idle, the  | high     | The enable stages are non-scan flops     | tests/run_clock_mux.sh: six ordered pairs,   |
 |     | scan enable never cleared and clk_pf was never |          | cleared asynchronously by the port       | old source stopped after four cycles, start  |
 |     | passed. A scan_mode change 100 ps into a       |          | reset, the old source runs four of its   | from all ones and at random, BENCH PASS on   |
-|     | clk_core high phase gave a 100 ps pulse from a |          | cycles after a select change, and        | RTL and on the mux cells of the synthesized  |
-|     | static mux.                                    |          | scan_mode changes only while every reset | partition netlist, in Verilator and the      |
-|     |                                                |          | is asserted.                             | simulator. Not run on the routed netlist,    |
-|     |                                                |          |                                          | because tests/extract_clock_mux.py stops at  |
-|     |                                                |          |                                          | the clock buffer that drives the mux input   |
-|     |                                                |          |                                          | (clkbuf_0_clk_pf). The script is not run by  |
-|     |                                                |          |                                          | make or CI.                                  |
+|     | clk_core high phase gave a 100 ps pulse from a |          | cycles after a select change, and        | RTL, on the mux cells of the synthesized     |
+|     | static mux.                                    |          | scan_mode changes only while every reset | partition netlist and on the routed          |
+|     |                                                |          | is asserted.                             | partition netlist up to the first branch of  |
+|     |                                                |          |                                          | the port tree (make check-clock-mux), in     |
+|     |                                                |          |                                          | Verilator and the simulator. The routed run  |
+|     |                                                |          |                                          | passes 9 of 9 runs and fails on a copy with  |
+|     |                                                |          |                                          | an AND gate in place of the clk_pf clock     |
+|     |                                                |          |                                          | gate. The simulations have zero delay, so    |
+|     |                                                |          |                                          | pulse widths rest on the logic alone.        |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | R8  | After a port reset the configuration depended  | medium   | Receivers take their last-seen value     | Top bench runs resets (each port reset and   |
 |     | on whether the number of ring writes was odd   |          | from the synchronized level on leaving   | the ring reset alone in mid-traffic,         |
@@ -179,12 +181,12 @@ or its check has not passed yet, the entry says so.
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | S6  | With clk_pf passed, rst_port0_n falls 50 ps    | high     | Each source passes a latch-based clock   | tests/run_clock_mux.sh: reset asserted in    |
 |     | after a rising edge, clears the enable at once |          | gate driven by its enable, so an         | the high and the low phase of each source,   |
-|     | and closes the gate while clk_pf is high. The  |          | asynchronous clear takes effect only in  | BENCH PASS on RTL and on the synthesized     |
-|     | output pulse of about 50 ps reaches 20,000     |          | the low phase.                           | partition netlist. A copy of the mux with    |
-|     | flops.                                         |          |                                          | AND gates in place of the clock gates fails  |
-|     |                                                |          |                                          | it. tests/crossings_unit_tb.sv: a port reset |
-|     |                                                |          |                                          | 50 ps into a clk_pf high phase. Not run on   |
-|     |                                                |          |                                          | the routed netlist (see R7).                 |
+|     | and closes the gate while clk_pf is high. The  |          | asynchronous clear takes effect only in  | BENCH PASS on RTL, on the synthesized and on |
+|     | output pulse of about 50 ps reaches 20,000     |          | the low phase.                           | the routed partition netlist. A copy of the  |
+|     | flops.                                         |          |                                          | mux with AND gates in place of the clock     |
+|     |                                                |          |                                          | gates fails it. tests/crossings_unit_tb.sv:  |
+|     |                                                |          |                                          | a port reset 50 ps into a clk_pf high phase. |
+|     |                                                |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | D1  | Raised as: the 46 um buffer band cannot hold   | low      | The layout of two rows of four is kept.  | flow/check_floorplan.py in CI: macro count,  |
 |     | 32 macros of 33.25 x 46.8 um. The              |          | The floorplan sets the keep-out above    | orientation, grid and places inside the      |
@@ -199,10 +201,12 @@ or its check has not passed yet, the entry says so.
 | D2  | The window FIFO write side sees the read       | medium   | The write side has no full check. The    | tests/crossings_unit_tb.sv, which runs       |
 |     | pointer only after its own synchronizer delay. |          | occupancy bound of 6 words in 8 is       | clk_pf 1% faster than clk_core against the   |
 |     | With clk_pf 1% fast and ch_valid always high,  |          | derived in the specification and         | overflow assertion of the window FIFO and    |
-|     | its view of the occupancy reaches about 10     |          | excludes overflow.                       | checks the occupancy. Its check still allows |
-|     | words while the true occupancy stays at 6 or   |          |                                          | 7 words, one more than the bound of 6.       |
-|     | less. A write side that held back on a full    |          |                                          |                                              |
-|     | flag would drop words of a window.             |          |                                          |                                              |
+|     | its view of the occupancy reaches about 10     |          | excludes overflow.                       | checks the occupancy against the bound of 6  |
+|     | words while the true occupancy stays at 6 or   |          |                                          | words (largest seen 5 in 9 runs). The bound  |
+|     | less. A write side that held back on a full    |          |                                          | includes a cycle for a metastable first      |
+|     | flag would drop words of a window.             |          |                                          | stage, which zero-delay simulation never     |
+|     |                                                |          |                                          | takes, so a FIFO one synchronizer stage      |
+|     |                                                |          |                                          | slower could still pass.                     |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | Not passed yet. The port budget and timing   |
 |     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | checks of the whole sign-off run are listed  |

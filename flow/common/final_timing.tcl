@@ -27,6 +27,8 @@ puts $summary [format "%-13s setup_wns_ps %9.1f  setup_tns_ps %12.1f  hold_wns_p
   [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 close $summary
 
+check_setup -verbose -unconstrained_endpoints > [stage_report 14_unconstrained_$mode.txt]
+
 set paths [stage_report 14_timing_${mode}_paths.txt]
 report_checks -path_delay max -corner slow -digits 1 > $paths
 report_checks -path_delay min -corner fast -digits 1 >> $paths

@@ -99,6 +99,9 @@ and then those checks. The test command, which CI runs, is
 
 It runs the function checks of the sign-off command at both levels (lock,
 design, bench, coverage and mutants), the flow at full size through detailed
-routing with the floorplan and scan check, and an early sign-off run on each
-placed level, then prints one line per step and a count of passed and failed
-steps.
+routing and routed timing with the floorplan and scan check, the flow gate
+(`checks/flow_gate.py`: unconstrained endpoints, constraints that match
+nothing, macros, supplies, unrouted nets, router DRC and negative slack that
+`signoff/pending` does not list), the equivalence proof of each level's
+routed netlist, and an early sign-off run on each placed level, then prints
+one line per step and a count of passed and failed steps.
