@@ -37,6 +37,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 12   bma_top   routing        +43.0   0                               0            12_ci_trial.rst
 13   bma_port  sign-off       +21.1               +5.4                0    14,724  13_partition_signoff.rst
 14   bma_top   routing        -8.0    -34.0       -152.8    0         0            14_top_route.rst
+15   bma_port  routing        +12.1   0           +6.0                0    15,056  15_channelizer_hold.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
