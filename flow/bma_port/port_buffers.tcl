@@ -1,5 +1,5 @@
 # ==============================================================================
-# port_buffers.tcl : a buffer at every partition input
+# port_buffers.tcl : a buffer at every partition port
 # ==============================================================================
 
 # Every input that switches drives one buffer at its pin, so that the top sees
@@ -32,6 +32,11 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 puts "port_buffers: $added inputs buffered one at a time"
+
+# The last flop of each scan chain also feeds functional logic, so its
+# scan_out port gets a buffer too. Every other output comes straight from a
+# register that drives nothing else, and the outputs are buffered alike.
+buffer_ports -outputs -buffer_cell $port_buffer_cell
 
 # ------------------------------------------------------------------------------
 # Check
