@@ -208,11 +208,13 @@ bma_port_CTS_MAX_SKEW := 50
 bma_top_CTS_MAX_SKEW  := 60
 bma_port_HOLD_MARGIN  := 5
 bma_top_HOLD_MARGIN   := 10
+bma_port_CTS_HOLD     := 1
+bma_top_CTS_HOLD      := 0
 bma_port_ROUTING      := M2-M5
 bma_top_ROUTING       := M2-M7
 
 route_env = $(call level_env,$(1)) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
-  HOLD_MARGIN=$($(1)_HOLD_MARGIN) ROUTING_LAYERS=$($(1)_ROUTING) \
+  HOLD_MARGIN=$($(1)_HOLD_MARGIN) CTS_HOLD_REPAIR=$($(1)_CTS_HOLD) ROUTING_LAYERS=$($(1)_ROUTING) \
   MODES="$(MODES)" MODE_SDCS="$(foreach mode,$(MODES),$(call mode_sdc,$(1),$(mode)))"
 
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/*/hold_scope.tcl flow/*/post_tree.tcl)
@@ -234,7 +236,8 @@ define route_level_rules
 $(call route_stage_rules,$(1),10_cts,7_detail_place,flow/common/cts.tcl)
 $(call route_stage_rules,$(1),11_global_route,10_cts,flow/common/global_route.tcl)
 $(call route_stage_rules,$(1),12_detail_route,11_global_route,flow/common/detail_route.tcl)
-$(call route_stage_rules,$(1),13_final,12_detail_route,flow/common/finish.tcl)
+$(call route_stage_rules,$(1),12_eco,12_detail_route,flow/common/eco.tcl)
+$(call route_stage_rules,$(1),13_final,12_eco,flow/common/finish.tcl)
 
 $(BUILD)/$(1)/stamps/14_timing.sum: FORCE $(BUILD)/$(1)/13_final.odb
 	@$$(STAMP) $$@ --files $(ROUTE_COMMON) flow/common/final_timing.tcl \

@@ -33,29 +33,15 @@ foreach group [$block getGroups] {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins
-# ------------------------------------------------------------------------------
-
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins are taken off the clock net
-# here and hung on the nearest leaf net of the register tree afterwards.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![string match fakeram7_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  lappend sram_clock_pins [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
-
-# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
 # LVT buffers only: an RVT tree takes about 387 ps of insertion in the
 # partition, over its 380 ps limit.
+
+# The SRAM clock pins stay on the clock net as sinks of the tree. Hung on a
+# register leaf after the tree instead, each 25 fF pin slowed its leaf, and
+# those SRAMs and registers came up to 90 ps after the mean register arrival.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
@@ -114,71 +100,6 @@ foreach entry $held_pins {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ------------------------------------------------------------------------------
-
-# Each SRAM clock pin joins the register leaf net whose driver lies nearest,
-# among the nets of the clock that it was taken from. Joining the net one
-# level above instead cost the top 3.5 ps of setup and 1,017 ps of TNS.
-proc leaf_parents_of {root_net} {
-  set parents [dict create]
-  set pending [list [list $root_net $root_net]]
-  while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net parent
-    set pending [lrange $pending 1 end]
-    set buffered 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set out [[$iterm getInst] findITerm Y]
-        if {[$out getNet] ne "NULL"} {
-          lappend pending [list [$out getNet] $net]
-          set buffered 1
-        }
-      }
-    }
-    if {!$buffered} {
-      dict set parents $net $parent
-    }
-  }
-  return $parents
-}
-
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return {}
-}
-
-foreach entry $sram_clock_pins {
-  lassign $entry iterm root_net
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance 1e18
-  dict for {net parent} [leaf_parents_of $root_net] {
-    set location [driver_location $net]
-    if {$location eq ""} {
-      continue
-    }
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no leaf net for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-}
-
-# ------------------------------------------------------------------------------
 # Port budgets after the tree
 # ------------------------------------------------------------------------------
 
@@ -210,10 +131,15 @@ if {[file exists $post_tree]} {
 # ------------------------------------------------------------------------------
 
 # Tree and hold cells change the loads of enables and resets, so slew and
-# load are repaired once more before timing.
+# load are repaired once more before timing. A level may leave hold to global
+# routing: on the top's placement estimates, hold repair here padded the bus
+# inputs with 220 ps of delay cells that routed hold did not need, and setup
+# missed by 12 ps.
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_hold
+if {$::env(CTS_HOLD_REPAIR)} {
+  repair_hold
+}
 detailed_placement
 check_placement -verbose
 

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 
-load_stage_corners 12_detail_route
+load_stage_corners 12_eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -43,6 +43,21 @@ puts $summary [format "setup_wns_ps %9.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps %9.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps  %9.1f" [worst_slack -min]]
 puts $summary [format "hold_tns_ps  %9.1f" [total_negative_slack -min]]
+
+# Supply pins off a supply net
+set unconnected_supply 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      incr unconnected_supply
+    }
+  }
+}
+puts $summary [format "unconnected_supply_pins %d" $unconnected_supply]
 close $summary
 report_clock_skew -digits 1 > [stage_report 13_final_clocks.txt]
 report_clock_latency -digits 1 >> [stage_report 13_final_clocks.txt]
