@@ -206,8 +206,14 @@ $(BUILD)/bma_port/corr_len_%/1_synth.v: FORCE
 # the top keeps half of the 120 ps across the hierarchy for its own tree.
 bma_port_CTS_MAX_SKEW := 50
 bma_top_CTS_MAX_SKEW  := 60
+
+# Hold margins of repair before routing. The top's bus inputs meet hold and
+# setup in a window of a few tens of ps, because the west stage is clocked
+# 57 ps after the mean arrival at the fast corner and 33 ps before it at the
+# slow one, so the top pads hold to 2 ps on global-route estimates and leaves
+# the rest to the routed repair (12_eco). The top repairs no hold at the tree.
 bma_port_HOLD_MARGIN  := 5
-bma_top_HOLD_MARGIN   := 10
+bma_top_HOLD_MARGIN   := 2
 bma_port_CTS_HOLD     := 1
 bma_top_CTS_HOLD      := 0
 bma_port_ROUTING      := M2-M5

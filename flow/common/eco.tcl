@@ -10,9 +10,21 @@ set_mode [main_mode]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_other_modes
 set_layout_dont_use
 keep_instantiated_cells
+
+# Every mode at both corners, without the level's hold scope: the paths that
+# repair before routing leaves alone are judged here on the routed wires.
+set slow_libs [concat [kit_liberty_files SS] [env_list MACRO_LIBS]]
+set fast_libs [concat [kit_liberty_files FF] [env_list MACRO_LIBS_FAST]]
+foreach mode [lrange $::env(MODES) 1 end] sdc [lrange $::env(MODE_SDCS) 1 end] {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  read_sdc -mode $mode $sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode [main_mode]
 
 lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-$top_layer
@@ -24,7 +36,21 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-$top_layer
 # Repair before routing reads placement and global-route estimates, which
 # miss the routed delays by 10 to 30 ps on short hold paths. The last misses
 # are mended here on the extracted wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extracted wires are written and read back for each scene, because the
+# session's own extraction reaches only one of them, and the others then
+# read placement estimates (hold 7.5 ps worse than the routed timing of the
+# partition).
+proc annotate_wires {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::results_dir/12_eco.spef
+  foreach mode $::env(MODES) {
+    set prefix [expr {$mode eq [main_mode] ? "" : "${mode}_"}]
+    foreach corner {slow fast} {
+      read_spef -corner $prefix$corner $::results_dir/12_eco.spef
+    }
+  }
+}
+annotate_wires
 
 # The main mode's scenes are slow and fast, and the others' MODE_slow and
 # MODE_fast. Hold is read at both corners.
@@ -42,13 +68,16 @@ proc slack_line {mode label} {
   return $line
 }
 
+# The partition keeps 3 ps, because the sign-off timing read one of its
+# channelizer hold paths 2.4 ps worse than this stage. The top keeps none.
+set hold_margin [expr {$::design_name eq "bma_port" ? 3.0 : 0.0}]
 set report [open [stage_report 12_eco.txt] w]
 set modes $::env(MODES)
 set missed 0
 foreach mode $modes {
   puts $report [slack_line $mode before]
   lassign [mode_slack $mode] setup hold
-  if {$hold < 0} {
+  if {$hold < $hold_margin} {
     set missed 1
   }
 }
@@ -57,12 +86,19 @@ foreach mode $modes {
 # Repair and incremental route
 # ------------------------------------------------------------------------------
 
-# Only hold is repaired here. Setup repair on the routed database resized
-# some 25,000 cells of the top, and the incremental route of all their nets
-# then lost 45 ps of hold in scan_shift.
+# Only hold is repaired here, to a margin of a few ps at most, because the
+# wires are the extracted ones and each padding cell costs setup on the same
+# path (the bus inputs meet hold and setup in a window of a few tens of ps).
+# Setup repair on the routed database resized some 25,000 cells of the top,
+# and the incremental route of all their nets then lost 45 ps of hold in
+# scan_shift.
 if {$missed} {
   global_route -start_incremental
-  repair_hold
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
+    */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+  set_dont_use $delay_cells
   detailed_placement
   global_route -end_incremental
   detailed_route \
@@ -71,7 +107,7 @@ if {$missed} {
     -top_routing_layer $top_layer \
     -droute_end_iter 64 \
     -verbose 1
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  annotate_wires
 }
 
 foreach mode $modes {
