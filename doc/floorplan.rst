@@ -232,16 +232,33 @@ Level     Layer                     Width      Spacing   Pitch      Offset
 ========  ========================  =========  ========  =========  ==========
 both      M1, M2 follow-pins        0.018 um             0.54 um    0
 both      M5 straps                 0.120 um   0.072 um  5.40 um    1.512 um
-top       M5 over SRAMs             0.120 um   0.072 um  2.70 um    0.700 um
+top       M5 over SRAMs             0.216 um   0.072 um  2.70 um    0.700 um
 top       M8 straps                 1.600 um   1.600 um  20.00 um   4.000 um
-top       M9 straps                 1.600 um   1.600 um  20.00 um   4.000 um
+top       M8 second pairs, north    1.600 um   1.600 um  20.00 um   194.000 um
+top       M9 straps                 2.200 um   1.000 um  10.00 um   4.000 um
 ========  ========================  =========  ========  =========  ==========
 
-The via stacks from M5 to M8 are cut at a pitch of 0.078 um and those from
-M8 to M9 at 0.114 um, because the grid tool's default arrays break the kit's
-via spacing above M6. The top's supply pins are its M9 straps. Every supply
-shape of both levels is connected (grid check in ``3_pdn``). Static IR drop
-has not been analysed yet.
+The second M8 pairs lie halfway between the first, from one pitch below the
+partitions' north edge (195.08 um) to the north edge of the die, over the
+buffer and estimator bands, where the SRAMs draw about 3.9 W/mm2. With one
+pair every 20 um the SRAM current ran up to 18 um along the thin M5 straps.
+M9 runs at half the M8 pitch, so every bump column lies on a strap of its own
+net. The SRAM grid's halo is 0.54 um, half of the row cut, so that the top's
+M5 straps still reach the last rail beside each SRAM.
+
+The via stacks from M5 to M8 are cut at a pitch of 0.078 um and hold at most
+10 rows of cuts, half the M8 width, which leaves half of the M6 tracks under
+each M8 strap free. Those from M8 to M9 are cut at 0.114 um, because the grid
+tool's default arrays break the kit's via spacing above M6. The top's supply
+pins are its M9 straps. Every supply shape of both levels is connected (grid
+check in ``3_pdn``).
+
+Static IR drop is judged by the sign-off command with the bumps of the
+design review (case R11), pads of 16 um on the M9 straps, 40 um apart for each
+rail. The first routed top dropped 5.12% (VDD) and 5.23% (VSS) against the
+top's 2.5% share, mostly in the M8 and M9 mesh and along the M5 straps over
+the SRAMs. The same analysis on that layout with the present grid rebuilt on
+it gave 1.84% and 1.92% (an estimate, not a sign-off run).
 
 5. Scan chains
 ==============

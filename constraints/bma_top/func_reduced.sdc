@@ -44,10 +44,12 @@ set core_reference [at_mean_arrival clk_core]
 set ring_reference [at_mean_arrival clk_ring]
 
 # Channelizer streams
+# No top register sees these inputs, which run through a port buffer to the
+# partition pins, so they count from the clk_ph<p> edge at the top's port, as
+# the partition budget assumes.
 foreach port {0 1 2 3} {
-    set port_reference [at_mean_arrival clk_ph$port]
-    set_input_delay {*}$port_reference -max [expr {0.45 * $port_period}] [get_ports "ch${port}_data\[*\] ch${port}_valid"]
-    set_input_delay {*}$port_reference -min 0.0                           [get_ports "ch${port}_data\[*\] ch${port}_valid"]
+    set_input_delay -clock clk_ph$port -max [expr {0.45 * $port_period}] [get_ports "ch${port}_data\[*\] ch${port}_valid"]
+    set_input_delay -clock clk_ph$port -min 0.0                           [get_ports "ch${port}_data\[*\] ch${port}_valid"]
 }
 
 # Schedule and estimate streams
