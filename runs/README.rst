@@ -38,6 +38,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 13   bma_port  sign-off       +21.1               +5.4                0    14,724  13_partition_signoff.rst
 14   bma_top   routing        -8.0    -34.0       -152.8    0         0            14_top_route.rst
 15   bma_port  routing        +12.1   0           +6.0                0    15,056  15_channelizer_hold.rst
+16   bma_port  sign-off       +16.2               -0.5      0         0    15,207  16_full_pass.rst
+16   bma_top   sign-off       -3.5    -117.0      +6.0      0         0    11,296  16_full_pass.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement

@@ -1,0 +1,29 @@
+name,figure,value
+bma_port,cell_area_um2,15206.5
+bma_port,core_area_um2,21547.6
+bma_port,die_area_um2,22215.7
+bma_port,excepted_endpoints,2660
+bma_port,exceptions,39
+bma_port,hold_slack_ns,-0.000501
+bma_port,max_delays_ns,5.059
+bma_port,period_ns,0.709
+bma_port,power_mw,88.772
+bma_port,setup_slack_ns,0.016222
+bma_port,synth_cells,82229
+bma_port,timed_endpoints,143143
+bma_port,wire_length_um,431951
+bma_top,bench_estimate_latency_cycles,114
+bma_top,bench_round_cycles,16384
+bma_top,cell_area_um2,11296.2
+bma_top,core_area_um2,159496
+bma_top,die_area_um2,161343
+bma_top,excepted_endpoints,1269
+bma_top,exceptions,44
+bma_top,hold_slack_ns,0.005952
+bma_top,max_delays_ns,8.059
+bma_top,period_ns,0.709
+bma_top,power_mw,256.283
+bma_top,setup_slack_ns,-0.003539
+bma_top,synth_cells,40984
+bma_top,timed_endpoints,82739
+bma_top,wire_length_um,1.37452e+06
