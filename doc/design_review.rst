@@ -208,14 +208,18 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          |                                          | takes, so a FIFO one synchronizer stage      |
 |     |                                                |          |                                          | slower could still pass.                     |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | Not passed yet. The port budget and timing   |
-|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | checks of the whole sign-off run are listed  |
-|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | in signoff/pending. check-flat-timing on the |
-|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | first routed databases misses hold on        |
-|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | bus_out by 5.4 ps at SS and 12.1 ps at FF in |
-|     | least 530 ps. The channelizer inputs, with a   |          | insertion.                               | scan_shift. check-clock-tree: clk_core skew  |
-|     | minimum input delay of zero, need about 320 ps |          |                                          | 127.4 ps at SS against 120 ps.               |
-|     | of hold delay on 2,052 inputs.                 |          |                                          |                                              |
+| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | In part (run 16). The channelizer hold is    |
+|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | met at the top, and the partition misses it  |
+|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | by 0.5 ps on one input. The top misses setup |
+|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | by 3.5 ps on bus_in, whose west stage is     |
+|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | clocked 57 ps after the mean arrival at the  |
+|     | least 530 ps. The channelizer inputs, with a   |          | insertion. The channelizer inputs, which | fast corner and 33 ps before it at the slow  |
+|     | minimum input delay of zero, need about 320 ps |          | no top register sees, count from the     | one. check-flat-timing, whose reference is   |
+|     | of hold delay on 2,052 inputs.                 |          | port clock edge at the partition pin     | the mean over the partition registers too,   |
+|     |                                                |          | instead, and the partition closes their  | misses setup by 12.7 ps on bus_in and hold   |
+|     |                                                |          | hold with a chain of delay cells behind  | by 38.3 ps at FF on outputs in scan_shift.   |
+|     |                                                |          | each input.                              | check-clock-tree: clk_core skew 85.7 ps      |
+|     |                                                |          |                                          | (func) and 123.7 ps (scan_shift) at SS.      |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | D4  | Port 1 keeps its clock but its channelizer     | medium   | None in hardware, because the block      | In part. Top bench run schedule holds port 0 |
 |     | stops sending valid samples. Its counter       |          | cannot tell a quiet port from an idle    | in reset while its entries are discarded and |

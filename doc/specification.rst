@@ -620,6 +620,20 @@ cycles from a slot start to its bank write. The clock-mux testbench checks the
 rules of section 3.2 on RTL and on the netlist, and a four-state simulation
 checks that no control output is unknown after reset.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4dea6f2``. The full pass to sign-off at both
+levels (scan, clock trees, routing, GDS and the sign-off runs) called for no
+further RTL change: the timing misses it found were closed in the
+constraints and the flow. After the freeze an RTL change needs a reason from
+a report, a review case or a failing test, which its commit names. Two
+review cases stay open at the freeze. S1 is met only in part and the
+partition bench run ``early`` fails on it, and D10 records the weak
+detection at CORR_LEN = 6, both in the Mallard-BMA Design Review. The measured die
+outlines at the freeze are 110.592 x 200.880 um for ``bma_port`` and
+499.824 x 322.800 um for ``bma_top``.
+
 .. include:: partition.rst
 
 .. include:: top.rst

@@ -18,45 +18,51 @@ The routed top (499.8 x 322.8 um): the four partitions along the south edge,
 each port's eight burst buffers above it, and the two estimate banks in the
 estimator band.
 
-**The design is not signed off.** Both levels reach detailed routing with no
-router DRC violation. The first whole `signoff run` of the partition passed
-its layout, timing, DRC, LVS and equivalence checks, but not yet its bench,
-electrical and workload checks, and the top has had no whole run. The open
-items stand in `signoff/pending` with their figures. The RTL is not frozen.
+**The design is not signed off.** Both levels are built from the committed
+files to GDS at full size, and the sign-off command has run whole on each
+level (runs/16_full_pass.rst). Each run ends with a few misses, every one of
+them listed in `signoff/pending` with its figure: the partition's bench run
+of cut preambles (review case S1) and what it blocks, a hold miss of 0.5 ps
+on one channelizer input, and at the top a setup miss of 3.5 ps on the bus
+inputs, 11 unbuffered inputs, the slew of the `scan_mode` net and two DRC
+rules broken by the power grid's via stacks. The
+project's flat timing and the clk_core skew in scan_shift also miss. The RTL
+is frozen at commit `4dea6f2` (Mallard-BMA Specification, section Test and
+scan). The measured die outlines are 110.592 x 200.880 um for `bma_port` and
+499.824 x 322.800 um for `bma_top`.
 
 ## Targets and results
 
-The targets are the specification's. Each result names the run that made
-it: the CI trial is `bash .ci/run` on commit `d44f06c` in a fresh clone
-(runs/12_ci_trial.rst), the partition's whole sign-off run is that of
-01:03 UTC on the same layout (runs/13_partition_signoff.rst), the checks are `make checks` on the routed databases
-of 01:13 UTC (checks/README.rst), and the bench figures come from the
-workload run of the top testbench on commit `b239d11`.
+The targets are the specification's. The results come from run 16
+(runs/16_full_pass.rst): the flow's routed timing, the whole sign-off run of
+each level, `make checks` on the same databases, and the CI trial of commit
+`1a13b92`.
 
 | Target | Limit | Result | Status |
 |---|---|---|---|
 | Clock period, clk_core, clk_pf / clk_ph | 709 ps / 943 ps | constraints at these periods | met |
-| Placed setup WNS, slow corner, bma_port (func_full, func_reduced, scan_shift) | 0 ps | +26.8, +101.6, +146.5 ps (CI trial) | met |
-| Placed setup WNS, slow corner, bma_top | 0 ps | +43.0, +43.0, +430.1 ps (CI trial) | met |
-| Routed setup / hold, bma_port, whole sign-off run, every mode and corner | 0 ps | +21.1 / +5.4 ps (runs/13_partition_signoff.rst) | met |
-| Routed setup / hold, bma_top, flow's timing of func_full | 0 ps | -8.0 / -152.8 ps (runs/14_top_route.rst) | open |
-| DRC, LVS, antennas, routing of the routed partition, sign-off run | no marker | pass (runs/13_partition_signoff.rst) | met |
-| Router DRC violations, unrouted nets, antennas | 0 | 0, 0, 0 at both levels (CI trial) | met |
-| Flat timing across the hierarchy, slow corner setup | 0 ps | -8.0 ps (estimate bank to est_data) | open |
-| Flat timing, hold at the fast corner | 0 ps | -12.1 ps (scan_shift, bus_out) | open |
-| Port clock skew / insertion from the mux output | 60 ps / 380 ps | 40.1 / 225.9 ps at SS, both rates | met |
-| clk_core skew / insertion across the hierarchy | 120 ps / 650 ps | 127.4 / 536.7 ps at SS | skew open |
-| Partition utilization, outline | 62%, about 1:1.8 | 63.7%, 110.6 x 200.9 um | met |
+| Setup / hold, bma_port, sign-off run, every mode and corner | 0 ps | setup met; hold -0.5 ps on `ch_data[342]` (func_reduced, fast corner) | open |
+| Setup / hold, bma_top, sign-off run, every mode and corner | 0 ps | setup -3.5 ps on `bus_in` (func modes, slow corner); hold met | open |
+| Setup / hold, bma_top built by the CI trial, flow's timing and `signoff --only slack` | 0 ps | +12.4 / +8.0 ps (flow), slack passes | met |
+| DRC, LVS, routing and antennas, sign-off runs | no marker | partition passes; top LVS and routing pass, DRC finds M6 width and V7 enclosure on the grid's via stacks | DRC open |
+| Router DRC violations, unrouted nets, antennas | 0 | 0, 0, 0 at both levels | met |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty and SDC limits | partition met; top: 11 unbuffered inputs, `scan_mode` slew 0.97 ns | open |
+| Port clock skew / insertion from the mux output | 60 ps / 380 ps | 41.6 / 230.5 ps at SS | met |
+| clk_core skew / insertion across the hierarchy | 120 ps / 650 ps | 85.7 / 453.7 ps (func), 123.7 / 554.8 ps (scan_shift) at SS | scan_shift skew open |
+| Flat timing across the hierarchy, setup at SS | 0 ps | -12.7 ps (bus_in to the west stage) | open |
+| Flat timing, hold | 0 ps | func +2.0 ps; scan_shift -38.3 ps (FF), -54.3 ps (SS) on outputs | open |
+| Static IR drop, sign-off runs | 0.5% partition, 2.5% top | 0.40%; 1.68% VDD, 1.85% VSS | met |
+| Partition utilization, outline | 62%, about 1:1.8 | 63.6% after scan swap, 110.6 x 200.9 um | met |
 | Channels between partitions | 12 um or less | 11.664 um | met |
-| SLVT share of cells | 35% or less | 6.9% partition, 9.9% top | met |
+| SLVT share of cells | 35% or less | 13.6% partition, 15.7% top | met |
 | Partition cells (planned 68,000) | 136,000 ceiling | 82,336 synthesized at CORR_LEN = 6 | over plan |
-| Top cells (planned 35,000) | 70,000 ceiling | 41,022 synthesized | over plan |
+| Top cells (planned 35,000) | 70,000 ceiling | 40,984 synthesized | over plan |
 | Estimator round | 16,384 cycles | 16,384 cycles | met |
 | Estimate latency from slot start | 300 cycles | 114 cycles | met |
-| Static IR drop | 0.5% partition, 2.5% top | not yet measured | open |
-| Top testbench coverage | 90% lines and branches | 99.3% lines, 98.8% branches | met |
-| Top mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | met |
-| Partition testbench | every run passes | 5 of 6 runs; cut preambles (review case S1) fail | open |
+| Top testbench, coverage and mutants | every run; 90% lines and branches; 85% / 70% of mutants | pass (sign-off run) | met |
+| Partition testbench | every run passes | 11 of 12 items; cut preambles (review case S1) fail | open |
+| Scan shift through every chain | every bit | all 16 partition and 8 top chains | met |
+| Port clock mux on the routed partition netlist | every pair, no short pulse, 8 cycles | 9 of 9 runs | met |
 | Routed netlists equal to the RTL (own check) | proved | both levels proved | met |
 
 CORR_LEN is 6, the value whose synthesized partition comes nearest the
