@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Run 15: channelizer hold inside the partition
-==========================================
+=============================================
 
 Run 15 rebuilds the partition from synthesis after two faults that the
 whole sign-off run of the partition (run 13) and the routed top (run 14)

@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Run 16: both levels to GDS and signed off whole
-=============================================
+===============================================
 
 Run 16 is the first full pass of both levels from the committed flow to GDS
 and through a whole ``signoff run`` at each level. The partition was built by
