@@ -36,6 +36,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-$top_layer
 # Repair before routing reads placement and global-route estimates, which
 # miss the routed delays by 10 to 30 ps on short hold paths. The last misses
 # are mended here on the extracted wires.
+
 # The extracted wires are written and read back for each scene, because the
 # session's own extraction reaches only one of them, and the others then
 # read placement estimates (hold 7.5 ps worse than the routed timing of the
@@ -68,8 +69,9 @@ proc slack_line {mode label} {
   return $line
 }
 
-# The partition keeps 3 ps, because the sign-off timing read one of its
-# channelizer hold paths 2.4 ps worse than this stage. The top keeps none.
+# The partition keeps 3 ps, because the sign-off timing reads some of its
+# channelizer hold paths a few ps worse than this stage (one by more than
+# 3 ps in run 16, which the margin did not reach). The top keeps none.
 set hold_margin [expr {$::design_name eq "bma_port" ? 3.0 : 0.0}]
 set report [open [stage_report 12_eco.txt] w]
 set modes $::env(MODES)
