@@ -40,3 +40,12 @@ name           = ["clk_scan"]
 modes          = ["func_full", "func_reduced", "scan_shift"]
 period_ns      = 8.0
 uncertainty_ns = [0.008, 0.24]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 62% utilization of the scan netlist's cell area at RTL freeze (13,704 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 22800

@@ -94,3 +94,12 @@ max    = 16384
 [[goal]]
 figure = "bench_estimate_latency_cycles"
 max    = 300
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# the partition row at 62% utilization with its channels, and the top bands
+[[goal]]
+figure = "die_area_um2"
+max    = 164000
