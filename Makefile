@@ -65,7 +65,8 @@ bma_top_MACRO_LIBS   := $(SRAM_LIBS) $(BUILD)/bma_port/bma_port_SS.lib
 bma_top_MACRO_FAST   := $(SRAM_LIBS) $(BUILD)/bma_port/bma_port_FF.lib
 bma_top_SCAN_CHAINS  := 8
 bma_top_DENSITY      := 0.60
-bma_top_INPUTS       := $(BUILD)/bma_port/bma_port.lef $(BUILD)/bma_port/bma_port_SS.lib
+bma_top_INPUTS       := $(BUILD)/bma_port/bma_port.lef \
+  $(foreach corner,SS TT FF,$(BUILD)/bma_port/bma_port_$(corner).lib)
 
 # The top's long nets (bus, buffer data, estimator reads) run on M6 and M7,
 # which carry no straps.
@@ -114,13 +115,15 @@ LAYOUT_COMMON := flow/common/setup.tcl flow/common/plan.tcl tools/tools.mk $(sor
 
 # Each stage has a content stamp of its scripts, inputs and settings. The
 # stamp is rewritten only when that content changes, and the stage depends on
-# the stamp alone, so file dates never redo a stage.
+# the stamp alone, so file dates never redo a stage. Every stage of the top
+# also hashes the partition's abstract and timing views, so a partition
+# rebuilt with other timing redoes the top from its floorplan.
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT,EXTRA_INPUTS)
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb $(5)
+$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb $(5) $($(1)_INPUTS)
 	@$$(STAMP) $$@ --files $(LAYOUT_COMMON) $(4) \
-	  $(BUILD)/$(1)/$(3).odb $(5) $(call level_sdcs,$(1)) \
+	  $(BUILD)/$(1)/$(3).odb $(5) $($(1)_INPUTS) $(call level_sdcs,$(1)) \
 	  --values '$$(call level_env,$(1))'
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
@@ -159,9 +162,9 @@ $(call stage_rules,$(1),5_global_place,4_scan_swap,flow/common/global_place.tcl,
 $(call stage_rules,$(1),6_scan_stitch,5_global_place,flow/common/scan_stitch.tcl,)
 $(call stage_rules,$(1),7_detail_place,6_scan_stitch,flow/common/detail_place.tcl,$(wildcard flow/$(1)/port_buffers.tcl))
 
-$(BUILD)/$(1)/stamps/8_timing.sum: FORCE $(BUILD)/$(1)/7_detail_place.odb
+$(BUILD)/$(1)/stamps/8_timing.sum: FORCE $(BUILD)/$(1)/7_detail_place.odb $($(1)_INPUTS)
 	@$$(STAMP) $$@ --files $(LAYOUT_COMMON) flow/common/timing.tcl \
-	  $(BUILD)/$(1)/7_detail_place.odb $(call level_sdcs,$(1)) \
+	  $(BUILD)/$(1)/7_detail_place.odb $($(1)_INPUTS) $(call level_sdcs,$(1)) \
 	  --values '$$(call level_env,$(1))'
 
 $(BUILD)/$(1)/reports/8_timing.txt: $(BUILD)/$(1)/stamps/8_timing.sum
@@ -227,9 +230,9 @@ ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/*/hold_
 
 # $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT)
 define route_stage_rules
-$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb
+$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb $($(1)_INPUTS)
 	@$$(STAMP) $$@ --files $(ROUTE_COMMON) $(4) \
-	  $(BUILD)/$(1)/$(3).odb $(call level_sdcs,$(1)) \
+	  $(BUILD)/$(1)/$(3).odb $($(1)_INPUTS) $(call level_sdcs,$(1)) \
 	  --values '$$(call route_env,$(1))'
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
@@ -245,9 +248,9 @@ $(call route_stage_rules,$(1),12_detail_route,11_global_route,flow/common/detail
 $(call route_stage_rules,$(1),12_eco,12_detail_route,flow/common/eco.tcl)
 $(call route_stage_rules,$(1),13_final,12_eco,flow/common/finish.tcl)
 
-$(BUILD)/$(1)/stamps/14_timing.sum: FORCE $(BUILD)/$(1)/13_final.odb
+$(BUILD)/$(1)/stamps/14_timing.sum: FORCE $(BUILD)/$(1)/13_final.odb $($(1)_INPUTS)
 	@$$(STAMP) $$@ --files $(ROUTE_COMMON) flow/common/final_timing.tcl \
-	  $(BUILD)/$(1)/13_final.odb $(BUILD)/$(1)/final.spef $(call level_sdcs,$(1)) \
+	  $(BUILD)/$(1)/13_final.odb $(BUILD)/$(1)/final.spef $($(1)_INPUTS) $(call level_sdcs,$(1)) \
 	  --values '$$(call route_env,$(1))'
 
 $(BUILD)/$(1)/reports/14_timing.txt: $(BUILD)/$(1)/stamps/14_timing.sum
