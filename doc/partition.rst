@@ -107,7 +107,6 @@ Sample component            8 bits    -128 to 127, signed
 ``P`` (one sample)          17 bits   up to 65,536                 32 x 17 bits
 ``E``                       21 bits   up to 65,536 x L
 Threshold T                 8 bits    unsigned 4.4, 0 to 15.9375
-Floor F                     12 bits   16 f, f from 0 to 255        f, 8 bits
 ``T x E``                   29 bits
 ``16 x M``                  28 bits
 ==========================  ========  ===========================  ======================
@@ -121,187 +120,109 @@ clock gate, and have no reset.
 Detection
 ---------
 
-The detector locates each burst by the rise of its sample power and uses the
-metric only to confirm the burst and to choose the sample phase at the
-preamble end. A burst follows a guard interval in which its subcarrier carries
-noise alone, so its first preamble sample is a step in the sample power P that
-the correlator already computes for the energy. The detector compares every P
-with the floor ``F = 16 f``, where f is the 8-bit floor register, and keeps a
-flag ``below(n) = P(n) < F`` for the last 2L + 1 samples. Samples before count
-0 count as under the floor.
+The detector searches every window for the peak of each subcarrier, the
+window index i from 0 to 127 with the largest M(i). Where two indices have
+equal M the earlier one is kept. The correlator keeps shifting between
+windows, so at small i the metric reads valid samples from before the window.
+The peak passes the threshold when both of the following hold:
 
-A confirmed step lies at sample s when all of the following hold:
+* ``E(i) > 0``
+* ``16 M(i) >= T E(i)``, with T the threshold register in 4.4 format
 
-* ``below(s - 2)`` and ``below(s - 1)``, the guard of two samples
-* ``P(s + 2m) >= F`` for every m from 0 to L - 2, the L - 1 symbol-spaced
-  samples s to s + 2L - 4
+The detected flag is set when the peak passes and its index is 2L - 1 or
+later, so that the whole preamble that ends at the peak lies in the window.
+The trailer carries the peak index in both cases. With the flag set it marks
+the last symbol-centred preamble sample. With the flag clear it is the index
+of the largest metric, which the estimator does not use.
 
-A confirmed step predicts the last symbol-centred preamble sample at
-``e = s + 2L - 2``. The confirmation ends at e - 2, so that every sample it
-reads has arrived when the span opens at e - 1. It is taken when its window index s lies from 1 to
-``129 - 2L``, so that e lies in the window, and it then opens a span of the
-three window indices e - 1, e and e + 1. The span keeps the index with the
-largest metric, the earliest on a tie, and that index passes the threshold
-when both of the following hold:
+A preamble that begins before the window has its true peak before index
+2L - 1, or before the window altogether. Its side peak L samples later reads
+only one half of the preamble and reaches about half the true peak, so it
+does not become the peak of the window and the subcarrier is not flagged. The
+subcarrier is still flagged when payload later in the window correlates more
+strongly than the true peak, which is the same event that misplaces the
+coarse timing of a burst inside the window (Offset range section). A
+preamble that the window cuts at its end is outside this rule. Its true peak
+lies beyond index 127, and its side peak can be flagged.
 
-* ``E > 0``
-* ``16 M >= T E``, with T the threshold register in 4.4 format
+For a noise-free preamble with equal power on both polarizations behind a
+unitary polarization matrix, M/E at the peak is L/4 (4.0 at L = 16, 1.5 at
+L = 6), while noise and random payload give M/E of about 1 on average. The
+threshold default therefore scales with L. It is L/8 in 4.4 format, which is
+2L as an integer (0x20 at L = 16, 0x0C at L = 6), and both the partition and
+the ring node's threshold registers take it from the same CORR_LEN. At the
+default a window of noise alone is often flagged as detected, because M/E of
+noise exceeds the default at its largest metric. In the model case
+``window_basic`` 4 of the 10 noise-only subcarriers of the second window are
+flagged.
 
-An index of the span beyond 127 takes no part. The span covers a step found
-one sample early or late, which occurs where the sample before the first
-symbol carries part of it or where the first symbol sample is under the floor.
-The first span of a window whose index passes sets the detected flag, and
-later spans are then ignored. While no span has passed, each new span
-replaces the result. The trailer therefore carries, for each subcarrier, the
-index chosen in the first passing span with the flag set, the index chosen in
-the last span with the flag clear where no span passed, and 0 with the flag
-clear where the window holds no confirmed step.
+The ratio alone cannot tell a preamble from noise at small L. The model
+measured M/E at the true peak of 200 bursts (offsets 0, +-0.5 and +-0.95 of
+the range, 4 rotations, 10 payloads, amplitude 40, noise deviation 2) and the
+largest M/E in each of 160 noise-only subcarrier windows and 10 payload-only
+windows with the same noise (``python3 model/partition.py --detection
+--corr-len L``). The results are given in the following table.
 
-Confirmed steps lie at least 2L + 1 samples apart, because a step needs two
-samples under the floor where an earlier step needs its symbol-spaced samples
-over it. Two spans therefore never overlap. Within a burst every symbol-centred
-sample is at full power, so a dip of one odd sample (zero power with
-probability 1/16 in QPSK payload) cannot form the guard, and payload never
-produces a step. A burst must follow the previous burst on its subcarrier by
-at least two samples under the floor after the last sample of its pulse, which
-is one symbol of silence. A shorter gap merges the two bursts, and the second
-is not detected.
+==============================  ==========  ==========  ==========
+Figure                          L = 6       L = 8       L = 16
+==============================  ==========  ==========  ==========
+Threshold default (M/E)         0.750       1.000       2.000
+True peak M/E, smallest         0.675       1.682       2.446
+True peak M/E, median           1.314       2.247       3.518
+True peak M/E, largest          1.714       2.572       4.090
+Bursts at or above default      66.5 %      100 %       100 %
+Noise-only windows, largest     2.676       2.884       3.529
+Noise-only windows at default   100 %       100 %       95.0 %
+Payload-only windows, largest   2.231       2.542       2.673
+Payload-only at default         100 %       100 %       70.0 %
+==============================  ==========  ==========  ==========
 
-Floor and threshold
--------------------
+At L = 6, the size set for the design, the largest ratio over noise or payload
+is above the largest true peak, so no threshold separates a preamble from an
+empty window. Every burst at 0 and +-0.5 of the offset range reaches the
+default, but only 13 of the 80 bursts at +-0.95 do, because the peak falls to
+about half its value at the edge of the range. At L = 6 the payload also
+correlates more strongly than the true peak in most windows, so the peak is
+usually found in the payload. The detected flag and the coarse timing are
+therefore weak at L = 6. This is a known limit of sizing CORR_LEN for cell
+count.
 
-The floor separates the guard from the burst. Its upper bound is half the
-symbol power of the weakest burst, so that every symbol-spaced preamble sample
-clears it with margin for noise and the preamble's mid-symbol samples, which
-carry at least half the symbol power at L = 6, can confirm a step found one
-sample early. Its lower bound is the noise tail. The noise power of a sample
-with deviation σ on each of its four components is σ² times a chi-square value
-with four degrees of freedom, which exceeds x with probability
-``exp(-x/2) (1 + x/2)``. A noise sample over the floor in the two guard
-samples moves or loses the step, so the floor must lie above about 13 σ²
-(1% of samples) and preferably above 33 σ² (one sample in 10^6). The bounds
-for the signals that the model measures are given in the following table, with
-the symbol power ``4 a²`` of a QPSK burst of amplitude a.
+The window start of an entry must lie from 1 to 129 - 2L samples before the
+first symbol-centred preamble sample (1 to 97 at L = 16). A preamble whose
+first sample is at window index 0 ends its true peak at index 2L - 2 and is
+not flagged.
 
-=====================  ============  ============  ===============  ============
-Signal                 Symbol power  Upper bound   Lower bound      Floor used
-=====================  ============  ============  ===============  ============
-a = 40, σ = 2          6,400         3,200         53 to 134        1,024 (0x40)
-a = 20, σ = 2          1,600         800           53 to 134        1,024 (0x40)
-a = 30, σ = 3          3,600         1,800         120 to 300       1,024 (0x40)
-a = 40, σ = 10         6,400         3,200         1,330 to 3,340   2,048 (0x80)
-a = 10, σ = 16         400           200           3,330 to 8,550   none
-=====================  ============  ============  ===============  ============
+The rule was measured with the model on windows that carry one burst on each
+subcarrier, at the default threshold, offsets 0, +-0.5 and +-0.95 of the
+range, amplitude 40 and noise deviation 2, with 4L samples before the window
+(``python3 model/partition.py --edges --corr-len L``). A burst counts as
+early when its first preamble sample lies 1 to 2L - 1 samples before the
+window, and as inside when it lies at index 1 to 129 - 2L. The noise-only and
+payload-only windows are 160 subcarrier windows each. The earlier rule, which
+flagged a subcarrier when any index from 2L - 1 on passed the threshold and
+reported the largest of those, was measured on the same windows. The results
+are given in the following table.
 
-The floor's reset value is 0x40 (F = 1,024), which meets both bounds at the
-design's amplitude of 40 and noise deviation of 2 with a factor of three on
-either side. A floor of 0 would flag no sample as under the floor and detect
-nothing, so the reset value is never 0. The burst at a = 20 lies under the
-upper bound and was still detected in every case measured, because the even
-samples at σ = 2 never fall under the floor.
+==============================  =============  =============  =============  =============
+Windows flagged                 L = 6          L = 6 earlier  L = 16         L = 16 earlier
+==============================  =============  =============  =============  =============
+Early bursts                    855 of 880     880 of 880     204 of 2480    2031 of 2480
+Inside bursts                   9264 of 9360   9360 of 9360   7760 of 7760   7760 of 7760
+Inside, at the true peak        1243           1243           7550           7550
+Noise-only windows              141 of 160     160 of 160     87 of 160      150 of 160
+Payload-only windows            150 of 160     160 of 160     108 of 160     121 of 160
+==============================  =============  =============  =============  =============
 
-With the step rejecting empty windows, the threshold only confirms that a
-preamble ends at the predicted index. Its default is set from the smallest
-ratio M/E measured at the true end (``python3 model/partition.py --detection
---corr-len L``, inside bursts at every fourth start, offsets 0, ±0.5 and
-±0.95 of the range, 16 rotations, a = 40, σ = 2). The results are given in the
-following table.
-
-=====================================  ==========  ==========
-Figure                                 L = 6       L = 16
-=====================================  ==========  ==========
-Bursts measured                        2,400       2,000
-M/E at the true end, smallest          0.653       2.439
-M/E at the true end, 1st percentile    0.677       2.499
-M/E at the true end, median            1.312       3.516
-M/E at ±0.95 of the range, smallest    0.653       2.439
-M/E at offset 0, smallest              1.582       3.857
-=====================================  ==========  ==========
-
-The smallest ratio lies at the edge of the offset range, where the true metric
-falls to about 0.44 of its value at L = 6. The default is L/12, which is
-``floor(4L / 3)`` in 4.4 format (0x08, a ratio of 0.5, at L = 6), about 0.77
-of the smallest measured ratio at L = 6 and 0.54 at L = 16. The partition and
-the ring node take it from the same CORR_LEN. At L = 6 random payload gives
-M/E of about 1 on average, so the threshold cannot tell a preamble from a burst
-that has none. The rule depends on every burst carrying its preamble.
-
-Detection figures
------------------
-
-The rule was measured with the model on windows that carry one burst on every
-subcarrier, at the default threshold and floor, offsets 0, ±0.5 and ±0.95 of
-the range, rotations of 0.3k on subcarrier k and noise under the whole
-stream, guard included (``python3 model/partition.py --edges --corr-len L
---amplitude A --noise S --floor F``). A burst is early when its first
-preamble sample lies 1 to 2L - 1 samples before the window, inside when it
-lies at index 1 to 129 - 2L, and cut when it lies at index 130 - 2L to 127.
-The noise-only and payload-only groups are 160 subcarrier windows each. An
-inside burst counts as found when it is flagged at its last symbol-centred
-preamble sample. The results are given in the following table.
-
-=========================  ============  ============  ============  ============  ============
-Subcarriers flagged        L = 6         L = 16        L = 6         L = 6         L = 6
-                           a 40, σ 2     a 40, σ 2     a 40, σ 10    a 40, σ 10    a 10, σ 16
-                           F 0x40        F 0x40        F 0x40        F 0x80        F 0x40
-=========================  ============  ============  ============  ============  ============
-Early bursts               0 of 880      0 of 2,480    0 of 880      2 of 880      671 of 880
-Inside bursts              9,360         7,760         9,241         9,273         5,772
-                           of 9,360      of 7,760      of 9,360      of 9,360      of 9,360
-Inside, at the true end    9,360         7,760         8,899         9,264         209
-Cut at the window end      0 of 800      0 of 2,400    18 of 800     0 of 800      348 of 800
-Noise-only windows         0 of 160      0 of 160      0 of 160      0 of 160      59 of 160
-Payload-only windows       0 of 160      0 of 160      0 of 160      0 of 160      113 of 160
-=========================  ============  ============  ============  ============  ============
-
-At the design point every inside burst is flagged at its true end and no
-other window is flagged, at L = 6 and at L = 16. In noise of deviation 10 the
-default floor lies under the noise tail (3.6% of noise samples exceed it), and
-461 inside bursts are missed or misplaced, 252 of them at ±0.95 of the range.
-With the floor at 0x80 the same signal gives 99.07% flagged, 99.90% of those at
-the true end, and 2 early bursts flagged. Such a flag needs two samples under the
-floor inside the burst, one of them a symbol-centred sample, and the two cases
-were not examined further. At ±0.95 of the range and
-σ = 10 the ratio at the true end falls to 0.401, so 20 of 2,394 bursts in the
-``--detection`` run at that setting lie under the default threshold. The
-datasets of weak bursts in strong noise (a = 7 to 12, σ = 16) lie outside the
-rule. Their symbol power is under the noise power, so no floor meets both
-bounds. At the default floor 61.7% of inside bursts are flagged and 2.2% at
-the true end, and empty windows are flagged. With the floor at 0xFF no
-subcarrier of any group is flagged. These datasets miss the 99% goal by
-96.8 points at the true end, because a burst under the noise cannot show a
-step in power.
-
-The faults of the rule are checked one by one on subcarrier 0 by
-``python3 model/partition.py --faults --corr-len 6``, with the outcomes given
-in the following table.
-
-=================================================  ==================  ==========
-Case                                               Outcome             Result
-=================================================  ==================  ==========
-floor equal to the smallest symbol power           flagged at the end  pass
-symbol power one floor step under the floor        not flagged         pass
-first preamble sample at index 0                   not flagged         pass
-first preamble sample at index 1                   flagged at 2L - 1   pass
-first preamble sample at 129 - 2L (117)            flagged at 127      pass
-first preamble sample at 130 - 2L (118)            not flagged         pass
-one-sample dip in payload                          not flagged         pass
-two-sample dip in payload                          span opened         pass
-symbol power 2,116, twice the floor                flagged at the end  pass
-symbol power 1,089 in noise 6, near the floor      flagged 26 late     listed miss
-noise sample over the floor 1 before the step      flagged at the end  pass
-noise sample over the floor 2 before the step      not flagged         listed miss
-noise sample over the floor 3 or 4 before          flagged at the end  pass
-window at count 0, first preamble sample at 1      flagged at 2L - 1   pass
-window at count 0, first preamble sample at 0      not flagged         pass
-=================================================  ==================  ==========
-
-The two listed misses are limits of the rule. A burst whose symbol power lies
-under twice the floor loses its step in noise and is found later at a dip in
-its payload. A noise sample over the floor exactly two samples before the first
-preamble sample confirms a step one symbol early, whose span misses the true
-end, and breaks the guard of the true step. Both are kept rare by the floor's
-bounds above.
+At L = 16 the rule removes the side peaks. Of the 204 early bursts still
+flagged, 183 are at +-0.95 of the offset range, where payload correlates more
+strongly than the weakened true peak. The other 21 are at 0 and +-0.5. Of
+those, 17 start 2L - 1 samples early, so their true peak lies before the
+window, which then holds payload only, and 4 are among the other 1,440 early
+bursts. Bursts inside the window are flagged as before, and the same 7,550
+are flagged at their true peak. At L = 6 the peak of most windows lies in the
+payload, so an early burst is flagged almost as often as a payload-only
+window, and 96 inside bursts whose largest metric fails the threshold are no
+longer flagged.
 
 Capture
 -------
@@ -343,7 +264,7 @@ sample has passed the detector pipeline and then writes the trailer with
 =============  ===================================================
 Bits           Content
 =============  ===================================================
-8k+6 .. 8k     peak index of subcarrier k, k = 0 to 15 (Detection)
+8k+6 .. 8k     peak index of subcarrier k, k = 0 to 15
 8k+7           detected flag of subcarrier k
 143 .. 128     burst tag of the entry
 175 .. 144     start value of the entry (count of word 0)
@@ -369,13 +290,13 @@ Stage  Correlator and detector                             Capture path
 0      taps of the delay line                              counter compare, window index
 1      newer-half sums, byte part products                 sample register, tags
 2      part products of the squares, sample power P        write register to the FIFO
-3      squares summed by pairs, running energy E, floor
-       flag ``below``, step test
+3      squares summed by pairs, running energy E
 4      metric M (0 in the warm-up), T x E part products
 5      T x E
 6      threshold flag
-7      span value, index and threshold flag                trailer ready
-8                                                          trailer in the write register
+7      peak value, index and threshold flag                trailer ready
+8                                                          trailer in the write register,
+                                                           index checked against 2L - 1
 =====  ==================================================  ================================
 
 Each squarer and multiplier spans two stages, with the part products of a
@@ -389,14 +310,11 @@ Reset and warm-up
 The delay lines and the pipeline data registers have no reset. The valid
 flags, the energy sums, the peak registers, the counter, the entry and window
 state and the credit are reset synchronously from the port domain reset. The
-first 2L valid samples after reset (counts 0 to 2L - 1) are the warm-up of
-the energy, in which the subtraction of ``P(n-2L)`` is masked, so the running
-energy is exact at every count. The metric is exact from count 2L - 2 on and
-is held at 0 before it. The floor flags are reset to ``below``, which places
-every sample before count 0 under the floor. A window that opens at count 0
-therefore finds the guard of a step at index 1 or 2 in place, its span starts
-at index 2L - 2 or later, where M is exact, and the trailer never depends on
-the delay line contents at reset.
+first 2L valid samples after reset (counts 0 to 2L - 1) are the warm-up. In
+the warm-up the subtraction of ``P(n-2L)`` is masked, so the running energy
+is exact from then on, and the metric register is cleared. A window that
+opens near count 0 therefore sees M = 0 at the warm-up samples, and the peak
+search and the trailer never depend on the delay line contents at reset.
 
 Offset range
 ------------
@@ -424,12 +342,9 @@ offset (``python3 model/partition.py --sweep``, 20 payloads and 4 rotations)
 the true peak was the largest in every burst at 0 and -0.5, and lost to
 another sample in 4 bursts at +0.5, 28 at +0.95 and 24 at -0.95. Most of those
 losses are to payload samples, whose metric is not reduced by the offset while
-the true peak falls to about 0.64 of its value at the edge of the range. A
-search of the whole window for the largest metric would therefore lose the
-coarse timing in about a third of bursts near the edge. The detector reads the
-metric only in the span of three samples that the power step places (Detection
-section), where every burst measured at ±0.95 of the range was found at its
-true end.
+the true peak falls to about 0.64 of its value at the edge of the range. The
+detection rule therefore finds the coarse timing reliably up to about half the
+range at L = 16 and misses it in about a third of bursts near the edge.
 
 Unit testbench
 --------------
