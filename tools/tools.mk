@@ -16,6 +16,13 @@ define synthesize
 $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 endef
 
+# The size table needs each cell under the RTL module that it came from. The
+# design is still optimised flat, and its cells are then grouped into modules.
+# $(call synthesize_grouped,LOG)
+define synthesize_grouped
+$(SYNTH_TOOL) -e 'set_keep_hierarchy port_input preamble_correlator burst_detector capture_controller port_config' 'source tools/synth.tcl' > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+endef
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
