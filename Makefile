@@ -201,6 +201,20 @@ $(BUILD)/bma_port/corr_len_%/1_synth.v: FORCE
 	  > $(dir $@)reports/1_synth_vt.txt
 	@echo "CORR_LEN=$*"; cat $(dir $@)reports/1_synth_vt.txt
 
+# The specification's table of where the partition's cells go comes from a
+# trial at the chosen length whose cells keep their RTL module.
+SIZE_CORR_LEN ?= 6
+
+$(BUILD)/bma_port/size_table/1_synth.v: FORCE
+	@mkdir -p $(dir $@)logs
+	@$(call synth_env,bma_port) RESULTS_DIR=$(dir $@) SYNTH_PARAMETERS=CORR_LEN=$(SIZE_CORR_LEN) \
+	  $(call synthesize_grouped,$(dir $@)logs/1_synth.log)
+
+size-table: $(BUILD)/bma_port/size_table/1_synth.v
+	@$(PYTHON) flow/size_table.py $< --top bma_port --lef $(TECH_LEF) $(SC_LEFS)
+
+.PHONY: size-table
+
 # ------------------------------------------------------------------------------
 # Clock trees, routing and finish
 # ------------------------------------------------------------------------------
