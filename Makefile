@@ -215,6 +215,28 @@ size-table: $(BUILD)/bma_port/size_table/1_synth.v
 
 .PHONY: size-table
 
+# The partition budgets give the arrivals behind each clock pin of the routed
+# partition, one corner and mode a session.
+CLOCK_PIN_DATABASE ?= $(BUILD)/bma_port/13_final.odb
+CLOCK_PIN_SPEF     ?= $(BUILD)/bma_port/final.spef
+CLOCK_PIN_OUT      ?= $(BUILD)/bma_port/clock_pins
+CLOCK_PIN_CORNERS  ?= SS TT FF
+CLOCK_PIN_MODES    ?= func_full func_reduced scan_shift
+
+clock-pins:
+	@mkdir -p $(CLOCK_PIN_OUT)
+	@for corner in $(CLOCK_PIN_CORNERS); do \
+	  for mode in $(CLOCK_PIN_MODES); do \
+	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_DATABASE=$(CLOCK_PIN_DATABASE) \
+	    CLOCK_SPEF=$(CLOCK_PIN_SPEF) CLOCK_OUT=$(CLOCK_PIN_OUT)/$${corner}_$$mode.tsv \
+	    $(call layout,flow/clock_pins.tcl,$(CLOCK_PIN_OUT)/$${corner}_$$mode.log) || exit 1; \
+	  done; \
+	done
+	@head -n 1 $(firstword $(wildcard $(CLOCK_PIN_OUT)/*.tsv)); \
+	  for file in $(CLOCK_PIN_OUT)/*.tsv; do tail -n +2 $$file; done
+
+.PHONY: clock-pins
+
 # ------------------------------------------------------------------------------
 # Clock trees, routing and finish
 # ------------------------------------------------------------------------------
