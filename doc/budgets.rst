@@ -23,10 +23,11 @@ written. Times are in ps and capacitances in fF.
 
 The top's port budgets are the specification's. The partition's port budgets
 are derived from them in section 3, and are held by the partition's sign-off
-configuration. All port delays count from the mean clock arrival at the
+configuration. Port delays count from the mean clock arrival at the
 registers, which the sign-off helper ``at_mean_arrival`` supplies once the
-clock tree is built. Before the tree they count from the clock edge at the
-port.
+clock tree is built, except on the channelizer inputs, which count from the
+clock edge at the port (section 3.2). Before the tree all delays count from
+the clock edge at the port.
 
 Clocks and modes
 ================
@@ -97,41 +98,136 @@ func_reduced   clk_pf, clk_scan
 scan_shift     clk_pf, clk_ph, clk_core
 =============  ======================================
 
-Port budgets
-============
+Partition port budgets
+======================
 
-Top
----
+Budgets by port
+---------------
 
-The top's port budgets are the specification's, as a share of the period of
-the clock that the delay names. The values of each mode are given in the
-following table. The minimum delay of every clocked port is 0.
+The partition ``bma_port`` is timed against the budgets below in each mode,
+and the top must deliver and accept its signals within them. A delay counts
+either from the clock edge at the partition's own clock pin or from the mean
+arrival of that clock at the partition's registers, the reference that the
+sign-off command uses for port budgets. Every partition output is driven by a
+register and every input goes to a register or a synchronizer, so each
+synchronous path across the boundary runs from a register at one level to a
+register at the other. The budgets of the functional modes are given in the
+following table (ps, and as a share of the period of the delay's clock).
 
-=====================================  ======  ==========  ============  ==========
-Ports                                  Share   func_full   func_reduced  scan_shift
-=====================================  ======  ==========  ============  ==========
-chp_data, chp_valid (in)               45%     319.1       424.4         3,600
-sched_data, sched_valid, est_ready     40%     283.6       283.6         3,200
-sched_ready, est_data, est_valid       40%     283.6       283.6         3,200
-ring_in, ring_out                      50%     5,000       5,000         4,000
-bus_in, bus_out                        55%     390.0       390.0         4,400
-scan_in, scan_out                      50%     bounded     bounded       4,000
-=====================================  ======  ==========  ============  ==========
++-------------------------+-----+--------------+-----------------+---------------+------------------+
+| Ports                   | Dir | Clock        | Maximum         | Minimum       | Reference        |
++=========================+=====+==============+=================+===============+==================+
+| ch_data, ch_valid       | in  | clk_pf       | 340.3 (48%)     | -8.0 (-1.1%)  | clock pin        |
+| (func_full)             |     |              |                 |               |                  |
++-------------------------+-----+--------------+-----------------+---------------+------------------+
+| ch_data, ch_valid       | in  | clk_ph       | 452.6 (48%)     | -8.0 (-0.8%)  | clock pin        |
+| (func_reduced)          |     |              |                 |               |                  |
++-------------------------+-----+--------------+-----------------+---------------+------------------+
+| sched_data, sched_valid | in  | clk_core     | 283.6 (40%)     | 0             | mean arrival     |
++-------------------------+-----+--------------+-----------------+---------------+------------------+
+| sched_ready, win_data,  | out | clk_core     | 425.4 (60%)     | 0             | mean arrival     |
+| win_valid, win_first,   |     |              |                 |               |                  |
+| win_last, win_alive     |     |              |                 |               |                  |
++-------------------------+-----+--------------+-----------------+---------------+------------------+
 
-Every input is driven by a BUFx4_ASAP7_75t_R, and every output drives 4 fF.
-The scan ports carry data only in ``scan_shift``. In the functional modes a
-stitched chain still joins them to functional flops, so those paths are
-bounded to 4,000 ps with no hold check (section 4).
+In ``scan_shift`` every register runs on clk_scan (8,000 ps), and every
+budget counts from the mean arrival of clk_scan, as given in the following
+table.
 
-Partition
----------
+=============================  ===  ================  =======
+Ports                          Dir  Maximum           Minimum
+=============================  ===  ================  =======
+ch_data, ch_valid              in   4,400 (55%)       0
+sched_data, sched_valid        in   3,200 (40%)       0
+scan_in                        in   4,800 (60%)       0
+sched_ready, win_*, scan_out   out  4,800 (60%)       0
+=============================  ===  ================  =======
 
-Every partition port is driven by a register or read by a register or a
-synchronizer, so each synchronous boundary path runs from a register at one
-level to a register at the other. Its period is split between the two levels,
-and the partition's port delay is the share that the top keeps. The split of
-each path is given in the following table, as a share of the period of the
-delay's clock.
+The other ports carry no clocked budget. ``scan_mode`` and ``scan_en`` are
+held by case analysis in each mode. ``win_grant``, ``cfg_load``,
+``ring_alive``, ``cfg_data``, ``stat_event``, ``rst_port_n``, ``rst_core_n``
+and ``rate_sel`` are bounded to 350 ps without clock latency and have no hold
+check (section 3.4). In the functional modes ``scan_in`` and ``scan_out`` are
+bounded to 4,000 ps without a hold check, because a stitched chain still
+joins them to functional flops while ``scan_en`` is low.
+
+Every input, the clock inputs included, is driven by a BUFx4_ASAP7_75t_R
+in the mode files, and every output drives 4 fF. The timing views are written
+without the driving cell (section 2.3). The transition limit at every pin is
+the library's 320 ps, which the partition views carry on each input pin
+(306 to 320 ps). Every input of the routed partition meets one BUFx2
+buffer at its pin, so the top drives a single small load.
+
+Channelizer inputs
+------------------
+
+No top register sees the channelizer stream. It passes a port buffer in the
+south port strip and a few microns of wire to the partition pin, while the
+port clock reaches the partition's clk_pf or clk_ph pin through the top's
+clock root buffer. The partition therefore counts these inputs from the
+clock edge at its own pin, not from the mean register arrival. The integrator
+must guarantee the following at that pin, in both functional modes:
+
+* data changes no earlier than 8 ps before the port clock edge at the pin
+  (the minimum delay), and
+* data is stable no later than 48% of the period after that edge (340.3 ps at
+  clk_pf, 452.6 ps at clk_ph).
+
+The port registers lie 169 to 196 ps behind the pin at the fast corner and
+277 to 341 ps at the slow corner (section 3.5), so the hold that the early
+edge of the window leaves is closed inside the partition. Each channelizer
+input buffer is followed by a chain of seven HB4xp67 and one HB2xp67 SLVT
+delay cells, and ``ch_valid``, which passes a gate before its register, by
+six HB4xp67 and one HB2xp67. The SLVT cell was chosen because its delay
+changes least between the corners (about 2.4 times from fast to slow,
+against 1.7 times for the clock tree), so one chain meets hold at the fast
+corner and setup at the slow one. The cost of the chains in the routed
+partition of run 16 of the run records is given in the following table.
+The power comes from the sign-off run of that layout, at the typical corner
+with the activity of the partition testbench's workload run.
+
+==============================  ===============  ==============  ==============
+Figure                          Chains           Partition       Share
+==============================  ===============  ==============  ==============
+Delay cells                     4,103            100,442 placed  4.1%
+HB4xp67 / HB2xp67 SLVT          3,590 / 513
+Cell area                       403.8 um2        15,206.5 um2    2.7%
+Power                           1.62 mW          88.77 mW        1.8%
+==============================  ===============  ==============  ==============
+
+The four partitions hold 16,412 such cells, 1,615 um2 and about 6.5 mW. The
+chain power depends on the channelizer's activity, which the workload run
+models only as a random stream.
+
+The hold margin left at the fast corner is the figure that the channelizer's
+clock may lead by. The sign-off run of run 16 read a hold slack of -0.5 ps on
+``ch_data[342]`` in ``func_reduced``, so data may change at most 7.5 ps before
+the edge at the partition pin, 0.5 ps inside the budget. The flow's own
+extraction of the same layout reads +3.4 ps (11.4 ps of lead), and the miss
+is listed as open. At the block port the top adds 11.4 ps of data delay and
+16.6 ps of clock delay to the partition pin at the fast corner (run 16,
+sign-off run of ``bma_top``, ``ch0_data[342]``). Measured at ``clk_pfp`` and
+``clk_php`` of the block, the channelizer's data may therefore change no
+earlier than 2.3 ps before the clock edge. Its clock may lead the block's
+port clock by no more than 2.3 ps plus the minimum clock-to-output time of
+its own registers. Note that the top's own timing reads about 30 ps of hold
+slack on these inputs, because the partition views carry neither the
+partition's derates nor its hold uncertainty. The partition figure is the
+binding one.
+
+Counted from the mean register arrival, as the sign-off command counts port
+budgets, the maximum of 48% lies 43.9 ps (6.2%) after the mean at the slow
+corner at clk_pf and 153.9 ps (16.3%) at clk_ph. The partition's sign-off
+configuration holds it to at least 3%.
+
+Derivation from the top budgets
+-------------------------------
+
+The partition budgets are derived from the top's port budgets, which are the
+specification's, and from the top's own wires. Each boundary path shares its
+period between the two levels, and the partition's port delay is the share
+that the top keeps. The split of each path is given in the following table,
+as a share of the period of the delay's clock.
 
 =================================  =========  ========  =========  =========
 Partition ports                    Outside    Top       Partition  Delay
@@ -145,37 +241,21 @@ scan_in (in, scan_shift)           50%        10%       40%        60%
 scan_out (out, scan_shift)         50%        10%       40%        60%
 =================================  =========  ========  =========  =========
 
-The channelizer input has no register at the top, only an input buffer in
-the south port strip and a few microns of wire to the partition pin, while
-the port clock reaches that pin through the top's clock root buffer. The
-buffer and wire less the root buffer take under 10 ps at the slow corner, so
-3% (21.3 ps at clk_pf) is ample. That leaves 52% of the port period (368.7 ps
-at clk_pf, 490.4 ps at clk_ph) for the partition's input buffer, its hold
-delay chain, the wire to the input flops at the south edge of the partition,
-their setup time and the setup margin.
-
-Because no top register sees these inputs, the top times them from its own
-port clock pin, and only the top's clock root buffer lies between that pin
-and the partition's. The partition therefore counts the channelizer delays
-from the port clock edge at its own pin, not from the mean arrival at its
-registers. The maximum is 48% of the period after that edge, which is the
-top's 45% and its wire less the root buffer, and the minimum is 8 ps before
-it, the root buffer at the fast corner. The port registers are about 200 ps
-down the tree at the fast corner and 340 ps at the slow one, so the partition
-closes that hold itself, with a chain of seven delay cells behind each input
-buffer and what hold repair adds. The chains must meet hold at the fast
-corner and setup at the slow one together. The SLVT delay cell was chosen
-because its delay changes least between the corners, about 2.4 times against
-1.7 times for the clock tree. Measured from the mean register arrival, as the
-sign-off command counts port budgets, the maximum is 48% of the period less
-the insertion delay, about 5% at the slow corner, and the partition's
-sign-off configuration holds it to at least 3%. In scan_shift the delays
-count from the mean arrival as elsewhere.
+The channelizer keeps the specification's 45% at the block port. The top
+adds its port buffer and wire to the data and its clock root buffer to the
+clock, and the 3% (21.3 ps at clk_pf) covers the first less the second. At
+the fast corner the clock path is the longer one by 5.2 ps (run 16), so the
+minimum delay of -8 ps holds the top's clock path with 2.8 ps to spare.
+That leaves 52% of the port period (368.7 ps at clk_pf, 490.4 ps at clk_ph)
+for the partition's input buffer, its delay chain, the wire to the input
+flops at the south edge, their setup time and the setup margin. The routed
+partition of run 16 met it with 14.1 ps of setup slack at clk_pf (flow's
+extraction, slow corner).
 
 The schedule entries leave a router register in the staging band directly
 above the partition, so the top needs only its clock-to-output time and about
-14 um of wire, and 40% (283.6 ps) covers both. The partition keeps 60% for the
-write side of the schedule FIFO.
+14 um of wire, and 40% (283.6 ps) covers both. The partition keeps 60% for
+the write side of the schedule FIFO.
 
 The window words, win_alive and sched_ready leave partition registers at the
 north edge. The partition needs only its clock-to-output time and the wire to
@@ -185,9 +265,6 @@ skew that the specification allows across the hierarchy.
 
 The scan ports sit on the north edge of the top, about 120 um from the
 partition pins, and 10% of the clk_scan period (800 ps) covers that wire.
-
-Each partition input is driven by a BUFx4_ASAP7_75t_R and each output drives
-4 fF, as at the top.
 
 Asynchronous boundaries
 -----------------------
@@ -207,9 +284,106 @@ rst_port_n, rst_core_n, rate_sel      350        1,000      1,350      none
 
 The grant toggle is the tightest, because it is bounded to one clk_core
 period. The stat_event bound at the top runs from the partition clock pin, so
-it also covers the partition's clock insertion delay of up to 380 ps. A
+it also covers the partition's clock insertion delay of up to 341 ps. A
 stat_event toggle is held for at least 32 port cycles (22.7 ns at clk_pf), so
 the 10 ns clk_ring samples every level.
+
+Clock pins
+----------
+
+The top balances its trees against the arrivals behind each partition clock
+pin, which the partition's timing views carry. The arrivals measured on the
+routed partition of run 16 are given in the following table (ps from the
+partition pin, mean of rise arrivals over the register clock pins, without
+OCV derates, flow's extraction). The clock gates of the window FIFO and the
+enable synchronizers of the port clock mux are not counted as sinks. The
+table was made by ``make clock-pins`` with that layout, one session for each
+corner and mode.
+
++--------------+--------+----------+------+-------+------------------+------+-----------+
+| Mode         | Corner | Pin      | Tree | Mux   | Earliest / mean  | Skew | From mux  |
+|              |        |          |      | out   | / latest         |      | output    |
++==============+========+==========+======+=======+==================+======+===========+
+| func_full    | SS     | clk_pf   | port | 88.2  | 277.1 / 296.4 /  | 41.6 | 230.5     |
+|              |        |          |      |       | 318.7            |      |           |
+|              |        +----------+------+-------+------------------+------+-----------+
+|              |        | clk_core | core | 55.9  | 139.1 / 148.5 /  | 20.5 | 103.7     |
+|              |        |          |      |       | 159.7            |      |           |
+|              +--------+----------+------+-------+------------------+------+-----------+
+|              | TT     | clk_pf   | port | 67.5  | 208.2 / 222.8 /  | 31.2 | 171.8     |
+|              |        |          |      |       | 239.3            |      |           |
+|              |        +----------+------+-------+------------------+------+-----------+
+|              |        | clk_core | core | 40.2  | 103.1 / 110.2 /  | 15.5 | 78.5      |
+|              |        |          |      |       | 118.7            |      |           |
+|              +--------+----------+------+-------+------------------+------+-----------+
+|              | FF     | clk_pf   | port | 56.2  | 168.7 / 181.5 /  | 26.1 | 138.6     |
+|              |        |          |      |       | 194.8            |      |           |
+|              |        +----------+------+-------+------------------+------+-----------+
+|              |        | clk_core | core | 31.7  | 83.5 / 89.3 /    | 13.0 | 64.8      |
+|              |        |          |      |       | 96.4             |      |           |
++--------------+--------+----------+------+-------+------------------+------+-----------+
+| func_reduced | SS     | clk_ph   | port | 90.3  | 279.7 / 298.7 /  | 41.1 | 230.5     |
+|              |        |          |      |       | 320.8            |      |           |
+|              +--------+----------+------+-------+------------------+------+-----------+
+|              | TT     | clk_ph   | port | 69.1  | 210.1 / 224.5 /  | 30.8 | 171.8     |
+|              |        |          |      |       | 240.9            |      |           |
+|              +--------+----------+------+-------+------------------+------+-----------+
+|              | FF     | clk_ph   | port | 57.5  | 170.3 / 182.9 /  | 25.8 | 138.6     |
+|              |        |          |      |       | 196.1            |      |           |
++--------------+--------+----------+------+-------+------------------+------+-----------+
+| scan_shift   | SS     | clk_scan | port | 109.9 | 298.7 / 318.0 /  | 41.6 | 230.5     |
+|              |        |          |      |       | 340.3            |      |           |
+|              |        +----------+------+-------+------------------+------+-----------+
+|              |        | clk_scan | core | 246.9 | 324.4 / 336.6 /  | 26.2 | 103.7     |
+|              |        |          |      |       | 350.6            |      |           |
+|              +--------+----------+------+-------+------------------+------+-----------+
+|              | TT     | clk_scan | port | 80.6  | 221.5 / 236.0 /  | 30.8 | 171.8     |
+|              |        |          |      |       | 252.3            |      |           |
+|              |        +----------+------+-------+------------------+------+-----------+
+|              |        | clk_scan | core | 184.4 | 243.1 / 252.2 /  | 19.6 | 78.4      |
+|              |        |          |      |       | 262.8            |      |           |
+|              +--------+----------+------+-------+------------------+------+-----------+
+|              | FF     | clk_scan | port | 64.3  | 177.4 / 189.9 /  | 25.6 | 138.6     |
+|              |        |          |      |       | 203.0            |      |           |
+|              |        +----------+------+-------+------------------+------+-----------+
+|              |        | clk_scan | core | 148.3 | 197.3 / 204.5 /  | 15.7 | 64.7      |
+|              |        |          |      |       | 213.0            |      |           |
++--------------+--------+----------+------+-------+------------------+------+-----------+
+
+The port tree holds 22,877 register clock pins and the core tree 809. The
+clk_core rows of func_reduced equal those of func_full. The port tree meets
+the specification's 60 ps of skew and 380 ps of insertion from the mux output
+at every corner and in every mode. In scan_shift clk_scan reaches the core
+tree about 240 ps later than in the functional modes, because it passes the
+clock input buffer and the static core clock mux from the north edge. The
+top's clk_core skew across the hierarchy in that mode is listed as a miss in
+the integration notes.
+
+Top port budgets
+================
+
+The top's port budgets are the specification's, as a share of the period of
+the clock that the delay names. The values of each mode are given in the
+following table. The minimum delay of every clocked port is 0. The
+channelizer delays count from the port clock edge at ``clk_pfp`` or
+``clk_php`` of the block, and all others from the mean register arrival of
+their clock.
+
+=====================================  ======  ==========  ============  ==========
+Ports                                  Share   func_full   func_reduced  scan_shift
+=====================================  ======  ==========  ============  ==========
+chp_data, chp_valid (in)               45%     319.1       424.4         3,600
+sched_data, sched_valid, est_ready     40%     283.6       283.6         3,200
+sched_ready, est_data, est_valid       40%     283.6       283.6         3,200
+ring_in, ring_out                      50%     5,000       5,000         4,000
+bus_in, bus_out                        55%     390.0       390.0         4,400
+scan_in, scan_out                      50%     bounded     bounded       4,000
+=====================================  ======  ==========  ============  ==========
+
+Every input is driven by a BUFx4_ASAP7_75t_R, and every output drives 4 fF.
+The scan ports carry data only in ``scan_shift``. In the functional modes a
+stitched chain still joins them to functional flops, so those paths are
+bounded to 4,000 ps with no hold check (section 5).
 
 Exceptions
 ==========
