@@ -7,6 +7,7 @@ Mallard-BMA Integration Notes
 =============================
 
 .. sectnum::
+   :depth: 2
 
 Block in the chip
 =================
@@ -16,11 +17,156 @@ loader of the line-terminal DSP. It takes the channelizer streams on its south
 edge, the MAC schedule, the estimate stream, the configuration ring and the
 core clock on its north edge, and passes the transmit framer's 1,024-bit bus
 from its west edge to its east edge in three clk_core cycles. The ports and
-protocols are given in the Mallard-BMA Interface Specification, and the design
-in the Mallard-BMA Specification.
+protocols are given in the Mallard-BMA Interface Specification, the design in
+the Mallard-BMA Specification, and the port budgets of both levels in the
+Mallard-BMA Port Budgets and Constraints.
+
+The block is delivered as the routed top ``bma_top``, 499.824 by 322.800 um,
+with the partition ``bma_port`` placed inside it four times. Figures below
+name the run of the run records that made them. Run 16 is the last whole
+run of both levels.
+
+Placement
+=========
+
+Partitions
+----------
+
+The four partitions form one row along the south edge of the top. Each is
+110.592 by 200.880 um and is placed fixed, in orientation R0, at the origin
+given in the following table.
+
+=========  ============  ========  ===========
+Instance   x (um)        y (um)    Port
+=========  ============  ========  ===========
+u_port0    11.232        4.320     port 0
+u_port1    133.488       4.320     port 1
+u_port2    255.744       4.320     port 2
+u_port3    378.000       4.320     port 3
+=========  ============  ========  ===========
+
+The origins follow ``x = 11.232 + 122.256 p``. The channels between
+partitions are 11.664 um wide, under the specification's 12 um, and the
+strips at the west and east die edges are 11.232 um wide. The bus register
+stages stand in those two strips and in the channel between ``u_port1`` and
+``u_port2``. Every partition edge lies on the 0.432 um grid in x and the
+2.16 um grid in y, so the rows and pin tracks of the partition stay in step
+with the top's.
+
+Keep-outs and halo
+------------------
+
+The partition abstract obstructs M1 to M5 over its whole outline. The top
+routes over a partition only on M6 and M7, and the bus takes about a third of
+the M6 tracks there. The M8 and M9 supply mesh also runs over the partitions
+and drops onto their M5 straps. The top keeps its standard-cell rows 1.08 um
+from every partition and SRAM edge (the macro halo of the tap and grid
+steps). The SRAM grid keeps a halo of 0.54 um, half the row cut, so that the
+top's M5 straps still reach the last rail beside each SRAM.
+
+SRAMs
+-----
+
+The eight burst buffers of port p (fakeram7_128x64) form a group of two rows
+and four columns in the buffer band straight above partition p. Columns 0 and
+2 are mirrored (MY) and columns 1 and 3 are not (R0), so each column pair
+turns its M4 pins into a 14.04 um logic channel. The two estimate banks
+(fakeram7_64x256) stand at the centre of the estimator band, the west one R0
+and the east one MY, 12.096 um apart. The bands and their sizes are given in
+the Floorplan and physical plan chapter of the Mallard-BMA
+Specification.
+
+Pins
+====
+
+Every partition pin is on M5, the partition's top routing layer. The pin
+sides of the partition are given in the following table.
+
+=========================================  =====  ==============================================
+Pins                                       Edge   Place
+=========================================  =====  ==============================================
+``ch_data[32k+31:32k]``                    south  span of subcarrier k (6.372 um), bit order west
+                                                  to east
+``ch_valid``, ``clk_pf``, ``clk_ph``,      south  centre column, 7.344 um wide
+``rst_port_n``, ``rate_sel``
+``win_data[64j+63:64j]``                   north  under column j mod 4 of the buffer group above
+``scan_in[i]``, ``scan_out[i]``            north  i-th sixteenth of the edge, west to east
+other window, schedule, ring, event,       north  along the edge
+clock, reset and test pins
+=========================================  =====  ==============================================
+
+The top's pins on the north and south edges are on M5, and the bus pins on
+M6. Their sides are given in the following table.
+
+=========================================  =====  ==============================================
+Pins                                       Edge   Place
+=========================================  =====  ==============================================
+``chp_data``                               south  under partition p, in the same subcarrier
+                                                  spans as the partition pins
+``chp_valid``, ``clk_pfp``, ``clk_php``,   south  under the centre column of partition p
+``rst_portp_n``, ``rate_sel[p]``
+``bus_in[1023:0]``                         west   M6, bit order, one pin every third track
+                                                  (0.192 um) over the partition row
+``bus_out[1023:0]``                        east   as ``bus_in``, at the same heights
+``scan_in[i]``, ``scan_out[i]``, i < 8     north  i-th eighth of the edge
+``scan_in``, ``scan_out`` bits             north  above partition p
+``[8+16p+15:8+16p]``
+schedule, estimate, ring, clock, reset     north  along the edge
+and test pins
+=========================================  =====  ==============================================
+
+Because each channelizer pin of the top lies straight below the matching
+partition pin, the top's port buffer and wire add only about 11 ps to the
+channelizer data at the fast corner (run 16).
+
+Power grid
+==========
+
+The rails and straps of both levels are given in the following table. M6 and
+M7 carry no straps, so that the bus and the top's vertical routes have them.
+
+========  ========================  =========  ========  =========
+Level     Layer                     Width      Spacing   Pitch
+========  ========================  =========  ========  =========
+both      M1, M2 follow-pin rails   0.018 um             0.54 um
+both      M5 straps                 0.120 um   0.072 um  5.40 um
+top       M5 over SRAMs             0.216 um   0.072 um  2.70 um
+top       M8 straps                 1.600 um   1.600 um  20.00 um
+top       M8 second pairs, north    1.600 um   1.600 um  20.00 um
+top       M9 straps                 2.200 um   1.000 um  10.00 um
+========  ========================  =========  ========  =========
+
+The partition's supply pins are its M5 straps, and the top reaches them from
+its M8 mesh through via stacks. The top's supply pins are its M9 straps. The
+second M8 pairs lie halfway between the first over the buffer and estimator
+bands, where the SRAMs draw about 3.9 W/mm2.
+
+The specification's static IR-drop limit of 3% per rail is shared between
+the levels, because their drops add. The shares and the drops of the sign-off
+runs of run 16 are given in the following table.
+
+=========  =======  ======================  ====================================
+Level      Share    Drop (run 16)           Load
+=========  =======  ======================  ====================================
+bma_port   0.5%     0.40% on both rails     88.8 mW, workload of the partition
+                                            testbench
+bma_top    2.5%     1.68% VDD, 1.85% VSS    256.3 mW as the top's sign-off run
+                                            reports it, SRAMs at the fixed
+                                            figures below
+=========  =======  ======================  ====================================
+
+The top's figure assumes that the chip feeds it through bumps on the M9
+straps, modelled as 16 um pads, one for each rail every 40 um in both
+directions over the whole die, with the VSS bumps halfway between the VDD
+bumps. A coarser bump pitch will raise the top's drop. The SRAM power is not
+measured. It is taken as 2.5 mW for each 128x64 buffer and 5 mW for each
+64x256 bank, 90 mW in all, as the specification gives it.
+
+Clocks and modes
+================
 
 Clocks
-======
+------
 
 The chip supplies the clocks given in the following table. All of them are
 asynchronous to each other, and no timing path between them is constrained.
@@ -40,97 +186,193 @@ The 1% limit on clk_pfp is the margin of the window FIFO, which has no
 back-pressure and is sized for it. A port clock that is not selected may be
 stopped. A clock that is not running must rest low, because a clock gate of
 the port clock mux whose source stands still high keeps its power-up state.
-After ``rate_sel`` or ``scan_mode`` changes, the old source must run for four
-of its own cycles.
 
-Resets and modes
-================
+Inside the block each partition roots its port clock at the glitch-free port
+clock mux, which selects clk_pf, clk_ph or clk_scan. The partition's clk_core
+domain and the top's clk_core and clk_ring domains are rooted at static 2:1
+clock muxes that pass clk_scan while ``scan_mode`` is high. These static
+muxes are not glitch-free. The top's clock trees allow for the arrivals
+inside each partition, which the partition's timing views carry. The views
+are written one corner at a time with all three port clocks running and no
+case analysis on the mux, so one view serves every mode of the top.
 
-The resets are active low and asynchronous. Their minimum lengths are given
-in the Resets section of the Mallard-BMA Specification. The chip sequences
-them as follows.
+Modes
+-----
 
-* At power-up every reset is asserted for at least its minimum length while
-  clk_core, clk_ring and the selected port clocks run. The resets may be
-  released in any order.
-* ``scan_mode`` changes only while every reset is asserted. To enter scan
-  shift, assert every reset, set ``scan_mode``, and then drive ``scan_en``.
-  To leave it, lower ``scan_en`` and ``scan_mode`` with every reset still
-  asserted, and then release the resets.
-* ``rate_sel[p]`` changes only while ``rst_portp_n`` is asserted.
-* A port whose channelizer stream or port clock stops must be held in reset
-  until it runs again. Its schedule entries are then discarded and counted,
-  and the schedule stream goes on for the other ports. A port that is out of
-  reset but sends no valid samples holds its entries and, once it holds six,
-  stalls the schedule stream for every port.
+The three modes close on one routed database at both levels. The settings of
+each mode are given in the following table.
 
+============  ==========================  =========  =======  ===========
+Mode          Port domain clock           scan_mode  scan_en  rate_sel[p]
+============  ==========================  =========  =======  ===========
+func_full     clk_pfp                     0          0        0
+func_reduced  clk_php                     0          0        1
+scan_shift    clk_scan, every domain      1          1        any
+============  ==========================  =========  =======  ===========
+
+Each port takes its mode from its own ``rate_sel`` bit, so ports in
+different functional modes may run side by side.
+
+Select sequence
+---------------
+
+The chip changes the mux selects in the following order.
+
+1. To change the rate of port p, assert ``rst_portp_n`` for at least its
+   minimum length, change ``rate_sel[p]``, keep the old source running for
+   four of its own cycles, start the new source if it was stopped, and
+   release the reset. The mux passes the new source from its second or third
+   falling edge after the release.
+2. To enter scan shift, assert every reset, set ``scan_mode``, and then raise
+   ``scan_en``. The static muxes then switch while every register behind
+   them is held in reset, so a short pulse they pass clears nothing.
+3. To leave scan shift, lower ``scan_en`` and then ``scan_mode`` with every
+   reset still asserted, keep clk_scan running for four of its cycles, and
+   then release the resets.
+
+A switch of the port clock mux completes within eight cycles of the slower
+source. ``scan_mode`` must never change while any reset is released.
+
+Resets
+======
+
+The resets are active low and asynchronous at the ports. Each domain
+synchronizes its own reset, and registers are reset synchronously from that
+output. The minimum lengths and what each reset clears when asserted alone
+are given in the following table. The release times are given in the Resets
+section of the Mallard-BMA Specification.
+
+===============  =======  =====================================================
+Reset            Minimum  Clears
+===============  =======  =====================================================
+rst_core_n       16 ns    top core domain (window writers, every buffer state,
+                          estimator, streamer, router), both domains of every
+                          partition, the core copy of the configuration
+rst_port0_n to   16 ns    both domains of partition p, the port clock mux
+rst_port3_n               enables of partition p, a window of port p that is
+                          still filling at the top
+rst_ring_n       40 ns    ring node registers to their defaults, counters to
+                          zero, frame state
+===============  =======  =====================================================
+
+At power-up every reset is asserted for at least its minimum length while
+clk_core, clk_ring and the selected port clocks run, and the resets may then
+be released in any order. A port whose channelizer stream or port clock
+stops must be held in reset until it runs again. Its schedule entries are
+then discarded and counted, and the schedule stream goes on for the other
+ports. A port that is out of reset but sends no valid samples holds its
+entries and, once it holds six, stalls the schedule stream for every port.
 After the core reset is released, ``sched_ready`` rises once every port is
 running or held in its own reset. The first estimate words leave after the
 first round of the estimator.
 
-Schedule
-========
+Streams
+=======
 
 The MAC sends schedule entries in order of opening time across all ports,
 because the schedule stream is served in order and an entry for a port
 without room holds back the entries behind it. The lead time that keeps an
-entry from being late, the placement of the start value before the preamble,
-and the late and no-credit rules are given in the Capture section of the
-Mallard-BMA Interface Specification.
+entry from being late and the late and no-credit rules are given in the
+Capture section of the Mallard-BMA Interface Specification.
 
 The equalizer loader must accept the 64 words of a round within the next
-round. If it holds ``est_ready`` low for longer, the estimator waits
-and windows that arrive in the meantime are dropped and counted.
-
-Port budgets
-============
-
-The input and output delays at the block ports, and the budgets of the
-partition ports, are given in the Mallard-BMA Port Budgets and Constraints. Every budget is
-taken relative to the clock at the boundary registers, and the chip clock
-trees must deliver clk_core and the port clocks with the insertion that those
-budgets assume.
-
-Power
-=====
-
-The SRAM power is taken as 2.5 mW per 128x64 buffer and 5 mW per 64x256
-bank, which gives 80 mW for the 32 buffers and 10 mW for the two banks. The
-buffers put about 3.9 W/mm² into the buffer band. The share of the static
-IR-drop limit at each level is given in the Power grid section of the
-Mallard-BMA Specification. The chip feeds the top through bumps on the M9 straps at a pitch of 40 um or less
-over the buffer band and the partition row. The logic power is measured with
-the activity of the sustained workload run of the top-level testbench, and no
-such run has been made yet.
-
-Hand-off views
-==============
-
-The views handed to the chip are listed in the following table. The Makefile
-builds them from the routed database of each level.
-
-==============  ====================================  =========================
-View            bma_port                              bma_top
-==============  ====================================  =========================
-GDS             merged into the top                   merged, with partitions
-LEF             abstract with M5 pins and straps      abstract for the chip
-Liberty         slow and fast corner, all three port  slow and fast corner
-                clocks running
-Netlist         routed, with scan chains              routed, with scan chains
-SPEF            slow and fast corner                  slow and fast corner
-SDC             func_full, func_reduced, scan_shift   func_full, func_reduced,
-                                                      scan_shift
-Port budgets    partition ports                       block ports
-==============  ====================================  =========================
-
-The partition timing views are written one corner at a time with clk_pf,
-clk_ph and clk_scan running and no case analysis on the port clock mux, so one
-view serves every mode of the top.
+round. If it holds ``est_ready`` low for longer, the estimator waits, and
+windows that arrive in the meantime are dropped and counted.
 
 Scan
 ====
 
-The block has 72 scan chains, shifted on clk_scan with ``scan_en`` high. Bits
-``[7:0]`` of ``scan_in`` and ``scan_out`` are the eight top chains, and bits
-``[8+16p+15:8+16p]`` the 16 chains of partition p. The reset synchronizers and
-the enable stages of the port clock muxes are not on the chains.
+The block has 72 scan chains, shifted on clk_scan at 125 MHz with
+``scan_en`` high and ``scan_mode`` high. Bits ``[7:0]`` of ``scan_in`` and
+``scan_out`` are the eight top chains, and bits ``[8+16p+15:8+16p]`` the 16
+chains of partition p. No chain crosses a level or a clock tree. The chains
+of the routed layouts of run 16 are given in the following table.
+
+==========  ==========  ========================  ===============
+Level       Chains      Tree                      Flops a chain
+==========  ==========  ========================  ===============
+bma_port    15          port clock (mux output)   1,523 or 1,524
+bma_port    1 (7)       partition clk_core        787
+bma_top     7           clk_core                  1,449 or 1,450
+bma_top     1 (3)       clk_ring                  339
+==========  ==========  ========================  ===============
+
+The number in parentheses is the chain index. A full load takes 1,524 shift
+cycles (12.2 us). ASAP7's scan flop has only an inverted output, so every
+link of a chain inverts, which the test patterns must allow for. The reset synchronizers, the synchronizer stages and the enable
+stages of the port clock muxes are non-scan flops and lie on no chain.
+
+``scan_mode`` is a static test control. It selects clk_scan at every clock
+root, makes every partition mux ignore ``rate_sel``, and changes only while
+every reset is asserted. ``scan_en`` is the shift enable and the test enable
+of every clock gate. Only shift is constrained (the ``scan_shift`` mode),
+because the specification gives clk_scan for shift only. No capture mode is
+timed.
+
+SRAM models
+===========
+
+The burst buffers and estimate banks are the kit's fakeram7_128x64 and
+fakeram7_64x256. The kit ships only typical views and no behavioural model for
+them. The block therefore times them from their typical Liberty at every
+corner with a derate of 10%, and simulates them with its own behavioural
+models in ``macros/``. The following figures rest on these models and are
+estimates:
+
+* the top's setup and hold at the SRAM pins, and the SRAM clock pin arrivals
+  of the top's clk_core tree,
+* the SRAM power of 2.5 and 5 mW, and with it the top's static IR drop and
+  power, and
+* every top testbench result that reads or writes a buffer or a bank,
+  including the round of 16,384 cycles and the estimate latency of 114 cycles
+  (run 16, top sign-off run).
+
+Listed misses
+=============
+
+The block is not signed off. Both levels were built to GDS and run whole
+through the sign-off command in run 16, and every miss is listed in the
+sign-off configuration's pending list. The misses are given in the following
+table.
+
++---------------------------+------------------------------------------+-----------------------------------+
+| Check                     | Figure (run 16)                          | Cause                             |
++===========================+==========================================+===================================+
+| bma_port bench, run early | fails; coverage and mutants not judged,  | design review case S1, met only   |
+|                           | gate simulation of that run fails        | in part at CORR_LEN = 6           |
++---------------------------+------------------------------------------+-----------------------------------+
+| bma_port hold             | -0.5 ps on ``ch_data[342]``,             | channelizer delay chain, the flow |
+|                           | func_reduced, fast corner, 1 of 47,097   | reads it 3.9 ps better            |
+|                           | endpoints                                |                                   |
++---------------------------+------------------------------------------+-----------------------------------+
+| bma_top setup             | -3.5 ps on ``bus_in`` into the west bus  | hold padding for the fast corner  |
+|                           | stage, both functional modes, slow       | costs setup at the slow one       |
+|                           | corner, 77 endpoints                     |                                   |
++---------------------------+------------------------------------------+-----------------------------------+
+| bma_top port buffers      | 11 inputs (``ring_in[8]`` to             | the top buffers only inputs that  |
+|                           | ``ring_in[13]`` and others) without one  | reach a partition pin or a gate   |
++---------------------------+------------------------------------------+-----------------------------------+
+| bma_top slew              | 0.97 ns at the partitions' ``scan_mode`` | repair never sizes a net held by  |
+|                           | pins against 0.32 ns                     | case analysis                     |
++---------------------------+------------------------------------------+-----------------------------------+
+| bma_top DRC               | M6.W.2, 1,152 markers, and V7.M7.EN.1,   | the grid's via stacks             |
+|                           | 30 markers, in 330 of 1,650 windows      |                                   |
++---------------------------+------------------------------------------+-----------------------------------+
+| bma_top levels            | no passing run of bma_port               | the misses of bma_port above      |
++---------------------------+------------------------------------------+-----------------------------------+
+| clk_core skew across the  | 123.7 ps in scan_shift against 120 ps    | clk_scan reaches the partitions'  |
+| hierarchy                 | (85.7 ps in the functional modes)        | registers last                    |
++---------------------------+------------------------------------------+-----------------------------------+
+| Flat timing, setup        | -12.7 ps, ``bus_in`` into the west stage | the mean arrival over both levels |
+|                           |                                          | differs from the top's own        |
++---------------------------+------------------------------------------+-----------------------------------+
+| Flat timing, hold         | -38.3 ps (fast) and -54.3 ps (slow) in   | as above, in scan_shift           |
+|                           | scan_shift on ``scan_out`` and           |                                   |
+|                           | ``est_data``                             |                                   |
++---------------------------+------------------------------------------+-----------------------------------+
+
+Two further limits of run 16 affect the integrator. The top was finished
+against views of the partition from before its routed hold repair and was
+not rebuilt from its floorplan on the final views. The detection at
+CORR_LEN = 6 is weak (design review case D10), as the Partition chapter of
+the specification measures it.
