@@ -27,7 +27,8 @@ pin tracks in step with the top.
 ----------------------
 
 The correlation length sets the partition size. It is the even value from 6
-to 18 whose synthesized cell count comes nearest the planned 68,000 cells.
+to 18 whose synthesized cell count comes nearest the requirements' estimate
+of 68,000 cells.
 The counts of the trial synthesis are given in the following table (run 02
 of the run records, all at the slow corner with the partition's
 ``func_full`` constraints).

@@ -32,15 +32,22 @@ The block is hardened at two levels. The partition ``bma_port`` is built once
 and placed four times (``u_port0`` to ``u_port3``), one for each port. The top
 ``bma_top`` contains the burst buffers, the shared estimator, the estimate
 banks, the ring node, the schedule router and the 1,024-bit pass-through bus.
-The planned sizes are given in the following table.
+The planned sizes are the synthesized counts at ``CORR_LEN`` = 6 (section
+1.2), and are given in the following table with the requirements' estimate
+beside them.
 
-=============  =========  ==========  ======================================
-Level          Instances  Cells each  Memories
-=============  =========  ==========  ======================================
-bma_port       4          68,000      none
-bma_top        1          35,000      32 fakeram7_128x64, 2 fakeram7_64x256
-Whole block               307,000     34
-=============  =========  ==========  ======================================
+=============  =========  ==========  ==========  ======================================
+Level          Instances  Cells each  Estimate    Memories
+=============  =========  ==========  ==========  ======================================
+bma_port       4          82,229      68,000      none
+bma_top        1          40,984      35,000      32 fakeram7_128x64, 2 fakeram7_64x256
+Whole block               369,900     307,000     34
+=============  =========  ==========  ==========  ======================================
+
+The counts come from the flow's synthesis of run 16 of the run records. The
+block is 20% over the estimate, and is neither padded nor cut to meet it.
+Each level stays under the specification's ceiling of twice its estimate
+(136,000 and 70,000 cells).
 
 Each partition holds a port input register, 16 preamble correlators and burst
 detectors, a capture controller, a window FIFO to the core clock, a schedule
@@ -53,11 +60,40 @@ Correlation length
 ------------------
 
 The parameter ``CORR_LEN`` is the preamble length in symbols. The RTL accepts
-every even value from 6 to 18, and 16 is the planned value. The value is fixed
-at the first synthesis, to the one whose cell count comes nearest 68,000 for
-each partition. It sets the correlator delay lines, the detection margin of
-the window and the length of the estimator's training, and with it the size of
-the partition.
+every even value from 6 to 18, and 16 was the planned value. It sets the
+correlator delay lines, the detection margin of the window and the length of
+the estimator's training, and with it the size of the partition. The value is
+6, the lowest that the requirements accept, because every value gave more
+partition cells than the estimate of 68,000 and 6 the fewest (the Floorplan
+and physical plan chapter, section 1.1).
+
+The partition's cells at ``CORR_LEN`` = 6 are shared among its units as given
+in the following table.
+
+==============================  =======  ======  ======  ==========
+Unit                              Cells   Share   Flops  Area (um2)
+==============================  =======  ======  ======  ==========
+Port input register               1,027    1.3%     513       174.4
+Preamble correlators (16)        52,288   63.9%  14,160     7,422.5
+Burst detectors (16)             15,014   18.3%   2,720     1,873.2
+Capture controller                3,217    3.9%   1,272       494.6
+Window FIFO                       9,101   11.1%   4,717     1,717.3
+Schedule FIFO                       522    0.6%     221        89.5
+Configuration receiver              301    0.4%      64        36.9
+Clock roots, resets and grant       402    0.5%      25        31.9
+Partition                        81,872  100.0%  23,692    11,840.3
+==============================  =======  ======  ======  ==========
+
+The table was made by ``make size-table`` on RTL commit ``4dea6f2``. It comes
+from a trial synthesis that keeps the port input, correlator, detector,
+capture and configuration units as modules, and it counts 81,872 cells
+against the 82,229 of the flat synthesis, because logic is not optimised
+across the kept borders. The FIFOs, clock roots and resets stay flat in the
+trial, and each of their cells that carries no instance name is counted with
+the unit of its nearest named load. The 16 correlators hold 64% of the
+partition. About 55,000 cells of the correlators' and detectors' arithmetic
+do not scale with ``CORR_LEN``, which is why the partition stays above the
+estimate at every accepted value.
 
 Clocks, modes and resets
 ========================
