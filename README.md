@@ -26,7 +26,13 @@ of cut preambles (review case S1) and what it blocks, a hold miss of 0.5 ps
 on one channelizer input, and at the top a setup miss of 3.5 ps on the bus
 inputs, 11 unbuffered inputs, the slew of the `scan_mode` net and two DRC
 rules broken by the power grid's via stacks. The
-project's flat timing and the clk_core skew in scan_shift also miss. The RTL
+project's flat timing and the clk_core skew in scan_shift also miss. The
+cause of the cut-preamble miss is the detector's rule, which takes the largest
+energy-normalized metric over the window and so finds payload peaks at
+CORR_LEN = 6. Its replacement, which locates each burst by the step in sample
+power above a floor register, has been measured on the reference model and
+reviewed against the requirements, and the review found cases that the rule
+must answer before its RTL is written, so the RTL is not changed yet. The RTL
 is frozen at commit `4dea6f2` (Mallard-BMA Specification, section Test and
 scan). The measured die outlines are 110.592 x 200.880 um for `bma_port` and
 499.824 x 322.800 um for `bma_top`.
@@ -54,6 +60,7 @@ each level, `make checks` on the same databases, and the CI trial of commit
 | Static IR drop, sign-off runs | 0.5% partition, 2.5% top | 0.40%; 1.68% VDD, 1.85% VSS | met |
 | Partition utilization, outline | 62%, about 1:1.8 | 63.6% after scan swap, 110.6 x 200.9 um | met |
 | Channels between partitions | 12 um or less | 11.664 um | met |
+| Die area, outline goal | 22,800 um2 partition, 164,000 um2 top | 22,216 and 161,343 um2 | met |
 | SLVT share of cells | 35% or less | 13.6% partition, 15.7% top | met |
 | Partition cells, planned size (estimate 68,000) | 82,229; ceiling 136,000 | 82,229 synthesized at CORR_LEN = 6 | met |
 | Top cells, planned size (estimate 35,000) | 40,984; ceiling 70,000 | 40,984 synthesized | met |
