@@ -53,8 +53,11 @@ puts "pdn: second M8 pairs from [format %.3f [expr {$core_y + $dense_offset}]] u
 # M6 and M7 stay free of straps for the bus and the vertical top routes, so
 # the mesh joins M5 through via stacks. The cut pitches keep the stacked V6
 # and the V8 arrays at the kit's spacing, which pdngen's defaults break.
-# Each M5 to M8 stack is held to 10 rows of cuts, half the M8 width, so that
-# it leaves the other half of the M6 tracks under each M8 strap free.
+# Each M5 to M8 stack is held to 8 rows of cuts, because M6 may be at most
+# 0.64 um wide across its direction and 8 rows at 0.078 um make a 0.600 um
+# pad (10 rows made 0.756 um). The limit also keeps the V6 and V7 arrays of a
+# stack the same size. Over a full M8 crossing the grid tool otherwise fits
+# one V7 row more than V6 rows, and the end cuts lose their M7 enclosure.
 # M9 runs at half the M8 pitch, which keeps every bump column on a strap of
 # its own net. Its 1.0 um spacing is the least the kit allows straps of
 # full die height.
@@ -67,7 +70,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch $mesh_pitc
 add_pdn_stripe -grid top -layer M9 -width 2.200 -spacing 1.000 -pitch [expr {$mesh_pitch / 2.0}] -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 10
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
@@ -84,17 +87,20 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_.*} \
   -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.700 -offset 0.700
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 10
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 # ------------------------------------------------------------------------------
 # Partition grids
 # ------------------------------------------------------------------------------
 
 # A partition's supply pins are its own M5 straps, which the mesh meets
-# directly above.
+# directly above. Their south ends lie 0.503 um inside the first VSS strap of
+# M8, where cuts at 0.078 um gave 6 rows of V6 and 7 of V7, and the outer V7
+# cuts had no M7 enclosure. At 0.080 um both arrays take 6 rows there, and 8
+# rows still make a 0.614 um pad on M6.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {bma_port} \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.080 0.080} -max_rows 8
 
 pdngen
 
