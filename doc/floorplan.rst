@@ -246,19 +246,63 @@ M9 runs at half the M8 pitch, so every bump column lies on a strap of its own
 net. The SRAM grid's halo is 0.54 um, half of the row cut, so that the top's
 M5 straps still reach the last rail beside each SRAM.
 
-The via stacks from M5 to M8 are cut at a pitch of 0.078 um and hold at most
-10 rows of cuts, half the M8 width, which leaves half of the M6 tracks under
-each M8 strap free. Those from M8 to M9 are cut at 0.114 um, because the grid
+The via stacks from M5 to M8 hold at most 8 rows of cuts. Their sizes are
+set by two rules of the kit's DRC deck, given in the following table.
+
+==========  =====================================================  ==========
+Rule        Requirement                                            Value
+==========  =====================================================  ==========
+M6.W.2      largest vertical width of M6                           0.640 um
+V7.M7.EN.1  M7 enclosure of a V7 cut on two opposite sides         0.011 um
+==========  =====================================================  ==========
+
+The stack's M6 pad is 0.022 um taller than its V5 array, so n rows at a
+pitch p make a pad of (n - 1) p + 0.054 um. At 0.078 um, 8 rows give
+0.600 um and 9 rows 0.678 um. The grid tool sizes the V6 and V7 arrays of a
+stack apart, and because the M7 of a V7 array needs no end enclosure while
+that of a V6 array needs 0.011 um, a crossing can take one V7 row more than
+V6 rows (21 against 20 over a full M8 strap with no row limit). The outer V7
+cuts then stand on M7 with no enclosure at their ends. The row limit keeps
+both arrays at 8 rows wherever the crossing is 0.600 um or taller. It also
+frees about two M6 tracks at each stack of the cell area and 14 at each
+stack over the partitions.
+
+The stacks in the top's cell area and over the SRAM grid are cut at a pitch
+of 0.078 um, which is the least the V6 and V7 spacing allows. The partition's
+M5 straps end 0.503 um inside the first VSS strap of M8, where cuts at
+0.078 um gave 6 rows of V6 and 7 of V7. The partition stacks are therefore
+cut at 0.080 um, which gives 6 rows of both there and a 0.614 um pad on the
+full crossings. A partition rebuilt with other strap ends can give short
+crossings of other heights, and some heights take the extra V7 row at either
+pitch. The stacks from M8 to M9 are cut at 0.114 um, because the grid
 tool's default arrays break the kit's via spacing above M6. The top's supply
 pins are its M9 straps. Every supply shape of both levels is connected (grid
 check in ``3_pdn``).
+
+The stacks of the grid built in ``3_pdn`` are given in the following table
+(run 17 of the run records, every stack of the die).
+
+================================  =============  =============
+Figure                            Run 16         Run 17
+================================  =============  =============
+Stacks from M5 to M8              4,768          4,768
+Cuts of V5 and of V6              84,957         54,821
+Cuts of V7                        86,717         54,821
+Tallest M6 pad                    1.536 um       0.614 um
+M6 pads over 0.640 um             4,488          0
+V7 cuts short of enclosure        3,520          0
+================================  =============  =============
 
 Static IR drop is judged by the sign-off command with the bumps of the
 design review (case R11), pads of 16 um on the M9 straps, 40 um apart for each
 rail. The first routed top dropped 5.12% (VDD) and 5.23% (VSS) against the
 top's 2.5% share, mostly in the M8 and M9 mesh and along the M5 straps over
-the SRAMs. The same analysis on that layout with the present grid rebuilt on
-it gave 1.84% and 1.92% (an estimate, not a sign-off run).
+the SRAMs. The same analysis on that layout with the grid of run 16 rebuilt
+on it gave 1.84% and 1.92% (an estimate, not a sign-off run), and the whole
+sign-off run of run 16 gave 1.68% and 1.85%. The 8-row stacks of run 17
+have 3.53 ohm against 2.82 ohm (10 rows) and 1.40 ohm (the partition's 20
+rows), which with the stack currents of run 16 adds at most about 0.25
+percentage points (an estimate).
 
 5. Scan chains
 ==============
