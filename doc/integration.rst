@@ -127,6 +127,37 @@ The partition timing views are written one corner at a time with clk_pf,
 clk_ph and clk_scan running and no case analysis on the port clock mux, so one
 view serves every mode of the top.
 
+Hand-off build
+==============
+
+``make handoff`` writes the hand-off of both levels into ``build/handoff/``
+from the routed databases. The files are given in the following table.
+
+===========  ============================================  ==========================================
+View         bma_port                                      bma_top
+===========  ============================================  ==========================================
+GDS          ``bma_port.gds``, with fill and decap cells   ``bma_top.gds``, with the partition GDS
+                                                           under each instance
+LEF          ``bma_port.lef``, pins, obstructions on M1
+             to M5, VDD and VSS on M5
+Liberty      ``bma_port_<mode>_<corner>.lib``
+Netlist      ``bma_port.v``, ``bma_port_physical.v``       ``bma_top.v``, ``bma_top_physical.v``
+SPEF         ``bma_port_<corner>.spef``                    ``bma_top_<corner>.spef``
+SDC          ``bma_port_<mode>.sdc``, or one file per      ``bma_top_<mode>_<corner>.sdc``
+             corner where the corners differ
+===========  ============================================  ==========================================
+
+The corners are SS, TT and FF, and the modes func_full, func_reduced and
+scan_shift. The ``_physical`` netlists also hold the tap, fill and decap
+cells and the supply connections. The SPEF files of one level are equal,
+because the kit has one set of extraction rules. Each SDC file is the
+timer's own record of the mode's constraints at the routed database, so it
+sources no file, and its port budgets name the register nearest the mean
+clock arrival at that corner. ``MANIFEST.txt`` lists every file with its
+size, checksum and the commit it was built from. The partition's timing
+views were checked against flat timing at the partition pins. Their known
+optimism is given in the pending list.
+
 Scan
 ====
 
