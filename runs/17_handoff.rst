@@ -4,7 +4,7 @@ Run 17: hand-off views of both levels
 
 Run 17 is the first ``make handoff``. It built the hand-off views of both
 levels from the routed databases of run 16, on commit ``427a3b6``, with two
-threads, and took about 12 minutes. The manifest
+threads, and took 9.7 minutes. The manifest
 (``build/handoff/MANIFEST.txt``) gives each file with its size, its SHA-256
 and the commit it was built from. The constraints of both levels load and
 time the same slack in a fresh session. The partition abstract matches the
