@@ -57,3 +57,14 @@ define check_clock_mux
 bash tests/run_clock_mux.sh --netlist $(1) --build $(2) --simulators "verilator hook" \
   --hook tools/simulate_all_ones.sh > $(3) 2>&1
 endef
+
+# ------------------------------------------------------------------------------
+# Clock muxes with routed delays
+# ------------------------------------------------------------------------------
+
+# Four states with the cell models' specify blocks and timing checks on.
+# $(call check_clock_mux_timed,PORT_NETLIST,PORT_SDF,TOP_NETLIST,TOP_SDF,FOLDER,LOG)
+define check_clock_mux_timed
+bash tests/run_clock_mux_timed.sh --port-netlist $(1) --port-sdf $(2) --top-netlist $(3) --top-sdf $(4) \
+  --libs "$(LIB_FILES_SS)" --build $(5) --simulator tools/simulate_timed.sh > $(6) 2>&1
+endef
