@@ -244,11 +244,56 @@ check-clock-mux: check-export
 .PHONY: check-clock-mux
 
 # ------------------------------------------------------------------------------
+# 8. Clock muxes with routed delays
+# ------------------------------------------------------------------------------
+
+# The sign-off extraction is run again on each level's final DEF by the open
+# timer, because the layout tool's own extraction leaves the cut resistances
+# out. The layout tool then writes SDF at SS and FF from those parasitics.
+EXTRACT_TOOL ?= openroad
+TIMED_MUX    := $(CHECKS)/clock_mux_timed
+
+timed_mux_macro_lefs_bma_top := $(SRAM_LEFS) $(BUILD)/bma_port/bma_port.lef
+timed_mux_macro_libs_bma_top = $(SRAM_LIBS) $(BUILD)/bma_port/bma_port_$(1).lib
+
+check-clock-mux-timed: check-export
+	@rm -rf $(TIMED_MUX)
+	@mkdir -p $(TIMED_MUX)
+	@for level in $(LEVELS); do \
+	  def=$(BUILD)/$$level/$(final_def); \
+	  case $$level in bma_port) database=$(BUILD)/bma_port/$(final_odb);; bma_top) database=$(BUILD)/bma_top/$(final_odb);; esac; \
+	  [ -f $$def ] && [ -f $$database ] || { echo "no routed database of $$level ($$def)"; exit 1; }; \
+	  case $$level in \
+	    bma_port) lefs=""; libs_ss=""; libs_ff="";; \
+	    bma_top) lefs="$(timed_mux_macro_lefs_bma_top)"; \
+	      libs_ss="$(call timed_mux_macro_libs_bma_top,SS)"; libs_ff="$(call timed_mux_macro_libs_bma_top,FF)";; \
+	  esac; \
+	  folder=$(TIMED_MUX)/$$level; \
+	  mkdir -p $$folder; \
+	  CHECK_OUT=$$folder CHECK_DEF=$$def CHECK_MACRO_LEFS="$$lefs" \
+	  $(EXTRACT_TOOL) -no_splash -no_init -threads $(CHECK_THREADS) -exit checks/clock_mux_parasitics.tcl \
+	    > $$folder/parasitics.log 2>&1 || { tail -n 20 $$folder/parasitics.log; exit 1; }; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CHECK_LEVEL=$$level CHECK_OUT=$$folder \
+	  CHECK_SDF_CORNERS="SS FF" CHECK_LIBS_SS="$(LIB_FILES_SS)" CHECK_LIBS_FF="$(LIB_FILES_FF)" \
+	  CHECK_MACRO_LIBS_SS="$$libs_ss" CHECK_MACRO_LIBS_FF="$$libs_ff" \
+	  CHECK_DATABASE=$$database CHECK_SPEF=$$folder/parasitics.spef \
+	  $(call check_layout,checks/clock_mux_sdf.tcl,$$folder/sdf.log) || { tail -n 20 $$folder/sdf.log; exit 1; }; \
+	  grep '^sdf ' $$folder/sdf.log; \
+	done
+	@log=$(TIMED_MUX)/run.log; \
+	$(call check_clock_mux_timed,$(call check_export,bma_port)/netlist.v,$(TIMED_MUX)/bma_port,$(call \
+	  check_export,bma_top)/netlist.v,$(TIMED_MUX)/bma_top,$(TIMED_MUX)/runs,$$log); code=$$?; \
+	grep -E '(BENCH (PASS|FAIL)|^mux output|^error|^ERROR)' $$log || tail -n 5 $$log; \
+	[ $$code -eq 0 ]
+
+.PHONY: check-clock-mux-timed
+
+# ------------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------------
 
 CHECK_TARGETS := check-clock-tree check-flat-timing check-layout check-scan check-reset-x check-equivalence \
-  check-clock-mux
+  check-clock-mux check-clock-mux-timed
 
 # Every check runs whatever the others give, and the target fails if one did.
 checks:
