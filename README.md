@@ -63,6 +63,7 @@ each level, `make checks` on the same databases, and the CI trial of commit
 | Partition testbench | every run passes | 11 of 12 items; cut preambles (review case S1) fail | open |
 | Scan shift through every chain | every bit | all 16 partition and 8 top chains | met |
 | Port clock mux on the routed partition netlist | every pair, no short pulse, 8 cycles | 9 of 9 runs | met |
+| Clock muxes with routed SDF delays (run 17) | no phase shorter than the source less path asymmetry, switch within 8 cycles, static muxes cut only in reset | 38 of 38 runs; shortest low 308.0 ps for clk_pf (354.5 less 46.5 at the leaf, SS); slowest switch 3.95 ns against 7.54 ns | met |
 | Routed netlists equal to the RTL (own check) | proved | both levels proved | met |
 
 CORR_LEN is 6, the value whose synthesized partition comes nearest the
