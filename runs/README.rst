@@ -42,6 +42,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 16   bma_top   sign-off       -3.5    -117.0      +6.0      0         0    11,296  16_full_pass.rst
 17   bma_top   power grid                                                          17_top_grid.rst
 18   both      hand-off                                                            18_handoff.rst
+19   both      check                                                               19_clock_mux_timed.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
