@@ -50,7 +50,7 @@ each level, `make checks` on the same databases, and the CI trial of commit
 | Setup / hold, bma_port, sign-off run, every mode and corner | 0 ps | setup met; hold -0.5 ps on `ch_data[342]` (func_reduced, fast corner) | open |
 | Setup / hold, bma_top, sign-off run, every mode and corner | 0 ps | setup -3.5 ps on `bus_in` (func modes, slow corner); hold met | open |
 | Setup / hold, bma_top built by the CI trial, flow's timing and `signoff --only slack` | 0 ps | +12.4 / +8.0 ps (flow), slack passes | met |
-| DRC, LVS, routing and antennas, sign-off runs | no marker | partition passes; top LVS and routing pass, DRC finds M6 width and V7 enclosure on the grid's via stacks | DRC open |
+| DRC, LVS, routing and antennas, sign-off runs | no marker | partition passes; top LVS and routing pass, DRC finds M6 width and V7 enclosure on the grid's via stacks (run 16); the grid of run 17 has no such stack in a count over all 4,768, not yet routed and checked | DRC open |
 | Router DRC violations, unrouted nets, antennas | 0 | 0, 0, 0 at both levels | met |
 | Electrical (slew, capacitance, fanout, port buffers) | Liberty and SDC limits | partition met; top: 11 unbuffered inputs, `scan_mode` slew 0.97 ns | open |
 | Port clock skew / insertion from the mux output | 60 ps / 380 ps | 41.6 / 230.5 ps at SS | met |
