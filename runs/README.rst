@@ -43,7 +43,13 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 17   bma_top   power grid                                                          17_top_grid.rst
 18   both      hand-off                                                            18_handoff.rst
 19   both      check                                                               19_clock_mux_timed.rst
+20   bma_top   routing        +10.0   0           +1.3                0
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
+
+Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
+clone with THREADS = 8): the flow's routed timing of the top with 0 router
+violations, and every CI step passed in about 28 minutes. It has no record of
+its own.
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
 logs of runs 03 and 04 were overwritten by later runs, so their overflow
