@@ -101,20 +101,54 @@ command does not judge. No other rule of the five layers has a marker
 before or after. The grid check of ``3_pdn`` finds every shape of VDD and
 VSS connected.
 
-5. IR drop
-==========
+5. Routed layout
+================
 
-The kit gives 11.8 ohm for a V5 cut and 8.2 ohm for a V6 or V7 cut, so a
-stack of n cuts on each layer has 28.2/n ohm. The top and SRAM stacks go
-from 2.82 to 3.53 ohm and the partition stacks from 1.40 to 3.53 ohm. In the
-solved grid of run 16 the most loaded stack carried 1.9 mA (VDD) and
-2.4 mA (VSS), in the buffer band, and no partition stack more than 0.3 mA.
-In series with the worst node these would add at most 1.3 and 1.7 mV,
-about 0.2 and 0.25 percentage points of the 0.7 V supply, against run 16's 1.68% and
-1.85% and the limit of 2.5%. This is an estimate from run 16's currents.
+The top was then built from the floorplan to GDS by ``make gds-bma_top`` on
+three threads, against the same partition views, in about 13 minutes. The
+router left 0 DRC violations, 0 unrouted nets and 0 antenna violations, and
+the routed repair (``reports/12_eco.txt``) ended at +10.0 ps of setup and
++1.3 ps of hold in every mode. ``signoff run signoff/bma_top.toml -j 3
+--only drc,ir`` then ran on that layout:
+
+::
+
+   FAIL  drc          3 of 5 items passed, 4010 s
+           fail pending/rule/M6.W.2: nothing fails under the pending row
+           bma_top:drc:rule/M6.W.2: remove the row
+           fail pending/rule/V7.M7.EN.1: nothing fails under the pending
+           row bma_top:drc:rule/V7.M7.EN.1: remove the row
+   PASS  ir           2 of 2 items passed, 832 s
+
+The deck ran on 330 of the 1,650 windows and found no marker beyond the
+rules that stock blocks break, so both rows leave the pending list. On the
+whole routed die the five-layer deck found no M6.W.2 or V7.M7.EN.1 marker,
+and the count of section 4 on ``final.def`` gave the same stacks and cuts as
+on ``3_pdn``. The static IR drop is given in the following table.
+
+=====  ===========================  ===============================  =====
+Rail   Run 16                       Run 17                           Limit
+=====  ===========================  ===============================  =====
+VDD    1.68%, at a clock buffer     1.70%, at a burst buffer         2.5%
+       (65.2, 237.3)                (268.9, 254.9)
+VSS    1.85%, at a clock buffer     1.79%, at a burst buffer         2.5%
+       (492.5, 154.4)               (322.4, 230.7)
+=====  ===========================  ===============================  =====
+
+The cell power of the two runs' workloads differs by under 1% (166.4 mW
+against 166.3 mW of internal, switching and leakage power). The kit gives
+11.8 ohm for a V5 cut and 8.2 ohm for a V6 or V7 cut, so a stack of n cuts
+on each layer has 28.2/n ohm, and the stacks in the cell area and over the
+SRAMs went from 2.82 to 3.53 ohm and those over the partitions from 1.40 to
+3.53 ohm. The most loaded stack of run 16 carried 2.4 mA, so the stacks alone
+could add about 1.7 mV (0.25 percentage points). The drop moved by +0.02 and
+-0.06 points, because the layouts were placed and routed anew and their worst
+nodes moved.
 
 6. Not done
 ===========
 
-The top was not routed with the new grid, so neither the sign-off DRC of a
-layout nor its IR drop was run on it.
+Only the drc and ir checks of the sign-off command were run on the new
+layout. Its routed timing by mode (``14_timing``) and the other checks were
+not run, and the layout is not a sign-off database. The five-layer deck and
+the stack count are one-off runs outside the repository.

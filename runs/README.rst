@@ -40,7 +40,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 15   bma_port  routing        +12.1   0           +6.0                0    15,056  15_channelizer_hold.rst
 16   bma_port  sign-off       +16.2               -0.5      0         0    15,207  16_full_pass.rst
 16   bma_top   sign-off       -3.5    -117.0      +6.0      0         0    11,296  16_full_pass.rst
-17   bma_top   power grid                                                          17_top_grid.rst
+17   bma_top   drc, ir        +10.0   0           +1.3      0         0            17_top_grid.rst
 18   both      hand-off                                                            18_handoff.rst
 19   both      check                                                               19_clock_mux_timed.rst
 20   bma_top   routing        +10.0   0           +1.3                0
