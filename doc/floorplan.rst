@@ -299,11 +299,10 @@ design review (case R11), pads of 16 um on the M9 straps, 40 um apart for each
 rail. The first routed top dropped 5.12% (VDD) and 5.23% (VSS) against the
 top's 2.5% share, mostly in the M8 and M9 mesh and along the M5 straps over
 the SRAMs. The same analysis on that layout with the grid of run 16 rebuilt
-on it gave 1.84% and 1.92% (an estimate, not a sign-off run), and the whole
-sign-off run of run 16 gave 1.68% and 1.85%. The 8-row stacks of run 17
-have 3.53 ohm against 2.82 ohm (10 rows) and 1.40 ohm (the partition's 20
-rows), which with the stack currents of run 16 adds at most about 0.25
-percentage points (an estimate).
+on it gave 1.84% and 1.92% (an estimate, not a sign-off run). The sign-off
+command's ir check gave 1.68% and 1.85% on the routed top of run 16 and
+1.70% and 1.79% on that of run 17, whose 8-row stacks have 3.53 ohm
+against 2.82 ohm (10 rows) and 1.40 ohm (the partition's 20 rows).
 
 5. Scan chains
 ==============
