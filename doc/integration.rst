@@ -386,8 +386,8 @@ table.
 | bma_top slew              | 0.97 ns at the partitions' ``scan_mode`` | repair never sizes a net held by  |
 |                           | pins against 0.32 ns                     | case analysis                     |
 +---------------------------+------------------------------------------+-----------------------------------+
-| bma_top DRC               | M6.W.2, 1,152 markers, and V7.M7.EN.1,   | the grid's via stacks             |
-|                           | 30 markers, in 330 of 1,650 windows      |                                   |
+| bma_top DRC               | M6.W.2, 1,152 markers, and V7.M7.EN.1,   | the grid's via stacks, mended in  |
+|                           | 30 markers, in 330 of 1,650 windows      | the grid of run 17                |
 +---------------------------+------------------------------------------+-----------------------------------+
 | bma_top levels            | no passing run of bma_port               | the misses of bma_port above      |
 +---------------------------+------------------------------------------+-----------------------------------+
