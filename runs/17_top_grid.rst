@@ -140,10 +140,11 @@ against 166.3 mW of internal, switching and leakage power). The kit gives
 11.8 ohm for a V5 cut and 8.2 ohm for a V6 or V7 cut, so a stack of n cuts
 on each layer has 28.2/n ohm, and the stacks in the cell area and over the
 SRAMs went from 2.82 to 3.53 ohm and those over the partitions from 1.40 to
-3.53 ohm. The most loaded stack of run 16 carried 2.4 mA, so the stacks alone
-could add about 1.7 mV (0.25 percentage points). The drop moved by +0.02 and
--0.06 points, because the layouts were placed and routed anew and their worst
-nodes moved.
+3.53 ohm. The most loaded stack of run 16 carried about 2.4 mA, so the
+stacks alone could add about 1.7 mV (0.25 percentage points). The drop moved
+by +0.02 and -0.06 points. The two layouts were placed and routed apart and
+their worst nodes lie in other places, so that change is not the stacks'
+alone.
 
 6. Not done
 ===========
