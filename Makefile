@@ -412,6 +412,16 @@ doc/images/%_routed.png: $(BUILD)/%/stamps/picture_routed.sum
 	  || { tail -n 20 $(BUILD)/$*/logs/picture_routed.log; exit 1; }
 	@$(PYTHON) flow/picture.py $(BUILD)/$*/picture_routed.ppm $@ --factor $($*_PICTURE_FACTOR)
 
+# The overview shades the routed top's cells by module and draws no wires.
+OVERVIEW_DEF := $(BUILD)/bma_top/final.def
+
+overview-picture:
+	@echo "== bma_top overview picture"
+	@$(GDS_PYTHON) flow/overview_picture.py $(OVERVIEW_DEF) doc/images/bma_top_overview.png \
+	  --lef $(SC_LEFS) $(SRAM_LEFS) $(BUILD)/bma_port/bma_port.lef
+
+.PHONY: overview-picture
+
 # ------------------------------------------------------------------------------
 # Aggregate targets
 # ------------------------------------------------------------------------------
