@@ -310,28 +310,61 @@ checks:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels are built to their final views first. The sign-off command then
-# runs whole on each level, one at a time, the partition first, and every own
-# check follows on the final databases. Only SIGNOFF PASS at both levels and
-# every check passing make this target pass.
-SIGNOFF_OUT  := $(BUILD)/signoff-make
-SIGNOFF_JOBS ?= 4
+# The release run. Both levels are built to GDS, the sign-off command runs
+# whole on each level, one at a time and the partition first, and then every
+# own check and the hand-off follow on the final databases. Each step runs
+# whatever the earlier ones gave, and adds a line with its verdict and its
+# time to the steps file. Only SIGNOFF PASS at both levels and a pass of every
+# other step make the target pass.
+SIGNOFF_OUT     := $(BUILD)/signoff-make
+SIGNOFF_STEPS   := $(SIGNOFF_OUT)/steps.txt
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_COMMAND ?= signoff
+SIGNOFF_FLAGS   := --release --record
 
-# The verdicts are kept in a file between the steps, so that the sign-off
-# runs stay out of the recipe line that calls make again.
-signoff: final views $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+# The configurations read build/, and the top's levels check reads the
+# partition's verdict from the command's own folder under build/signoff, so
+# the runs keep that folder and the target serves BUILD = build only.
+signoff_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+
+# The hand-off step must never start a flow stage of its own.
+signoff_routed = $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/13_final.odb -o $(BUILD)/$(level)/final.gds) \
+  $(addprefix -o ,$(VIEWS))
+
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+mkdir -p $(SIGNOFF_OUT); start=$$(date +%s); \
+if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; tail -n 5 $(SIGNOFF_OUT)/$(1).log; fi; \
+printf '%-28s %-8s %8d\n' $(1) $$verdict $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_STEPS)
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
-	@: > $(SIGNOFF_OUT)/failed.txt
+	@printf '# commit %s, started %s\n' "$$(git describe --always --dirty)" "$$(date -u +%Y-%m-%dT%H:%MZ)" > $(SIGNOFF_STEPS)
+	@printf '%-28s %-8s %8s\n' step verdict seconds >> $(SIGNOFF_STEPS)
+
+	@$(call signoff_step,build,$(signoff_make) final views gds)
+
 	@for level in $(LEVELS); do \
-	  log=$(SIGNOFF_OUT)/$$level.log; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level > $$log 2>&1; \
-	  verdict=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
-	  echo "$$level: $${verdict:-no verdict}"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || echo "signoff_$$level" >> $(SIGNOFF_OUT)/failed.txt; \
+	  log=$(SIGNOFF_OUT)/signoff_$$level.log; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_COMMAND) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $$log 2>&1; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d ' ' -f 2); \
+	  [ -n "$$verdict" ] || { verdict=NONE; tail -n 5 $$log; }; \
+	  printf '%-28s %-8s %8d\n' signoff_$$level $$verdict $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_STEPS); \
 	done
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_STAGE=final || echo checks >> $(SIGNOFF_OUT)/failed.txt
-	@failed="$$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed.txt)"; \
-	if [ -n "$$failed" ]; then echo "FAILED: $$failed"; exit 1; fi
+
+	@for target in $(CHECK_TARGETS); do \
+	  $(call signoff_step,$$target,$(signoff_make) $$target CHECK_STAGE=final); \
+	done
+
+	@$(call signoff_step,handoff,$(signoff_make) handoff $(signoff_routed))
+
+	@summary=$$(awk '!/^#/ && $$1 != "step" { total += $$3; if ($$2 != "PASS") failed++ } \
+	  END { printf "%-28s %-8s %8d", "release", failed ? "FAIL" : "PASS", total }' $(SIGNOFF_STEPS)); \
+	echo "$$summary" | tee -a $(SIGNOFF_STEPS); \
+	case "$$summary" in release*" PASS "*) ;; *) exit 1;; esac
 
 .PHONY: check-export check-clock-tree check-flat-timing check-layout check-scan check-reset-x \
   check-equivalence $(foreach level,$(LEVELS),check-equivalence-$(level)) checks signoff
