@@ -117,7 +117,8 @@ partition cells than the requirements' estimate, with 6 giving the fewest
 physical plan, section 1.1). Most of the correlators' and detectors'
 arithmetic does not scale with the length. The planned sizes are therefore
 the synthesized counts at ``CORR_LEN`` = 6, and the design is neither padded
-nor cut toward the estimate. Note that detection is weak at this length,
+nor cut toward the estimate. The planned and measured sizes are rows of the
+table in section 5. Note that detection is weak at this length,
 because random payload correlates as strongly as a cut preamble, which leaves
 review case S1 open (section 6).
 
