@@ -320,7 +320,7 @@ SIGNOFF_OUT     := $(BUILD)/signoff-make
 SIGNOFF_STEPS   := $(SIGNOFF_OUT)/steps.txt
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_COMMAND ?= signoff
-SIGNOFF_FLAGS   := --release --record
+SIGNOFF_FLAGS   := --record
 
 # The configurations read build/, and the top's levels check reads the
 # partition's verdict from the command's own folder under build/signoff, so
@@ -360,6 +360,15 @@ signoff:
 	done
 
 	@$(call signoff_step,handoff,$(signoff_make) handoff $(signoff_routed))
+
+	@# The release bars apply only once every other step has passed.
+	@if awk '!/^#/ && $$1 != "step" && $$2 != "PASS" { failed = 1 } END { exit failed }' $(SIGNOFF_STEPS); then \
+	  for level in $(LEVELS); do \
+	    $(call signoff_step,release_$$level,$(SIGNOFF_COMMAND) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff-release/$$level); \
+	  done; \
+	else \
+	  printf '%-28s %-8s %8d\n' release_bars SKIPPED 0 | tee -a $(SIGNOFF_STEPS); \
+	fi
 
 	@summary=$$(awk '!/^#/ && $$1 != "step" { total += $$3; if ($$2 != "PASS") failed++ } \
 	  END { printf "%-28s %-8s %8d", "release", failed ? "FAIL" : "PASS", total }' $(SIGNOFF_STEPS)); \

@@ -136,16 +136,19 @@ Step                   Work                                                    P
 =====================  ======================================================  ================
 build                  both levels from synthesis to GDS, with the partition   make succeeds
                        views and the routed timing
-signoff_bma_port       ``signoff run`` on the partition, with the release      SIGNOFF PASS
-                       bars and the figures recorded in ``runs/signoff.csv``
+signoff_bma_port       ``signoff run`` on the partition, with the figures      SIGNOFF PASS
+                       recorded in ``runs/signoff.csv``
 signoff_bma_top        the same on the top, after the partition                SIGNOFF PASS
 check-*                each own check on the final databases, one a step       the check passes
 handoff                ``make handoff`` on the routed databases, without       every report
                        starting a flow stage                                   passes
+release_*              ``signoff run --release`` on each level, only when      SIGNOFF PASS
+                       every step above has passed
 =====================  ======================================================  ================
 
 The release bars of the sign-off command fail an item that stands in the
-pending list, so an open item fails the release. The sign-off configurations
+pending list, so they are applied only after every other step has passed.
+Otherwise the steps file says that they were skipped, and the release fails. The sign-off configurations
 read ``build/``, so the release run is made with the default build folder.
 
 Results

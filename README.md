@@ -145,8 +145,9 @@ checks, and `make overview-picture` draws the picture above from the routed
 top's DEF.
 
 `make signoff` is the release run. It builds both levels to GDS, runs the
-sign-off command whole on the partition and then on the top with the release
-bars, runs every own check on the final databases and then `make handoff`.
+sign-off command whole on the partition and then on the top, runs every own
+check on the final databases and then `make handoff`. When every step has
+passed it applies the release bars of the sign-off command to both levels.
 Each step runs whatever the earlier ones gave, and its verdict and time in
 seconds go to `build/signoff-make/steps.txt`. The run passes only with
 SIGNOFF PASS at both levels and a pass of every other step. The test command,
