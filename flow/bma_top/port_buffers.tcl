@@ -1,35 +1,82 @@
 # ==============================================================================
-# port_buffers.tcl : a buffer at top inputs that meet logic
+# port_buffers.tcl : a buffer at every switching top port
 # ==============================================================================
 
-# An input that reaches a partition pin or a gate gets one buffer at its pin,
-# so that no outside driver sees a block pin or a logic cone. The channelizer
-# buffers stand in the south port strip. Inputs that go straight to register
-# data pins (the bus, the schedule and estimate streams, the ring) need none,
-# and clock inputs keep their trees.
-set port_buffer_cell BUFx2_ASAP7_75t_L
+# Every port that can switch gets one buffer of its own at its pin, whatever
+# it reaches, so that the outside sees one known cell. Clock inputs keep their
+# trees, and a port without cells or driven by a tie cell has nothing to
+# buffer. Setup repair had taken some of these buffers out again as it rebuilt
+# the logic behind the ring inputs (11 inputs bare in run 16), so they are
+# kept from repair.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
 
-proc meets_logic {net} {
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+proc port_net_driver {net} {
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
-      return 1
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  return 0
+  return ""
 }
 
-set block [ord::get_db_block]
-set added 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]]} {
-    continue
+# Output buffer
+# The buffer takes over every load of the driver's net, so the loads inside
+# the block are moved back to the driver and the buffer drives the pin alone.
+proc buffer_output {net} {
+  set inst [insert_buffer -net [$net getName] -buffer_cell $::port_buffer_cell -buffer_name port_buffer]
+  set buffer [[ord::get_db_block] findInst [get_full_name $inst]]
+  set inner [[$buffer findITerm A] getNet]
+  set outer [[$buffer findITerm Y] getNet]
+  foreach iterm [$outer getITerms] {
+    if {[$iterm getInst] eq $buffer} {
+      continue
+    }
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $load setDoNotTouch $kept
   }
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0 || ![meets_logic $net]} {
-    continue
-  }
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer
-  incr added
+  return $buffer
 }
-puts "port_buffers: $added inputs buffered"
+
+set counts [dict create INPUT 0 OUTPUT 0]
+set skipped {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set direction [$bterm getIoType]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0} {
+    lappend skipped $name
+    continue
+  }
+  if {$direction eq "INPUT"} {
+    set inst [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer]
+    set buffer [$block findInst [get_full_name $inst]]
+  } elseif {$direction eq "OUTPUT"} {
+    set driver [port_net_driver $net]
+    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      lappend skipped $name
+      continue
+    }
+    set buffer [buffer_output $net]
+  } else {
+    error "port_buffers: $name is $direction, which the top does not have"
+  }
+  $buffer setDoNotTouch 1
+  dict incr counts $direction
+}
+puts "port_buffers: [dict get $counts INPUT] inputs and [dict get $counts OUTPUT] outputs buffered"
+puts "port_buffers: [llength $skipped] ports without cells or tied: $skipped"
