@@ -63,3 +63,15 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 60
   set_dont_use $delay_cells
 }
+
+# Slew and load are repaired in every mode, because a mode changes which
+# inputs are held and which clocks reach the registers: rate_sel, for one,
+# is held only in scan_shift.
+proc repair_design_every_mode {} {
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    repair_static_and_design
+  }
+  set_mode [main_mode]
+}
+

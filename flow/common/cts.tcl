@@ -135,7 +135,7 @@ if {[file exists $post_tree]} {
 # routing: on the top's placement estimates, hold repair here padded the bus
 # inputs with 220 ps of delay cells that routed hold did not need, and setup
 # missed by 12 ps.
-repair_design
+repair_design_every_mode
 repair_timing -setup -skip_pin_swap
 if {$::env(CTS_HOLD_REPAIR)} {
   repair_hold

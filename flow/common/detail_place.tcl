@@ -23,12 +23,8 @@ if {[file exists $port_buffers]} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# The tool's own hook may stand in for the plain repair, where its repair
-# needs options beyond OpenROAD's.
 estimate_parasitics -placement
-if {![run_hook repair_design]} {
-  repair_design
-}
+repair_static_and_design
 
 # ------------------------------------------------------------------------------
 # Legal placement and setup repair

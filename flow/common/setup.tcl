@@ -94,6 +94,37 @@ proc keep_instantiated_cells {} {
 }
 
 # ------------------------------------------------------------------------------
+# Design repair
+# ------------------------------------------------------------------------------
+
+# Repair leaves a net that case analysis holds with all its loads, and the
+# test controls are held in every mode, so scan_mode reached the partition
+# pins at 0.97 ns of slew (run 16). Each input held in the mode of commands
+# is freed for the repair alone, so that its net gets a buffer tree like any
+# other, and is held again after it. The layout tool's own hook may stand in
+# for the plain repair, where its repair needs options beyond OpenROAD's.
+proc repair_static_and_design {} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held [list $port $value]
+    }
+  }
+  foreach entry $held {
+    unset_case_analysis [lindex $entry 0]
+  }
+  puts "repair: [llength $held] held inputs freed: [lmap entry $held {get_full_name [lindex $entry 0]}]"
+  if {![run_hook repair_design]} {
+    repair_design
+  }
+  foreach entry $held {
+    lassign $entry port value
+    set_case_analysis $value $port
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Fences
 # ------------------------------------------------------------------------------
 
