@@ -242,7 +242,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
 endef
 
 define route_level_rules
-$(call route_stage_rules,$(1),10_cts,7_detail_place,flow/common/cts.tcl)
+$(call route_stage_rules,$(1),10_tree,7_detail_place,flow/common/tree.tcl)
+$(call route_stage_rules,$(1),10_cts,10_tree,flow/common/cts.tcl)
 $(call route_stage_rules,$(1),11_global_route,10_cts,flow/common/global_route.tcl)
 $(call route_stage_rules,$(1),12_detail_route,11_global_route,flow/common/detail_route.tcl)
 $(call route_stage_rules,$(1),12_eco,12_detail_route,flow/common/eco.tcl)
@@ -262,11 +263,12 @@ $(BUILD)/$(1)/reports/14_timing.txt: $(BUILD)/$(1)/stamps/14_timing.sum
 	@cat $(foreach mode,$(MODES),$(BUILD)/$(1)/reports/14_summary_$(mode).txt) > $$@
 	@cat $$@
 
+tree-$(1): $(BUILD)/$(1)/10_tree.odb
 cts-$(1): $(BUILD)/$(1)/10_cts.odb
 route-$(1): $(BUILD)/$(1)/12_detail_route.odb
 final-$(1): $(BUILD)/$(1)/13_final.odb $(BUILD)/$(1)/reports/14_timing.txt
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: tree-$(1) cts-$(1) route-$(1) final-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_level_rules,$(level))))
