@@ -27,6 +27,18 @@ report_clock_latency -digits 1 >> [stage_report 10_cts_skew.txt]
 report_checks -path_delay min -digits 1 -group_path_count 3 > [stage_report 10_cts_hold_paths.txt]
 report_checks -path_delay max -digits 1 -group_path_count 3 > [stage_report 10_cts_setup_paths.txt]
 
+# Arrivals by mode and corner
+set scenes {}
+foreach mode $::env(MODES) {
+  set prefix [expr {$mode eq [main_mode] ? "" : "${mode}_"}]
+  lappend scenes ${prefix}slow ${prefix}fast
+}
+set arrivals [stage_report 10_cts_arrivals.txt]
+file delete $arrivals
+foreach clock {clk_core clk_scan} {
+  report_clock_arrivals $arrivals $clock $scenes
+}
+
 # ------------------------------------------------------------------------------
 # Level cells after the tree
 # ------------------------------------------------------------------------------

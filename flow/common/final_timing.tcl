@@ -37,3 +37,10 @@ report_clock_skew -digits 1 > [stage_report 14_clocks_$mode.txt]
 report_clock_latency -digits 1 >> [stage_report 14_clocks_$mode.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [stage_report 14_checks_$mode.txt]
+
+# Arrivals by group
+set arrivals [stage_report 14_arrivals_$mode.txt]
+file delete $arrivals
+foreach clock {clk_core clk_scan} {
+  report_clock_arrivals $arrivals $clock {slow fast}
+}
