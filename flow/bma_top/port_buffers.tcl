@@ -49,6 +49,23 @@ proc buffer_output {net} {
   return $buffer
 }
 
+# Fences
+# A fence shuts out every cell of no group, so a port buffer of a fenced
+# register would stand outside the strip, and the 1,024 bus buffers crowded
+# the die corners until global routing failed. Each buffer joins the fence of
+# the cell that it drives or that drives it.
+proc join_fence {buffer} {
+  foreach pin {Y A} {
+    foreach iterm [[[$buffer findITerm $pin] getNet] getITerms] {
+      set group [[$iterm getInst] getGroup]
+      if {[$iterm getInst] ne $buffer && $group ne "NULL"} {
+        $group addInst $buffer
+        return
+      }
+    }
+  }
+}
+
 set counts [dict create INPUT 0 OUTPUT 0]
 set skipped {}
 foreach bterm [$block getBTerms] {
@@ -76,6 +93,7 @@ foreach bterm [$block getBTerms] {
     error "port_buffers: $name is $direction, which the top does not have"
   }
   $buffer setDoNotTouch 1
+  join_fence $buffer
   dict incr counts $direction
 }
 puts "port_buffers: [dict get $counts INPUT] inputs and [dict get $counts OUTPUT] outputs buffered"
