@@ -103,6 +103,54 @@ proc keep_instantiated_cells {} {
 # is freed for the repair alone, so that its net gets a buffer tree like any
 # other, and is held again after it. The layout tool's own hook may stand in
 # for the plain repair, where its repair needs options beyond OpenROAD's.
+# The net that an input drives, behind its port buffer if it has one.
+proc port_signal_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# Repair buffers no net into a kept cell, such as the static clock mux cells
+# that scan_mode selects. Those loads get a buffer of their own, so that the
+# rest of the net, the partition pins among them, can be repaired.
+proc split_kept_loads {net} {
+  set kept {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend kept $iterm
+    } else {
+      incr others
+    }
+  }
+  if {[llength $kept] == 0 || $others == 0} {
+    return
+  }
+  set pins {}
+  foreach iterm $kept {
+    [$iterm getInst] setDoNotTouch 0
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name kept_load_buffer
+  foreach iterm $kept {
+    [$iterm getInst] setDoNotTouch 1
+  }
+  puts "repair: [llength $kept] kept loads of [$net getName] split off"
+}
+
 proc repair_static_and_design {} {
   set held {}
   foreach port [all_inputs] {
@@ -112,7 +160,9 @@ proc repair_static_and_design {} {
     }
   }
   foreach entry $held {
-    unset_case_analysis [lindex $entry 0]
+    set port [lindex $entry 0]
+    unset_case_analysis $port
+    split_kept_loads [port_signal_net [get_full_name $port]]
   }
   puts "repair: [llength $held] held inputs freed: [lmap entry $held {get_full_name [lindex $entry 0]}]"
   if {![run_hook repair_design]} {
