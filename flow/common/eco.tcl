@@ -88,14 +88,92 @@ foreach mode $modes {
 # Repair and incremental route
 # ------------------------------------------------------------------------------
 
-# Only hold is repaired here, to a margin of a few ps at most, because the
+# Slew misses on the extracted wires
+# The scan_en tree, repaired on placement estimates, reached 0.387 ns at the
+# slow corner once routed (limit 0.32 ns). Only the driver of each net that
+# misses is made two sizes stronger. The sign-off extraction read these slews
+# up to 20% above this session's, so a slew over 85% of the kit's 320 ps
+# counts as a miss here. A whole design repair here buffered and
+# resized some 4,000 cells for margins that no limit asks, and setup fell to
+# -226 ps.
+proc stronger_cell {master} {
+  foreach {prefix sizes} {BUFx {2 3 4 5 6f 8 10 12f 16f 24} INVx {1 2 3 4 5 6 8 11 13}} {
+    if {[regexp "^${prefix}(\[0-9\]+f?)_(.*)\$" $master -> size suffix] && [lsearch $sizes $size] >= 0} {
+      set index [expr {min([lsearch $sizes $size] + 2, [llength $sizes] - 1)}]
+      return ${prefix}[lindex $sizes $index]_$suffix
+    }
+  }
+  return ""
+}
+
+set slew_drivers {}
+set slew_loads {}
+set slew_aim 272.0
+foreach mode $modes {
+  set_mode $mode
+  set_max_transition $slew_aim [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name]]
+    if {[get_property [get_pins $name] direction] eq "input" && $name ni $slew_loads} {
+      lappend slew_loads $name
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [get_full_name [get_property $pin instance]]
+      if {$driver ni $slew_drivers} {
+        lappend slew_drivers $driver
+      }
+    }
+  }
+}
+set_mode [main_mode]
+set slew_misses [expr {[llength $slew_drivers] + [llength $slew_loads]}]
+puts $report "slew_miss_drivers [llength $slew_drivers] $slew_drivers"
+puts $report "slew_miss_loads [llength $slew_loads] $slew_loads"
+
+# A load at the far end of a long wire keeps most of its slew from the wire
+# whatever the driver, so it also gets a repeater halfway along the wire.
+proc pin_location {name} {
+  lassign [split $name /] inst_name pin_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+
+# Hold is repaired here to a margin of a few ps at most, because the
 # wires are the extracted ones and each padding cell costs setup on the same
 # path (the bus inputs meet hold and setup in a window of a few tens of ps).
 # Setup repair on the routed database resized some 25,000 cells of the top,
 # and the incremental route of all their nets then lost 45 ps of hold in
 # scan_shift.
-if {$missed} {
+if {$missed || $slew_misses > 0} {
   global_route -start_incremental
+  foreach driver $slew_drivers {
+    set master [get_property [get_cells $driver] ref_name]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      error "eco: no stronger cell than $master for $driver, which drives a slew miss"
+    }
+    replace_cell [get_cells $driver] $stronger
+    puts "eco: $driver $master -> $stronger"
+  }
+  foreach load $slew_loads {
+    set net [get_nets -of_objects [get_pins $load]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [pin_location [get_full_name $driver]] driver_x driver_y
+    lassign [pin_location $load] load_x load_y
+    set middle [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+    insert_buffer -load_pins $load -buffer_cell BUFx4_ASAP7_75t_R -location $middle -buffer_name slew_repeater
+    puts "eco: repeater for $load at $middle"
+  }
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
     */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells
@@ -117,7 +195,7 @@ foreach mode $modes {
 }
 
 # Route check
-set violations [expr {$missed ? [detailed_route_num_drvs] : 0}]
+set violations [expr {$missed || $slew_misses > 0 ? [detailed_route_num_drvs] : 0}]
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
