@@ -97,6 +97,57 @@ func_reduced   clk_pf, clk_scan
 scan_shift     clk_pf, clk_ph, clk_core
 =============  ======================================
 
+Partition clock pins
+--------------------
+
+The top's clk_core tree reaches the top registers, the SRAM clock pins and
+the four partition clock pins. Each partition pin counts as a sink whose
+registers lie one partition insertion behind it, and that insertion depends
+on the mode. In the functional modes the partition's core registers are
+reached from its ``clk_core`` pin through its static core clock mux. In
+``scan_shift`` every partition register is reached from its ``clk_scan`` pin,
+the port domain through the port clock mux and the core domain through the
+static mux. The insertion is the positive-unate clock tree path of the
+partition's view at the slew of the pin, and the top balances the pin
+arrival plus the mean of its earliest and latest value against the mean
+arrival of the top's registers. The tree is built in a session that holds
+only the slow views, because the tree builder takes a block's insertion from
+the last view read of it.
+
+The insertion and the resulting register arrival of each partition clock pin
+are given in the following table for the routed top of run 17, with
+extracted wires, in ps from the top's clock port. The top mean is that of
+the top's registers, from which the port budgets count. ``func_reduced``
+gives the same figures as ``func_full``.
+
+==========  ======  ================  =====  ==============  ==========  ========  ======
+Mode        Corner  Pin               Pin    Insertion       Registers   Top mean  Offset
+==========  ======  ================  =====  ==============  ==========  ========  ======
+func_full   SS      u_port0/clk_core  244.9  139.3 to 159.3  394.2       370.7     +23.5
+func_full   SS      u_port1/clk_core  243.7  138.9 to 159.0  392.7       370.7     +22.0
+func_full   SS      u_port2/clk_core  247.3  137.8 to 157.9  395.1       370.7     +24.4
+func_full   SS      u_port3/clk_core  247.3  138.3 to 158.4  395.7       370.7     +25.0
+func_full   FF      u_port0/clk_core  142.9  85.3 to 97.9    234.5       232.0     +2.6
+func_full   FF      u_port1/clk_core  142.1  85.1 to 97.7    233.5       232.0     +1.5
+func_full   FF      u_port2/clk_core  145.8  84.5 to 97.1    236.6       232.0     +4.6
+func_full   FF      u_port3/clk_core  145.9  84.8 to 97.4    237.0       232.0     +5.0
+scan_shift  SS      u_port0/clk_scan  184.3  287.6 to 339.1  497.7       460.9     +36.7
+scan_shift  SS      u_port1/clk_scan  183.5  287.7 to 339.1  496.9       460.9     +36.0
+scan_shift  SS      u_port2/clk_scan  184.6  287.5 to 339.0  497.8       460.9     +36.9
+scan_shift  SS      u_port3/clk_scan  184.7  287.7 to 339.2  498.2       460.9     +37.3
+scan_shift  FF      u_port0/clk_scan  110.0  174.5 to 210.5  302.5       284.7     +17.8
+scan_shift  FF      u_port1/clk_scan  109.3  174.5 to 210.6  301.8       284.7     +17.1
+scan_shift  FF      u_port2/clk_scan  113.5  174.5 to 210.5  306.0       284.7     +21.2
+scan_shift  FF      u_port3/clk_scan  113.7  174.6 to 210.6  306.3       284.7     +21.5
+==========  ======  ================  =====  ==============  ==========  ========  ======
+
+On the placement estimates of the tree stage the partitions lay within 8 ps
+of the top's mean at the slow corner in both modes. The extracted top tree
+is about 18% faster than those estimates, while the insertion inside the
+partition is fixed by its view, so the partitions end 22 to 37 ps late at
+the slow corner. The tree stage and the routed timing report these figures
+for every build (``10_cts_arrivals.txt`` and ``14_arrivals_<mode>.txt``).
+
 Port budgets
 ============
 

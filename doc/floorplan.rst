@@ -290,7 +290,13 @@ bma_top     7       clk_core                    1,476 or 1,477
 bma_top     1       clk_ring                    339
 ==========  ======  ==========================  ==========================
 
-``scan_en`` is buffered as a tree by the placement repair. The floorplan
+Every switching top port has a buffer of its own at its pin, and the buffer
+of a fenced register joins that register's fence. The test controls
+``scan_mode`` and ``scan_en`` are held by case analysis in every mode, so
+each repair frees them and the other held inputs for its own run, and each
+gets a buffer tree like any other net. The static clock mux cells that
+``scan_mode`` selects are kept from repair, so they get a buffer of their
+own first, and the rest of the net is then repaired. The floorplan
 check traces every link from QN to the next SI through buffers and
 inverters, and from ``scan_in[i]`` and to ``scan_out[i]``.
 
@@ -305,6 +311,7 @@ the wire values of M6 and M7, on which they will run.
 ==============
 
 Each tree is built from the clock ports with LVT buffers (BUFx4 to BUFx16f),
+in a session that holds only the slow views,
 at most 20 sinks a leaf and a skew aim of 50 ps in the partition and 60 ps at
 the top. The enable synchronizers of the port clock mux are taken off the
 port nets while the tree is built and put back on their clock gate's net, so
@@ -313,7 +320,15 @@ fences are lifted before the tree, so that leaf and hold buffers can stand
 in the bus strips. The 34 SRAM clock pins are taken off the clock net before
 the tree and each joins the register leaf net whose driver lies nearest.
 
-The trees of the routed layouts are given in the following table (slow
+At the top each partition clock pin is a sink whose registers lie one
+partition insertion behind it, which the tree builder reads from the
+partition's view. The builder takes that insertion from the last view read,
+so with both corners loaded it balanced the pins against the fast view while
+it sized the tree at the slow corner. The insertion of each pin by mode and
+corner, and how the partitions' registers then fall against the top's, are
+given in the Mallard-BMA Port Budgets and Constraints, section 2.4.
+
+The trees of the routed layouts before that change are given in the following table (slow
 corner, mean of early and late arrival, from the clock port, runs 13 and 14
 of the run records).
 

@@ -40,6 +40,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 15   bma_port  routing        +12.1   0           +6.0                0    15,056  15_channelizer_hold.rst
 16   bma_port  sign-off       +16.2               -0.5      0         0    15,207  16_full_pass.rst
 16   bma_top   sign-off       -3.5    -117.0      +6.0      0         0    11,296  16_full_pass.rst
+17   bma_top   slack, elec.   +4.6    0           +6.9      0         0    11,729  17_top_clocks.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
