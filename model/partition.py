@@ -21,8 +21,16 @@ DESIGN_CORR_LEN  = 6
 
 
 def default_threshold(corr_len):
-    """Threshold default, CORR_LEN / 8 in unsigned 4.4."""
-    return 2 * corr_len
+    """Threshold default, CORR_LEN / 12 in unsigned 4.4, rounded down."""
+    return (4 * corr_len) // 3
+
+
+# The floor register holds F / 16, so the compare uses P[16:4] alone.
+FLOOR_UNIT       = 16
+DEFAULT_FLOOR    = 0x40
+GUARD_OFFSETS    = (3, 2)
+SPAN_SAMPLES     = 3
+
 
 # -----------------------------------------------------------------------------
 # Preamble tables
@@ -142,27 +150,73 @@ def passes_threshold(metric_value, energy_value, threshold):
     return energy_value > 0 and 16 * metric_value >= threshold * energy_value
 
 
-def detect_window(history, first, corr_len, threshold):
-    """Peak search over the window whose sample 0 is history[first].
+def sample_power(history, n, subcarrier):
+    return sum(v * v for v in history[n][subcarrier])
 
-    history starts at count 0 after the port reset. The metric is 0 during the
-    warm-up (counts 0 to 2L-1), because the delay lines have no reset.
+
+def below_floor(history, n, subcarrier, floor):
+    """Samples before count 0 count as over the floor, so they never form a guard."""
+    if n < 0:
+        return False
+    return sample_power(history, n, subcarrier) < FLOOR_UNIT * floor
+
+
+def warm_metric(history, n, subcarrier, corr_len):
+    """The metric is exact from count 2L-2 on and held at 0 before, because the delay lines have no reset."""
+    return metric(history, n, subcarrier, corr_len) if n >= 2 * corr_len - 2 else 0
+
+
+def last_step(corr_len):
+    """Latest window index of a step that may open a span, 126 - 2L.
+
+    A step is found at most three samples before the first preamble sample, so
+    every span then belongs to a preamble whose last symbol-centred sample lies
+    in the window.
+    """
+    return WINDOW_SAMPLES - 2 - 2 * corr_len
+
+
+def detect_window(history, first, corr_len, threshold, floor=DEFAULT_FLOOR):
+    """Step search over the window whose sample 0 is history[first].
+
+    history starts at count 0 after the port reset. A step at window index s
+    is confirmed by the guard samples s-3 and s-2 under the floor and the L-1
+    samples s, s+2, ..., s+2L-4 on or over it, which have all arrived when the
+    span opens. Sample s-1 is left out of the guard, because it carries the
+    leading half of the pulse of the first symbol. A confirmed step at s from 1
+    to 126-2L opens a span at e-1 to e+3, e = s+2L-2, cut at the window end,
+    unless a span is open or an earlier span has passed the threshold. The
+    span keeps its largest metric, the earliest on a tie.
     """
     result = []
+    first_open = 2 * corr_len - 2
+    last_open = last_step(corr_len) + 2 * corr_len - 3
+    lowest = first + 1 - max(GUARD_OFFSETS)
     for k in range(SUBCARRIERS):
-        peak_index = 0
-        peak_metric = -1
-        peak_energy = 0
-        for i in range(WINDOW_SAMPLES):
+        below = {n: below_floor(history, n, k, floor) for n in range(lowest, first + WINDOW_SAMPLES)}
+        passed = False
+        index = 0
+        best = -1
+        span_left = 0
+        for i in range(first_open, WINDOW_SAMPLES):
             n = first + i
-            m = metric(history, n, k, corr_len) if n >= 2 * corr_len else 0
-            if m > peak_metric:
-                peak_index = i
-                peak_metric = m
-                peak_energy = energy(history, n, k, corr_len)
-        detected = (peak_index >= 2 * corr_len - 1
-                    and passes_threshold(peak_metric, peak_energy, threshold))
-        result.append((detected, peak_index, peak_metric))
+            step = n - 2 * corr_len + 3
+            start = (i <= last_open
+                     and all(below[step - g] for g in GUARD_OFFSETS)
+                     and not any(below[step + 2 * m] for m in range(corr_len - 1)))
+            if start and span_left == 0 and not passed:
+                best = warm_metric(history, n, k, corr_len)
+                index = i
+                passed = passes_threshold(best, energy(history, n, k, corr_len), threshold)
+                span_left = SPAN_SAMPLES - 1
+            elif span_left > 0:
+                value = warm_metric(history, n, k, corr_len)
+                if value > best:
+                    best = value
+                    index = i
+                    passed = passes_threshold(value, energy(history, n, k, corr_len), threshold)
+                span_left -= 1
+        result.append((passed, index, max(best, 0)))
     return result
 
 
@@ -203,12 +257,13 @@ class PartitionModel:
     on where in a span the design lands raises AmbiguousCase.
     """
 
-    def __init__(self, corr_len=DESIGN_CORR_LEN, threshold=None,
+    def __init__(self, corr_len=DESIGN_CORR_LEN, threshold=None, floor=DEFAULT_FLOOR,
                  reload_span=16, grant_span=16, trailer_span=48):
         if corr_len not in CORR_LENGTHS:
             raise ValueError("CORR_LEN must be even, 6 to 18")
         self.corr_len = corr_len
         self.threshold = default_threshold(corr_len) if threshold is None else threshold
+        self.floor = floor
         self.reload_span = reload_span
         self.grant_span = grant_span
         self.trailer_span = trailer_span
@@ -284,7 +339,7 @@ class PartitionModel:
                 raise AmbiguousCase("entry %08x: the stream ends near its trailer" % start)
             for i in range(WINDOW_SAMPLES):
                 words.append((0, int(i == 0), pack_sample(history[count + i])))
-            detection = detect_window(history, count, self.corr_len, self.threshold)
+            detection = detect_window(history, count, self.corr_len, self.threshold, self.floor)
             words.append((1, 0, trailer_word(tag, start, detection)))
             events.append((EVENT_CAPTURED, count + WINDOW_SAMPLES - 1))
             busy_certain_until = count + WINDOW_SAMPLES - 1
@@ -328,9 +383,15 @@ def upsample(symbols):
     return samples
 
 
+class Pulse(list):
+    """Burst samples whose first lead entries come before the first preamble sample."""
+    lead = 1
+
+
 def burst(corr_len, payload=64, amplitude=40.0, rotation=0.0, phase=0.0,
           offset=0.0, carrier_phase=0.0, noise=0.0, seed=1):
-    """Complex (x, y) sample pairs of one burst, preamble first.
+    """Complex (x, y) sample pairs of one burst, from the leading half sample of
+    the first symbol's pulse (count -1 against the first preamble sample).
 
     offset is the frequency offset as a fraction of offset_limit(corr_len).
     rotation and phase set the unitary polarization matrix.
@@ -338,8 +399,8 @@ def burst(corr_len, payload=64, amplitude=40.0, rotation=0.0, phase=0.0,
     rng = random.Random(seed)
     pre_x, pre_y = preamble_symbols(corr_len)
     pay_x, pay_y = payload_symbols(payload, rng)
-    tx_x = upsample(pre_x + pay_x)
-    tx_y = upsample(pre_y + pay_y)
+    tx_x = [pre_x[0] / 2] + upsample(pre_x + pay_x)
+    tx_y = [pre_y[0] / 2] + upsample(pre_y + pay_y)
 
     a = math.cos(rotation) * cmath.exp(1j * phase)
     b = -math.sin(rotation)
@@ -347,8 +408,8 @@ def burst(corr_len, payload=64, amplitude=40.0, rotation=0.0, phase=0.0,
     d = math.cos(rotation) * cmath.exp(-1j * phase)
     step = 2 * math.pi * offset * offset_limit(corr_len)
 
-    pairs = []
-    for n, (sx, sy) in enumerate(zip(tx_x, tx_y)):
+    pairs = Pulse()
+    for n, (sx, sy) in enumerate(zip(tx_x, tx_y), start=-Pulse.lead):
         turn = cmath.exp(1j * (carrier_phase + step * n))
         rx = (a * sx + b * sy) * turn * amplitude
         ry = (c * sx + d * sy) * turn * amplitude
@@ -373,14 +434,15 @@ def noise_pair(rng, noise):
 def build_stream(length, bursts, noise=0.0, seed=7):
     """Port samples of the given length.
 
-    bursts: list of (subcarrier, first_sample, pairs). Background noise of the
-    given deviation is added everywhere.
+    bursts: list of (subcarrier, first_sample, pairs), with first_sample the
+    first preamble sample. Background noise of the given deviation is added
+    everywhere.
     """
     rng = random.Random(seed)
     grid = [[noise_pair(rng, noise) for _ in range(SUBCARRIERS)] for _ in range(length)]
     for subcarrier, first, pairs in bursts:
         for i, (x, y) in enumerate(pairs):
-            n = first + i
+            n = first - getattr(pairs, "lead", 0) + i
             if 0 <= n < length:
                 old_x, old_y = grid[n][subcarrier]
                 grid[n][subcarrier] = (old_x + x, old_y + y)
@@ -458,104 +520,192 @@ def offset_sweep(corr_len=16, fractions=(0.0, 0.5, -0.5, 0.95, -0.95), seeds=20,
 
 
 
-def window_ratios(samples, corr_len, subcarriers=range(SUBCARRIERS)):
-    """Ratios M/E of each subcarrier at every sample whose taps all lie in samples."""
-    windows = []
-    for k in subcarriers:
-        ratios = []
-        for n in range(2 * corr_len - 1, len(samples)):
-            e = energy(samples, n, k, corr_len)
-            if e > 0:
-                ratios.append(metric(samples, n, k, corr_len) / e)
-        windows.append(ratios)
-    return windows
+def edge_windows(corr_len, positions, fractions, amplitude, noise, seed, rotation_step=0.3):
+    """Windows with one burst on every subcarrier, its first preamble sample at window index position.
 
+    Noise of the given deviation lies under the whole stream, guard samples included.
 
-def detection_figures(corr_len=DESIGN_CORR_LEN, fractions=(0.0, 0.5, -0.5, 0.95, -0.95),
-                      seeds=10, rotations=(0.0, 0.4, 0.8, 1.2), amplitude=40.0, noise=2.0):
-    """Ratio M/E at the true peak of bursts against noise-only and payload-only windows.
-
-    The detector takes a sample when M/E >= threshold / 16. Bursts carry the
-    unit bench cases' amplitude and noise. Noise-only windows have the same
-    noise and no burst, and payload-only windows are bursts with the preamble
-    cut off. Returns the peak ratios and the two lists of windows, each a list
-    of ratios.
+    Yields (position, fraction, samples, lead_in).
     """
-    lead_in = 4 * corr_len
-    peaks = []
-    for fraction in fractions:
-        for seed in range(seeds):
-            for rotation in rotations:
-                pairs = burst(corr_len, payload=2 * corr_len, amplitude=amplitude,
-                              rotation=rotation, phase=0.3 * seed, offset=fraction,
-                              noise=noise, seed=seed + 11)
-                samples = build_stream(lead_in + len(pairs), [(0, lead_in, pairs)], seed=seed)
-                n = peak_position(lead_in, corr_len)
-                peaks.append(metric(samples, n, 0, corr_len) / energy(samples, n, 0, corr_len))
-    noise_only = []
-    payload_only = []
-    for seed in range(seeds):
-        samples = build_stream(WINDOW_SAMPLES, [], noise=noise, seed=100 + seed)
-        noise_only += window_ratios(samples, corr_len)
-        pairs = burst(corr_len, payload=WINDOW_SAMPLES, amplitude=amplitude,
-                      rotation=0.3 * seed, phase=0.5 * seed, offset=0.5, noise=noise, seed=200 + seed)
-        samples = build_stream(WINDOW_SAMPLES, [(0, 0, pairs[2 * corr_len:])], seed=300 + seed)
-        payload_only += window_ratios(samples, corr_len, subcarriers=(0,))
-    return peaks, noise_only, payload_only
-
-
-def edge_figures(corr_len=DESIGN_CORR_LEN, fractions=(0.0, 0.5, -0.5, 0.95, -0.95),
-                 amplitude=40.0, noise=2.0, seed=500):
-    """Flagged windows by where the preamble starts, at the default threshold.
-
-    Each window carries one burst on every subcarrier, the first preamble
-    sample at window index position. Returns a dict of (flagged, at the true
-    peak, bursts) for the positions before the window (1 to 2L-1 samples early)
-    and inside it (1 to 129-2L), and of (flagged, windows) for noise-only and
-    payload-only subcarrier windows.
-    """
-    threshold = default_threshold(corr_len)
     lead_in = 4 * corr_len
     length = lead_in + WINDOW_SAMPLES
-    groups = {"early": range(-(2 * corr_len - 1), 0),
-              "inside": range(1, WINDOW_SAMPLES + 2 - 2 * corr_len)}
-    figures = {}
-    for name, positions in groups.items():
-        flagged = at_peak = bursts = 0
-        for fraction in fractions:
-            for position in positions:
-                pairs_list = []
-                for k in range(SUBCARRIERS):
-                    pairs = burst(corr_len, payload=WINDOW_SAMPLES // 2 + corr_len, amplitude=amplitude,
-                                  rotation=0.3 * k, phase=0.7 * k + 0.1 * position, offset=fraction,
-                                  carrier_phase=0.4 * k, noise=noise, seed=seed + 17 * position + k)
-                    pairs_list.append((k, lead_in + position, pairs))
-                samples = build_stream(length, pairs_list, seed=seed + position)
-                for detected, peak, _ in detect_window(samples, lead_in, corr_len, threshold):
-                    flagged += detected
-                    at_peak += detected and peak == position + 2 * corr_len - 2
-                    bursts += 1
-        figures[name] = (flagged, at_peak, bursts)
-    noise_flagged = noise_windows = 0
-    payload_flagged = payload_windows = 0
-    for number in range(10):
-        samples = build_stream(length, [], noise=noise, seed=seed + 1000 + number)
-        for detected, _, _ in detect_window(samples, lead_in, corr_len, threshold):
-            noise_flagged += detected
-            noise_windows += 1
+    for fraction in fractions:
+        for position in positions:
+            pairs_list = []
+            for k in range(SUBCARRIERS):
+                pairs = burst(corr_len, payload=WINDOW_SAMPLES // 2 + corr_len, amplitude=amplitude,
+                              rotation=rotation_step * k, phase=0.7 * k + 0.1 * position, offset=fraction,
+                              carrier_phase=0.4 * k, seed=seed + 17 * position + k)
+                pairs_list.append((k, lead_in + position, pairs))
+            yield position, fraction, build_stream(length, pairs_list, noise=noise,
+                                                   seed=seed + position), lead_in
+
+
+def empty_windows(corr_len, amplitude, noise, seed, count=10):
+    """Noise-only and payload-only windows, count of each, as (kind, samples, lead_in)."""
+    lead_in = 4 * corr_len
+    length = lead_in + WINDOW_SAMPLES
+    fractions = (0.0, 0.5, -0.5, 0.95, -0.95)
+    for number in range(count):
+        yield "noise", build_stream(length, [], noise=noise, seed=seed + 1000 + number), lead_in
         pairs_list = []
         for k in range(SUBCARRIERS):
             pairs = burst(corr_len, payload=length, amplitude=amplitude, rotation=0.3 * k,
-                          phase=0.5 * number, offset=fractions[k % len(fractions)], noise=noise,
+                          phase=0.5 * number, offset=fractions[k % len(fractions)],
                           seed=seed + 2000 + 16 * number + k)
-            pairs_list.append((k, 0, pairs[2 * corr_len:]))
-        samples = build_stream(length, pairs_list, seed=seed + 3000 + number)
-        for detected, _, _ in detect_window(samples, lead_in, corr_len, threshold):
-            payload_flagged += detected
-            payload_windows += 1
-    figures["noise"] = (noise_flagged, noise_windows)
-    figures["payload"] = (payload_flagged, payload_windows)
+            pairs_list.append((k, 0, pairs[2 * corr_len + Pulse.lead:]))
+        yield "payload", build_stream(length, pairs_list, noise=noise, seed=seed + 3000 + number), lead_in
+
+
+def edge_figures(corr_len=DESIGN_CORR_LEN, threshold=None, floor=DEFAULT_FLOOR,
+                 fractions=(0.0, 0.5, -0.5, 0.95, -0.95), amplitude=40.0, noise=2.0, seed=500):
+    """Flagged subcarriers by where the preamble starts.
+
+    Groups: early (first preamble sample 1 to 2L-1 before the window), inside
+    (index 1 to 126-2L), edge (index 0 and 127-2L to 129-2L, whole preamble in
+    the window but outside the margin), cut (130-2L to 127, the preamble cut
+    at the window end), and noise-only and payload-only windows. Each group
+    gives (flagged, flagged at the true end, subcarriers) and the offsets of
+    the inside bursts missed or misplaced.
+    """
+    threshold = default_threshold(corr_len) if threshold is None else threshold
+    groups = {"early": range(-(2 * corr_len - 1), 0),
+              "inside": range(1, last_step(corr_len) + 1),
+              "edge": [0] + list(range(last_step(corr_len) + 1, WINDOW_SAMPLES + 2 - 2 * corr_len)),
+              "cut": range(WINDOW_SAMPLES + 2 - 2 * corr_len, WINDOW_SAMPLES)}
+    figures = {}
+    misses = {}
+    for name, positions in groups.items():
+        flagged = at_end = bursts = 0
+        for position, fraction, samples, lead_in in edge_windows(corr_len, positions, fractions,
+                                                                 amplitude, noise, seed):
+            for detected, index, _ in detect_window(samples, lead_in, corr_len, threshold, floor):
+                right = detected and index == peak_position(position, corr_len)
+                flagged += detected
+                at_end += right
+                bursts += 1
+                if name == "inside" and not right:
+                    misses[fraction] = misses.get(fraction, 0) + 1
+        figures[name] = (flagged, at_end, bursts)
+    for kind in ("noise", "payload"):
+        figures[kind] = [0, 0, 0]
+    for kind, samples, lead_in in empty_windows(corr_len, amplitude, noise, seed):
+        for detected, _, _ in detect_window(samples, lead_in, corr_len, threshold, floor):
+            figures[kind][0] += detected
+            figures[kind][2] += 1
+    figures["misses"] = misses
     return figures
+
+
+def detection_figures(corr_len=DESIGN_CORR_LEN, floor=DEFAULT_FLOOR,
+                      fractions=(0.0, 0.5, -0.5, 0.95, -0.95), amplitude=40.0, noise=2.0, seed=500,
+                      step=4):
+    """M/E at the true end of inside bursts, and at the span's choice where that differs.
+
+    The threshold is set to 0 so that every confirmed span reports its choice.
+    Returns the ratios at the true end of bursts whose span chose it, and the
+    count of bursts with no span or another choice.
+    """
+    positions = range(1, last_step(corr_len) + 1, step)
+    ratios = {}
+    other = 0
+    for position, fraction, samples, lead_in in edge_windows(corr_len, positions, fractions,
+                                                             amplitude, noise, seed):
+        for k, (detected, index, value) in enumerate(detect_window(samples, lead_in, corr_len, 0, floor)):
+            if detected and index == peak_position(position, corr_len):
+                n = lead_in + index
+                ratios.setdefault(fraction, []).append(value / energy(samples, n, k, corr_len))
+            else:
+                other += 1
+    return ratios, other
+
+
+def fault_stream(corr_len, position, amplitude=40.0, noise=2.0, lead_in=None, rotation=0.4,
+                 phase=0.3, offset=0.3, payload=80, seed=900):
+    """One burst on subcarrier 0, its first preamble sample at window index position."""
+    lead_in = 4 * corr_len if lead_in is None else lead_in
+    pairs = burst(corr_len, payload=payload, amplitude=amplitude, rotation=rotation, phase=phase,
+                  offset=offset, seed=seed)
+    length = lead_in + WINDOW_SAMPLES + 8
+    return build_stream(length, [(0, lead_in + position, pairs)], noise=noise, seed=seed + 1), lead_in
+
+
+def set_power(samples, n, value):
+    samples[n][0] = (value, value, value, value)
+
+
+def fault_checks(corr_len=DESIGN_CORR_LEN):
+    """Each fault of the step rule on subcarrier 0, as (name, expected, got, listed).
+
+    expected is a set of acceptable (detected, index) results. A listed check
+    is a known miss of the rule, kept to show its outcome.
+    """
+    threshold = default_threshold(corr_len)
+    end = lambda position: peak_position(position, corr_len)
+    checks = []
+
+    def run(name, samples, first, expected, floor=DEFAULT_FLOOR, listed=False):
+        detected, index, _ = detect_window(samples, first, corr_len, threshold, floor)[0]
+        expected = expected if isinstance(expected, set) else {expected}
+        checks.append((name, expected, (detected, index) if detected else (False, None), listed))
+
+    # Floor at the smallest symbol power and one code over it
+    samples, first = fault_stream(corr_len, 30, amplitude=20.0, noise=0.0, rotation=0.0, phase=0.0,
+                                  offset=0.0)
+    run("floor equal to the symbol power", samples, first, (True, end(30)), floor=100)
+    run("symbol power one floor step under", samples, first, (False, None), floor=101)
+
+    # First sample at index 0 and 1, at the last start of the margin, past it
+    # with the whole preamble in the window, and cut at the window end
+    last = last_step(corr_len)
+    for position, expected in ((0, {(False, None), (True, end(0))}), (1, (True, end(1))),
+                               (last, (True, end(last))),
+                               (last + 1, {(False, None), (True, end(last + 1))}),
+                               (WINDOW_SAMPLES + 1 - 2 * corr_len, {(False, None), (True, WINDOW_SAMPLES - 1)}),
+                               (WINDOW_SAMPLES + 2 - 2 * corr_len, (False, None)),
+                               (WINDOW_SAMPLES + 3 - 2 * corr_len, (False, None))):
+        samples, first = fault_stream(corr_len, position)
+        run("first preamble sample at %d" % position, samples, first, expected)
+
+    # Cut preambles with one sample over the floor at 129-2L
+    for position in (WINDOW_SAMPLES + 2 - 2 * corr_len, WINDOW_SAMPLES + 3 - 2 * corr_len):
+        samples, first = fault_stream(corr_len, position)
+        set_power(samples, first + WINDOW_SAMPLES + 1 - 2 * corr_len, 20)
+        run("cut at %d, sample over the floor at %d" % (position, WINDOW_SAMPLES + 1 - 2 * corr_len),
+            samples, first, (False, None))
+
+    # One-sample dip in payload, and a dip of two that forms a guard
+    samples, first = fault_stream(corr_len, -40)
+    set_power(samples, first + 61, 0)
+    run("one-sample dip in payload", samples, first, (False, None))
+    samples, first = fault_stream(corr_len, -40)
+    set_power(samples, first + 60, 0)
+    set_power(samples, first + 61, 0)
+    run("two-sample dip in payload opens a span", samples, first,
+        {(True, end(62) + offset) for offset in (-1, 0, 1)} | {(False, None)})
+
+    # Weak bursts, at twice the floor and near it
+    samples, first = fault_stream(corr_len, 20, amplitude=23.0)
+    run("symbol power 2,116, twice the floor", samples, first, (True, end(20)))
+    samples, first = fault_stream(corr_len, 20, amplitude=16.5, noise=6.0)
+    run("symbol power 1,089 in noise 6, near the floor", samples, first, (True, end(20)), listed=True)
+
+    # A noise sample over the floor in the guard, one to four samples before the step
+    for distance in (1, 2, 3, 4):
+        samples, first = fault_stream(corr_len, 40)
+        set_power(samples, first + 40 - distance, 20)
+        run("noise sample over the floor %d before the step" % distance, samples, first,
+            {(True, end(40)), (False, None)} if distance in (2, 3) else (True, end(40)),
+            listed=distance in (2, 3))
+
+    # A window opened at count 0 after a reset
+    samples, first = fault_stream(corr_len, 1, lead_in=0)
+    run("window at count 0, first preamble sample at 1", samples, first, (False, None))
+    samples, first = fault_stream(corr_len, 3, lead_in=0)
+    run("window at count 0, first preamble sample at 3", samples, first, (True, end(3)))
+    samples, first = fault_stream(corr_len, 0, lead_in=0)
+    run("window at count 0, first preamble sample at 0", samples, first, {(False, None), (True, end(0))})
+    return checks
 
 
 # -----------------------------------------------------------------------------
@@ -564,7 +714,7 @@ def edge_figures(corr_len=DESIGN_CORR_LEN, fractions=(0.0, 0.5, -0.5, 0.95, -0.9
 
 
 def write_case(folder, corr_len, threshold, samples, entries, grants, words, events,
-               gap_percent=0, reset=None, abandoned=0):
+               gap_percent=0, reset=None, abandoned=0, floor=DEFAULT_FLOOR):
     """Hex files read by the partition unit testbench."""
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "samples.hex"), "w") as handle:
@@ -586,6 +736,7 @@ def write_case(folder, corr_len, threshold, samples, entries, grants, words, eve
         header += [reset["count"], reset["kind"], reset["entries"], reset["grants"], abandoned]
     else:
         header += [0, 0, len(entries), len(grants), abandoned]
+    header.append(floor)
     with open(os.path.join(folder, "config.hex"), "w") as handle:
         for value in header:
             handle.write("%08x\n" % value)
@@ -717,6 +868,101 @@ def case_definitions():
         cases["full_scale_%d" % corr_len] = dict(
             corr_len=corr_len, threshold=default_threshold(corr_len), length=400, bursts=bursts,
             entries=[(100, 0x0F5F)], grants=[0], gap=5)
+
+    cases.update(detection_cases())
+    return cases
+
+
+def set_sample(samples, n, subcarrier, value):
+    """Sets every component of one sample, so that its power is 4 value^2."""
+    samples[n][subcarrier] = (value, value, value, value)
+
+
+def detection_cases():
+    """Cases for each fault of the step rule, at the design's CORR_LEN."""
+    corr_len = DESIGN_CORR_LEN
+    threshold = default_threshold(corr_len)
+    last_start = WINDOW_SAMPLES + 1 - 2 * corr_len
+    edges = (0.0, 0.5, 0.95, -0.95)
+    by_group = tuple(offset for offset in edges for _ in range(4))
+    cases = {}
+
+    # Floor at the symbol power and one step over it, no rotation and no noise
+    bursts = []
+    for k in range(SUBCARRIERS):
+        pairs = burst(corr_len, payload=40, amplitude=20.0, seed=400 + k)
+        bursts.append((k, 200 + 1 + 7 * k, pairs))
+    for floor, name in ((100, "floor_equal_6"), (101, "floor_over_6")):
+        cases[name] = dict(
+            corr_len=corr_len, threshold=threshold, floor=floor, length=400, bursts=bursts,
+            entries=[(200, 0x4100 + floor)], grants=[0], gap=10, noise=0.0)
+
+    # First preamble sample at 0, 1, the last start and one past it
+    positions = [(k, (0, 1, last_step(corr_len), last_start + 1)[k % 4]) for k in range(SUBCARRIERS)]
+    cases["step_edges_6"] = dict(
+        corr_len=corr_len, threshold=threshold, length=400,
+        bursts=spread_bursts(corr_len, 200, positions, seed=420, offsets=by_group),
+        entries=[(200, 0x4200)], grants=[0], gap=10)
+
+    # Offsets at the edge of the range against the threshold default
+    cases["offset_range_6"] = dict(
+        corr_len=corr_len, threshold=threshold, length=400,
+        bursts=spread_bursts(corr_len, 100, [(k, 4 + 6 * k) for k in range(SUBCARRIERS)],
+                             seed=440, offsets=(0.95, -0.95)),
+        entries=[(100, 0x4300)], grants=[0], gap=10)
+
+    # Dips of one and of two samples in payload
+    bursts = spread_bursts(corr_len, 200, [(k, -40) for k in range(SUBCARRIERS)], seed=460,
+                           offsets=edges, payload=120)
+    edits = []
+    for k in range(SUBCARRIERS):
+        index = 21 + 5 * k
+        edits.append((k, 200 + index, 0))
+        if k >= 8:
+            edits.append((k, 200 + index - 1, 0))
+    cases["payload_dip_6"] = dict(
+        corr_len=corr_len, threshold=threshold, length=400, bursts=bursts, edits=edits,
+        entries=[(200, 0x4400)], grants=[0], gap=10)
+
+    # Weak bursts, at twice the floor and near it in stronger noise
+    positions = [(k, 20 + 6 * k) for k in range(SUBCARRIERS)]
+    cases["weak_burst_6"] = dict(
+        corr_len=corr_len, threshold=threshold, length=400,
+        bursts=spread_bursts(corr_len, 200, positions, seed=480, offsets=edges, amplitude=23.0,
+                             noise=0.0),
+        entries=[(200, 0x4500)], grants=[0], gap=10)
+    cases["weak_noisy_6"] = dict(
+        corr_len=corr_len, threshold=threshold, length=400,
+        bursts=spread_bursts(corr_len, 200, positions, seed=500, offsets=edges, amplitude=16.5,
+                             noise=0.0),
+        entries=[(200, 0x4600)], grants=[0], gap=10, noise=6.0)
+
+    # One sample over the floor one to four samples before the first preamble sample
+    positions = [(k, 20 + 6 * k) for k in range(SUBCARRIERS)]
+    edits = [(k, 200 + 20 + 6 * k - (1 + k % 4), 20) for k in range(SUBCARRIERS)]
+    cases["guard_noise_6"] = dict(
+        corr_len=corr_len, threshold=threshold, length=400,
+        bursts=spread_bursts(corr_len, 200, positions, seed=520, offsets=by_group),
+        edits=edits, entries=[(200, 0x4700)], grants=[0], gap=10)
+
+    # A window at count 0 after the first reset
+    positions = [(k, k % 4) for k in range(SUBCARRIERS)]
+    cases["start_at_zero_6"] = dict(
+        corr_len=corr_len, threshold=threshold, length=300,
+        bursts=spread_bursts(corr_len, 0, positions, seed=540, offsets=by_group),
+        entries=[(0, 0x4800)], grants=[-100], gap=10)
+
+    # A port reset in mid-window, then a window at count 0 whose guard reads
+    # the flags of samples before the reset, with bursts that cross the reset
+    split = 180
+    first = spread_bursts(corr_len, 100, [(k, 10 + 3 * k) for k in range(SUBCARRIERS)], seed=560,
+                          payload=4)
+    second = spread_bursts(corr_len, split, [(k, (0, 1, 2, -3, -20)[k % 5]) for k in range(SUBCARRIERS)],
+                           seed=580, offsets=edges, payload=80)
+    cases["reset_to_zero_6"] = dict(
+        corr_len=corr_len, threshold=threshold, length=split + 300, bursts=first + second,
+        entries=[(100, 0x4901), (0, 0x4902)], grants=[0, -100], gap=10,
+        reset=dict(count=split, kind=1, entries=1, grants=1))
     return cases
 
 
@@ -724,7 +970,10 @@ def build_cases(root):
     for name, case in sorted(case_definitions().items()):
         samples = build_stream(case["length"], case["bursts"], noise=case.get("noise", 2.0),
                                seed=len(name))
-        model = PartitionModel(case["corr_len"], case["threshold"])
+        for subcarrier, n, value in case.get("edits", []):
+            set_sample(samples, n, subcarrier, value)
+        floor = case.get("floor", DEFAULT_FLOOR)
+        model = PartitionModel(case["corr_len"], case["threshold"], floor)
         reset = case.get("reset")
         if reset:
             # The stream restarts from count 0 after the reset.
@@ -741,7 +990,8 @@ def build_cases(root):
             words, events = model.run(samples, case["entries"], case["grants"])
             abandoned = model.abandoned
         write_case(os.path.join(root, name), case["corr_len"], case["threshold"], samples,
-                   case["entries"], case["grants"], words, events, case["gap"], reset, abandoned)
+                   case["entries"], case["grants"], words, events, case["gap"], reset, abandoned,
+                   floor)
         trailers = [data for last, _, data in words if last]
         detected = [bin(t & int("80" * 16, 16)).count("1") for t in trailers]
         print("%-16s L=%2d windows %d detected %s events %s"
@@ -756,8 +1006,13 @@ def main():
     parser.add_argument("--sweep", action="store_true")
     parser.add_argument("--detection", action="store_true")
     parser.add_argument("--edges", action="store_true")
+    parser.add_argument("--faults", action="store_true")
     parser.add_argument("--cases", metavar="DIR")
     parser.add_argument("--corr-len", type=int, default=16)
+    parser.add_argument("--threshold", type=lambda text: int(text, 0), default=None)
+    parser.add_argument("--floor", type=lambda text: int(text, 0), default=DEFAULT_FLOOR)
+    parser.add_argument("--amplitude", type=float, default=40.0)
+    parser.add_argument("--noise", type=float, default=2.0)
     args = parser.parse_args()
     if args.tables:
         for corr_len in CORR_LENGTHS:
@@ -777,31 +1032,55 @@ def main():
         for fraction, count, worst_side, lost_side, worst_any, lost_any in offset_sweep(args.corr_len):
             print("%+.2f   %4d    %5.2f      %4d       %5.2f      %4d"
                   % (fraction, count, worst_side, lost_side, worst_any, lost_any))
+    threshold = default_threshold(args.corr_len) if args.threshold is None else args.threshold
+    settings = ("CORR_LEN %d, threshold 0x%02x (M/E %.4f), floor 0x%02x (P %d), amplitude %g, noise %g"
+                % (args.corr_len, threshold, threshold / 16, args.floor, FLOOR_UNIT * args.floor,
+                   args.amplitude, args.noise))
     if args.detection:
-        peaks, noise_only, payload_only = detection_figures(args.corr_len)
-        threshold = default_threshold(args.corr_len) / 16
-        peaks.sort()
-        print("CORR_LEN %d, threshold default 0x%02x (ratio %.3f)"
-              % (args.corr_len, default_threshold(args.corr_len), threshold))
-        print("true peak     bursts  %4d  smallest %.3f  median %.3f  largest %.3f  detected %5.1f %%"
-              % (len(peaks), peaks[0], peaks[len(peaks) // 2], peaks[-1],
-                 100.0 * sum(r >= threshold for r in peaks) / len(peaks)))
-        for name, windows in (("noise only", noise_only), ("payload only", payload_only)):
-            largest = [max(ratios) for ratios in windows]
-            print("%-12s  windows %4d  largest %.3f  median window largest %.3f  windows at default %5.1f %%"
-                  % (name, len(windows), max(largest), sorted(largest)[len(largest) // 2],
-                     100.0 * sum(r >= threshold for r in largest) / len(largest)))
+        ratios, other = detection_figures(args.corr_len, args.floor, amplitude=args.amplitude,
+                                          noise=args.noise)
+        print(settings)
+        print("offset   bursts  smallest  1st pct   median    largest   under threshold")
+        everything = []
+        for fraction, values in sorted(ratios.items()):
+            values.sort()
+            everything += values
+            print("%+.2f    %5d   %.3f     %.3f     %.3f     %.3f     %d"
+                  % (fraction, len(values), values[0], values[len(values) // 100],
+                     values[len(values) // 2], values[-1], sum(v < threshold / 16 for v in values)))
+        everything.sort()
+        print("all      %5d   %.3f     %.3f     %.3f     %.3f     %d"
+              % (len(everything), everything[0], everything[len(everything) // 100],
+                 everything[len(everything) // 2], everything[-1],
+                 sum(v < threshold / 16 for v in everything)))
+        print("bursts without a span at the true end: %d" % other)
     if args.edges:
-        figures = edge_figures(args.corr_len)
-        print("CORR_LEN %d, threshold default 0x%02x" % (args.corr_len, default_threshold(args.corr_len)))
-        for name, label in (("early", "preamble 1 to 2L-1 early"), ("inside", "preamble inside")):
-            flagged, at_peak, bursts = figures[name]
-            print("%-26s bursts %5d  flagged %5d (%5.1f %%)  at the true peak %5d"
-                  % (label, bursts, flagged, 100.0 * flagged / bursts, at_peak))
-        for name, label in (("noise", "noise only"), ("payload", "payload only")):
-            flagged, windows = figures[name]
-            print("%-26s windows %4d  flagged %5d (%5.1f %%)"
-                  % (label, windows, flagged, 100.0 * flagged / windows))
+        figures = edge_figures(args.corr_len, threshold, args.floor, amplitude=args.amplitude,
+                               noise=args.noise)
+        print(settings)
+        for name, label in (("early", "preamble 1 to 2L-1 early"), ("inside", "preamble inside"),
+                            ("edge", "preamble at 0 or past margin"),
+                            ("cut", "preamble cut at the end"), ("noise", "noise only"),
+                            ("payload", "payload only")):
+            flagged, at_end, bursts = figures[name]
+            print("%-28s subcarriers %5d  flagged %5d (%6.2f %%)  at the true end %5d (%6.2f %%)"
+                  "  elsewhere %4d (%5.2f %% of flagged)"
+                  % (label, bursts, flagged, 100.0 * flagged / bursts, at_end, 100.0 * at_end / bursts,
+                     flagged - at_end, 100.0 * (flagged - at_end) / max(flagged, 1)))
+        print("inside, missed or misplaced by offset: %s"
+              % ", ".join("%+.2f: %d" % item for item in sorted(figures["misses"].items())))
+    if args.faults:
+        checks = fault_checks(args.corr_len)
+        for name, expected, got, listed in checks:
+            verdict = "pass" if got in expected else ("listed miss" if listed else "FAIL")
+            print("%-48s expected %-30s got %-14s %s"
+                  % (name, " or ".join(map(str, sorted(expected, key=str))), got, verdict))
+        failed = [name for name, expected, got, listed in checks if got not in expected and not listed]
+        listed = [name for name, expected, got, listed in checks if got not in expected and listed]
+        print("%d of %d fault checks pass, %d listed misses, %d failures"
+              % (len(checks) - len(failed) - len(listed), len(checks), len(listed), len(failed)))
+        if failed:
+            raise SystemExit(1)
     if args.cases:
         build_cases(args.cases)
 
