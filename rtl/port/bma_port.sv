@@ -20,7 +20,7 @@ module bma_port #(
   input  logic [63:0]  sched_data,
   input  logic         sched_valid,
   output logic         sched_ready,
-  input  logic [7:0]   cfg_data,
+  input  logic [15:0]  cfg_data,
   input  logic         cfg_load,
   input  logic         ring_alive,
   output logic [2:0]   stat_event,
@@ -101,6 +101,8 @@ module bma_port #(
   logic        entry_pop;
   logic        grant;
   logic [7:0]  threshold;
+  logic [7:0]  floor;
+  logic        window_busy;
   logic [2:0]  event_pulse;
 
   schedule_fifo u_schedule_fifo (
@@ -123,19 +125,24 @@ module bma_port #(
     .grant     (grant)
   );
 
-  // The threshold default is CORR_LEN / 8 in 4.4, near the peak ratio of a
-  // burst with power on both polarizations. The ring node's default must match.
-  localparam logic [7:0] THRESHOLD_DEFAULT = 8'(2 * CORR_LEN);
+  // The threshold default is CORR_LEN / 12 in 4.4, rounded down, under the
+  // smallest ratio at a true preamble end over the offset range. The floor
+  // default is F = 1,024. The ring node's defaults must match both.
+  localparam logic [7:0] THRESHOLD_DEFAULT = 8'((4 * CORR_LEN) / 3);
+  localparam logic [7:0] FLOOR_DEFAULT     = 8'h40;
 
   port_config #(
-    .THRESHOLD_DEFAULT (THRESHOLD_DEFAULT)
+    .THRESHOLD_DEFAULT (THRESHOLD_DEFAULT),
+    .FLOOR_DEFAULT     (FLOOR_DEFAULT)
   ) u_port_config (
     .clk         (clk_port),
     .rst_n       (rst_n_port),
     .cfg_data    (cfg_data),
     .cfg_load    (cfg_load),
     .ring_alive  (ring_alive),
+    .window_busy (window_busy),
     .threshold   (threshold),
+    .floor       (floor),
     .event_pulse (event_pulse),
     .stat_event  (stat_event)
   );
@@ -145,8 +152,10 @@ module bma_port #(
   // ---------------------------------------------------------------------------
 
   logic         warm;
+  logic         metric_warm;
   logic         peak_load;
   logic         peak_enable;
+  logic         span_allowed;
   logic [6:0]   peak_position;
   logic [15:0]  peak_passed;
   logic [111:0] peak_index;
@@ -154,6 +163,7 @@ module bma_port #(
   for (genvar k = 0; k < 16; k++) begin : g_subcarrier
     logic [23:0] metric;
     logic [20:0] energy;
+    logic        step_open;
 
     preamble_correlator #(
       .CORR_LEN (CORR_LEN)
@@ -164,8 +174,11 @@ module bma_port #(
       .sample_valid (sample_valid),
       .sample       (sample_data[32*k +: 32]),
       .warm         (warm),
+      .metric_warm  (metric_warm),
+      .floor        (floor),
       .metric       (metric),
-      .energy       (energy)
+      .energy       (energy),
+      .step_open    (step_open)
     );
 
     burst_detector u_detector (
@@ -174,8 +187,10 @@ module bma_port #(
       .threshold     (threshold),
       .energy        (energy),
       .metric        (metric),
+      .step_open     (step_open),
       .peak_load     (peak_load),
       .peak_enable   (peak_enable),
+      .span_allowed  (span_allowed),
       .peak_position (peak_position),
       .peak_passed   (peak_passed[k]),
       .peak_index    (peak_index[7*k +: 7])
@@ -202,11 +217,14 @@ module bma_port #(
     .entry_pop     (entry_pop),
     .grant         (grant),
     .warm          (warm),
+    .metric_warm   (metric_warm),
     .peak_load     (peak_load),
     .peak_enable   (peak_enable),
+    .span_allowed  (span_allowed),
     .peak_position (peak_position),
     .peak_passed   (peak_passed),
     .peak_index    (peak_index),
+    .window_busy   (window_busy),
     .write_enable  (write_enable),
     .write_word    (write_word),
     .event_pulse   (event_pulse)

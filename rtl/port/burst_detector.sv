@@ -1,5 +1,5 @@
 // =============================================================================
-// burst_detector.sv : threshold compare and peak search, one subcarrier
+// burst_detector.sv : threshold compare and span search, one subcarrier
 // =============================================================================
 
 module burst_detector (
@@ -8,8 +8,10 @@ module burst_detector (
   input  logic [7:0]  threshold,
   input  logic [20:0] energy,
   input  logic [23:0] metric,
+  input  logic        step_open,
   input  logic        peak_load,
   input  logic        peak_enable,
+  input  logic        span_allowed,
   input  logic [6:0]  peak_position,
   output logic        peak_passed,
   output logic [6:0]  peak_index
@@ -43,11 +45,13 @@ module burst_detector (
   logic [28:0] scaled_energy;
   logic [23:0] metric_delayed;
   logic        nonzero_delayed;
+  logic        step_delayed;
 
   always_ff @(posedge clk) begin
     scaled_energy   <= ({4'b0, scaled_high} << 4) + {4'b0, scaled_low};
     metric_delayed  <= metric;
     nonzero_delayed <= energy_nonzero;
+    step_delayed    <= step_open;
   end
 
   // ---------------------------------------------------------------------------
@@ -56,29 +60,46 @@ module burst_detector (
 
   logic        candidate;
   logic [23:0] metric_candidate;
+  logic        step_candidate;
 
   always_ff @(posedge clk) begin
     candidate        <= nonzero_delayed && ({1'b0, metric_delayed, 4'b0} >= scaled_energy);
     metric_candidate <= metric_delayed;
+    step_candidate   <= step_delayed;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 7: peak
+  // Stage 7: span
   // ---------------------------------------------------------------------------
 
-  // Every window sample takes part, and a later one replaces the peak only
-  // when strictly larger. The threshold result travels with the peak.
-  logic [23:0] peak_metric;
+  // A confirmed step opens a span of three indices, unless a span is open or
+  // an earlier span of the window has passed. Inside the span a later index replaces the choice
+  // only when strictly larger, and the threshold result travels with it.
+  // Spans never overlap, because confirmed steps lie at least 2L-1 apart.
+  logic [23:0] span_metric;
+  logic [1:0]  span_left;
+  logic        span_start;
+
+  assign span_start = span_allowed && step_candidate && !peak_passed && (span_left == 2'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || peak_load) begin
       peak_passed <= 1'b0;
       peak_index  <= '0;
-      peak_metric <= '0;
-    end else if (peak_load || (peak_enable && metric_candidate > peak_metric)) begin
+      span_metric <= '0;
+      span_left   <= '0;
+    end else if (span_start) begin
       peak_passed <= candidate;
       peak_index  <= peak_position;
-      peak_metric <= metric_candidate;
+      span_metric <= metric_candidate;
+      span_left   <= 2'd2;
+    end else if (peak_enable && span_left != 2'd0) begin
+      if (metric_candidate > span_metric) begin
+        peak_passed <= candidate;
+        peak_index  <= peak_position;
+        span_metric <= metric_candidate;
+      end
+      span_left <= span_left - 2'd1;
     end
   end
 

@@ -14,22 +14,28 @@ module capture_controller #(
   output logic         entry_pop,
   input  logic         grant,
   output logic         warm,
+  output logic         metric_warm,
   output logic         peak_load,
   output logic         peak_enable,
+  output logic         span_allowed,
   output logic [6:0]   peak_position,
   input  logic [15:0]  peak_passed,
   input  logic [111:0] peak_index,
+  output logic         window_busy,
   output logic         write_enable,
   output logic [513:0] write_word,
   output logic [2:0]   event_pulse
 );
 
-  localparam int FIRST_CANDIDATE = 2 * CORR_LEN - 1;
-  localparam int WARM_SAMPLES    = 2 * CORR_LEN;
-  localparam int PEAK_STAGE      = 6;
+  // A span opens for a step at window index 1 to 126-2L, which it tests at
+  // index 2L-2 to 123.
+  localparam int WARM_SAMPLES = 2 * CORR_LEN;
+  localparam int FIRST_SPAN   = 2 * CORR_LEN - 2;
+  localparam int LAST_SPAN    = 123;
+  localparam int PEAK_STAGE   = 6;
 
   // ---------------------------------------------------------------------------
-  // Sample counter and warm-up flag
+  // Sample counter and warm-up flags
   // ---------------------------------------------------------------------------
 
   logic [31:0] sample_count;
@@ -43,15 +49,18 @@ module capture_controller #(
     end
   end
 
-  // Warm from the sample with count 2L on, when the correlator power
-  // history holds only samples received since reset.
+  // The energy is warm from the sample with count 2L on, when the correlator
+  // power history holds only samples received since reset, and the metric
+  // from count 2L-2 on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      warm_count <= '0;
-      warm       <= 1'b0;
+      warm_count  <= '0;
+      warm        <= 1'b0;
+      metric_warm <= 1'b0;
     end else if (sample_valid && !warm) begin
-      warm_count <= warm_count + 6'd1;
-      warm       <= (warm_count == 6'(WARM_SAMPLES - 1));
+      warm_count  <= warm_count + 6'd1;
+      warm        <= (warm_count == 6'(WARM_SAMPLES - 1));
+      metric_warm <= metric_warm || (warm_count == 6'(WARM_SAMPLES - 3));
     end
   end
 
@@ -134,6 +143,7 @@ module capture_controller #(
   end
 
   assign window_sample = open_window || (window_open && sample_valid);
+  assign window_busy   = open_window || window_open || window_drain;
   assign sample_index  = open_window ? 7'd0 : window_index;
 
   always_ff @(posedge clk) begin
@@ -173,6 +183,7 @@ module capture_controller #(
   // so that the peak registers see the window index of their sample.
   logic       tag_load     [1:PEAK_STAGE];
   logic       tag_enable   [1:PEAK_STAGE];
+  logic       tag_span     [1:PEAK_STAGE];
   logic       tag_last     [1:PEAK_STAGE+1];
   logic [6:0] tag_position [1:PEAK_STAGE];
 
@@ -181,6 +192,7 @@ module capture_controller #(
       for (int k = 1; k <= PEAK_STAGE; k++) begin
         tag_load[k]   <= 1'b0;
         tag_enable[k] <= 1'b0;
+        tag_span[k]   <= 1'b0;
       end
       for (int k = 1; k <= PEAK_STAGE + 1; k++) begin
         tag_last[k] <= 1'b0;
@@ -188,10 +200,13 @@ module capture_controller #(
     end else begin
       tag_load[1]   <= window_sample && (sample_index == 7'd0);
       tag_enable[1] <= window_sample;
+      tag_span[1]   <= window_sample && (sample_index >= 7'(FIRST_SPAN))
+                                     && (sample_index <= 7'(LAST_SPAN));
       tag_last[1]   <= window_sample && (sample_index == 7'd127);
       for (int k = 2; k <= PEAK_STAGE; k++) begin
         tag_load[k]   <= tag_load[k-1];
         tag_enable[k] <= tag_enable[k-1];
+        tag_span[k]   <= tag_span[k-1];
       end
       for (int k = 2; k <= PEAK_STAGE + 1; k++) begin
         tag_last[k] <= tag_last[k-1];
@@ -208,6 +223,7 @@ module capture_controller #(
 
   assign peak_load     = tag_load[PEAK_STAGE];
   assign peak_enable   = tag_enable[PEAK_STAGE];
+  assign span_allowed  = tag_span[PEAK_STAGE];
   assign peak_position = tag_position[PEAK_STAGE];
   assign trailer_due   = tag_last[PEAK_STAGE+1];
 
@@ -220,13 +236,11 @@ module capture_controller #(
   logic         stage_first;
   logic [511:0] trailer;
 
-  // A peak before index 2L-1 belongs to a preamble that started before the
-  // window, so its subcarrier is not flagged even when the peak passed.
   always_comb begin
     trailer = '0;
     for (int k = 0; k < 16; k++) begin
       trailer[8*k +: 7] = peak_index[7*k +: 7];
-      trailer[8*k+7]    = peak_passed[k] && (peak_index[7*k +: 7] >= 7'(FIRST_CANDIDATE));
+      trailer[8*k+7]    = peak_passed[k];
     end
     trailer[143:128] = window_tag;
     trailer[175:144] = window_start;

@@ -1,22 +1,25 @@
 // =============================================================================
-// port_config.sv : threshold load and event toggles
+// port_config.sv : detection settings and event toggles
 // =============================================================================
 
 module port_config #(
-  parameter logic [7:0] THRESHOLD_DEFAULT = 8'h0C
+  parameter logic [7:0] THRESHOLD_DEFAULT = 8'h08,
+  parameter logic [7:0] FLOOR_DEFAULT     = 8'h40
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic [7:0] cfg_data,
-  input  logic       cfg_load,
-  input  logic       ring_alive,
-  output logic [7:0] threshold,
-  input  logic [2:0] event_pulse,
-  output logic [2:0] stat_event
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] cfg_data,
+  input  logic        cfg_load,
+  input  logic        ring_alive,
+  input  logic        window_busy,
+  output logic [7:0]  threshold,
+  output logic [7:0]  floor,
+  input  logic [2:0]  event_pulse,
+  output logic [2:0]  stat_event
 );
 
   // ---------------------------------------------------------------------------
-  // Threshold
+  // Threshold and floor
   // ---------------------------------------------------------------------------
 
   logic load_level;
@@ -25,6 +28,7 @@ module port_config #(
   logic alive_seen;
   logic after_reset;
   logic load_now;
+  logic load_waiting;
 
   // Neither synchronizer is cleared, so the levels are valid when the
   // partition leaves reset.
@@ -52,15 +56,21 @@ module port_config #(
   assign load_now = alive_level & (after_reset | ~alive_seen | (load_level ^ load_seen));
 
   // cfg_data is held static by the ring node for a ring cycle before each
-  // cfg_load toggle, so it is sampled here without a synchronizer.
+  // cfg_load toggle, so it is sampled here without a synchronizer. A load
+  // waits while a window is open or its trailer pending, so that one window
+  // sees one threshold and one floor.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      after_reset <= 1'b1;
-      threshold <= THRESHOLD_DEFAULT;
+      after_reset  <= 1'b1;
+      load_waiting <= 1'b0;
+      threshold    <= THRESHOLD_DEFAULT;
+      floor        <= FLOOR_DEFAULT;
     end else begin
-      after_reset <= 1'b0;
-      if (load_now) begin
-        threshold <= cfg_data;
+      after_reset  <= 1'b0;
+      load_waiting <= (load_waiting | load_now) & window_busy;
+      if ((load_now | load_waiting) & ~window_busy) begin
+        threshold <= cfg_data[7:0];
+        floor     <= cfg_data[15:8];
       end
     end
   end

@@ -11,8 +11,11 @@ module preamble_correlator #(
   input  logic        sample_valid,
   input  logic [31:0] sample,
   input  logic        warm,
+  input  logic        metric_warm,
+  input  logic [7:0]  floor,
   output logic [23:0] metric,
-  output logic [20:0] energy
+  output logic [20:0] energy,
+  output logic        step_open
 );
 
   // ---------------------------------------------------------------------------
@@ -72,15 +75,18 @@ module preamble_correlator #(
   // ---------------------------------------------------------------------------
 
   logic [3:1] valid_stage;
-  logic [3:1] warm_stage;
+  logic [2:1] warm_stage;
+  logic [3:1] metric_warm_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_stage <= '0;
-      warm_stage  <= '0;
+      valid_stage       <= '0;
+      warm_stage        <= '0;
+      metric_warm_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[2:1], sample_valid};
-      warm_stage  <= {warm_stage[2:1], warm};
+      valid_stage       <= {valid_stage[2:1], sample_valid};
+      warm_stage        <= {warm_stage[1], warm};
+      metric_warm_stage <= {metric_warm_stage[2:1], metric_warm};
     end
   end
 
@@ -172,10 +178,11 @@ module preamble_correlator #(
     end
   end
 
-  // The metric is held at zero until the delay lines hold only samples
-  // received since reset, because they have no reset of their own.
+  // The metric is held at zero until its taps and Q delay line hold only
+  // samples received since reset, from count 2L-2 on, because they have no
+  // reset of their own.
   always_ff @(posedge clk) begin
-    if (!warm_stage[3]) begin
+    if (!metric_warm_stage[3]) begin
       metric <= '0;
     end else begin
       metric <= 24'(square_pair[0]) + 24'(square_pair[1]) + 24'(half_power_delay[CORR_LEN-1]);
@@ -249,6 +256,40 @@ module preamble_correlator #(
                          - {4'b0, warm_stage[2] ? power_history[2*CORR_LEN-1] : 17'd0};
       energy_previous <= energy;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: floor flags and step test
+  // ---------------------------------------------------------------------------
+
+  // Bit i holds below(n-i) once sample n has shifted in. The flags reset to
+  // over the floor, so no guard is formed from samples before count 0 and
+  // the unreset power history is never read.
+  localparam int LINE = 2 * CORR_LEN + 1;
+
+  logic [LINE-1:0] below_line;
+  logic            step_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      below_line <= '0;
+    end else if (valid_stage[2]) begin
+      below_line <= {below_line[LINE-2:0], (power_new[16:4] < {5'b0, floor})};
+    end
+  end
+
+  // Guard at s-3 and s-2, symbol-spaced samples s to s+2L-4 on or over the
+  // floor, with s = n-2L+3. Sample s-1 carries the leading half of the first
+  // symbol's pulse, so it is left out of the guard.
+  always_comb begin
+    step_found = below_line[LINE-1] & below_line[LINE-2];
+    for (int m = 0; m < CORR_LEN - 1; m++) begin
+      step_found = step_found & ~below_line[LINE-4-2*m];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_open <= step_found;
   end
 
 endmodule

@@ -55,7 +55,8 @@ module bma_top (
   // without overrides. This value must equal that default, because it sets
   // the estimator's preamble length and the ring node's threshold default.
   localparam int         CORR_LEN          = 6;
-  localparam logic [7:0] THRESHOLD_DEFAULT = 8'(2 * CORR_LEN);
+  localparam logic [7:0] THRESHOLD_DEFAULT = 8'((4 * CORR_LEN) / 3);
+  localparam logic [7:0] FLOOR_DEFAULT     = 8'h40;
 
   logic clk_core_root;
   logic clk_ring_root;
@@ -76,7 +77,7 @@ module bma_top (
   logic [3:0][63:0]  port_sched_data;
   logic [3:0]        port_sched_valid;
   logic [3:0]        port_sched_ready;
-  logic [3:0][7:0]   cfg_data;
+  logic [3:0][15:0]  cfg_data;
   logic [3:0]        cfg_load;
   logic              ring_alive;
   logic [3:0][2:0]   stat_event;
@@ -354,7 +355,8 @@ module bma_top (
   // ---------------------------------------------------------------------------
 
   ring_node #(
-    .THRESHOLD_DEFAULT (THRESHOLD_DEFAULT)
+    .THRESHOLD_DEFAULT (THRESHOLD_DEFAULT),
+    .FLOOR_DEFAULT     (FLOOR_DEFAULT)
   ) u_ring (
     .clk_ring      (clk_ring_root),
     .rst_n_ring    (rst_n_ring),

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module ring_node #(
-  parameter logic [7:0] THRESHOLD_DEFAULT    = 8'h0C,
+  parameter logic [7:0] THRESHOLD_DEFAULT    = 8'h08,
+  parameter logic [7:0] FLOOR_DEFAULT        = 8'h40,
   parameter logic [7:0] MU0_DEFAULT          = 8'h40,
   parameter logic [2:0] LAMBDA_SHIFT_DEFAULT = 3'd3
 ) (
@@ -13,7 +14,7 @@ module ring_node #(
   input  logic            rst_n_core,
   input  logic [15:0]     ring_in,
   output logic [15:0]     ring_out,
-  output logic [3:0][7:0] cfg_data,
+  output logic [3:0][15:0] cfg_data,
   output logic [3:0]      cfg_load,
   output logic            ring_alive,
   input  logic [3:0][2:0] stat_event,
@@ -34,7 +35,7 @@ module ring_node #(
   logic [7:0]  header_address;
   logic        register_write;
   logic [15:0] read_value;
-  logic [3:0]  threshold_written;
+  logic [3:0]  port_written;
   logic        core_written;
   logic        core_load;
   logic [7:0]  mu0_ring;
@@ -80,19 +81,23 @@ module ring_node #(
 
   always_ff @(posedge clk_ring) begin
     if (!rst_n_ring) begin
-      cfg_data          <= {4{THRESHOLD_DEFAULT}};
+      cfg_data          <= {4{FLOOR_DEFAULT, THRESHOLD_DEFAULT}};
       mu0_ring          <= MU0_DEFAULT;
       lambda_shift_ring <= LAMBDA_SHIFT_DEFAULT;
-      threshold_written <= 4'b0000;
+      port_written      <= 4'b0000;
       core_written      <= 1'b0;
       cfg_load          <= 4'b0000;
       core_load         <= 1'b0;
       ring_alive        <= 1'b0;
     end else begin
       for (int port = 0; port < 4; port++) begin
-        threshold_written[port] <= register_write && (header_address == 8'h04 + 8'(port));
+        port_written[port] <= register_write && ((header_address == 8'h04 + 8'(port))
+                                                 || (header_address == 8'h0C + 8'(port)));
         if (register_write && (header_address == 8'h04 + 8'(port))) begin
-          cfg_data[port] <= ring_in[7:0];
+          cfg_data[port][7:0] <= ring_in[7:0];
+        end
+        if (register_write && (header_address == 8'h0C + 8'(port))) begin
+          cfg_data[port][15:8] <= ring_in[7:0];
         end
       end
       core_written <= register_write && (header_address[7:1] == 7'h04);
@@ -104,7 +109,7 @@ module ring_node #(
       end
 
       // Load toggles one cycle behind the data
-      cfg_load   <= cfg_load ^ threshold_written;
+      cfg_load   <= cfg_load ^ port_written;
       core_load  <= core_load ^ core_written;
       ring_alive <= 1'b1;
     end
@@ -118,12 +123,16 @@ module ring_node #(
     read_value = 16'h0000;
     case (header_address)
       8'h00: read_value = IDENTITY;
-      8'h04: read_value = {8'h00, cfg_data[0]};
-      8'h05: read_value = {8'h00, cfg_data[1]};
-      8'h06: read_value = {8'h00, cfg_data[2]};
-      8'h07: read_value = {8'h00, cfg_data[3]};
+      8'h04: read_value = {8'h00, cfg_data[0][7:0]};
+      8'h05: read_value = {8'h00, cfg_data[1][7:0]};
+      8'h06: read_value = {8'h00, cfg_data[2][7:0]};
+      8'h07: read_value = {8'h00, cfg_data[3][7:0]};
       8'h08: read_value = {8'h00, mu0_ring};
       8'h09: read_value = {13'h0000, lambda_shift_ring};
+      8'h0C: read_value = {8'h00, cfg_data[0][15:8]};
+      8'h0D: read_value = {8'h00, cfg_data[1][15:8]};
+      8'h0E: read_value = {8'h00, cfg_data[2][15:8]};
+      8'h0F: read_value = {8'h00, cfg_data[3][15:8]};
       8'h10: read_value = event_count[0][0];
       8'h11: read_value = event_count[1][0];
       8'h12: read_value = event_count[2][0];
