@@ -86,10 +86,12 @@ module crossings_unit_tb #(
   // Threshold default of the partition, CORR_LEN / 8 in unsigned 4.4
   localparam logic [7:0] THRESHOLD_DEFAULT = 8'(2 * CORR_LEN);
 
-  logic [7:0]   cfg_data = THRESHOLD_DEFAULT;
+  logic [15:0]  cfg_data = 16'(THRESHOLD_DEFAULT);
   logic         cfg_load = 1'b0;
   logic         ring_alive = 1'b0;
   logic [7:0]   threshold;
+  logic [7:0]   floor;
+  logic         window_busy = 1'b0;
   logic [2:0]   event_pulse = '0;
   logic [2:0]   stat_event;
 
@@ -153,7 +155,9 @@ module crossings_unit_tb #(
     .cfg_data    (cfg_data),
     .cfg_load    (cfg_load),
     .ring_alive  (ring_alive),
+    .window_busy (window_busy),
     .threshold   (threshold),
+    .floor       (floor),
     .event_pulse (event_pulse),
     .stat_event  (stat_event)
   );
@@ -417,7 +421,7 @@ module crossings_unit_tb #(
     event_seen <= event_stage[2];
   end
 
-  task automatic ring_write(input logic [7:0] value);
+  task automatic ring_write(input logic [15:0] value);
     @(posedge clk_ring);
     #10;
     cfg_data = value;
@@ -745,6 +749,19 @@ module crossings_unit_tb #(
     ring_write(8'h52);
     wait_core(40);
     check(threshold === 8'h52, "threshold follows two quick ring writes");
+
+    // A load that falls in a window waits for the window to end
+    @(posedge clk_port);
+    #0.1;
+    window_busy = 1'b1;
+    ring_write(16'hA455);
+    wait_core(40);
+    check(threshold === 8'h52 && floor !== 8'hA4, "no load while a window is open");
+    @(posedge clk_port);
+    #0.1;
+    window_busy = 1'b0;
+    wait_core(4);
+    check(threshold === 8'h55 && floor === 8'hA4, "a held load is taken when the window ends");
 
     // Ring reset after an odd and after an even number of writes
     ring_write(8'h61);

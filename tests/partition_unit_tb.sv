@@ -25,7 +25,7 @@ module partition_unit_tb;
   logic [63:0]  entries  [MAX_ENTRIES];
   logic [31:0]  grants   [MAX_ENTRIES];
   logic [513:0] expected [MAX_WORDS];
-  logic [31:0]  config_words [15];
+  logic [31:0]  config_words [16];
 
   string case_dir;
   int    sample_total;
@@ -63,7 +63,7 @@ module partition_unit_tb;
   logic [63:0]  sched_data  = '0;
   logic         sched_valid = 1'b0;
   logic         sched_ready;
-  logic [7:0]   cfg_data    = 8'h20;
+  logic [15:0]  cfg_data    = 16'h4020;
   logic [2:0]   stat_event;
   logic [15:0]  scan_out;
 
@@ -346,11 +346,11 @@ module partition_unit_tb;
       abort($sformatf("cannot open %s/config.hex", case_dir));
     end
     $fclose(config_file);
-    for (int i = 0; i < 15; i++) begin
+    for (int i = 0; i < 16; i++) begin
       config_words[i] = 'x;
     end
     $readmemh({case_dir, "/config.hex"}, config_words);
-    if ($isunknown(config_words[14])) begin
+    if ($isunknown(config_words[15])) begin
       abort($sformatf("cannot read %s/config.hex", case_dir));
     end
     sample_total      = int'(config_words[2]);
@@ -366,7 +366,7 @@ module partition_unit_tb;
     entry_split       = int'(config_words[12]);
     grant_split       = int'(config_words[13]);
     abandoned_expected = int'(config_words[14]);
-    cfg_data          = config_words[1][7:0];
+    cfg_data          = {config_words[15][7:0], config_words[1][7:0]};
     if (int'(config_words[0]) != CORR_LEN) begin
       abort($sformatf("case is for CORR_LEN %0d, bench built for %0d", config_words[0], CORR_LEN));
     end

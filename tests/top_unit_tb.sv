@@ -12,7 +12,7 @@ module top_unit_tb #(
   localparam real RING_HALF = 5.0;
 
   // Threshold default of the partition, CORR_LEN / 8 in unsigned 4.4
-  localparam logic [7:0] THRESHOLD_DEFAULT = 8'(2 * CORR_LEN);
+  localparam logic [7:0] THRESHOLD_DEFAULT = 8'((4 * CORR_LEN) / 3);
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -388,7 +388,7 @@ module top_unit_tb #(
 
   logic [15:0]     ring_in = '0;
   logic [15:0]     ring_out;
-  logic [3:0][7:0] cfg_data;
+  logic [3:0][15:0] cfg_data;
   logic [3:0]      cfg_load;
   logic            ring_alive;
   logic [3:0][2:0] stat_event = '0;
@@ -473,14 +473,25 @@ module top_unit_tb #(
     // Threshold write, load toggle one cycle after the data
     load_before = cfg_load;
     ring_write(8'h06, 16'h0035);
-    check(cfg_data[2] == 8'h35, "ring: threshold 2 not written");
+    check(cfg_data[2][7:0] == 8'h35, "ring: threshold 2 not written");
     check(cfg_load == load_before, "ring: cfg_load toggled with the data");
     @(negedge clk_ring);
     check(cfg_load == (load_before ^ 4'b0100), "ring: cfg_load 2 did not toggle one cycle later");
     ring_read(8'h06, value);
     check(value == 16'h0035, "ring: threshold 2 read back wrong");
     ring_access(1'b1, 6'd3, 8'h05, 16'h0077, value);
-    check(cfg_data[1] == THRESHOLD_DEFAULT, "ring: write for another node taken");
+    check(cfg_data[1][7:0] == THRESHOLD_DEFAULT, "ring: write for another node taken");
+
+    // Floor write, the same load toggle, and the floor default
+    ring_read(8'h0E, value);
+    check(value == 16'h0040, $sformatf("ring: floor default read %h", value));
+    load_before = cfg_load;
+    ring_write(8'h0D, 16'h0093);
+    check(cfg_data[1] == {8'h93, THRESHOLD_DEFAULT}, "ring: floor 1 not written");
+    @(negedge clk_ring);
+    check(cfg_load == (load_before ^ 4'b0010), "ring: cfg_load 1 did not toggle after a floor write");
+    ring_read(8'h0D, value);
+    check(value == 16'h0093, "ring: floor 1 read back wrong");
 
     // Estimator configuration reaches the core domain
     check(mu0 == 8'h20 && lambda_shift == 3'd4, "ring: core configuration not at its default");
