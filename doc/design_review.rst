@@ -283,6 +283,105 @@ or its check has not passed yet, the entry says so.
 |     | threshold.                                     |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 
+Burst detection by power step
+=============================
+
+The detector now locates each burst as a step in sample power over a floor
+register and uses the metric only inside a span of three indices at the
+predicted preamble end (Specification, Detection). This replaces the peak
+search of S1 and D10. The rule was reviewed twice against the specification
+and the reference model at CORR_LEN = 6. Cases L1 to L5 come from the first
+review, and V1 to V10 from the second, which also placed the leading half
+sample of the first symbol's pulse in front of every burst. Each finding is
+given in the following table with its fix and the tests that cover it. The
+unit cases run the RTL against the model, so they pass wherever the RTL
+follows the rule, including where the rule itself misses. No bench run of the
+step rule has been made yet.
+
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| ID  | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                                   |
++=====+================================================+==========+==========================================+==============================================+
+| L1  | At +-0.95 of the offset range M/E at the true  | high     | The step rejects empty windows, so the   | Model --detection at L = 6: smallest ratio   |
+|     | end is 0.654 to 0.799, under the former        |          | threshold only confirms the burst. Its   | 0.653, none of 2,320 bursts under 0.5        |
+|     | default of 0.75, and 796 of 3,744 such bursts  |          | default is floor(4L/3) in 4.4 (0.5 at L  | (pass). Unit cases offset_range_6 and        |
+|     | were flagged.                                  |          | = 6), set from the ratio measured at the | step_edges_6 pass on the RTL. Bench runs not |
+|     |                                                |          | true end.                                | run yet.                                     |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| L2  | A first preamble sample at 129 - 2L predicts   | high     | A step is taken only at index 1 to 126 - | Model --faults at 126 - 2L (flagged at the   |
+|     | an end at 128, although the last symbol-       |          | 2L, and the margin is stated once        | end), 127 - 2L to 129 - 2L (at the end or    |
+|     | centred sample, 127, lies in the window.       |          | (Specification, Window margin).          | not flagged) and 130 - 2L (not flagged), at  |
+|     |                                                |          |                                          | L = 6 and 16 (pass). Unit case step_edges_6  |
+|     |                                                |          |                                          | passes.                                      |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| L3  | With a guard of one sample an odd payload      | high     | A guard of two samples under the floor,  | Model --faults one-sample dip (pass) and     |
+|     | sample of zero power formed a step: 115 of 160 |          | and a gap between bursts of one symbol   | edges payload-only windows, 0 of 160 at L =  |
+|     | payload-only windows and 608 of 880 early      |          | of silence.                              | 6 and 16. Unit case payload_dip_6 passes.    |
+|     | bursts were flagged.                           |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| L4  | The first crossing alone places a weak burst   | high     | A step counts only when the L - 1        | In part. Model --faults: twice the floor     |
+|     | one symbol late, and one noise sample over the |          | symbol-spaced samples after it stay over | flagged at the end (pass), 1,089 in noise 6  |
+|     | floor became the step in 75 of 624 bursts.     |          | the floor, every index is tested again,  | flagged late at L = 6 and lost at L = 16     |
+|     |                                                |          | and the floor's bounds are stated.       | (listed misses). A noisy guard is V2. Unit   |
+|     |                                                |          |                                          | cases weak_burst_6, weak_noisy_6 and         |
+|     |                                                |          |                                          | guard_noise_6 pass, since the RTL equals the |
+|     |                                                |          |                                          | model.                                       |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| L5  | A window at count 0 read an unreset delay line | medium   | The floor flags reset to over the floor, | Unit cases start_at_zero_6 and               |
+|     | before it, which gave an unknown flag in four- |          | so no guard is read before count 0, the  | reset_to_zero_6 pass in Verilator from       |
+|     | state simulation.                              |          | metric is held at 0 until count 2L - 2,  | random register values and in the four-state |
+|     |                                                |          | and the floor resets to 0x40.            | simulator from unknown values, at full rate. |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V1  | The first symbol's pulse puts half of that     | high     | The model's pulse includes that sample.  | Model --edges at a = 40 and noise 2: every   |
+|     | symbol on the sample before the first preamble |          | The guard is taken at s - 3 and s - 2,   | inside burst flagged at its true end at L =  |
+|     | sample, over the floor at a = 40, so the guard |          | and a step is not taken while a span is  | 6 (9,120) and L = 16 (7,520) (pass). Model   |
+|     | at s - 2 and s - 1 failed and every inside     |          | open.                                    | --faults fails with the old guard on the     |
+|     | burst at L = 16 was lost.                      |          |                                          | first preamble sample at 1.                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V2  | One noise sample over the floor two or three   | high     | Open. A span widened to e + 3 put 25% of | Not met. Model --faults lists it at L = 16   |
+|     | samples before the first preamble sample       |          | the bursts at +-0.95 one symbol late at  | (2 before) and L = 6 (3 before). Model       |
+|     | confirms a step one symbol early, and the flag |          | L = 6, and was not kept.                 | --edges at noise 10: 13.0% of flagged inside |
+|     | is set at a wrong index.                       |          |                                          | bursts at a wrong index with the floor at    |
+|     |                                                |          |                                          | 0x40, 3.2% at 0x80. Unit case guard_noise_6  |
+|     |                                                |          |                                          | passes (RTL equals model).                   |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V3  | Preambles cut by the window end at 130 - 2L    | high     | Steps are taken only up to 126 - 2L, so  | Model --faults with a sample over the floor  |
+|     | and 131 - 2L were flagged through a step found |          | every span belongs to a preamble that    | at 129 - 2L (pass). Model --edges: 0 of 800  |
+|     | one to three samples early.                    |          | ends in the window.                      | and 0 of 2,400 cut at noise 2, 5 of 800 at   |
+|     |                                                |          |                                          | noise 10 with the floor at 0x40 (not met     |
+|     |                                                |          |                                          | there).                                      |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V4  | The text left the warm-up of E open, so E      | medium   | The running sums reset to 0 and P(n -    | Unit cases start_at_zero_6 and               |
+|     | could carry a stale offset from before a       |          | 2L) is forced to 0 until count 2L, as    | reset_to_zero_6 (windows at count 0, the     |
+|     | reset.                                         |          | the RTL does.                            | second after a port reset in mid-traffic)    |
+|     |                                                |          |                                          | pass in Verilator and in the four-state      |
+|     |                                                |          |                                          | simulator.                                   |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V5  | A reset that ends in a burst, with a window at | low      | Samples before count 0 count as over the | Unit case reset_to_zero_6 passes with no     |
+|     | count 0, let the payload form a step and       |          | floor. Bursts at index 1 and 2 of such a | flag. Model --faults at count 0 (pass).      |
+|     | flagged it.                                    |          | window are given up.                     |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V6  | At L = 6 noise alone reaches the threshold at  | medium   | The floor's lower bound is stated as a   | Model --edges noise-only windows, 0 of 160   |
+|     | about 90% of indices, so the floor is the only |          | requirement on the setting.              | at the design point. No case at a floor      |
+|     | guard against flags in empty windows.          |          |                                          | under the bound was added.                   |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V7  | A floor or threshold write during a window     | medium   | A load waits while a window is open or   | In part. tests/crossings_unit_tb.sv: a load  |
+|     | left the trailer dependent on the crossing     |          | its trailer pending.                     | during a window is held and taken when it    |
+|     | time.                                          |          |                                          | ends (9 of 9 runs pass, and the check fails  |
+|     |                                                |          |                                          | with the hold removed). No partition case    |
+|     |                                                |          |                                          | writes during a window.                      |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V8  | The useful range of the threshold was not      | low      | The register table states that T of 8L + | No case at T = 0, 0x30 or 0x31 was added.    |
+|     | stated.                                        |          | 1 or more flags nothing and T = 0 passes |                                              |
+|     |                                                |          | every span with E > 0.                   |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V9  | The stated separation of 2L + 1 between        | low      | Corrected to 2L - 1, which still keeps   | No test beyond the existing cases.           |
+|     | confirmed steps is wrong.                      |          | spans apart.                             |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| V10 | The alignment of the span under gaps in the    | low      | Stated: the detector stages advance      | Every unit case runs with random valid gaps. |
+|     | valid stream was not stated.                   |          | every cycle with their own tags.         | No gap is placed at a span opening on        |
+|     |                                                |          |                                          | purpose.                                     |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+
 Cases that held
 ===============
 

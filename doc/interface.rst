@@ -83,7 +83,7 @@ win_alive       out  1      clk_core    north  level, registered
 sched_data      in   64     clk_core    north  schedule entry
 sched_valid     in   1      clk_core    north  valid/ready
 sched_ready     out  1      clk_core    north  valid/ready, registered
-cfg_data        in   8      clk_ring    north  threshold, static between loads
+cfg_data        in   16     clk_ring    north  [7:0] threshold, [15:8] floor
 cfg_load        in   1      clk_ring    north  toggle, load cfg_data
 ring_alive      in   1      clk_ring    north  level, ring domain running
 stat_event      out  3      port        north  event toggles, registered
@@ -147,9 +147,8 @@ fields are given in the following table.
 ===========  =========  ======================================================
 Bits         Field      Meaning
 ===========  =========  ======================================================
-8k+6:8k      peak       window index of the largest metric of subcarrier k
-8k+7         detected   the peak passes the threshold and lies at index
-                        2 CORR_LEN - 1 or later
+8k+6:8k      peak       window index chosen for subcarrier k (Capture)
+8k+7         detected   a span of subcarrier k passed the threshold
 143:128      tag        tag of the schedule entry
 175:144      start      start of the schedule entry
 511:176      zero       zero
@@ -261,18 +260,22 @@ third port clock cycle on, so its start must lie at least 16 samples after the
 start of the previous entry, or after the sample at which that entry was
 dropped.
 
-The peak of a subcarrier is the window index with the largest metric M, the
-earliest on equal metrics, taken over all 128 indices while the correlator
-still holds the valid samples from before the window. The metric is 0 for the
-samples with counts 0 to ``2 CORR_LEN - 1`` after a port reset. The trailer
-always carries the peak index. The detected flag is set only when the peak
-passes the threshold (``E > 0`` and ``16 M >= T E`` at that index) and its
-index is ``2 CORR_LEN - 1`` or later. A preamble that begins before the window
-has its true peak before that index, so its subcarrier is not flagged unless
-payload later in the window correlates more strongly than the true peak. A
-preamble that begins at window index 0 is not flagged either. The resulting
-placement of the start before the preamble is derived in the Window margin
-section of the Mallard-BMA Specification.
+Each subcarrier is searched for a step in sample power over the floor, with
+the rule, the span of three indices and the threshold test given in the
+Detection section of the Mallard-BMA Specification. The trailer carries, for
+each subcarrier, the following:
+
+* flag set, with the index chosen in the first span of the window that passed
+  the threshold
+* flag clear, with the index chosen in the last span, where no span passed
+* flag clear and index 0, where the window holds no confirmed step
+
+A span opens only for a step at window index 1 to ``126 - 2 CORR_LEN``, so the
+start of a schedule entry must lie from 1 to ``126 - 2 CORR_LEN`` samples
+before the first preamble sample, as derived in the Window margin section of
+the Mallard-BMA Specification. A window that opens at count 0 after a reset
+takes no step at index 1 or 2, because the samples before count 0 count as
+over the floor.
 
 After sample 127 the detector finishes and the trailer is written within 64
 port clock cycles. The partition holds at most one credit. It gains the credit
@@ -326,12 +329,15 @@ zero, and writes to them or to read-only registers are ignored.
 Configuration and events
 ------------------------
 
-Each threshold register drives ``cfg_data`` of its partition. One clk_ring
-cycle after a write to registers 0x04 to 0x09 the ring node changes the
-matching ``cfg_load``, so ``cfg_data`` is stable before and long after each
-change. A partition loads ``cfg_data`` into its port domain on each change of
+The threshold and floor registers of port p drive ``cfg_data`` of its
+partition, bits 7:0 and 15:8. One clk_ring cycle after a write to registers
+0x04 to 0x09 or 0x0C to 0x0F the ring node changes the matching
+``cfg_load``, so ``cfg_data`` is stable before and long after each change. A
+partition loads ``cfg_data`` into its port domain on each change of
 ``cfg_load`` while ``ring_alive`` is high, once when ``ring_alive`` rises, and
-once after each partition reset. The estimator parameters at 0x08 and 0x09
+once after each partition reset. A load that falls while a window is open or
+waiting for its trailer is held until the trailer is written, so one window
+sees one threshold and one floor. The estimator parameters at 0x08 and 0x09
 are loaded into the core domain under the same rules, with the core reset in
 place of the partition reset.
 
@@ -370,12 +376,17 @@ are given in the following table.
 Address    Name            Type  Reset      Content
 =========  ==============  ====  =========  =====================================
 0x00       identity        RO    0xB3A1     fixed value
-0x04+p     threshold p     RW    2L         [7:0] detection threshold of port p,
-                                            unsigned 4.4, reset value L/8 for
-                                            L = CORR_LEN (0x000C at 6)
+0x04+p     threshold p     RW    4L/3       [7:0] detection threshold T of port p,
+                                            unsigned 4.4, reset value
+                                            floor(4L/3) for L = CORR_LEN
+                                            (0x0008 at 6). T of 8L + 1 or more
+                                            flags nothing, and T = 0 passes
+                                            every span with E > 0
 0x08       step            RW    below      [7:0] NLMS step mu0
 0x09       forgetting      RW    below      [2:0] power forgetting shift s,
                                             lambda = 1 - 2^-s
+0x0C+p     floor p         RW    0x0040     [7:0] detection floor f of port p,
+                                            F = 16 f. f = 0 detects nothing
 0x10+p     captured p      RO    0          windows captured by port p
 0x14+p     no credit p     RO    0          entries of port p dropped for lack
                                             of credit
@@ -453,6 +464,9 @@ resource is given in the following table.
 | Events faster than clk_ring        | Kept in the pending count and sent 32 source cycles  |
 |                                    | apart. Counts are exact up to 255 pending events of  |
 |                                    | one kind.                                            |
++------------------------------------+------------------------------------------------------+
+| Threshold or floor write while a   | The load waits until the trailer of that window is   |
+| window is open                     | written. The window uses the old values.             |
 +------------------------------------+------------------------------------------------------+
 | Ring reset and configuration       | Every receiver ignores ``cfg_load`` while            |
 |                                    | ``ring_alive`` is low and loads the default          |

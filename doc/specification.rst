@@ -337,11 +337,13 @@ The preamble is ``CORR_LEN`` symbols long on each polarization and consists of
 two identical halves. Each correlator matches both received polarizations to
 each half of the X-pol preamble separately and sums the squared magnitudes, so
 that the frequency offset does not cancel the two halves against each other
-(section 7.6). The peak is searched over the whole window, and a subcarrier
-is flagged only when that peak lies where the whole preamble is inside the
-window (section 7.7). The peak marks the last
-symbol-centred preamble sample. The correlator and detector arithmetic and
-the preamble tables are given in the Partition chapter.
+(section 7.6). The detector finds the burst start as a step in sample power
+after a guard under a configurable floor, and the correlator confirms the
+burst and chooses the sample phase at the preamble end that the step predicts.
+The peak index marks the last symbol-centred preamble sample, and a subcarrier
+is flagged only when the whole preamble lies in the window (section 7.7). The
+correlator and detector arithmetic and the preamble tables are given in the
+Partition chapter.
 
 Buffer ownership
 ----------------
@@ -613,19 +615,27 @@ would reach only ``2 |cos(phi / 2)|`` times the height of one half, which drops
 below the side peak above two thirds of the range. Summing the two halves by
 magnitude keeps the true peak of the preamble alone at twice the side peak
 over the whole range. With payload after the preamble the payload adds its own
-correlation, and the coarse timing is reliable only up to about half the range
-at L = 16, as measured in the Offset range section of the Partition chapter.
+correlation and can exceed the true peak near the edge of the range, which is
+why the detector reads the metric only at the preamble end that the power step
+predicts (Detection section of the Partition chapter).
 
 Window margin
 -------------
 
-The preamble spans ``2L`` samples. Its peak is at the last symbol-centred
-sample, ``2L - 2`` samples after the first, and a subcarrier is flagged only
-when its peak lies at window index ``2L - 1`` or later, so that the estimator finds the whole preamble in the
-buffer. The start value in a schedule entry must therefore lie from 1 to
-``129 - 2L`` samples before the first preamble sample: 1 to 97 samples (up to
-69 ns at full rate) at L = 16, 1 to 93 at L = 18 and 1 to 117 at L = 6. A
-burst that starts at or before the first window sample is not detected.
+The preamble spans ``2L`` samples, and its last symbol-centred sample lies
+``2L - 2`` samples after the first. The detector takes a power step only at
+window index 1 to ``126 - 2L``, and a step lies at most three samples before
+the first preamble sample, so every flagged preamble ends inside the window
+and the estimator finds it whole in the buffer. The start value in a schedule
+entry must lie from 1 to ``126 - 2L`` samples before the first preamble
+sample: 1 to 114 at L = 6, 1 to 94 (up to 67 ns at full rate) at L = 16 and 1
+to 90 at L = 18. A burst inside that margin is flagged at its true end when
+its guard and floor meet the Detection section's conditions. A burst that
+starts before the first window sample, or whose preamble the window end cuts,
+is not flagged at the design's amplitude and noise, and the Detection
+figures section gives the rates at other settings. A burst whose first preamble sample lies at index 0 or from
+``127 - 2L`` to ``129 - 2L`` lies whole in the window but outside the margin,
+and is either flagged at its true end or not flagged.
 
 Test and scan
 =============

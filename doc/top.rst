@@ -106,10 +106,11 @@ Specification.
 Address    Register            Held in     Cleared by       Feeds
 =========  ==================  ==========  ===============  ===================
 0x00       identity            constant    none             ring reads
-0x04+p     threshold p         clk_ring    ``rst_ring_n``   ``cfg_data`` of p
+0x04+p     threshold p         clk_ring    ``rst_ring_n``   ``cfg_data[7:0]`` of p
 0x08       step                clk_ring    ``rst_ring_n``   core copy of mu0
 0x09       forgetting shift    clk_ring    ``rst_ring_n``   core copy of
                                                             lambda_shift
+0x0C+p     floor p             clk_ring    ``rst_ring_n``   ``cfg_data[15:8]`` of p
 0x10+p     captured p          clk_ring    ``rst_ring_n``   ring reads
 0x14+p     no credit p         clk_ring    ``rst_ring_n``   ring reads
 0x18+p     late p              clk_ring    ``rst_ring_n``   ring reads
