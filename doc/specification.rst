@@ -669,16 +669,16 @@ checks that no control output is unknown after reset.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``4dea6f2``. The full pass to sign-off at both
-levels (scan, clock trees, routing, GDS and the sign-off runs) called for no
-further RTL change: the timing misses it found were closed in the
-constraints and the flow. After the freeze an RTL change needs a reason from
-a report, a review case or a failing test, which its commit names. Two
-review cases stay open at the freeze. S1 is met only in part and the
-partition bench run ``early`` fails on it, and D10 records the weak
-detection at CORR_LEN = 6, both in the Mallard-BMA Design Review. The measured die
-outlines at the freeze are 110.592 x 200.880 um for ``bma_port`` and
-499.824 x 322.800 um for ``bma_top``.
+The RTL is frozen at commit ``d7c3ec6``, which replaced the detector's
+peak search with the step rule of the partition chapter (Detection). The
+freeze was first set at commit ``4dea6f2`` and moved because the partition
+bench run ``early`` (seed 6) failed there. The largest value of a normalized
+metric cannot tell where a burst begins, and at CORR_LEN = 6 the reference
+model flagged 855 of 880 early windows (review case S1). After the freeze an
+RTL change needs a reason from a report, a review case or a failing test,
+which its commit names. The measured die outlines at the first freeze were
+110.592 x 200.880 um for ``bma_port`` and 499.824 x 322.800 um for
+``bma_top``.
 
 .. include:: partition.rst
 
