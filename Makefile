@@ -17,6 +17,7 @@ MODES  := func_full func_reduced scan_shift
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR     := flow
+export EXTRACTOR    := openroad
 export THREADS
 
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
@@ -262,7 +263,7 @@ route_env = $(call level_env,$(1)) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
   HOLD_MARGIN=$($(1)_HOLD_MARGIN) CTS_HOLD_REPAIR=$($(1)_CTS_HOLD) ROUTING_LAYERS=$($(1)_ROUTING) \
   MODES="$(MODES)" MODE_SDCS="$(foreach mode,$(MODES),$(call mode_sdc,$(1),$(mode)))"
 
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/*/hold_scope.tcl flow/*/post_tree.tcl)
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl flow/common/extract.tcl $(wildcard flow/*/hold_scope.tcl flow/*/post_tree.tcl)
 
 # $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT)
 define route_stage_rules

@@ -37,13 +37,11 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-$top_layer
 # miss the routed delays by 10 to 30 ps on short hold paths. The last misses
 # are mended here on the extracted wires.
 
-# The extracted wires are written and read back for each scene, because the
-# session's own extraction reaches only one of them, and the others then
-# read placement estimates (hold 7.5 ps worse than the routed timing of the
+# The extracted wires are read into every scene. A scene without them reads
+# placement estimates (hold 7.5 ps worse than the routed timing of the
 # partition).
 proc annotate_wires {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::results_dir/12_eco.spef
+  extract_routed_wires $::results_dir/12_eco_extract.def $::results_dir/12_eco.spef
   foreach mode $::env(MODES) {
     set prefix [expr {$mode eq [main_mode] ? "" : "${mode}_"}]
     foreach corner {slow fast} {
@@ -69,9 +67,10 @@ proc slack_line {mode label} {
   return $line
 }
 
-# The partition keeps 3 ps, because the sign-off timing reads some of its
-# channelizer hold paths a few ps worse than this stage (one by more than
-# 3 ps in run 16, which the margin did not reach). The top keeps none.
+# The partition keeps 3 ps for what still differs from the sign-off timing
+# once the wires are extracted alike: the padding cells, which are placed
+# and routed after the repair has timed them, and the two timers. The top
+# keeps none.
 set hold_margin [expr {$::design_name eq "bma_port" ? 3.0 : 0.0}]
 set report [open [stage_report 12_eco.txt] w]
 set modes $::env(MODES)

@@ -31,8 +31,9 @@ check_placement -verbose
 # Extraction
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
+extract_routed_wires $results_dir/final.def $results_dir/final.spef
+read_spef -corner slow $results_dir/final.spef
+read_spef -corner fast $results_dir/final.spef
 
 # ------------------------------------------------------------------------------
 # Final views

@@ -224,6 +224,23 @@ proc save_stage {stage} {
   write_def $::results_dir/$stage.def
 }
 
+# Routed wires are extracted by OpenROAD (extract.tcl) from a DEF of this
+# session, as the sign-off extraction does. The layout tool's own extraction
+# builds another RC network from the same layers and vias, and read a
+# channelizer hold path of the partition 3.9 ps better than the sign-off
+# timing (run 23).
+proc extract_routed_wires {def spef} {
+  write_def $def
+  file delete $spef
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set log [file join [file dirname $def] logs [file rootname [file tail $spef]]_extract.log]
+  exec $::env(EXTRACTOR) -no_splash -threads 1 -exit $::env(FLOW_DIR)/common/extract.tcl >& $log
+  if {![file exists $spef]} {
+    error "extract_routed_wires: no $spef written, see $log"
+  }
+}
+
 # A hook is a script of the same name in the folder LAYOUT_HOOKS, kept with
 # the tools. It returns 1 if one ran.
 proc run_hook {name} {
