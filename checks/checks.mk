@@ -248,8 +248,8 @@ check-clock-mux: check-export
 # ------------------------------------------------------------------------------
 
 # The sign-off extraction is run again on each level's final DEF by the open
-# timer, because the layout tool's own extraction leaves the cut resistances
-# out. The layout tool then writes SDF at SS and FF from those parasitics.
+# timer, because the layout tool's own extraction builds another RC network.
+# The layout tool then writes SDF at SS and FF from those parasitics.
 EXTRACT_TOOL ?= openroad
 TIMED_MUX    := $(CHECKS)/clock_mux_timed
 
