@@ -417,3 +417,35 @@ while the partition view asks for hold against its own registers.
 
 .. image:: images/bma_top_routed.png
    :width: 600
+
+8.1 Routed hold margin
+----------------------
+
+The routed repair (stage ``12_eco``) times every mode at the slow and fast
+corners on wires that OpenROAD extracts from the routed DEF with the kit's
+via resistance, the same extraction as the sign-off's. The final stage
+extracts the same way, so the flow's routed timing and the partition views
+read the same parasitics as the sign-off timing. The layout tool's own
+extraction builds another RC network, and on the layout of run 16 it read
+the hold slack of ``ch_data[342]`` at the fast corner as +3.37 ps where the
+sign-off timing read -0.50 ps.
+
+The partition repairs hold to a margin of 3 ps and the top to none. The
+margin covers what still differs between the repair's reading and the
+sign-off timing once the parasitics are the same. Each difference is given
+in the following table (run 23).
+
+=============================================  ============  =============================================
+Difference                                     Measured      Source
+=============================================  ============  =============================================
+Extraction                                     none          final SPEF equal to the sign-off's
+Timer, layout tool against sign-off            0.02 ps       12 worst hold endpoints, layout of run 16
+Both corners in one session against one        0.13 ps       routed timing against sign-off, FF, 3 modes
+Padding placed and routed after it is timed    0.7 ps        repair's 3.016 ps against +2.3 ps routed
+Fill after the repair                          none          same resistors, resistance and capacitance
+=============================================  ============  =============================================
+
+The differences add up to under 1 ps, which leaves about 2 ps of the
+margin for a padded path that the incremental route moves further than in
+run 23. The top keeps no margin, because its bus inputs meet hold and setup
+in a window of a few tens of ps.
