@@ -45,6 +45,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 19   both      check                                                               19_clock_mux_timed.rst
 20   bma_top   routing        +10.0   0           +1.3                0
 21   bma_top   slack, elec.   +4.6    0           +6.9      0         0    11,729  21_top_clocks.rst
+23   bma_port  slack, elec.   +16.2   0           +2.2                0    15,495  23_partition_hold.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
