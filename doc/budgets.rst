@@ -83,8 +83,10 @@ The partition's timing views serve the top in all three modes. They are
 written from ``views.sdc``, with all four clocks running and no case analysis
 on either mux. The three port clocks are physically exclusive behind the port
 clock mux, and clk_core and clk_scan behind the core clock mux. The file sets
-no driving cell and no derate, because the top applies its own and a driving
-cell on a clock port would be counted into every arc. Each view is written in
+no driving cell, because one on a clock port would be counted into every
+arc. It sets the derates of the mode files, which the timing model takes
+into its setup and hold arcs only, while the top's own derates reach its
+clock-to-output arcs, so no arc is derated twice. Each view is written in
 a session that holds only its own corner.
 
 At the top, each mode disables the arcs of the partition clock pins that the
@@ -251,20 +253,22 @@ chain power depends on the channelizer's activity, which the workload run
 models only as a random stream.
 
 The hold margin left at the fast corner is the figure that the channelizer's
-clock may lead by. The sign-off run of run 16 read a hold slack of -0.5 ps on
-``ch_data[342]`` in ``func_reduced``, so data may change at most 7.5 ps before
-the edge at the partition pin, 0.5 ps inside the budget. The flow's own
-extraction of the same layout reads +3.4 ps (11.4 ps of lead), and the miss
-is listed as open. At the block port the top adds 11.4 ps of data delay and
-16.6 ps of clock delay to the partition pin at the fast corner (run 16,
-sign-off run of ``bma_top``, ``ch0_data[342]``). Measured at ``clk_pfp`` and
-``clk_php`` of the block, the channelizer's data may therefore change no
-earlier than 2.3 ps before the clock edge. Its clock may lead the block's
-port clock by no more than 2.3 ps plus the minimum clock-to-output time of
-its own registers. Note that the top's own timing reads about 30 ps of hold
-slack on these inputs, because the partition views carry neither the
-partition's derates nor its hold uncertainty. The partition figure is the
-binding one.
+clock may lead by. The sign-off run of the rebuilt partition of run 23 read
+a hold slack of +2.2 ps on ``ch_data[460]`` in ``func_full`` (+6.6 ps in
+``func_reduced``), so data may change at most 10.2 ps before the edge at the
+partition pin. Run 16 had read -0.5 ps on ``ch_data[342]``, because its
+routed repair timed an extraction that read that path 3.9 ps better. At the
+block port the top adds 11.4 ps of data delay and 16.6 ps of clock delay to
+the partition pin at the fast corner (run 16, sign-off run of ``bma_top``,
+``ch0_data[342]``). Measured at ``clk_pfp`` and ``clk_php`` of the block,
+the channelizer's data may therefore change no earlier than 5.0 ps before
+the clock edge, if every pin sees those top delays, which no top built
+against the partition of run 23 has checked yet. Its clock may lead the
+block's port clock by no more than 5.0 ps plus the minimum clock-to-output
+time of its own registers. Since run 23 the partition views carry the
+partition's derates, and the top's timing on them read these inputs
+within 2 ps of flat timing in the functional modes, on the layouts of run
+16. The partition figure is the binding one.
 
 Counted from the mean register arrival, as the sign-off command counts port
 budgets, the maximum of 48% lies 43.9 ps (6.2%) after the mean at the slow
