@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Runs in OpenROAD on a DEF of the layout session, and repeats the sign-off
-# extraction, whose SPEF it matched line for line on the partition of run 16.
+# extraction, whose SPEF it matched line for line on the partition of run 23.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
