@@ -17,6 +17,7 @@ MODES  := func_full func_reduced scan_shift
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR     := flow
+export EXTRACTOR    := openroad
 export THREADS
 
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
@@ -262,7 +263,7 @@ route_env = $(call level_env,$(1)) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
   HOLD_MARGIN=$($(1)_HOLD_MARGIN) CTS_HOLD_REPAIR=$($(1)_CTS_HOLD) ROUTING_LAYERS=$($(1)_ROUTING) \
   MODES="$(MODES)" MODE_SDCS="$(foreach mode,$(MODES),$(call mode_sdc,$(1),$(mode)))"
 
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/*/hold_scope.tcl flow/*/post_tree.tcl)
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl flow/common/extract.tcl $(wildcard flow/*/hold_scope.tcl flow/*/post_tree.tcl)
 
 # $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT)
 define route_stage_rules
@@ -278,7 +279,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum
 endef
 
 define route_level_rules
-$(call route_stage_rules,$(1),10_cts,7_detail_place,flow/common/cts.tcl)
+$(call route_stage_rules,$(1),10_tree,7_detail_place,flow/common/tree.tcl)
+$(call route_stage_rules,$(1),10_cts,10_tree,flow/common/cts.tcl)
 $(call route_stage_rules,$(1),11_global_route,10_cts,flow/common/global_route.tcl)
 $(call route_stage_rules,$(1),12_detail_route,11_global_route,flow/common/detail_route.tcl)
 $(call route_stage_rules,$(1),12_eco,12_detail_route,flow/common/eco.tcl)
@@ -298,11 +300,12 @@ $(BUILD)/$(1)/reports/14_timing.txt: $(BUILD)/$(1)/stamps/14_timing.sum
 	@cat $(foreach mode,$(MODES),$(BUILD)/$(1)/reports/14_summary_$(mode).txt) > $$@
 	@cat $$@
 
+tree-$(1): $(BUILD)/$(1)/10_tree.odb
 cts-$(1): $(BUILD)/$(1)/10_cts.odb
 route-$(1): $(BUILD)/$(1)/12_detail_route.odb
 final-$(1): $(BUILD)/$(1)/13_final.odb $(BUILD)/$(1)/reports/14_timing.txt
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: tree-$(1) cts-$(1) route-$(1) final-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_level_rules,$(level))))
