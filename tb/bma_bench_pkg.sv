@@ -15,7 +15,7 @@ package bma_bench_pkg;
   localparam int WINDOW_SAMPLES  = 128;
   localparam int LEAD_SAMPLES    = 32;
   localparam int DATASET_WORDS   = LEAD_SAMPLES + WINDOW_SAMPLES;
-  localparam int DATASETS        = 18;
+  localparam int DATASETS        = 25;
   localparam int THRESHOLDS      = 2;
   localparam int SLOT_CYCLES     = 256;
   localparam int ROUND_CYCLES    = 64 * SLOT_CYCLES;
@@ -29,6 +29,7 @@ package bma_bench_pkg;
   localparam string CASE_SAMPLES   = "tests/cases/bench/window_samples.hex";
   localparam string CASE_TRAILERS  = "tests/cases/bench/trailers.hex";
   localparam string CASE_ESTIMATES = "tests/cases/bench/estimates.hex";
+  localparam string CASE_EXPECT    = "tests/cases/bench/expect.hex";
 
   // Index words
   localparam int INDEX_CORR_LEN     = 0;
@@ -39,7 +40,8 @@ package bma_bench_pkg;
   localparam int INDEX_THRESHOLD    = 8;
   localparam int INDEX_KIND         = 16;
   localparam int INDEX_CUT          = 48;
-  localparam int INDEX_WORDS        = 80;
+  localparam int INDEX_FLOOR        = 80;
+  localparam int INDEX_WORDS        = 112;
 
   // Dataset kinds
   localparam int KIND_NORMAL    = 0;
@@ -47,6 +49,14 @@ package bma_bench_pkg;
   localparam int KIND_EARLY     = 2;
   localparam int KIND_THRESHOLD = 3;
   localparam int KIND_EDGE      = 4;
+  localparam int KIND_FAULT     = 5;
+  localparam int KIND_ZERO      = 6;
+
+  // Outcome of a subcarrier at the default threshold, two bits each in expect.hex
+  localparam int RULE_ANY         = 0;
+  localparam int RULE_AT_END      = 1;
+  localparam int RULE_NONE        = 2;
+  localparam int RULE_NONE_OR_END = 3;
 
   // Stat event counters on the ring
   localparam int EVENT_CAPTURED  = 0;
