@@ -69,7 +69,9 @@
       "+test=config",
       "+test=resets",
       "+test=schedule",
-      "+test=early +seed=6"
+      "+test=early +seed=6",
+      "+test=faults",
+      "+test=loads"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,7 @@ module bma_port_tb;
   logic [63:0]  sched_data;
   logic         sched_valid;
   wire          sched_ready_pin;
-  logic [7:0]   cfg_data;
+  logic [15:0]  cfg_data;
   logic         cfg_load;
   logic         ring_alive;
   wire  [2:0]   stat_event_pin;
@@ -139,20 +139,24 @@ module bma_port_tb;
   logic [31:0]  case_index    [INDEX_WORDS];
   logic [511:0] case_samples  [DATASETS * DATASET_WORDS];
   logic [127:0] case_trailers [DATASETS * THRESHOLDS];
+  logic [159:0] case_expect   [DATASETS];
   int           threshold_value [THRESHOLDS];
   int           dataset_kind    [DATASETS];
   logic [15:0]  dataset_cut     [DATASETS];
+  logic [7:0]   dataset_floor   [DATASETS];
 
   initial begin : load_cases
     $readmemh(CASE_INDEX, case_index);
     $readmemh(CASE_SAMPLES, case_samples);
     $readmemh(CASE_TRAILERS, case_trailers);
+    $readmemh(CASE_EXPECT, case_expect);
     for (int t = 0; t < THRESHOLDS; t++) begin
       threshold_value[t] = case_index[INDEX_THRESHOLD + t];
     end
     for (int d = 0; d < DATASETS; d++) begin
       dataset_kind[d] = case_index[INDEX_KIND + d];
       dataset_cut[d] = case_index[INDEX_CUT + d][15:0];
+      dataset_floor[d] = case_index[INDEX_FLOOR + d][7:0];
     end
   end
 
@@ -168,6 +172,16 @@ module bma_port_tb;
       return 0;
     end
     return found[choice % found.size()];
+  endfunction
+
+  function automatic int floor_zero_dataset();
+    for (int d = 0; d < DATASETS; d++) begin
+      if (dataset_kind[d] == KIND_FAULT && dataset_floor[d] == 8'h00) begin
+        return d;
+      end
+    end
+    fail("bench: no dataset with a floor of 0");
+    return 0;
   endfunction
 
   // ===========================================================================
@@ -261,6 +275,7 @@ module bma_port_tb;
   int unsigned sample_count;
   int          release_edges;
   bit          port_live;
+  bit          stream_hold;
 
   function automatic logic [511:0] stream_word(int unsigned count);
     while (placed.size() > 0 && count > window_start[placed[0]] + WINDOW_SAMPLES - 1) begin
@@ -293,7 +308,7 @@ module bma_port_tb;
           port_live = 1'b1;
         end
       end
-      if (port_live && $urandom_range(0, 99) < valid_percent) begin
+      if (port_live && !stream_hold && $urandom_range(0, 99) < valid_percent) begin
         ch_valid <= #(DRIVE_DELAY) 1'b1;
         ch_data <= #(DRIVE_DELAY) stream_word(sample_count);
         sample_count++;
@@ -368,12 +383,28 @@ module bma_port_tb;
     end
   end
 
-  task automatic config_write(logic [7:0] value);
+  // The settings that the bench expects the partition to hold, {floor, threshold}
+  logic [15:0] loaded_settings;
+
+  function automatic logic [15:0] dataset_settings(int dataset, int threshold);
+    return {dataset_floor[dataset], 8'(threshold_value[threshold])};
+  endfunction
+
+  task automatic config_write(logic [15:0] value);
     @(posedge clk_ring);
     cfg_data <= #(DRIVE_DELAY) value;
     @(posedge clk_ring);
     cfg_load <= #(DRIVE_DELAY) ~cfg_load;
     repeat (4) @(posedge clk_ring);
+    if (ring_alive) begin
+      loaded_settings = value;
+    end
+  endtask
+
+  task automatic use_settings(int dataset, int threshold);
+    if (loaded_settings !== dataset_settings(dataset, threshold)) begin
+      config_write(dataset_settings(dataset, threshold));
+    end
   endtask
 
   // ===========================================================================
@@ -383,7 +414,35 @@ module bma_port_tb;
   int  current;
   int  word_number;
   int  windows_checked;
-  bit  check_cut;
+
+  // Outcome that the specification gives each subcarrier; at the higher
+  // threshold a burst due at its true end may also go unflagged.
+  function automatic void check_rule(int id, int k, logic flag, logic [6:0] index);
+    logic [1:0] rule;
+    logic [6:0] true_end;
+    bit         at_end;
+    rule = case_expect[window_dataset[id]][128 + 2 * k +: 2];
+    true_end = case_expect[window_dataset[id]][8 * k +: 7];
+    at_end = flag && index == true_end;
+    case (rule)
+      2'(RULE_AT_END):
+        if (window_threshold[id] == 0 ? !at_end : flag && !at_end) begin
+          fail($sformatf("window %0d subcarrier %0d: flag %0d at index %0d, due at its true end %0d",
+                         id, k, flag, index, true_end));
+        end
+      2'(RULE_NONE):
+        if (flag) begin
+          fail($sformatf("window %0d subcarrier %0d: flagged at index %0d, due unflagged%s", id, k, index,
+                         dataset_cut[window_dataset[id]][k] ? " (preamble cut by the window edge)" : ""));
+        end
+      2'(RULE_NONE_OR_END):
+        if (flag && !at_end) begin
+          fail($sformatf("window %0d subcarrier %0d: flagged at index %0d, due unflagged or at %0d",
+                         id, k, index, true_end));
+        end
+      default: ;
+    endcase
+  endfunction
 
   always @(posedge clk_core) begin
     if (!rst_core_n || !rst_port_n) begin
@@ -420,10 +479,7 @@ module bma_port_tb;
             fail($sformatf("window %0d trailer %0h, expected %0h", current, win_data[175:0], trailer[175:0]));
           end
           for (int k = 0; k < SUBCARRIERS; k++) begin
-            if (check_cut && dataset_cut[window_dataset[current]][k] && win_data[8 * k + 7]) begin
-              fail($sformatf("window %0d subcarrier %0d: a preamble cut by the window edge is detected at index %0d",
-                             current, k, win_data[8 * k +: 7]));
-            end
+            check_rule(current, k, win_data[8 * k + 7], win_data[8 * k +: 7]);
           end
           window_seen[current] = 1'b1;
           windows_checked++;
@@ -452,6 +508,10 @@ module bma_port_tb;
     int id;
     id = window_count;
     window_count++;
+    if (loaded_settings !== dataset_settings(dataset, threshold)) begin
+      fail($sformatf("bench: window %0d planned under settings %4h, its dataset needs %4h", id, loaded_settings,
+                     dataset_settings(dataset, threshold)));
+    end
     window_start[id] = sample_count + lead;
     window_dataset[id] = dataset;
     window_threshold[id] = threshold;
@@ -548,12 +608,20 @@ module bma_port_tb;
   // Runs
   // ===========================================================================
 
-  // A window with a grant for each of the datasets
+  // A window with a grant for each dataset that opens in a running stream,
+  // under the dataset's own floor
   task automatic windows_with_grants(int count, int threshold);
     int id;
+    int dataset;
+    dataset = 0;
     for (int i = 0; i < count; i++) begin
+      while (dataset_kind[dataset % DATASETS] == KIND_ZERO) begin
+        dataset++;
+      end
+      use_settings(dataset % DATASETS, threshold);
       give_grant();
-      id = plan(60 + $urandom_range(0, 40), i % DATASETS, threshold, OUTCOME_CAPTURE);
+      id = plan(60 + $urandom_range(0, 40), dataset % DATASETS, threshold, OUTCOME_CAPTURE);
+      dataset++;
       if (i % 4 == 3) begin
         wait_window_done(id);
       end else begin
@@ -568,7 +636,8 @@ module bma_port_tb;
     int first;
 
     // Windows of every dataset, each with its own grant
-    windows_with_grants(DATASETS, 0);
+    windows_with_grants(DATASETS - 1, 0);
+    use_settings(0, 0);
 
     // No grant: the window is dropped and counted
     id = plan(80, 0, 0, OUTCOME_NO_CREDIT);
@@ -608,14 +677,18 @@ module bma_port_tb;
   task automatic run_config();
     int id;
     int sensitive;
+    int normal;
+    int empty;
     sensitive = pick_dataset(KIND_THRESHOLD, 0);
+    normal = pick_dataset(KIND_NORMAL, 0);
+    empty = floor_zero_dataset();
 
     // Loads on cfg_load changes
-    config_write(8'(threshold_value[1]));
+    config_write(dataset_settings(sensitive, 1));
     give_grant();
     id = plan(80, sensitive, 1, OUTCOME_CAPTURE);
     wait_window_done(id);
-    config_write(8'(threshold_value[0]));
+    config_write(dataset_settings(sensitive, 0));
     give_grant();
     id = plan(80, pick_dataset(KIND_THRESHOLD, 1), 0, OUTCOME_CAPTURE);
     wait_window_done(id);
@@ -624,24 +697,49 @@ module bma_port_tb;
     @(posedge clk_ring);
     ring_alive <= #(DRIVE_DELAY) 1'b0;
     repeat (3) @(posedge clk_ring);
-    config_write(8'(threshold_value[1]));
+    config_write(dataset_settings(sensitive, 1));
     give_grant();
     id = plan(80, sensitive, 0, OUTCOME_CAPTURE);
     wait_window_done(id);
     @(posedge clk_ring);
     ring_alive <= #(DRIVE_DELAY) 1'b1;
     repeat (6) @(posedge clk_ring);
+    loaded_settings = cfg_data;
     give_grant();
     id = plan(80, sensitive, 1, OUTCOME_CAPTURE);
     wait_window_done(id);
 
-    // A partition reset loads cfg_data once, whatever the number of cfg_load changes
+    // A partition reset with ring_alive low leaves the partition on its own
+    // defaults, which are those of the ring registers, whatever cfg_data holds
     @(posedge clk_ring);
-    cfg_data <= #(DRIVE_DELAY) 8'(threshold_value[0]);
+    ring_alive <= #(DRIVE_DELAY) 1'b0;
+    cfg_data <= #(DRIVE_DELAY) dataset_settings(empty, 1);
     repeat (3) @(posedge clk_ring);
     settle_events();
     pulse_reset(1'b0);
     wait_alive();
+    loaded_settings = dataset_settings(normal, 0);
+    give_grant();
+    id = plan(80, normal, 0, OUTCOME_CAPTURE);
+    wait_window_done(id);
+
+    // The rise of ring_alive then loads the floor of 0, under which nothing is found
+    @(posedge clk_ring);
+    ring_alive <= #(DRIVE_DELAY) 1'b1;
+    repeat (6) @(posedge clk_ring);
+    loaded_settings = cfg_data;
+    give_grant();
+    id = plan(80, empty, 1, OUTCOME_CAPTURE);
+    wait_window_done(id);
+
+    // A partition reset loads cfg_data once, whatever the number of cfg_load changes
+    @(posedge clk_ring);
+    cfg_data <= #(DRIVE_DELAY) dataset_settings(sensitive, 0);
+    repeat (3) @(posedge clk_ring);
+    settle_events();
+    pulse_reset(1'b0);
+    wait_alive();
+    loaded_settings = cfg_data;
     give_grant();
     id = plan(80, sensitive, 0, OUTCOME_CAPTURE);
     wait_window_done(id);
@@ -653,11 +751,12 @@ module bma_port_tb;
       begin
         #(5.0);
         @(posedge clk_ring);
-        cfg_data <= #(DRIVE_DELAY) 8'(threshold_value[1]);
+        cfg_data <= #(DRIVE_DELAY) dataset_settings(sensitive, 1);
         cfg_load <= #(DRIVE_DELAY) ~cfg_load;
       end
     join
     wait_alive();
+    loaded_settings = cfg_data;
     give_grant();
     id = plan(80, sensitive, 1, OUTCOME_CAPTURE);
     wait_window_done(id);
@@ -779,10 +878,9 @@ module bma_port_tb;
   // Preambles cut by either window edge, at both thresholds, must not be detected
   task automatic run_early();
     int id;
-    check_cut = 1'b1;
     for (int t = THRESHOLDS - 1; t >= 0; t--) begin
-      config_write(8'(threshold_value[t]));
       for (int choice = 0; choice < 2; choice++) begin
+        use_settings(pick_dataset(KIND_EARLY, choice), t);
         give_grant();
         id = plan(80, pick_dataset(KIND_EARLY, choice), t, OUTCOME_CAPTURE);
         wait_window_done(id);
@@ -790,6 +888,84 @@ module bma_port_tb;
     end
     check_windows("early");
     check_events("early");
+  endtask
+
+  // Each fault dataset under its own floor at both thresholds, then windows
+  // opened at count 0 after a port reset and after a core reset
+  task automatic run_faults();
+    int id;
+    int zero;
+    for (int d = 0; d < DATASETS; d++) begin
+      if (dataset_kind[d] == KIND_FAULT) begin
+        for (int t = 0; t < THRESHOLDS; t++) begin
+          use_settings(d, t);
+          give_grant();
+          id = plan(40 + $urandom_range(0, 40), d, t, OUTCOME_CAPTURE);
+          wait_window_done(id);
+        end
+      end
+    end
+    check_windows("faults");
+    check_events("faults");
+
+    zero = pick_dataset(KIND_ZERO, 0);
+    for (int r = 0; r < 2; r++) begin
+      use_settings(zero, r);
+      stream_hold = 1'b1;
+      settle_events();
+      pulse_reset(r[0]);
+      wait_alive();
+      settle_events();
+      give_grant();
+      id = plan(0, zero, r, OUTCOME_CAPTURE);
+      while (sched_queue.size() > 0) begin
+        @(posedge clk_core);
+      end
+      repeat (40) @(posedge clk_core);
+      stream_hold = 1'b0;
+      wait_window_done(id);
+    end
+    check_windows("count 0");
+    check_events("count 0");
+  endtask
+
+  // A load while a window is open or its trailer pending waits for the
+  // trailer, and the next window sees it. The settings swap between a normal
+  // dataset under the default floor and the same samples under a floor of 0,
+  // so a load taken early changes the trailer.
+  task automatic run_loads();
+    int id;
+    int normal;
+    int empty;
+    int dataset;
+    int threshold;
+    int unsigned load_at [8] = '{2, 6, 40, 100, 118, 124, 127, 128};
+    normal = pick_dataset(KIND_NORMAL, 0);
+    empty = floor_zero_dataset();
+    use_settings(normal, 0);
+    for (int i = 0; i < 8; i++) begin
+      dataset = i % 2 == 0 ? normal : empty;
+      threshold = i % 2;
+      give_grant();
+      id = plan(40 + $urandom_range(0, 30), dataset, threshold, OUTCOME_CAPTURE);
+      wait_samples(window_start[id] + load_at[i]);
+      config_write(dataset_settings(i % 2 == 0 ? empty : normal, 1 - threshold));
+      wait_window_done(id);
+    end
+
+    // The floor alone decides: the normal dataset under its floor at the
+    // higher threshold, then under a floor of 0 at the default one
+    config_write(dataset_settings(normal, 1));
+    give_grant();
+    id = plan(60, normal, 1, OUTCOME_CAPTURE);
+    wait_window_done(id);
+    config_write(dataset_settings(empty, 0));
+    give_grant();
+    id = plan(60, empty, 0, OUTCOME_CAPTURE);
+    wait_window_done(id);
+
+    check_windows("loads");
+    check_events("loads");
   endtask
 
   // ===========================================================================
@@ -830,7 +1006,7 @@ module bma_port_tb;
     win_grant = 1'b0;
     sched_valid = 1'b0;
     sched_data = '0;
-    cfg_data = 8'(threshold_value[0]);
+    cfg_data = '0;
     cfg_load = 1'b0;
     ring_alive = 1'b0;
     rst_port_n = 1'b0;
@@ -852,7 +1028,7 @@ module bma_port_tb;
       return 1'b0;
     end
     return case_samples[DATASETS * DATASET_WORDS - 1] != '0 && case_samples[0] != '0
-           && case_trailers[DATASETS * THRESHOLDS - 1] !== 128'hx;
+           && case_trailers[DATASETS * THRESHOLDS - 1] !== 128'hx && case_expect[DATASETS - 1] !== 160'hx;
   endfunction
 
   initial begin : main
@@ -862,7 +1038,9 @@ module bma_port_tb;
     if (!case_files_loaded()) begin
       fail("case files are missing or do not match the bench");
     end
-    cfg_data = 8'(threshold_value[0]);
+    cfg_data = dataset_settings(0, 0);
+    loaded_settings = cfg_data;
+    stream_hold = 1'b0;
     #(20.0);
     ring_alive = 1'b1;
     #(20.0);
@@ -881,6 +1059,8 @@ module bma_port_tb;
       "resets":   run_resets();
       "schedule": run_schedule();
       "early":    run_early();
+      "faults":   run_faults();
+      "loads":    run_loads();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     $display("%0d windows checked", windows_checked);
