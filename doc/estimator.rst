@@ -250,7 +250,8 @@ Register  Field          Format   Default     Meaning
 
 A step of 0 leaves W at zero. A shift of 0 sets P to the power of the current
 symbol alone. The defaults were chosen with the model's self-test, which
-trains on noiseless bursts of amplitude 40 to 90 per component through a
+trains on noiseless bursts of amplitude 40 to 90 per component, each with the
+leading half sample of its first pulse, through a
 random unitary polarization rotation, with frequency offsets up to 95% of the
 range of both signs. Its figures (``python3 model/estimator.py selftest``, 200
 bursts for each L) are given in the following table as the error power of
@@ -259,13 +260,13 @@ W x' against the target power over the training symbols.
 =====  ===============  ================  ============================
 L      Median residual  Largest residual  Largest offset error (2^-20)
 =====  ===============  ================  ============================
-6      -35.5 dB         -18.6 dB          2880 (3.3% of the range)
-8      -38.1 dB         -16.1 dB          1826
-10     -42.4 dB         -18.6 dB          782
-12     -42.0 dB         -18.9 dB          504
-14     -42.5 dB         -17.4 dB          603
+6      -34.8 dB         -18.4 dB          2880 (3.3% of the range)
+8      -37.6 dB         -16.1 dB          1717
+10     -42.5 dB         -18.5 dB          667
+12     -42.0 dB         -18.9 dB          484
+14     -42.5 dB         -17.4 dB          607
 16     -41.9 dB         -18.0 dB          398 (0.8% of the range)
-18     -41.9 dB         -19.9 dB          339
+18     -41.9 dB         -19.7 dB          339
 =====  ===============  ================  ============================
 
 The largest residuals come from bursts above an amplitude of 64, which the

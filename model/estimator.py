@@ -355,8 +355,9 @@ def estimate(samples, detected, peak, tag, index, mu0=DEFAULT_MU0,
 
 def window_from_pairs(pairs, lead, noise=0.0, rng=None):
     window = []
+    first = lead - getattr(pairs, "lead", 0)
     for n in range(WINDOW_SAMPLES):
-        x, y = pairs[n - lead] if 0 <= n - lead < len(pairs) else (0j, 0j)
+        x, y = pairs[n - first] if 0 <= n - first < len(pairs) else (0j, 0j)
         if noise > 0:
             x += complex(rng.gauss(0, noise), rng.gauss(0, noise))
             y += complex(rng.gauss(0, noise), rng.gauss(0, noise))
