@@ -341,7 +341,13 @@ window at count 0, first preamble sample at 0, 1   not flagged         not flagg
 window at count 0, first preamble sample at 3      flagged at the end  flagged at the end
 =================================================  ==================  ==================
 
-Every other outcome in the table is an expected one. The checks for index 0,
+The table gives the outcome for the one burst of each fault case. With a
+noise sample two or three samples before s0 the outcome also depends on the
+burst's offset and phase. In the guard dataset of the bench cases (L = 6,
+noise deviation 2, offsets 0, 0.5 and ±0.95) three of four subcarriers with
+the noise sample two before s0 are flagged two samples early, and every one
+with it three before s0. Both distances are the same open fault. Every other
+outcome in the table is an expected one. The checks for index 0,
 for ``127 - 2L`` to ``129 - 2L`` and for a noise sample two or three samples
 before s0 also accept no flag, because these bursts lie outside the margin or
 lose their guard, and they fail only on a flag at a wrong index. The check was
