@@ -153,7 +153,8 @@
       "+test=resets",
       "+test=transfer",
       "+test=schedule",
-      "+test=credit"
+      "+test=credit",
+      "+test=detection"
     ]
   },
   "spec": "doc/specification.rst",

@@ -174,17 +174,22 @@ module bma_top_tb;
   logic [511:0] case_samples   [DATASETS * DATASET_WORDS];
   logic [127:0] case_trailers  [DATASETS * THRESHOLDS];
   logic [255:0] case_estimates [DATASETS * THRESHOLDS * SUBCARRIERS];
+  logic [159:0] case_expect    [DATASETS];
+
+  localparam logic [15:0] FLOOR_DEFAULT = 16'h0040;
 
   int threshold_value [THRESHOLDS];
   int dataset_kind    [DATASETS];
   int default_mu0;
   int default_lambda_shift;
+  int default_threshold;
 
   initial begin : load_cases
     $readmemh(CASE_INDEX, case_index);
     $readmemh(CASE_SAMPLES, case_samples);
     $readmemh(CASE_TRAILERS, case_trailers);
     $readmemh(CASE_ESTIMATES, case_estimates);
+    $readmemh(CASE_EXPECT, case_expect);
     for (int t = 0; t < THRESHOLDS; t++) begin
       threshold_value[t] = case_index[INDEX_THRESHOLD + t];
     end
@@ -193,9 +198,13 @@ module bma_top_tb;
     end
     default_mu0 = case_index[INDEX_MU0];
     default_lambda_shift = case_index[INDEX_LAMBDA_SHIFT];
+    default_threshold = (4 * case_index[INDEX_CORR_LEN]) / 3;
   end
 
   localparam int KIND_BURSTS = -1;
+
+  localparam int EST_DETECTED = 223;
+  localparam int EST_PEAK_LSB = 224;
 
   // KIND_BURSTS takes the normal and the offset windows in turn
   function automatic int pick_dataset(int kind, int choice);
@@ -211,6 +220,21 @@ module bma_top_tb;
       return 0;
     end
     return found[choice % found.size()];
+  endfunction
+
+  function automatic logic [7:0] dataset_floor(int dataset);
+    return 8'(case_index[INDEX_FLOOR + dataset]);
+  endfunction
+
+  // A fault dataset of the given floor, searched from the given one on
+  function automatic int pick_floor(logic [7:0] floor_value, int from = 0);
+    for (int d = from; d < DATASETS; d++) begin
+      if (dataset_kind[d] == KIND_FAULT && dataset_floor(d) == floor_value) begin
+        return d;
+      end
+    end
+    fail($sformatf("bench: no fault dataset at floor %02x", floor_value));
+    return 0;
   endfunction
 
   // ===========================================================================
@@ -297,6 +321,15 @@ module bma_top_tb;
   real reset_release_time [MAX_RESETS];
   int  reset_kind         [MAX_RESETS];
   int  reset_count;
+
+  // Floor register of each port, as written over the ring
+  logic [7:0] floor_setting [PORTS];
+
+  function automatic void floors_to_default();
+    for (int p = 0; p < PORTS; p++) begin
+      floor_setting[p] = FLOOR_DEFAULT[7:0];
+    end
+  endfunction
 
   localparam int RESET_KIND_CORE = 4;
   localparam int RESET_KIND_RING = 5;
@@ -397,6 +430,7 @@ module bma_top_tb;
   int unsigned sample_count   [PORTS];
   int          release_edges  [PORTS];
   bit          port_live      [PORTS];
+  bit          hold_valid     [PORTS];
   int          placed [PORTS][$];
 
   function automatic logic [511:0] stream_word(int port, int unsigned count);
@@ -433,7 +467,7 @@ module bma_top_tb;
             port_live[p] = 1'b1;
           end
         end
-        if (port_live[p] && $urandom_range(0, 99) < valid_percent[p]) begin
+        if (port_live[p] && !hold_valid[p] && $urandom_range(0, 99) < valid_percent[p]) begin
           ch_valid[p] <= #(DRIVE_DELAY) 1'b1;
           ch_data[p] <= #(DRIVE_DELAY) stream_word(p, sample_count[p]);
           sample_count[p]++;
@@ -510,8 +544,9 @@ module bma_top_tb;
     return none;
   endfunction
 
-  // Plan a window that opens lead samples after the next one driven
-  function automatic int plan_window(int port, int lead, int dataset, int threshold);
+  // Plan a window that opens lead samples after the next one driven, or after the
+  // given hold of a stream whose valid is held low
+  function automatic int plan_window(int port, int lead, int dataset, int threshold, real hold = 0.0);
     int  id;
     real base;
     real gap;
@@ -529,12 +564,17 @@ module bma_top_tb;
     if (port_reset_alone[port] && now() < alive_time[port]) begin
       fail($sformatf("bench: entry for port %0d sent before win_alive can be high", port));
     end
+    if (floor_setting[port] != dataset_floor(dataset)) begin
+      fail($sformatf("bench: dataset %0d needs floor %02x, port %0d has %02x",
+                     dataset, dataset_floor(dataset), port, floor_setting[port]));
+    end
 
     // A port still leaving reset drives its first sample PORT_RELEASE_CYCLES after the release
     base = now();
     if (!port_live[port]) begin
       base = port_release_time[port] + port_period(port) * PORT_RELEASE_CYCLES;
     end
+    base += hold;
     gap = (valid_percent[port] < 100) ? 1.3 * 100.0 / valid_percent[port] : 1.0;
     open_low = base + port_period(port) * (lead - 1);
     open_high = base + port_period(port) * gap * (lead + 1) + cycles(4);
@@ -785,6 +825,7 @@ module bma_top_tb;
     #(length);
     rst_ring_n = 1'b1;
     ring_release_time = now();
+    floors_to_default();
     note_reset(RESET_KIND_RING, asserted, now());
   endtask
 
@@ -836,6 +877,30 @@ module bma_top_tb;
   bit          stream_held;
   logic [15:0] segment_tag;
   bit          segment_fresh;
+
+  // The flag and peak against the outcome that the specification gives each subcarrier.
+  // At the higher threshold a burst due at its end may also be missed.
+  function automatic void check_rule(logic [255:0] word, int id, int subcarrier);
+    int  rule;
+    int  peak_end;
+    bit  detected;
+    bit  at_end;
+    bit  met;
+    rule = int'(case_expect[window_dataset[id]][128 + 2 * subcarrier +: 2]);
+    peak_end = int'(case_expect[window_dataset[id]][8 * subcarrier +: 8]);
+    detected = word[EST_DETECTED];
+    at_end = detected && int'(word[EST_PEAK_LSB +: 7]) == peak_end;
+    case (rule)
+      RULE_AT_END:      met = at_end || (window_threshold[id] != 0 && !detected);
+      RULE_NONE:        met = !detected;
+      RULE_NONE_OR_END: met = at_end || !detected;
+      default:          met = 1'b1;
+    endcase
+    if (!met) begin
+      fail($sformatf("window %0d (dataset %0d) subcarrier %0d: flag %0d at %0d breaks rule %0d, end %0d",
+                     id, window_dataset[id], subcarrier, detected, word[EST_PEAK_LSB +: 7], rule, peak_end));
+    end
+  endfunction
 
   function automatic void check_estimate(logic [255:0] word, int burst, int index);
     int          port;
@@ -919,6 +984,7 @@ module bma_top_tb;
     window_served[id][subcarrier] = 1'b1;
     window_served_round[id] = burst;
 
+    check_rule(word, id, subcarrier);
     expected = case_estimates[(window_dataset[id] * THRESHOLDS + window_threshold[id]) * SUBCARRIERS + subcarrier];
     expected[EST_TAG_LSB +: 16] = tag;
     expected[EST_INDEX_LSB +: 6] = 6'(index);
@@ -1044,6 +1110,9 @@ module bma_top_tb;
   task automatic ring_write(logic [7:0] address, logic [15:0] value);
     logic [15:0] unused;
     ring_access(1'b1, 6'd0, address, value, unused);
+    if (address >= 8'h0C && address <= 8'h0F) begin
+      floor_setting[address - 8'h0C] = value[7:0];
+    end
   endtask
 
   task automatic ring_expect(logic [7:0] address, logic [15:0] expected, string what);
@@ -1173,6 +1242,7 @@ module bma_top_tb;
     #(60.0);
     rst_ring_n = 1'b1;
     ring_release_time = now();
+    floors_to_default();
     counter_base_time = now();
     #(7.3);
     for (int p = 0; p < PORTS; p++) begin
@@ -1227,6 +1297,7 @@ module bma_top_tb;
       "resets":   watchdog_us = 30.0;
       "transfer": watchdog_us = 20.0;
       "schedule": watchdog_us = 30.0;
+      "detection": watchdog_us = 30.0;
       "credit": begin
         watchdog_us = 40.0;
         rate_sel = 4'b1100;
@@ -1311,10 +1382,11 @@ module bma_top_tb;
   // Each register is read twice, because a read must leave it as it was
   task automatic check_identity();
     ring_expect(8'h00, 16'hB3A1, "identity");
-    for (int p = 0; p < PORTS; p++) begin
-      ring_expect(8'(8'h04 + p), 16'(threshold_value[0]), "threshold default");
-    end
     for (int repeat_read = 0; repeat_read < 2; repeat_read++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        ring_expect(8'(8'h04 + p), 16'(default_threshold), "threshold default");
+        ring_expect(8'(8'h0C + p), FLOOR_DEFAULT, "floor default");
+      end
       ring_expect(8'h08, 16'(default_mu0), "step default");
       ring_expect(8'h09, 16'(default_lambda_shift), "forgetting default");
     end
@@ -1587,6 +1659,7 @@ module bma_top_tb;
     #(RING_RESET_NS - CORE_RESET_NS);
     rst_ring_n = 1'b1;
     ring_release_time = now();
+    floors_to_default();
     note_reset(RESET_KIND_RING, asserted, now());
   endtask
 
@@ -1604,12 +1677,16 @@ module bma_top_tb;
 
     check_identity();
 
-    // Port 3 written twice and port 2 once, then a ring reset alone: every port returns
-    // to the default, whatever the number of writes. Port 3 loads it when ring_alive
-    // rises, and port 2 again after its own reset.
+    // Port 3 written three times and port 2 twice, then a ring reset alone: every port
+    // returns to the default, whatever the number of writes. Port 3 loads it when
+    // ring_alive rises, and port 2 again after its own reset. A floor of 0 left in
+    // either partition would clear every flag of its later windows.
     ring_write(8'h07, 16'(threshold_value[1]));
     ring_write(8'h07, 16'(threshold_value[1]));
+    ring_write(8'h0F, 16'h0000);
     ring_write(8'h06, 16'(threshold_value[1]));
+    ring_write(8'h0E, 16'h0000);
+    ring_expect(8'h0E, 16'h0000, "floor written");
     ring_reset();
     counter_base_time = ring_release_time;
     check_identity();
@@ -1803,10 +1880,84 @@ module bma_top_tb;
     check_counters("credit");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Detection settings over the ring
+  // ---------------------------------------------------------------------------
+
+  // The load of a threshold or floor written while a window is open waits for its
+  // trailer, so the write is started once the window is sure to be open
+  task automatic write_during(int id, logic [7:0] address, logic [15:0] value);
+    wait_until(window_open_high[id]);
+    ring_write(address, value);
+    if (now() > window_last_low[id]) begin
+      fail($sformatf("bench: write to %02x ended after window %0d closed", address, id));
+    end
+  endtask
+
+  task automatic run_detection();
+    logic [7:0] floor_value [PORTS];
+    int         floor_equal;
+    int         floor_over;
+    int         zero_window;
+    int         id;
+
+    check_identity();
+
+    // The floor pair shares its samples, whose symbol power lies on the lower floor
+    floor_equal = pick_floor(8'd100);
+    floor_over = pick_floor(8'd101);
+    if (case_samples[floor_equal * DATASET_WORDS + 40] !== case_samples[floor_over * DATASET_WORDS + 40]) begin
+      fail("bench: the floor datasets do not share their samples");
+    end
+
+    // Floor registers keep bits 7:0 of the data frame. Port 0 gets a floor of 0,
+    // under which no sample forms a guard.
+    floor_value[0] = 8'h00;
+    floor_value[1] = FLOOR_DEFAULT[7:0];
+    floor_value[2] = dataset_floor(floor_equal);
+    floor_value[3] = FLOOR_DEFAULT[7:0];
+    for (int p = 0; p < PORTS; p++) begin
+      ring_write(8'(8'h0C + p), {8'(8'hA5 + 8'(17 * p)), floor_value[p]});
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ring_expect(8'(8'h0C + p), {8'h00, floor_value[p]}, "floor written");
+      ring_expect(8'(8'h04 + p), 16'(default_threshold), "threshold beside a floor write");
+    end
+
+    // Port 3 leaves reset with its stream held, so its window opens at count 0
+    hold_valid[3] = 1'b1;
+    port_reset(3);
+    wait_until(credit_from(3));
+    zero_window = plan_window(3, 0, pick_dataset(KIND_ZERO, 0), 0, cycles(24) + port_period(3) * 24);
+    wait_until(window_open_low[zero_window]);
+    hold_valid[3] = 1'b0;
+
+    // Port 1 changes its threshold and port 2 its floor while a window is open, and
+    // each window keeps the old value
+    plan_at(1, now() + cycles(PLAN_LEAD), pick_dataset(KIND_THRESHOLD, 0), 0, id);
+    write_during(id, 8'h05, 16'(threshold_value[1]));
+    plan_at(2, now() + cycles(PLAN_LEAD), floor_equal, 0, id);
+    write_during(id, 8'h0E, 16'(dataset_floor(floor_over)));
+    ring_expect(8'h05, 16'(threshold_value[1]), "threshold written in a window");
+    ring_expect(8'h0E, 16'(dataset_floor(floor_over)), "floor written in a window");
+
+    wait_until(window_done_high[zero_window]);
+    plan_at(0, now() + cycles(PLAN_LEAD), pick_floor(8'h00), 0, id);
+
+    // The next windows see the new values
+    plan_at(1, credit_from(1) + cycles(16), pick_dataset(KIND_THRESHOLD, 1), 1, id);
+    plan_at(2, credit_from(2) + cycles(16), floor_over, 0, id);
+    plan_at(3, credit_from(3) + cycles(16), pick_dataset(KIND_EDGE, 0), 0, id);
+
+    wait_bursts(2);
+    check_windows("detection");
+    check_counters("detection");
+  endtask
+
   // Every estimate word carries its own subcarrier index, so a short file shows
   function automatic bit case_files_loaded();
     if (case_index[INDEX_CORR_LEN] < 6 || case_index[INDEX_CORR_LEN] > 18 || case_index[INDEX_DATASETS] !== DATASETS
-        || case_index[INDEX_THRESHOLDS] !== THRESHOLDS) begin
+        || case_index[INDEX_THRESHOLDS] !== THRESHOLDS || case_index[INDEX_THRESHOLD] !== default_threshold) begin
       return 1'b0;
     end
     for (int w = 0; w < DATASETS * THRESHOLDS * SUBCARRIERS; w++) begin
@@ -1814,7 +1965,8 @@ module bma_top_tb;
         return 1'b0;
       end
     end
-    return case_samples[DATASETS * DATASET_WORDS - 1] != '0 && case_samples[0] != '0;
+    return case_samples[DATASETS * DATASET_WORDS - 1] != '0 && case_samples[0] != '0
+           && case_expect[0] != '0 && case_expect[DATASETS - 1] != '0;
   endfunction
 
   initial begin : main
@@ -1831,6 +1983,7 @@ module bma_top_tb;
       "transfer": run_transfer();
       "schedule": run_schedule();
       "credit":   run_credit();
+      "detection": run_detection();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     $display("%0d estimate words checked (%0d fresh, %0d stale), %0d bus words, %0d entries",
