@@ -354,6 +354,34 @@ def zero_dataset(corr_len, rng):
                    name="window at count 0 after a reset")
 
 
+def no_energy_dataset(corr_len, rng):
+    """Steps whose span opens on an index with no energy.
+
+    The symbol-spaced samples from the step on lie over the floor and are
+    orthogonal to each half of the preamble on every component, and every
+    other sample is zero. The span then holds M = 0 at all three indices, so
+    it keeps its first index e - 1, whose taps are all zero, and E = 0 there
+    must keep the flag clear.
+    """
+    half = corr_len // 2
+    pattern = partition.PREAMBLE_HALF_X[half]
+    samples = [[(0, 0, 0, 0)] * SUBCARRIERS for _ in range(LEAD_SAMPLES + WINDOW_SAMPLES)]
+    starts = []
+    floor_power = partition.FLOOR_UNIT * partition.DEFAULT_FLOOR
+    for k in range(SUBCARRIERS):
+        start = 4 + 7 * k
+        while True:
+            parts = [orthogonal_vector(pattern, rng, 40) for _ in range(4)]
+            taps = [tuple(parts[c][j] for c in range(4)) for j in range(half)]
+            if min(sum(v * v for v in tap) for tap in taps) >= floor_power:
+                break
+        for m in range(corr_len):
+            samples[LEAD_SAMPLES + start + 2 * m][k] = taps[m % half]
+        starts.append(start)
+    rules = [RULE_NONE] * SUBCARRIERS
+    return Dataset(KIND_FAULT, samples, [None] * SUBCARRIERS, rules, name="spans with no energy"), starts
+
+
 def floor_zero_dataset(dataset):
     """A normal window with the floor at 0, under which no sample forms a guard."""
     return Dataset(KIND_FAULT, [list(sample) for sample in dataset.samples], dataset.starts,
@@ -465,7 +493,7 @@ def build_datasets(corr_len, seed, mu0, lambda_shift):
     faults = floor_datasets(corr_len, fault_rng)
     faults += [margin_dataset(corr_len, fault_rng), dip_dataset(corr_len, fault_rng),
                guard_dataset(corr_len, fault_rng), zero_dataset(corr_len, fault_rng),
-               floor_zero_dataset(datasets[0][0])]
+               floor_zero_dataset(datasets[0][0]), no_energy_dataset(corr_len, fault_rng)[0]]
     datasets += [(dataset, None) for dataset in faults]
     return [(dataset, results or [expected(dataset, corr_len, t, mu0, lambda_shift)
                                   for t in thresholds(corr_len)])

@@ -15,7 +15,7 @@ package bma_bench_pkg;
   localparam int WINDOW_SAMPLES  = 128;
   localparam int LEAD_SAMPLES    = 32;
   localparam int DATASET_WORDS   = LEAD_SAMPLES + WINDOW_SAMPLES;
-  localparam int DATASETS        = 25;
+  localparam int DATASETS        = 26;
   localparam int THRESHOLDS      = 2;
   localparam int SLOT_CYCLES     = 256;
   localparam int ROUND_CYCLES    = 64 * SLOT_CYCLES;
