@@ -493,7 +493,7 @@ def build_datasets(corr_len, seed, mu0, lambda_shift):
     faults = floor_datasets(corr_len, fault_rng)
     faults += [margin_dataset(corr_len, fault_rng), dip_dataset(corr_len, fault_rng),
                guard_dataset(corr_len, fault_rng), zero_dataset(corr_len, fault_rng),
-               floor_zero_dataset(datasets[0][0]), no_energy_dataset(corr_len, fault_rng)[0]]
+               no_energy_dataset(corr_len, fault_rng)[0], floor_zero_dataset(datasets[0][0])]
     datasets += [(dataset, None) for dataset in faults]
     return [(dataset, results or [expected(dataset, corr_len, t, mu0, lambda_shift)
                                   for t in thresholds(corr_len)])

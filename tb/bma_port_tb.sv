@@ -342,10 +342,14 @@ module bma_port_tb;
   end
 
   // Reset state checks of the outputs
+  // In scan mode the partition's core side runs on clk_scan, which the
+  // count of clk_core edges does not follow.
   int core_side_reset_edges;
 
   always @(posedge clk_core) begin
-    if (!rst_core_n || !rst_port_n) begin
+    if (scan_mode) begin
+      core_side_reset_edges = 0;
+    end else if (!rst_core_n || !rst_port_n) begin
       core_side_reset_edges++;
       if (core_side_reset_edges >= 3) begin
         if (win_alive !== 1'b0) fail("win_alive is high during a reset");
@@ -411,9 +415,11 @@ module bma_port_tb;
   // Window monitor
   // ===========================================================================
 
-  int  current;
-  int  word_number;
-  int  windows_checked;
+  int           current;
+  int           word_number;
+  int           windows_checked;
+  logic [511:0] last_word;
+  bit           last_known;
 
   // Outcome that the specification gives each subcarrier; at the higher
   // threshold a burst due at its true end may also go unflagged.
@@ -443,6 +449,19 @@ module bma_port_tb;
       default: ;
     endcase
   endfunction
+
+  // win_data holds its last word while win_valid is low
+  always @(posedge clk_core) begin
+    if (!rst_core_n || !rst_port_n) begin
+      last_known = 1'b0;
+    end else if (win_valid === 1'b1) begin
+      last_word = win_data;
+      last_known = 1'b1;
+    end else if (last_known && win_data !== last_word) begin
+      fail("win_data changed while win_valid was low");
+      last_word = win_data;
+    end
+  end
 
   always @(posedge clk_core) begin
     if (!rst_core_n || !rst_port_n) begin
@@ -709,19 +728,29 @@ module bma_port_tb;
     id = plan(80, sensitive, 1, OUTCOME_CAPTURE);
     wait_window_done(id);
 
-    // A partition reset with ring_alive low leaves the partition on its own
-    // defaults, which are those of the ring registers, whatever cfg_data holds
-    @(posedge clk_ring);
-    ring_alive <= #(DRIVE_DELAY) 1'b0;
-    cfg_data <= #(DRIVE_DELAY) dataset_settings(empty, 1);
-    repeat (3) @(posedge clk_ring);
-    settle_events();
-    pulse_reset(1'b0);
-    wait_alive();
-    loaded_settings = dataset_settings(normal, 0);
+    // A load still waiting for its trailer when the partition is reset is
+    // dropped. With ring_alive low the partition then keeps its own defaults,
+    // which are those of the ring registers, over two windows whatever
+    // cfg_data holds.
+    config_write(dataset_settings(normal, 0));
     give_grant();
     id = plan(80, normal, 0, OUTCOME_CAPTURE);
-    wait_window_done(id);
+    wait_samples(window_start[id] + 2);
+    @(posedge clk_ring);
+    cfg_data <= #(DRIVE_DELAY) dataset_settings(empty, 1);
+    @(posedge clk_ring);
+    cfg_load <= #(DRIVE_DELAY) ~cfg_load;
+    repeat (2) @(posedge clk_ring);
+    ring_alive <= #(DRIVE_DELAY) 1'b0;
+    pulse_reset(1'b0);
+    wait_alive();
+    settle_events();
+    loaded_settings = dataset_settings(normal, 0);
+    for (int i = 0; i < 2; i++) begin
+      give_grant();
+      id = plan(80, normal, 0, OUTCOME_CAPTURE);
+      wait_window_done(id);
+    end
 
     // The rise of ring_alive then loads the floor of 0, under which nothing is found
     @(posedge clk_ring);
@@ -813,6 +842,48 @@ module bma_port_tb;
     settle_events();
     give_grant();
     id = plan(60, 9, 0, OUTCOME_CAPTURE);
+    wait_window_done(id);
+
+    // A start in scan mode runs both partition domains on clk_scan. scan_mode
+    // changes only while every reset is asserted, and the stream is held
+    // because the port domain is not on the channelizer clock.
+    stream_hold = 1'b1;
+    settle_events();
+    rst_port_n = 1'b0;
+    rst_core_n = 1'b0;
+    expected_windows.delete();
+    #(RESET_NS);
+    scan_mode = 1'b1;
+    #(RESET_NS);
+    rst_port_n = 1'b1;
+    rst_core_n = 1'b1;
+    begin
+      realtime released;
+      released = $realtime;
+      while (win_alive !== 1'b1 || sched_ready !== 1'b1) begin
+        @(posedge clk_core);
+        if ($realtime - released > 100 * 8.0) begin
+          fail("win_alive and sched_ready did not rise within 100 clk_scan cycles of a start in scan mode");
+          break;
+        end
+      end
+      if ($realtime - released < 10 * 8.0) begin
+        fail($sformatf("win_alive and sched_ready rose %0.1f ns after a start in scan mode, sooner than ten clk_scan cycles",
+                       $realtime - released));
+      end
+    end
+    rst_port_n = 1'b0;
+    rst_core_n = 1'b0;
+    #(RESET_NS);
+    scan_mode = 1'b0;
+    #(RESET_NS);
+    rst_port_n = 1'b1;
+    rst_core_n = 1'b1;
+    stream_hold = 1'b0;
+    wait_alive();
+    settle_events();
+    give_grant();
+    id = plan(60, 10, 0, OUTCOME_CAPTURE);
     wait_window_done(id);
 
     check_windows("resets");
@@ -917,6 +988,9 @@ module bma_port_tb;
       wait_alive();
       settle_events();
       give_grant();
+      if (sample_count != 0) begin
+        fail($sformatf("bench: the stream reached count %0d before the window at count 0", sample_count));
+      end
       id = plan(0, zero, r, OUTCOME_CAPTURE);
       while (sched_queue.size() > 0) begin
         @(posedge clk_core);
