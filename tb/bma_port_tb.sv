@@ -36,7 +36,7 @@ module bma_port_tb;
   real   ph_period;
   real   ring_period;
   real   watchdog_us;
-  bit    configured;
+  bit    configured = 1'b0;
   int    valid_percent;
   int    filler_salt;
   int    tag_base;
@@ -374,8 +374,10 @@ module bma_port_tb;
   // Events are counted at the ring clock, as the ring node does
   logic [2:0] event_seen;
 
+  // A clock set low at the start can fall before the bench has configured
+  // anything, so nothing is counted until it has.
   always @(negedge clk_ring) begin
-    if (!rst_port_n || !rst_core_n || !win_alive) begin
+    if (!configured || !rst_port_n || !rst_core_n || !win_alive) begin
       event_seen = stat_event;
     end else begin
       for (int b = 0; b < 3; b++) begin
@@ -1083,6 +1085,12 @@ module bma_port_tb;
     cfg_data = '0;
     cfg_load = 1'b0;
     ring_alive = 1'b0;
+
+    // The resets fall 1 ps after the start, before any clock edge, so that
+    // the asynchronous clears see an edge whatever the start values are.
+    rst_port_n = 1'b1;
+    rst_core_n = 1'b1;
+    #(0.001);
     rst_port_n = 1'b0;
     rst_core_n = 1'b0;
     configured = 1'b1;
