@@ -35,7 +35,7 @@ KIND_EDGE      = 4
 KIND_FAULT     = 5
 KIND_ZERO      = 6
 
-# Outcome that the specification gives a subcarrier at the default threshold
+# Promised outcome of a subcarrier at the default threshold
 RULE_ANY       = 0
 RULE_AT_END    = 1
 RULE_NONE      = 2
@@ -338,8 +338,8 @@ def guard_dataset(corr_len, rng):
     for k, start, _ in bursts:
         set_sample(samples, LEAD_SAMPLES + start - (1 + k % 4), k, 20)
 
-    # Two or three samples before, the guard is lost, and the rule gives no
-    # promise: a flag there may even sit at a wrong index (Detection figures).
+    # A sample over the floor two or three samples before the burst takes its
+    # guard away, so no outcome is promised. The flag may then sit two early.
     rules = [RULE_AT_END if k % 4 in (0, 3) else RULE_ANY for k in range(SUBCARRIERS)]
     return Dataset(KIND_FAULT, samples, [start for _, start, _ in bursts], rules,
                    name="a sample over the floor in the guard")

@@ -423,8 +423,8 @@ module bma_port_tb;
   logic [511:0] last_word;
   bit           last_known;
 
-  // Outcome that the specification gives each subcarrier; at the higher
-  // threshold a burst due at its true end may also go unflagged.
+  // Promised outcome of each subcarrier. At the higher threshold a burst due
+  // at its true end may also go unflagged.
   function automatic void check_rule(int id, int k, logic flag, logic [6:0] index);
     logic [1:0] rule;
     logic [6:0] true_end;
