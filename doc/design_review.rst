@@ -295,8 +295,10 @@ review, and V1 to V10 from the second, which also placed the leading half
 sample of the first symbol's pulse in front of every burst. Each finding is
 given in the following table with its fix and the tests that cover it. The
 unit cases run the RTL against the model, so they pass wherever the RTL
-follows the rule, including where the rule itself misses. No bench run of the
-step rule has been made yet.
+follows the rule, including where the rule itself misses. The partition
+bench runs ``faults`` and ``loads`` and the top bench run ``detection`` check
+the rule at the ports, against the model and against the outcome that the
+specification gives each subcarrier.
 
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | ID  | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                                   |
@@ -342,7 +344,10 @@ step rule has been made yet.
 |     | confirms a step one symbol early, and the flag |          | L = 6, and was not kept.                 | --edges at noise 10: 13.0% of flagged inside |
 |     | is set at a wrong index.                       |          |                                          | bursts at a wrong index with the floor at    |
 |     |                                                |          |                                          | 0x40, 3.2% at 0x80. Unit case guard_noise_6  |
-|     |                                                |          |                                          | passes (RTL equals model).                   |
+|     |                                                |          |                                          | passes (RTL equals model). In the bench's    |
+|     |                                                |          |                                          | guard dataset 7 of 8 such bursts are flagged |
+|     |                                                |          |                                          | two samples early (checked against the model |
+|     |                                                |          |                                          | only).                                       |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | V3  | Preambles cut by the window end at 130 - 2L    | high     | Steps are taken only up to 126 - 2L, so  | Model --faults with a sample over the floor  |
 |     | and 131 - 2L were flagged through a step found |          | every span belongs to a preamble that    | at 129 - 2L (pass). Model --edges: 0 of 800  |
@@ -364,11 +369,12 @@ step rule has been made yet.
 |     | about 90% of indices, so the floor is the only |          | requirement on the setting.              | at the design point. No case at a floor      |
 |     | guard against flags in empty windows.          |          |                                          | under the bound was added.                   |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| V7  | A floor or threshold write during a window     | medium   | A load waits while a window is open or   | In part. tests/crossings_unit_tb.sv: a load  |
-|     | left the trailer dependent on the crossing     |          | its trailer pending.                     | during a window is held and taken when it    |
-|     | time.                                          |          |                                          | ends (9 of 9 runs pass, and the check fails  |
-|     |                                                |          |                                          | with the hold removed). No partition case    |
-|     |                                                |          |                                          | writes during a window.                      |
+| V7  | A floor or threshold write during a window     | medium   | A load waits while a window is open or   | tests/crossings_unit_tb.sv: a load during a  |
+|     | left the trailer dependent on the crossing     |          | its trailer pending.                     | window is held and taken when it ends (fails |
+|     | time.                                          |          |                                          | with the hold removed). Partition bench run  |
+|     |                                                |          |                                          | loads (writes at eight points of a window or |
+|     |                                                |          |                                          | its pending trailer) and top bench run       |
+|     |                                                |          |                                          | detection pass.                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | V8  | The useful range of the threshold was not      | low      | The register table states that T of 8L + | No case at T = 0, 0x30 or 0x31 was added.    |
 |     | stated.                                        |          | 1 or more flags nothing and T = 0 passes |                                              |
