@@ -9,7 +9,10 @@ The cause was found on the routed partition of run 16. The partition was
 then rebuilt with ``make final-bma_port views gds-bma_port`` (three threads,
 17.4 minutes) on commit ``2932a48``, which holds the step detection RTL, and
 checked with ``signoff run signoff/bma_port.toml --only slack,electrical``
-(four jobs). The top was not rebuilt.
+(four jobs). A comment change in the extraction script (``97b4c1a``) redid
+the stages from the clock tree on (four threads, 11.4 minutes), and the
+final DEF, netlist, views and GDS came out the same byte for byte. The top
+was not rebuilt.
 
 1. Failure before
 =================
