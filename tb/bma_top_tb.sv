@@ -14,6 +14,10 @@ module bma_top_tb;
 
   localparam int    CORE_RELEASE_CYCLES = 3;
   localparam int    PORT_RELEASE_CYCLES = 14;
+
+  // A port counts its first sample 10 to 14 port cycles after a release, so the
+  // valid words driven in the first seven cycles must be ignored
+  localparam int    EARLY_EDGES         = 7;
   localparam int    RING_RELEASE_CYCLES = 3;
   localparam int    ALIVE_CYCLES        = 4;
   localparam real   CORE_RESET_NS       = 16.0;
@@ -471,6 +475,9 @@ module bma_top_tb;
           ch_valid[p] <= #(DRIVE_DELAY) 1'b1;
           ch_data[p] <= #(DRIVE_DELAY) stream_word(p, sample_count[p]);
           sample_count[p]++;
+        end else if (!port_live[p] && release_edges[p] <= EARLY_EDGES) begin
+          ch_valid[p] <= #(DRIVE_DELAY) 1'($urandom_range(0, 1));
+          ch_data[p] <= #(DRIVE_DELAY) filler_word(p, $urandom, filler_salt + 3);
         end else begin
           ch_valid[p] <= #(DRIVE_DELAY) 1'b0;
           ch_data[p] <= #(DRIVE_DELAY) filler_word(p, $urandom, filler_salt + 2);
@@ -1297,7 +1304,10 @@ module bma_top_tb;
       "resets":   watchdog_us = 30.0;
       "transfer": watchdog_us = 20.0;
       "schedule": watchdog_us = 30.0;
-      "detection": watchdog_us = 30.0;
+      "detection": begin
+        watchdog_us = 30.0;
+        rate_sel = 4'b0011;
+      end
       "credit": begin
         watchdog_us = 40.0;
         rate_sel = 4'b1100;
@@ -1894,6 +1904,30 @@ module bma_top_tb;
     end
   endtask
 
+  // The ring node changes cfg_data at the third ring edge of a write and toggles
+  // cfg_load one edge later. A window whose first sample is driven 2 ns after the
+  // data change opens before the toggle arrives, so it must keep the old value.
+  task automatic write_at_open(int port, int dataset, int threshold, logic [7:0] address,
+                               logic [15:0] value, output int id);
+    real data_change;
+    int  lead;
+    @(posedge clk_ring);
+    data_change = now() + 3.0 * ring_period;
+    @(posedge (rate_sel[port] ? clk_ph[port] : clk_pf[port]));
+    lead = $rtoi((data_change + 2.0 - now()) / port_period(port));
+    id = plan_window(port, lead, dataset, threshold);
+    ring_write(address, value);
+  endtask
+
+  // A window planned while its port holds no credit, for the counters
+  function automatic void plan_without_credit(int port, int dataset);
+    int id;
+    id = plan_window(port, PLAN_LEAD + 60, dataset, 0);
+    if (window_outcome[id] != OUTCOME_NO_CREDIT) begin
+      fail($sformatf("bench: detection window %0d on port %0d should find no credit", id, port));
+    end
+  endfunction
+
   task automatic run_detection();
     logic [7:0] floor_value [PORTS];
     int         floor_equal;
@@ -1911,11 +1945,11 @@ module bma_top_tb;
     end
 
     // Floor registers keep bits 7:0 of the data frame. Port 0 gets a floor of 0,
-    // under which no sample forms a guard.
+    // under which no sample forms a guard, and port 3 is written twice.
     floor_value[0] = 8'h00;
     floor_value[1] = FLOOR_DEFAULT[7:0];
     floor_value[2] = dataset_floor(floor_equal);
-    floor_value[3] = FLOOR_DEFAULT[7:0];
+    floor_value[3] = 8'h33;
     for (int p = 0; p < PORTS; p++) begin
       ring_write(8'(8'h0C + p), {8'(8'hA5 + 8'(17 * p)), floor_value[p]});
     end
@@ -1923,6 +1957,8 @@ module bma_top_tb;
       ring_expect(8'(8'h0C + p), {8'h00, floor_value[p]}, "floor written");
       ring_expect(8'(8'h04 + p), 16'(default_threshold), "threshold beside a floor write");
     end
+    ring_write(8'h0F, {8'hC3, FLOOR_DEFAULT[7:0]});
+    ring_expect(8'h0F, FLOOR_DEFAULT, "floor written again");
 
     // Port 3 leaves reset with its stream held, so its window opens at count 0
     hold_valid[3] = 1'b1;
@@ -1936,18 +1972,25 @@ module bma_top_tb;
     // each window keeps the old value
     plan_at(1, now() + cycles(PLAN_LEAD), pick_dataset(KIND_THRESHOLD, 0), 0, id);
     write_during(id, 8'h05, 16'(threshold_value[1]));
+    plan_without_credit(1, pick_dataset(KIND_NORMAL, 2));
     plan_at(2, now() + cycles(PLAN_LEAD), floor_equal, 0, id);
     write_during(id, 8'h0E, 16'(dataset_floor(floor_over)));
+    plan_without_credit(2, floor_over);
     ring_expect(8'h05, 16'(threshold_value[1]), "threshold written in a window");
     ring_expect(8'h0E, 16'(dataset_floor(floor_over)), "floor written in a window");
 
+    // Port 0 changes its floor as its window opens, so the window keeps the floor of 0
     wait_until(window_done_high[zero_window]);
-    plan_at(0, now() + cycles(PLAN_LEAD), pick_floor(8'h00), 0, id);
+    plan_without_credit(3, pick_dataset(KIND_NORMAL, 3));
+    write_at_open(0, pick_floor(8'h00), 0, 8'h0C, FLOOR_DEFAULT, id);
+    plan_without_credit(0, pick_dataset(KIND_NORMAL, 4));
 
-    // The next windows see the new values
+    // The next windows see the new values, except on port 3, whose threshold
+    // changes as its window opens
     plan_at(1, credit_from(1) + cycles(16), pick_dataset(KIND_THRESHOLD, 1), 1, id);
     plan_at(2, credit_from(2) + cycles(16), floor_over, 0, id);
-    plan_at(3, credit_from(3) + cycles(16), pick_dataset(KIND_EDGE, 0), 0, id);
+    wait_until(credit_from(3));
+    write_at_open(3, pick_dataset(KIND_THRESHOLD, 2), 0, 8'h07, 16'(threshold_value[1]), id);
 
     wait_bursts(2);
     check_windows("detection");
