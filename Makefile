@@ -267,7 +267,7 @@ ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl $(wildcard flow/*/hold_
 # $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT)
 define route_stage_rules
 $(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb $($(1)_INPUTS)
-	@$$(STAMP) $$@ --files $(ROUTE_COMMON) $(4) \
+	@$$(STAMP) $$@ --files $(ROUTE_COMMON) $(wildcard flow/$(1)/tree_wires.tcl) $(4) \
 	  $(BUILD)/$(1)/$(3).odb $($(1)_INPUTS) $(call level_sdcs,$(1)) \
 	  --values '$$(call route_env,$(1))'
 

@@ -14,6 +14,13 @@ read_constraints
 set_layout_dont_use
 keep_instantiated_cells
 
+# A level may set its own clock wire values for the tree, fitted to the
+# extraction of an earlier build.
+set tree_wires [file join $::env(FLOW_DIR) $design_name tree_wires.tcl]
+if {[file exists $tree_wires]} {
+  source $tree_wires
+}
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
