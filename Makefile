@@ -310,6 +310,21 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_level_rules,$(level))))
 
+# The fit compares the placement estimates of a routed build's clock nets
+# with their extracted wires (run 22).
+FIT_LEVEL   ?= bma_top
+FIT_RESULTS ?= $(BUILD)/$(FIT_LEVEL)
+FIT_OUT     ?= $(FIT_RESULTS)/wire_fit
+
+wire-fit:
+	@mkdir -p $(FIT_OUT)
+	@$(call level_env,$(FIT_LEVEL)) RESULTS_DIR=$(FIT_RESULTS) FIT_OUT=$(FIT_OUT) \
+	  $(call layout,flow/common/wire_fit.tcl,$(FIT_OUT)/wire_fit.log)
+	@$(PYTHON) flow/wire_fit.py $(FIT_OUT)/clock_nets.txt $(FIT_OUT)/estimate.spef \
+	  $(FIT_RESULTS)/final.spef --rc-file $(PLATFORM_DIR)/setRC.tcl --layer M5
+
+.PHONY: wire-fit
+
 route: $(foreach level,$(LEVELS),route-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 

@@ -45,6 +45,9 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 19   both      check                                                               19_clock_mux_timed.rst
 20   bma_top   routing        +10.0   0           +1.3                0
 21   bma_top   slack, elec.   +4.6    0           +6.9      0         0    11,729  21_top_clocks.rst
+22   bma_port  slack, elec.   +16.7               -2.2                0    15,439  22_closure_build.rst
+22a  bma_top   slack, elec.   +7.8    0           +7.5                0    11,711  22_closure_build.rst
+22b  bma_top   slack, elec.   +1.9    0           +6.7                0    12,030  22_closure_build.rst
 23   bma_port  slack, elec.   +16.2   0           +2.2                0    15,495  23_partition_hold.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
@@ -52,6 +55,10 @@ Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
 clone with THREADS = 8): the flow's routed timing of the top with 0 router
 violations, and every CI step passed in about 28 minutes. It has no record of
 its own.
+
+Run 22 rebuilds both levels on the step detection RTL, and run 22b rebuilds
+its top from the tree stage with the tree's estimates forecast from the
+extraction rules, which was not kept. Their slack is that of the sign-off run.
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
 logs of runs 03 and 04 were overwritten by later runs, so their overflow
