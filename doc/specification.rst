@@ -39,13 +39,14 @@ beside them.
 =============  =========  ==========  ==========  ======================================
 Level          Instances  Cells each  Estimate    Memories
 =============  =========  ==========  ==========  ======================================
-bma_port       4          82,229      68,000      none
-bma_top        1          40,984      35,000      32 fakeram7_128x64, 2 fakeram7_64x256
-Whole block               369,900     307,000     34
+bma_port       4          83,170      68,000      none
+bma_top        1          41,024      35,000      32 fakeram7_128x64, 2 fakeram7_64x256
+Whole block               373,704     307,000     34
 =============  =========  ==========  ==========  ======================================
 
-The counts come from the flow's synthesis of run 16 of the run records. The
-block is 20% over the estimate, and is neither padded nor cut to meet it.
+The counts come from the flow's synthesis of the release run (run 24 of the
+run records) on the RTL of the step detection. The
+block is 22% over the estimate, and is neither padded nor cut to meet it.
 Each level stays under the specification's ceiling of twice its estimate
 (136,000 and 70,000 cells).
 
@@ -84,7 +85,10 @@ Clock roots, resets and grant       402    0.5%      25        31.9
 Partition                        81,872  100.0%  23,692    11,840.3
 ==============================  =======  ======  ======  ==========
 
-The table was made by ``make size-table`` on RTL commit ``4dea6f2``. It comes
+The table was made by ``make size-table`` on RTL commit ``4dea6f2``, before
+the step detection added the floor register, the wider configuration word
+and the span registers (941 cells more in the flat synthesis). It was not
+made again on the frozen RTL. It comes
 from a trial synthesis that keeps the port input, correlator, detector,
 capture and configuration units as modules, and it counts 81,872 cells
 against the 82,229 of the flat synthesis, because logic is not optimised
