@@ -34,14 +34,34 @@ PLAN_NAMES = (
 ).split()
 
 
+# A miss that signoff/pending lists under floorplan/LEVEL/ITEM is open, not
+# failed, and a row that covers no miss fails.
 class Report:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.listed = {name: False for name in listed}
 
     def item(self, name, passed, detail):
+        if not passed and name in self.listed:
+            self.listed[name] = True
+            print(f"OPEN {name}: {detail}")
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failures += 1
+
+    def unused_rows(self, level):
+        for name, used in self.listed.items():
+            if not used:
+                self.item("pending", False, f"row floorplan/{level}/{name} covers no miss, so it must be removed")
+
+
+def read_pending(path, level):
+    if not path.is_file():
+        raise SystemExit(f"FAIL pending: {path} missing")
+    prefix = f"floorplan/{level}/"
+    return [line.split()[0][len(prefix):] for line in path.read_text().splitlines()
+            if line.startswith(prefix)]
 
 
 # ------------------------------------------------------------------------------
@@ -466,9 +486,10 @@ def main():
     parser.add_argument("--build", required=True, type=pathlib.Path)
     parser.add_argument("--def", dest="def_file", type=pathlib.Path)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
     arguments = parser.parse_args()
 
-    report = Report()
+    report = Report(read_pending(arguments.pending, arguments.level))
     def_file = arguments.def_file or arguments.build / "7_detail_place.def"
     if not def_file.is_file():
         report.item("placed_design", False, f"{def_file} missing")
@@ -496,6 +517,7 @@ def main():
     else:
         check_top(report, design, sizes, plan)
     check_scan(report, arguments.level, design, arguments.build)
+    report.unused_rows(arguments.level)
 
     print(f"check_floorplan {arguments.level}: {report.failures} failed")
     return 1 if report.failures else 0
