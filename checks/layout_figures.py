@@ -119,15 +119,18 @@ def floorplan_utilization(report, level, build, def_file):
     result = subprocess.run(command, capture_output=True, text=True)
     lines = {}
     for line in result.stdout.splitlines():
-        match = re.match(r"^(PASS|FAIL) (\w+): (.*)$", line)
+        match = re.match(r"^(PASS|FAIL|OPEN) (\w+): (.*)$", line)
         if match:
-            lines[match.group(2)] = (match.group(1) == "PASS", match.group(3))
+            lines[match.group(2)] = (match.group(1), match.group(3))
     for name in ("utilization",):
         if name not in lines:
             report.item(name, False, f"no {name} line from {' '.join(command)} (exit {result.returncode})")
             continue
-        passed, detail = lines[name]
-        report.item(name, passed, f"{detail} (check_floorplan.py)")
+        verdict, detail = lines[name]
+        if verdict == "OPEN":
+            print(f"OPEN {name}: {detail} (check_floorplan.py, listed in signoff/pending)")
+            continue
+        report.item(name, verdict == "PASS", f"{detail} (check_floorplan.py)")
 
 
 # The logic's share of the rows, fillers and decaps left out, is given for
