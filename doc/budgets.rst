@@ -118,38 +118,43 @@ only the slow views, because the tree builder takes a block's insertion from
 the last view read of it.
 
 The insertion and the resulting register arrival of each partition clock pin
-are given in the following table for the routed top of run 21, with
-extracted wires, in ps from the top's clock port. The top mean is that of
-the top's registers, from which the port budgets count. ``func_reduced``
+are given in the following table for the routed top of the release build
+(run 24, ``14_arrivals_<mode>.txt``), with extracted wires, in ps from the
+top's clock port. The top mean is that of the top's registers, from which the port budgets count. ``func_reduced``
 gives the same figures as ``func_full``.
 
 ==========  ======  ================  =====  ==============  ==========  ========  ======
 Mode        Corner  Pin               Pin    Insertion       Registers   Top mean  Offset
 ==========  ======  ================  =====  ==============  ==========  ========  ======
-func_full   SS      u_port0/clk_core  244.9  139.3 to 159.3  394.2       370.7     +23.5
-func_full   SS      u_port1/clk_core  243.7  138.9 to 159.0  392.7       370.7     +22.0
-func_full   SS      u_port2/clk_core  247.3  137.8 to 157.9  395.1       370.7     +24.4
-func_full   SS      u_port3/clk_core  247.3  138.3 to 158.4  395.7       370.7     +25.0
-func_full   FF      u_port0/clk_core  142.9  85.3 to 97.9    234.5       232.0     +2.6
-func_full   FF      u_port1/clk_core  142.1  85.1 to 97.7    233.5       232.0     +1.5
-func_full   FF      u_port2/clk_core  145.8  84.5 to 97.1    236.6       232.0     +4.6
-func_full   FF      u_port3/clk_core  145.9  84.8 to 97.4    237.0       232.0     +5.0
-scan_shift  SS      u_port0/clk_scan  184.3  287.6 to 339.1  497.7       460.9     +36.7
-scan_shift  SS      u_port1/clk_scan  183.5  287.7 to 339.1  496.9       460.9     +36.0
-scan_shift  SS      u_port2/clk_scan  184.6  287.5 to 339.0  497.8       460.9     +36.9
-scan_shift  SS      u_port3/clk_scan  184.7  287.7 to 339.2  498.2       460.9     +37.3
-scan_shift  FF      u_port0/clk_scan  110.0  174.5 to 210.5  302.5       284.7     +17.8
-scan_shift  FF      u_port1/clk_scan  109.3  174.5 to 210.6  301.8       284.7     +17.1
-scan_shift  FF      u_port2/clk_scan  113.5  174.5 to 210.5  306.0       284.7     +21.2
-scan_shift  FF      u_port3/clk_scan  113.7  174.6 to 210.6  306.3       284.7     +21.5
+func_full   SS      u_port0/clk_core  261.8  142.3 to 159.7  412.8       393.0     +19.7
+func_full   SS      u_port1/clk_core  260.6  141.6 to 159.0  410.8       393.0     +17.8
+func_full   SS      u_port2/clk_core  266.8  142.0 to 159.4  417.5       393.0     +24.5
+func_full   SS      u_port3/clk_core  267.0  142.3 to 159.6  417.9       393.0     +24.9
+func_full   FF      u_port0/clk_core  152.6  87.2 to 98.0    245.2       238.2     +7.0
+func_full   FF      u_port1/clk_core  151.8  86.8 to 97.6    244.0       238.2     +5.9
+func_full   FF      u_port2/clk_core  157.2  87.1 to 97.9    249.6       238.2     +11.5
+func_full   FF      u_port3/clk_core  157.3  87.2 to 98.0    249.9       238.2     +11.7
+scan_shift  SS      u_port0/clk_scan  188.3  299.0 to 343.0  509.3       470.3     +39.1
+scan_shift  SS      u_port1/clk_scan  198.3  299.2 to 343.1  519.4       470.3     +49.1
+scan_shift  SS      u_port2/clk_scan  190.1  300.5 to 344.5  512.6       470.3     +42.3
+scan_shift  SS      u_port3/clk_scan  190.2  299.0 to 343.0  511.2       470.3     +40.9
+scan_shift  FF      u_port0/clk_scan  114.7  182.2 to 215.0  313.3       284.3     +29.0
+scan_shift  FF      u_port1/clk_scan  114.0  182.3 to 215.1  312.7       284.3     +28.4
+scan_shift  FF      u_port2/clk_scan  116.8  183.0 to 215.8  316.2       284.3     +31.9
+scan_shift  FF      u_port3/clk_scan  118.0  182.2 to 215.0  316.6       284.3     +32.3
 ==========  ======  ================  =====  ==============  ==========  ========  ======
 
-On the placement estimates of the tree stage the partitions lay within 8 ps
-of the top's mean at the slow corner in both modes. The extracted top tree
-is about 18% faster than those estimates, while the insertion inside the
-partition is fixed by its view, so the partitions end 22 to 37 ps late at
-the slow corner. The tree stage and the routed timing report these figures
-for every build (``10_cts_arrivals.txt`` and ``14_arrivals_<mode>.txt``).
+On the placement estimates of the tree stage the partitions lay 8 to 9 ps
+after the top's mean at the slow corner in the functional modes
+(``10_cts_arrivals.txt`` of run 24). Extracted, the top's tree is about 10%
+faster than those estimates (mean 437.3 ps estimated, 393.0 ps extracted at
+SS), while the insertion inside the partition is fixed by its view, so the
+partitions end 18 to 25 ps late in the functional modes and 39 to 49 ps late
+in ``scan_shift`` at the slow corner. The tree stage and the routed timing
+report these figures for every build (``10_cts_arrivals.txt`` and
+``14_arrivals_<mode>.txt``). A tree built on estimates forecast from the
+extraction rules balanced them within 6 ps in run 22b, but was not kept
+(run 22 of the run records).
 
 Partition port budgets
 ======================
