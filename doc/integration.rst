@@ -361,49 +361,41 @@ estimates:
 Listed misses
 =============
 
-The block is not signed off. Both levels were built to GDS and run whole
-through the sign-off command in run 16, and every miss is listed in the
-sign-off configuration's pending list. The misses are given in the following
-table.
+The block is not signed off. The release run (run 24) built both levels from
+one commit and ran the sign-off command whole on each. The partition gives
+SIGNOFF PASS. Every miss of the top and of the own checks is listed in the
+sign-off configuration's pending list and given in the following table.
 
 +---------------------------+------------------------------------------+-----------------------------------+
-| Check                     | Figure (run 16)                          | Cause                             |
+| Check                     | Figure (run 24)                          | Cause                             |
 +===========================+==========================================+===================================+
-| bma_port bench, run early | fails; coverage and mutants not judged,  | design review case S1, met only   |
-|                           | gate simulation of that run fails        | in part at CORR_LEN = 6           |
+| bma_top setup             | -10.4 ps on ``bus_in`` into the west bus | hold padding for the fast corner  |
+|                           | stage, both functional modes, slow       | costs setup at the slow one, and  |
+|                           | corner, 418 endpoints                    | the partitions raise the mean     |
 +---------------------------+------------------------------------------+-----------------------------------+
-| bma_port hold             | -0.5 ps on ``ch_data[342]``,             | channelizer delay chain, the flow |
-|                           | func_reduced, fast corner, 1 of 47,097   | reads it 3.9 ps better            |
-|                           | endpoints                                |                                   |
+| bma_top static IR drop    | 13.97% VDD (97.8 mV at ``u_port2``),     | the partitions' current enters    |
+|                           | 7.50% VSS, against 2.5%                  | the top grid through 20 M5 pin    |
+|                           |                                          | shapes for each supply            |
 +---------------------------+------------------------------------------+-----------------------------------+
-| bma_top setup             | -3.5 ps on ``bus_in`` into the west bus  | hold padding for the fast corner  |
-|                           | stage, both functional modes, slow       | costs setup at the slow one       |
-|                           | corner, 77 endpoints                     |                                   |
+| bma_top slew              | 3 pins up to 0.387 ns against 0.32 ns,   | not yet looked into               |
+|                           | functional modes, slow corner            |                                   |
 +---------------------------+------------------------------------------+-----------------------------------+
-| bma_top port buffers      | 11 inputs (``ring_in[8]`` to             | the top buffers only inputs that  |
-|                           | ``ring_in[13]`` and others) without one  | reach a partition pin or a gate   |
+| Partition utilization     | 64.6% after the scan swap against 62%    | the outline was kept when the RTL |
+|                           | +/- 2                                    | freeze moved                      |
 +---------------------------+------------------------------------------+-----------------------------------+
-| bma_top slew              | 0.97 ns at the partitions' ``scan_mode`` | repair never sizes a net held by  |
-|                           | pins against 0.32 ns                     | case analysis                     |
+| Flat timing, setup        | -15.0 ps, ``bus_in`` into the west stage | as the top's setup miss           |
 +---------------------------+------------------------------------------+-----------------------------------+
-| bma_top DRC               | M6.W.2, 1,152 markers, and V7.M7.EN.1,   | the grid's via stacks, mended in  |
-|                           | 30 markers, in 330 of 1,650 windows      | the grid of run 17                |
+| Flat timing, hold         | -17.6 ps (fast) and -11.3 ps (slow) in   | the partitions' registers arrive  |
+|                           | scan_shift on ``scan_out`` and           | 29 to 49 ps after the top's own   |
+|                           | ``bus_out``                              | in scan_shift                     |
 +---------------------------+------------------------------------------+-----------------------------------+
-| bma_top levels            | no passing run of bma_port               | the misses of bma_port above      |
-+---------------------------+------------------------------------------+-----------------------------------+
-| clk_core skew across the  | 123.7 ps in scan_shift against 120 ps    | clk_scan reaches the partitions'  |
-| hierarchy                 | (85.7 ps in the functional modes)        | registers last                    |
-+---------------------------+------------------------------------------+-----------------------------------+
-| Flat timing, setup        | -12.7 ps, ``bus_in`` into the west stage | the mean arrival over both levels |
-|                           |                                          | differs from the top's own        |
-+---------------------------+------------------------------------------+-----------------------------------+
-| Flat timing, hold         | -38.3 ps (fast) and -54.3 ps (slow) in   | as above, in scan_shift           |
-|                           | scan_shift on ``scan_out`` and           |                                   |
-|                           | ``est_data``                             |                                   |
+| Hand-off partition views  | optimistic against flat timing at the    | see the hand-off run of run 24    |
+|                           | partition pins                           |                                   |
 +---------------------------+------------------------------------------+-----------------------------------+
 
-Two further limits of run 16 affect the integrator. The top was finished
-against views of the partition from before its routed hold repair and was
-not rebuilt from its floorplan on the final views. The detection at
-CORR_LEN = 6 is weak (design review case D10), as the Partition chapter of
-the specification measures it.
+The IR drop figure matters most to the integrator. Each partition draws
+87.3 mW in the sign-off run's workload, and the present supply pins of the
+partition and the top's connections to them cannot carry it within the
+budget. The detection at CORR_LEN = 6 rests on the floor register, whose
+setting must lie under half the weakest burst's symbol power and over the
+noise tail, as the Partition chapter of the specification derives.
