@@ -389,8 +389,8 @@ sign-off configuration's pending list and given in the following table.
 |                           | scan_shift on ``scan_out`` and           | 29 to 49 ps after the top's own   |
 |                           | ``bus_out``                              | in scan_shift                     |
 +---------------------------+------------------------------------------+-----------------------------------+
-| Hand-off partition views  | optimistic against flat timing at the    | see the hand-off run of run 24    |
-|                           | partition pins                           |                                   |
+| Hand-off partition views  | 38.9 ps optimistic at ``scan_in`` in     | not yet looked for; within 0.2 ps |
+|                           | scan_shift at the slow corner            | in the functional modes           |
 +---------------------------+------------------------------------------+-----------------------------------+
 
 The IR drop figure matters most to the integrator. Each partition draws
