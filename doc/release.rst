@@ -21,11 +21,12 @@ holds the 32 burst buffers, the two estimate banks, the shared estimator, the
 ring node and the 1,024-bit pass-through bus. Sign-off covers the modes
 func_full, func_reduced and scan_shift on one routed database at each level.
 
-Release 1.0 is issued by ``make signoff`` on a clean checkout (section 4).
-The release run is recorded in the run records under its own number, and
-that record names the release commit and replaces the figures of section 5.
-Until it is made, section 5 holds the figures of runs 16 to 20. None of
-those runs gave SIGNOFF PASS at both levels, so the block is not signed off.
+Release 1.0 was issued by one ``make signoff`` on a clean checkout of commit
+``5d5e1ce`` with an empty build folder (section 4). The release run is run 24
+of the run records. The partition gives SIGNOFF PASS. The top fails the
+sign-off command on its IR drop and three slew pins, and its setup miss on
+``bus_in`` is open, so the block is not signed off and the release bars were
+not applied.
 
 Contents
 ========
@@ -118,9 +119,11 @@ physical plan, section 1.1). Most of the correlators' and detectors'
 arithmetic does not scale with the length. The planned sizes are therefore
 the synthesized counts at ``CORR_LEN`` = 6, and the design is neither padded
 nor cut toward the estimate. The planned and measured sizes are rows of the
-table in section 5. Note that detection is weak at this length,
-because random payload correlates as strongly as a cut preamble, which leaves
-review case S1 open (section 6).
+table in section 5. At this length random payload correlates as strongly
+as a cut preamble, so the detector locates each burst by the step in sample
+power over the floor register and uses the correlator only to confirm it and
+pick the symbol phase (Mallard-BMA Specification, partition chapter,
+Detection). The RTL is frozen at the commit of that change.
 
 Release run
 ===========
@@ -154,111 +157,103 @@ read ``build/``, so the release run is made with the default build folder.
 Results
 =======
 
-The targets are the specification's. The results are given in the following
-table, each with the run of the run records and the commit that made it. The
-release run replaces this table as a whole.
+The targets are the specification's. The results of the release run are
+given in the following table, each with its run of the run records and the
+commit that made it.
 
-======================  ========================  ==========================================  ==============  ======
-Target                  Limit or plan             Result                                      Run, commit     Status
-======================  ========================  ==========================================  ==============  ======
-Sign-off, both levels   SIGNOFF PASS at both      neither level passed                        16, 1a13b92     open
-Clock periods           709 ps clk_core and       constraints at these periods                16, 1a13b92     met
+======================  ==========================  ============================================  ==============  ======
+Target                  Limit or plan               Result                                        Run, commit     Status
+======================  ==========================  ============================================  ==============  ======
+Sign-off, both levels   SIGNOFF PASS at both        bma_port PASS; bma_top FAIL (electrical, IR   24, 5d5e1ce     open
+                                                    drop) with setup open
+Clock periods           709 ps clk_core and         constraints at these periods                  24, 5d5e1ce     met
                         clk_pf, 943 ps clk_ph
-Setup, bma_port         0 ps, every mode and      +16.2 ps                                    16, 1a13b92     met
-                        corner
-Hold, bma_port          0 ps                      -0.5 ps on ``ch_data[342]``,                16, 1a13b92     open
-                                                  func_reduced at FF
-Setup, bma_top          0 ps                      -3.5 ps on ``bus_in``, func modes at SS     16, 1a13b92     open
-Hold, bma_top           0 ps                      +6.0 ps                                     16, 1a13b92     met
-Routed top, flow        0 ps                      +10.0 ps setup, +1.3 ps hold, worst of      20, b43a929     met
-                                                  the three modes
-Router                  no DRC violation,         0, 0 and 0 at both levels, and on the top   16, 1a13b92;    met
-                        unrouted net or antenna   of run 17                                   17, e26b03c
-DRC, LVS, routing       no marker beyond a        partition passes. Top passes LVS and        16, 1a13b92;    open
-                        stock block's             routing. Top DRC breaks M6.W.2 and          17, e26b03c
-                                                  V7.M7.EN.1 on the grid of run 16, and
-                                                  none on the grid of run 17 (drc check
-                                                  alone, 330 of 1,650 windows)
-Electrical              Liberty and SDC limits    partition met. Top: 11 unbuffered           16, 1a13b92     open
-                                                  inputs, ``scan_mode`` slew 0.97 ns
-                                                  against 0.32 ns
-Port clock trees        60 ps skew, 380 ps        41.6 ps, 230.5 ps at SS                     16, 1a13b92     met
+Setup / hold, bma_port  0 ps, every mode and        +16.2 ps (func_full, SS) / +2.2 ps            24, 5d5e1ce     met
+                        corner                      (func_full, FF)
+Setup, bma_top          0 ps, every mode and        -10.4 ps on ``bus_in`` into the west bus      24, 5d5e1ce     open
+                        corner                      stage (func modes, SS), 418 endpoints
+Routed timing of the    0 ps                        bma_port +16.0 / +2.3 ps; bma_top -4.7 /      24, 5d5e1ce     open
+flow                                                +6.0 ps
+DRC, LVS, routing       no marker beyond a stock    pass at both levels (the DRC deck on 51 of    24, 5d5e1ce     met
+                        block's                     252 partition windows and 330 of 1,650 top
+                                                    windows)
+Electrical              Liberty and SDC limits      bma_port pass; bma_top 3 pins over the slew   24, 5d5e1ce     open
+                                                    limit, up to 0.387 ns against 0.32 ns
+Static IR drop          0.5% partition, 2.5% top    0.45%; top 13.97% VDD, 7.50% VSS with the     24, 5d5e1ce     open
+                                                    partitions' 87.3 mW each
+Port clock trees        60 ps skew, 380 ps          36.8 ps, 234.2 ps at SS                       24, 5d5e1ce     met
                         insertion
-clk_core tree           120 ps skew, 650 ps       85.7 ps, 453.7 ps in the func modes.        16, 1a13b92     open
-                        insertion                 123.7 ps, 554.8 ps in scan_shift
-Flat timing, setup      0 ps                      -12.7 ps, ``bus_in`` to the west stage      16, 1a13b92     open
-Flat timing, hold       0 ps                      +2.0 ps in the func modes. -38.3 ps at      16, 1a13b92     open
-                                                  FF and -54.3 ps at SS in scan_shift
-Static IR drop          0.5% partition,           0.40% partition. Top 1.68% VDD and          16, 1a13b92;    met
-                        2.5% top                  1.85% VSS (run 16), 1.70% and 1.79%         17, e26b03c
-                                                  (run 17)
-Partition outline       62%, about 1:1.8          63.6% after the scan swap,                  16, 1a13b92     met
-                                                  110.592 x 200.880 um
-Channels                12 um at most             11.664 um                                   16, 1a13b92     met
-Die area                22,800 um2 partition,     22,216 and 161,343 um2                      16, 1a13b92     met
+clk_core tree across    120 ps skew, 650 ps         55.8 ps, 430.0 ps (func); 109.1 ps, 558.1 ps  24, 5d5e1ce     met
+the hierarchy           insertion                   (scan_shift) at SS
+Flat timing, setup      0 ps                        -15.0 ps, ``bus_in`` into the west stage      24, 5d5e1ce     open
+                                                    (SS)
+Flat timing, hold       0 ps                        func met; scan_shift -17.6 ps (FF), -11.3 ps  24, 5d5e1ce     open
+                                                    (SS) on ``scan_out`` and ``bus_out``
+Partition utilization,  62%, about 1:1.8            64.6% after the scan swap, 110.592 x 200.880  24, 5d5e1ce     open
+outline                                             um
+Channels between        12 um at most               11.664 um                                     24, 5d5e1ce     met
+partitions
+Die area, outline goal  22,800 um2 partition,       22,216 and 161,343 um2                        24, 5d5e1ce     met
                         164,000 um2 top
-SLVT share              35% at most               13.6% partition, 15.7% top                  16, 1a13b92     met
-Partition cells         82,229 planned,           82,229 synthesized, 15,207 um2 of cells     16, 1a13b92     met
-                        136,000 ceiling           placed
-Top cells               40,984 planned,           40,984 synthesized, 11,296 um2 of cells     16, 1a13b92     met
-                        70,000 ceiling            placed
-Block cells             369,900 planned           369,900 synthesized                         16, 1a13b92     met
-Estimator round         16,384 cycles             16,384 cycles                               16, 1a13b92     met
-Estimate latency        300 cycles                114 cycles                                  16, 1a13b92     met
-Top testbench           every run, 90% of lines   pass                                        16, 1a13b92     met
-                        and branches, 85% and
-                        70% of mutants
-Partition testbench     every run passes          11 of 12 items, cut preambles (S1) fail     16, 1a13b92     open
-Scan shift              every chain               16 partition and 8 top chains               16, 1a13b92     met
-Reset to known          no unknown control        both netlists pass                          16, 1a13b92     met
-                        output
-Port clock mux          every pair, no short      9 of 9 runs on the routed partition         16, 1a13b92     met
-                        pulse, 8 cycles
-Clock muxes, SDF        as above, with routed     38 of 38 runs. Shortest low phase 308.0     19, 32e3992     met
-                        delays                    ps against 354.5 ps less 46.5 ps. Slowest
-                                                  switch 3.95 ns against 7.54 ns
-Equivalence             routed netlists equal     both levels proved                          16, 1a13b92     met
-                        to the RTL
-Hand-off SDC            same slack when read      equal within 0.001 ps in every mode and     18, 427a3b6     met
-                        back                      corner
-Hand-off views          1 ps optimism against     1.8 ps in the func modes, 47.9 ps in        18, 427a3b6     open
-                        flat timing               scan_shift
-Hand-off abstract       equal to the layout       equal, all 1,152 pins                       18, 427a3b6     met
-CI                      every step passes, 30     every step passed, in about 28 minutes      20, b43a929     met
-                        minutes aimed
-======================  ========================  ==========================================  ==============  ======
+SLVT share of cells     35% at most                 11.9% partition, 10.7% top                    24, 5d5e1ce     met
+Cells (plan; estimates  83,170 and 41,024;          83,170 and 41,024 synthesized, 373,704 in     24, 5d5e1ce     met
+68,000 and 35,000)      ceilings 136,000 and        all
+                        70,000
+Estimator round,        16,384 cycles, 300 cycles   16,384 cycles, 114 cycles                     24, 5d5e1ce     met
+estimate latency
+Partition testbench,    every run; 90% lines and    8 of 8 runs; 100% / 100%; 96.7% / 85.0%       24, 5d5e1ce     met
+coverage, mutants       branches; 85% / 70%
+Top testbench,          every run; 90% lines and    6 of 6 runs; 99.1% / 98.6%; 93.3% / 85.0%     24, 5d5e1ce     met
+coverage, mutants       branches; 85% / 70%
+Gate simulation         every run on both netlists  pass at both levels                           24, 5d5e1ce     met
+Scan shift              every chain                 all 16 partition and 8 top chains             24, 5d5e1ce     met
+Control outputs after   none unknown                both netlists pass                            24, 5d5e1ce     met
+reset
+Equivalence of the      proved                      both levels proved                            24, 5d5e1ce     met
+routed netlists
+Port clock mux, routed  every pair, no short        pass                                          24, 5d5e1ce     met
+netlist                 pulse, 8 cycles
+Clock muxes with        no short phase, switch in   FF and three muxes pass; port mux at SS 16    24, 5d5e1ce     open
+routed SDF delays       8 cycles, one pulse per     of 17 runs count an extra pulse
+                        edge
+Hand-off constraints    same slack read back;       pass at both levels                           24, 5d5e1ce     met
+and abstract            abstract equal to the
+                        layout
+Hand-off views against  1 ps of optimism            0.2 ps (func modes); 38.9 ps at ``scan_in``   24, 5d5e1ce     open
+flat timing                                         (scan_shift)
+CI                      every step passes within    9 of 9 steps, about 43 minutes beside the     24, b744389     met
+                        180 minutes                 release run
+======================  ==========================  ============================================  ==============  ======
 
-The partition of run 16 was built by make on ``9e7fe45``. The top of run 16
-was routed by make on ``1a13b92``, and its stages from the routed repair to
-GDS were run by hand with the flow's scripts. Run 17 ran only the drc and ir
-checks of the sign-off command on its top, and run 20 is a CI trial, which
-stops at the flow's routed timing.
+The pending list was completed after the release run with the top's misses
+that it found, so the committed list is later than the release commit. The
+flow's stages did not change after the release commit.
 
 Open items
 ==========
 
-Each item below stands in the pending list with its figure, unless it is
-marked as not run.
+Each item below stands in the pending list with its figure.
 
-* Detection. The partition's cut-preamble run (review case S1) fails on RTL
-  and on both netlists, so the partition's coverage and mutants are not
-  judged. The replacement rule, which locates a burst by the step in sample
-  power, is specified and reviewed (Mallard-BMA Design Review, section on
-  burst detection by energy step), and its RTL is not written yet.
-* Partition hold. One channelizer input misses hold at the fast corner.
-* Bus inputs. The top's west bus stage misses setup at the slow corner, in
-  the top's own timing and more in flat timing, because the hold padding that
-  ``bus_in`` needs at the fast corner costs setup at the slow corner.
-* Top electrical. Eleven inputs drive several registers with no buffer, and
-  the ``scan_mode`` net to the partitions is over the slew limit, because
-  repair in the main mode never sizes a net that case analysis holds.
-* clk_core skew in scan_shift and flat hold in scan_shift, where the
-  partitions' registers are clocked about 40 ps after the top's own.
-* Hand-off views. The partition's timing views are optimistic against flat
-  timing at its pins, most of all in scan_shift.
-* Levels. The top's levels check needs a passing run of the partition.
-* Not run. No whole sign-off run has been made on the grid of run 17, and
-  the hand-off GDS and netlists have no LVS, DRC or equivalence run of their
-  own. ``make signoff`` in its present form was checked by a dry run and by a
-  run on an empty build folder, in which every step failed, was reported and
-  was followed by the next step. It has not been run on a design.
+* Top setup: -10.4 ps on ``bus_in`` into the west bus stage at the slow corner
+  (-15.0 ps in flat timing). The hold padding that ``bus_in`` needs at the
+  fast corner costs setup at the slow corner, and the partitions' registers,
+  which lie 18 to 25 ps after the top's own at SS, raise the mean arrival
+  that the budget counts from. Three tries are recorded (runs 16, 21 and
+  22b).
+* Top IR drop: 13.97% (VDD) and 7.50% (VSS) against 2.5%. The release run is
+  the first top run in which each partition's 87.3 mW enters the analysis,
+  and the partitions' supply pins and the top's via stacks to them cannot
+  carry it. No fix has been tried yet.
+* Top slew: three pins up to 0.387 ns against 0.32 ns at the slow corner.
+* Partition utilization: 64.6% after the scan swap against 62% +/- 2, because
+  the outline was kept when the RTL freeze moved to the step detection. A
+  taller outline inside the 22,800 um2 goal needs a rebuild of both levels.
+* Flat hold in scan_shift: -17.6 ps at FF on the top's outputs, because the
+  partitions' registers arrive 29 to 49 ps after the top's own in that mode.
+* Timed clock mux: at the slow corner 16 of 17 runs of the port clock mux
+  count one output pulse more than clk_pf edges in a switch window. The
+  cause is not yet found.
+* Hand-off views: 38.9 ps of optimism at ``scan_in`` in scan_shift.
+* Detection: a noise sample over the floor two or three samples before a burst
+  sets the flag at a wrong index (design review case V2), and the bench does
+  not write the step and forgetting registers (0x08, 0x09) to other values.
