@@ -49,6 +49,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 22a  bma_top   slack, elec.   +7.8    0           +7.5                0    11,711  22_closure_build.rst
 22b  bma_top   slack, elec.   +1.9    0           +6.7                0    12,030  22_closure_build.rst
 23   bma_port  slack, elec.   +16.2   0           +2.2                0    15,495  23_partition_hold.rst
+24   bma_port  sign-off       +16.2   0           +2.2      0         0    15,409  24_release.rst
+24   bma_top   sign-off       -10.4   -1,838.0    +6.0      0         0            24_release.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
@@ -59,6 +61,9 @@ its own.
 Run 22 rebuilds both levels on the step detection RTL, and run 22b rebuilds
 its top from the tree stage with the tree's estimates forecast from the
 extraction rules, which was not kept. Their slack is that of the sign-off run.
+
+Run 24 is the release run of commit ``5d5e1ce``. Its slack is that of the
+sign-off runs, except the top's hold, which is the flow's routed timing.
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
 logs of runs 03 and 04 were overwritten by later runs, so their overflow

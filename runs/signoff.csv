@@ -1,17 +1,17 @@
 name,figure,value
-bma_port,cell_area_um2,15206.5
+bma_port,cell_area_um2,15408.9
 bma_port,core_area_um2,21547.6
 bma_port,die_area_um2,22215.7
-bma_port,excepted_endpoints,2660
+bma_port,excepted_endpoints,2708
 bma_port,exceptions,39
-bma_port,hold_slack_ns,-0.000501
+bma_port,hold_slack_ns,0.002226
 bma_port,max_delays_ns,5.059
 bma_port,period_ns,0.709
-bma_port,power_mw,88.772
-bma_port,setup_slack_ns,0.016222
-bma_port,synth_cells,82229
-bma_port,timed_endpoints,143143
-bma_port,wire_length_um,431951
+bma_port,power_mw,87.2649
+bma_port,setup_slack_ns,0.016216
+bma_port,synth_cells,83170
+bma_port,timed_endpoints,145159
+bma_port,wire_length_um,434247
 bma_top,bench_estimate_latency_cycles,114
 bma_top,bench_round_cycles,16384
 bma_top,cell_area_um2,11296.2
