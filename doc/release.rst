@@ -170,8 +170,9 @@ Clock periods           709 ps clk_core and         constraints at these periods
                         clk_pf, 943 ps clk_ph
 Setup / hold, bma_port  0 ps, every mode and        +16.2 ps (func_full, SS) / +2.2 ps            24, 5d5e1ce     met
                         corner                      (func_full, FF)
-Setup, bma_top          0 ps, every mode and        -10.4 ps on ``bus_in`` into the west bus      24, 5d5e1ce     open
-                        corner                      stage (func modes, SS), 418 endpoints
+Setup / hold, bma_top   0 ps, every mode and        -10.4 ps on ``bus_in`` into the west bus      24, 5d5e1ce     open
+                        corner                      stage (func modes, SS), 418 endpoints /
+                                                    +6.0 ps
 Routed timing of the    0 ps                        bma_port +16.0 / +2.3 ps; bma_top -4.7 /      24, 5d5e1ce     open
 flow                                                +6.0 ps
 DRC, LVS, routing       no marker beyond a stock    pass at both levels (the DRC deck on 51 of    24, 5d5e1ce     met
@@ -196,7 +197,7 @@ partitions
 Die area, outline goal  22,800 um2 partition,       22,216 and 161,343 um2                        24, 5d5e1ce     met
                         164,000 um2 top
 SLVT share of cells     35% at most                 11.9% partition, 10.7% top                    24, 5d5e1ce     met
-Cells (plan; estimates  83,170 and 41,024;          83,170 and 41,024 synthesized, 373,704 in     24, 5d5e1ce     met
+Cells (plan; estimates  83,170 and 40,986;          83,170 and 40,986 synthesized, 373,666 in     24, 5d5e1ce     met
 68,000 and 35,000)      ceilings 136,000 and        all
                         70,000
 Estimator round,        16,384 cycles, 300 cycles   16,384 cycles, 114 cycles                     24, 5d5e1ce     met

@@ -40,13 +40,13 @@ beside them.
 Level          Instances  Cells each  Estimate    Memories
 =============  =========  ==========  ==========  ======================================
 bma_port       4          83,170      68,000      none
-bma_top        1          41,024      35,000      32 fakeram7_128x64, 2 fakeram7_64x256
-Whole block               373,704     307,000     34
+bma_top        1          40,986      35,000      32 fakeram7_128x64, 2 fakeram7_64x256
+Whole block               373,666     307,000     34
 =============  =========  ==========  ==========  ======================================
 
-The counts come from the flow's synthesis of the release run (run 24 of the
-run records) on the RTL of the step detection. The
-block is 22% over the estimate, and is neither padded nor cut to meet it.
+The counts are the sign-off command's count of the synthesized netlists of
+the release run (run 24 of the run records) on the RTL of the step
+detection. The block is 22% over the estimate, and is neither padded nor cut to meet it.
 Each level stays under the specification's ceiling of twice its estimate
 (136,000 and 70,000 cells).
 

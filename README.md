@@ -42,7 +42,7 @@ the hand-off run, which were made beside it on the same routed databases.
 | Sign-off, both levels | SIGNOFF PASS at both | bma_port PASS; bma_top FAIL (electrical, IR drop) with setup open | 24, `5d5e1ce` | open |
 | Clock periods | 709 ps clk_core and clk_pf, 943 ps clk_ph | constraints at these periods | 24, `5d5e1ce` | met |
 | Setup / hold, bma_port | 0 ps, every mode and corner | +16.2 ps (func_full, SS) / +2.2 ps (func_full, FF) | 24, `5d5e1ce` | met |
-| Setup, bma_top | 0 ps, every mode and corner | -10.4 ps on bus_in into the west bus stage (func modes, SS), 418 endpoints | 24, `5d5e1ce` | open |
+| Setup / hold, bma_top | 0 ps, every mode and corner | -10.4 ps on bus_in into the west bus stage (func modes, SS), 418 endpoints / +6.0 ps | 24, `5d5e1ce` | open |
 | Routed timing of the flow | 0 ps | bma_port +16.0 / +2.3 ps; bma_top -4.7 / +6.0 ps | 24, `5d5e1ce` | open |
 | DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (the DRC deck on 51 of 252 partition windows and 330 of 1,650 top windows) | 24, `5d5e1ce` | met |
 | Electrical | Liberty and SDC limits | bma_port pass; bma_top 3 pins over the slew limit, up to 0.387 ns against 0.32 ns | 24, `5d5e1ce` | open |
@@ -55,7 +55,7 @@ the hand-off run, which were made beside it on the same routed databases.
 | Channels between partitions | 12 um at most | 11.664 um | 24, `5d5e1ce` | met |
 | Die area, outline goal | 22,800 um2 partition, 164,000 um2 top | 22,216 and 161,343 um2 | 24, `5d5e1ce` | met |
 | SLVT share of cells | 35% at most | 11.9% partition, 10.7% top | 24, `5d5e1ce` | met |
-| Cells (plan; estimates 68,000 and 35,000) | 83,170 and 41,024; ceilings 136,000 and 70,000 | 83,170 and 41,024 synthesized, 373,704 in all | 24, `5d5e1ce` | met |
+| Cells (plan; estimates 68,000 and 35,000) | 83,170 and 40,986; ceilings 136,000 and 70,000 | 83,170 and 40,986 synthesized, 373,666 in all | 24, `5d5e1ce` | met |
 | Estimator round, estimate latency | 16,384 cycles, 300 cycles | 16,384 cycles, 114 cycles | 24, `5d5e1ce` | met |
 | Partition testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 8 of 8 runs; 100% / 100%; 96.7% / 85.0% | 24, `5d5e1ce` | met |
 | Top testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 6 of 6 runs; 99.1% / 98.6%; 93.3% / 85.0% | 24, `5d5e1ce` | met |
@@ -72,7 +72,7 @@ the hand-off run, which were made beside it on the same routed databases.
 CORR_LEN is 6, because every accepted value gave more partition cells than
 the requirements' estimate of 68,000 and 6 gave the fewest (Mallard-BMA
 Specification, section Correlation length). The planned size is therefore
-the synthesized count, 373,704 cells for the block against an estimate of
+the synthesized count, 373,666 cells for the block against an estimate of
 307,000.
 
 ## Open items
