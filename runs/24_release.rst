@@ -22,14 +22,23 @@ Step                      Verdict   Seconds
 ========================  ========  ========
 build                     PASS      1,295
 signoff_bma_port          PASS      3,316
-signoff_bma_top           see text
+signoff_bma_top           FAIL      6,881
+check-clock-tree          PASS      43
+check-flat-timing         FAIL      149
+check-layout              PASS      21
+check-scan                PASS      4
+check-reset-x             PASS      3
+check-equivalence         PASS      49
+check-clock-mux           PASS      20
+check-clock-mux-timed     FAIL      200
+handoff                   FAIL      320
+release_bars              SKIPPED   0
+release                   FAIL      12,301
 ========================  ========  ========
 
 The build step took both levels from synthesis to GDS at eight threads. The
-top's sign-off run started at 19:43 UTC and had not written its verdict at
-21:31 UTC, when its timing exception check was still running. Its failing
-items below were final by then, so its verdict cannot be a pass. The own
-check and hand-off steps of the release run follow it.
+whole run took 3 h 25 min, of which the top's sign-off run took 1 h 55 min
+(its timing exception check alone about 40 minutes).
 
 2. Sign-off lines
 =================
@@ -53,6 +62,12 @@ The top failed on these lines::
    FAIL  ir           0 of 2 items passed
          fail drop/VDD: 13.973 % (at most 2.5), 97.8 mV at u_port2
          fail drop/VSS: 7.5024 % (at most 2.5), 52.5 mV at u_port3
+   SIGNOFF FAIL bma_top (not signed off): 26 passed; failed: ir,
+   electrical; open: slack; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+The top's levels check passed against the partition's passing run, and its
+hold slack is +6.0 ps.
 
 3. Diagnosis
 ============
@@ -78,11 +93,11 @@ takes a listed miss, and the miss is listed.
 4. Own checks and hand-off
 ==========================
 
-The own checks and the hand-off were also run beside the release run, on
-the same routed databases (``make checks CHECK_STAGE=final`` and ``make
-handoff`` with a build folder that links to the release run's levels),
-because the release run's own steps would have ended too close to the end
-of the working time. Their figures are given in the following table.
+The own checks and the hand-off were also run beside the release run, on the
+same routed databases, with a build folder that links to the release run's
+levels, to have their figures earlier. Both gave the same verdicts and
+figures as the release run's own steps. The figures are given in the
+following table.
 
 =============================  ===========================================================
 Check                          Result

@@ -14,16 +14,16 @@ bma_port,timed_endpoints,145159
 bma_port,wire_length_um,434247
 bma_top,bench_estimate_latency_cycles,114
 bma_top,bench_round_cycles,16384
-bma_top,cell_area_um2,11296.2
+bma_top,cell_area_um2,10901.4
 bma_top,core_area_um2,159496
 bma_top,die_area_um2,161343
-bma_top,excepted_endpoints,1269
+bma_top,excepted_endpoints,1429
 bma_top,exceptions,44
-bma_top,hold_slack_ns,0.005952
+bma_top,hold_slack_ns,0.006018
 bma_top,max_delays_ns,8.059
 bma_top,period_ns,0.709
-bma_top,power_mw,256.283
-bma_top,setup_slack_ns,-0.003539
-bma_top,synth_cells,40984
-bma_top,timed_endpoints,82739
-bma_top,wire_length_um,1.37452e+06
+bma_top,power_mw,606.134
+bma_top,setup_slack_ns,-0.010386
+bma_top,synth_cells,40986
+bma_top,timed_endpoints,83027
+bma_top,wire_length_um,1.36967e+06

@@ -34,8 +34,9 @@ with the module of their nearest named neighbours.
 
 The targets are the specification's. Unless a row names another run, the
 results come from the release run (run 24, commit `5d5e1ce`): the flow's
-routed timing and the sign-off command on each level, and the own checks and
-the hand-off run, which were made beside it on the same routed databases.
+routed timing, the sign-off command on each level, the own checks and the
+hand-off run of `make signoff` on the same databases, which took 3 h 25 min
+in all.
 
 | Target | Limit | Result | Run, commit | Status |
 |---|---|---|---|---|
