@@ -120,23 +120,25 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          |                                          | and func_reduced (estimate bank to           |
 |     |                                                |          |                                          | u_streamer.est_data).                        |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Not passed yet. The IR-drop check of the     |
-|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | whole sign-off run at both levels is listed  |
-|     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | in signoff/pending, and no run has measured  |
-|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | IR drop.                                     |
+| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Not passed. The top's whole sign-off run of  |
+|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | the release build (run 24) measures 13.97%   |
+|     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | VDD and 7.50% VSS once the partitions' 87.3  |
+|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | mW each is counted (listed in                |
+|     |                                                |          |                                          | signoff/pending). The partition measures     |
+|     |                                                |          |                                          | 0.45%.                                       |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | The peak is searched over every window   | Met only in part. Partition bench run early  |
-|     | before the start. The delay line still holds   |          | index with the samples from before the   | (test=early, seed=6) fails and is a listed   |
-|     | the earlier samples, so a full peak is found   |          | window in the delay line, and the flag   | miss in signoff/pending: some preambles cut  |
-|     | at index 19 and the flag is set. The estimator |          | is set only when the peak passes the     | by the window are still flagged. Model edge  |
-|     | reads indices -12 to -1 from addresses 116 to  |          | threshold and lies at index              | figures (python3 model/partition.py --edges, |
-|     | 127, which hold later burst data, and sends a  |          | 2 CORR_LEN - 1 or later. The true peak   | L = 6 and 16). Partition unit cases          |
-|     | wrong estimate marked detected. Starting the   |          | of an early preamble then wins over its  | early_preamble (L = 16, preambles from 30    |
-|     | candidates at index 2 CORR_LEN - 1 alone left  |          | side peak. Early bursts flagged at       | samples before the window to index 98) and   |
-|     | the side peak about CORR_LEN samples later,    |          | L = 16 fell from 2031 to 204 of 2480,    | early_preamble_6. Top bench run credit: cut  |
-|     | which passed the threshold.                    |          | all but 4 of them at +-0.95 of the       | preambles at both thresholds, and peaks      |
-|     |                                                |          | offset range or with the whole preamble  | before index 2 CORR_LEN - 1 that pass the    |
-|     |                                                |          | before the window, where payload is the  | threshold.                                   |
+| S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | The peak is searched over every window   | Met by the step detection (Burst detection   |
+|     | before the start. The delay line still holds   |          | index with the samples from before the   | by power step, below). Partition bench run   |
+|     | the earlier samples, so a full peak is found   |          | window in the delay line, and the flag   | early (test=early, seed=6) passes unchanged  |
+|     | at index 19 and the flag is set. The estimator |          | is set only when the peak passes the     | with every other run in the release run (run |
+|     | reads indices -12 to -1 from addresses 116 to  |          | threshold and lies at index              | 24), and the partition signs off. Model      |
+|     | 127, which hold later burst data, and sends a  |          | 2 CORR_LEN - 1 or later. The true peak   | --edges at L = 6: 0 of 880 early windows     |
+|     | wrong estimate marked detected. Starting the   |          | of an early preamble then wins over its  | flagged. Partition unit cases early_preamble |
+|     | candidates at index 2 CORR_LEN - 1 alone left  |          | side peak. Early bursts flagged at       | and early_preamble_6.                        |
+|     | the side peak about CORR_LEN samples later,    |          | L = 16 fell from 2031 to 204 of 2480,    |                                              |
+|     | which passed the threshold.                    |          | all but 4 of them at +-0.95 of the       |                                              |
+|     |                                                |          | offset range or with the whole preamble  |                                              |
+|     |                                                |          | before the window, where payload is the  |                                              |
 |     |                                                |          | largest metric. At L = 6 the payload is  |                                              |
 |     |                                                |          | the largest metric in most windows, and  |                                              |
 |     |                                                |          | 855 of 880 stay flagged (open). The      |                                              |
@@ -270,12 +272,12 @@ or its check has not passed yet, the entry says so.
 |     | as scan flops, against 13,500 um2 of cells     |          |                                          |                                              |
 |     | that the 110 x 198 um outline holds at 62%.    |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| D10 | At CORR_LEN = 6, the value that the cell count | high     | Open. CORR_LEN = 6 is the value nearest  | Model detection and edge figures (python3    |
-|     | sets, the largest M/E of noise alone (2.676)   |          | the planned 68,000 cells (runs 01 and    | model/partition.py --detection and --edges,  |
-|     | and of payload alone (2.231) lies above the    |          | 02), and the outline is sized for it     | L = 6), given in the Detection section of    |
-|     | largest true peak (1.714), so no threshold     |          | (D9). The specification states the       | the Partition chapter. Partition unit case   |
-|     | tells a preamble from an empty window. At the  |          | figures as a known limit of sizing       | early_preamble_6. The benches compare with   |
-|     | default threshold 141 of 160 noise-only and    |          | CORR_LEN for cell count.                 | the model, so no run fails on this weakness. |
+| D10 | At CORR_LEN = 6, the value that the cell count | high     | Open. CORR_LEN = 6 is the value nearest  | Met in part by the step detection. Model     |
+|     | sets, the largest M/E of noise alone (2.676)   |          | the planned 68,000 cells (runs 01 and    | --edges at L = 6 and noise 2: 0 of 160       |
+|     | and of payload alone (2.231) lies above the    |          | 02), and the outline is sized for it     | noise-only and 0 of 160 payload-only windows |
+|     | largest true peak (1.714), so no threshold     |          | (D9). The specification states the       | flagged, every inside burst flagged at its   |
+|     | tells a preamble from an empty window. At the  |          | figures as a known limit of sizing       | true end. In noise of deviation 10, 3.2% of  |
+|     | default threshold 141 of 160 noise-only and    |          | CORR_LEN for cell count.                 | flagged bursts carry a wrong index (V2).     |
 |     | 150 of 160 payload-only windows are flagged,   |          |                                          |                                              |
 |     | only 1,243 of 9,360 bursts inside the window   |          |                                          |                                              |
 |     | are flagged at their true peak, and 13 of 80   |          |                                          |                                              |
