@@ -222,8 +222,8 @@ and abstract            abstract equal to the
                         layout
 Hand-off views against  1 ps of optimism            0.2 ps (func modes); 38.9 ps at ``scan_in``   24, 5d5e1ce     open
 flat timing                                         (scan_shift)
-CI                      every step passes within    9 of 9 steps, about 43 minutes beside the     24, b744389     met
-                        180 minutes                 release run
+CI                      every step passes within    9 of 9 steps in about 33 minutes, fresh       24, e4d668d     met
+                        180 minutes                 clone with an empty HOME
 ======================  ==========================  ============================================  ==============  ======
 
 The pending list was completed after the release run with the top's misses

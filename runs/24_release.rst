@@ -148,4 +148,6 @@ The release bars were not applied, since the top's sign-off did not pass.
 The partition's DRC ran on 51 of its 252 windows and the top's on 330 of
 1,650. The CI trial of ``b744389`` passed its 9 steps in about 43 minutes
 beside this run, with the flow at eight threads, and read the same routed
-top slack of -4.7 ps.
+top slack of -4.7 ps. A second trial, of ``e4d668d`` with this record's
+pending list, passed its 9 steps in about 33 minutes (flow 1,242 s, top
+function checks 1,252 s).

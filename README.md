@@ -68,7 +68,7 @@ in all.
 | Clock muxes with routed SDF delays | no short phase, switch in 8 cycles, one pulse per edge | FF and three muxes pass; port mux at SS 16 of 17 runs count an extra pulse | 24, `5d5e1ce` | open |
 | Hand-off constraints and abstract | same slack read back; abstract equal to the layout | pass at both levels | 24, `5d5e1ce` | met |
 | Hand-off views against flat timing | 1 ps of optimism | 0.2 ps (func modes); 38.9 ps at scan_in (scan_shift) | 24, `5d5e1ce` | open |
-| CI | every step passes within 180 minutes | 9 of 9 steps, about 43 minutes beside the release run | 24, `b744389` | met |
+| CI | every step passes within 180 minutes | 9 of 9 steps in about 33 minutes (fresh clone, empty HOME) | 24, `e4d668d` | met |
 
 CORR_LEN is 6, because every accepted value gave more partition cells than
 the requirements' estimate of 68,000 and 6 gave the fewest (Mallard-BMA
