@@ -19,21 +19,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Mesh geometry
 # ------------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/common/plan.tcl
+
 set block [ord::get_db_block]
-set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 
-set mesh_pitch  20.000
-set mesh_offset  4.000
-
-# North end of the partition row
-set partition_top 0.0
+# The partitions' supply pins lie under the mesh that plan.tcl describes, so
+# the row must stand where the plan puts it.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "bma_port"} {
-    set partition_top [expr {max($partition_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+    set north [ord::dbu_to_microns [[$inst getBBox] yMax]]
+    if {abs($north - $partition_y - $partition_height) > 0.001} {
+      error "pdn: [$inst getName] ends at $north um, not where the plan puts the partition row"
+    }
   }
-}
-if {$partition_top == 0.0} {
-  error "pdn: no bma_port instance found"
 }
 
 # The buffer and estimator bands draw about 3.9 W/mm2, and with one M8 pair
@@ -41,10 +39,7 @@ if {$partition_top == 0.0} {
 # A second set of M8 pairs, halfway between the first, cuts that run to
 # about 5 um. It starts one pitch below the partitions' north edge, because
 # the north ends of the bus strips lie 35 um from the last VSS bump column.
-set first_pair [expr {$partition_top - $mesh_pitch - $core_y}]
-set dense_offset [expr {$mesh_offset + $mesh_pitch / 2.0 \
-  + $mesh_pitch * ceil(($first_pair - $mesh_offset - $mesh_pitch / 2.0) / $mesh_pitch)}]
-puts "pdn: second M8 pairs from [format %.3f [expr {$core_y + $dense_offset}]] um"
+puts "pdn: second M8 pairs from [format %.3f [expr {$top_core_margin + $mesh_dense_offset}]] um"
 
 # ------------------------------------------------------------------------------
 # Standard-cell grid and mesh
@@ -65,8 +60,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 1.512
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch $mesh_pitch -offset $dense_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_dense_offset
 add_pdn_stripe -grid top -layer M9 -width 2.200 -spacing 1.000 -pitch [expr {$mesh_pitch / 2.0}] -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -93,16 +88,64 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 # Partition grids
 # ------------------------------------------------------------------------------
 
-# A partition's supply pins are its own M5 straps, which the mesh meets
-# directly above. Their south ends lie 0.503 um inside the first VSS strap of
-# M8, where cuts at 0.078 um gave 6 rows of V6 and 7 of V7, and the outer V7
-# cuts had no M7 enclosure. At 0.080 um both arrays take 6 rows there, and 8
-# rows still make a 0.614 um pad on M6.
+# A partition's supply pins are the pieces of its M5 straps under the M8
+# straps of the same net, so the mesh meets each of them directly above.
+# The south ends lie 0.503 um inside the first VSS strap of M8, where cuts
+# at 0.078 um gave 6 rows of V6 and 7 of V7, and the outer V7 cuts had no M7
+# enclosure. At 0.080 um both arrays take 6 rows there, and 8 rows still
+# make a 0.614 um pad on M6.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {bma_port} \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.080 0.080} -max_rows 8
 
 pdngen
+
+# Partition supply pins off the mesh
+set stray 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bma_port"} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    error "pdn: [$inst getName] is not placed R0"
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set straps {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set box [list [expr {[$geometry xMin] + $origin_x}] [expr {[$geometry yMin] + $origin_y}] \
+          [expr {[$geometry xMax] + $origin_x}] [expr {[$geometry yMax] + $origin_y}]]
+        set covered 0
+        foreach strap $straps {
+          lassign $strap x0 y0 x1 y1
+          if {$x0 <= [lindex $box 0] && $x1 >= [lindex $box 2] && $y0 <= [lindex $box 1] && $y1 >= [lindex $box 3]} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          incr stray
+          puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] pin at $box lies under no M8 strap of [$net getName]"
+        }
+      }
+    }
+  }
+}
+if {$stray > 0} {
+  error "pdn: $stray partition supply pins lie off the mesh"
+}
 
 # Every cell, SRAM and partition must reach the grid.
 check_power_grid -net VDD

@@ -12,7 +12,7 @@
 # ------------------------------------------------------------------------------
 
 set partition_width        110.592
-set partition_height       200.880
+set partition_height       205.200
 set partition_core_margin    1.080
 
 # Subcarrier k owns one vertical strip, from its south pins up to the north
@@ -105,3 +105,37 @@ set north_strip_y          [expr {$estimator_band_y + $estimator_band_height}]
 set bank_width              33.250
 set bank_height             46.800
 set bank_gap                12.096
+
+# ------------------------------------------------------------------------------
+# Top M8 mesh
+# ------------------------------------------------------------------------------
+
+# Each M8 pair is a VSS strap and, one width and spacing above it, a VDD
+# strap. The second pairs lie halfway between the first, from one pitch
+# below the partitions' north edge. The partition's supply pins sit where
+# these straps cross its M5 straps, so both levels take the mesh from here.
+set mesh_pitch             20.000
+set mesh_offset             4.000
+set mesh_width              1.600
+set mesh_spacing            1.600
+
+set mesh_first_pair [expr {$partition_y + $partition_height - $mesh_pitch - $top_core_margin}]
+set mesh_dense_offset [expr {$mesh_offset + $mesh_pitch / 2.0 \
+  + $mesh_pitch * ceil(($mesh_first_pair - $mesh_offset - $mesh_pitch / 2.0) / $mesh_pitch)}]
+
+# M8 strap bands of one supply net, as {bottom top} pairs in die microns
+proc mesh_bands {net bottom top} {
+  set shift [expr {$net eq "VDD" ? $::mesh_width + $::mesh_spacing : 0.0}]
+  set bands {}
+  foreach start [list $::mesh_offset $::mesh_dense_offset] {
+    for {set centre [expr {$::top_core_margin + $start}]} {$centre < $top + $::mesh_pitch} \
+        {set centre [expr {$centre + $::mesh_pitch}]} {
+      set low [expr {round(($centre - $::mesh_width / 2.0 + $shift) * 1000) / 1000.0}]
+      set high [expr {round(($low + $::mesh_width) * 1000) / 1000.0}]
+      if {$high > $bottom && $low < $top} {
+        lappend bands [list $low $high]
+      }
+    }
+  }
+  return [lsort -real -index 0 $bands]
+}
