@@ -75,8 +75,12 @@ Utilization after the swap                     61.5 %
 The first estimate of about 110 by 198 um in the specification holds. The
 floorplan check holds the utilization after the scan swap to 62% +/- 2
 points and the placed utilization to 70% at most. The partition RTL has
-grown since (81,220 cells and 11,829 um2 in run 09), which gives 63.3% after
-the swap, inside that band.
+grown since (81,220 cells and 11,829 um2 in run 09), which gave 63.3% after
+the swap. The step detection of the second RTL freeze added 941 cells and
+gave 64.6% in the 200.880 um outline (run 24). The outline was therefore
+grown by 4.32 um (16 rows) to 110.592 x 205.200 um, or 22,693 um2, inside
+the specification's goal of 22,800 um2, which gives 63.2% after the swap and
+65.6% placed (run 25).
 
 2. Partition floorplan
 ======================
@@ -91,7 +95,7 @@ bands are listed in the following table.
 Band                   Height          Contents
 =====================  ==============  ==========================================
 Input band             6.48 um         ``u_port_input``: 512 input flops and valid
-Subcarrier strips      154.44 um       correlator and detector k in strip k
+Subcarrier strips      158.76 um       correlator and detector k in strip k
 North band             37.80 um        window FIFO, schedule FIFO, configuration,
                                        reset bridge, core clock mux
 =====================  ==============  ==========================================
@@ -145,14 +149,14 @@ are given in the following table.
 Band                   Height          Contents
 =====================  ==============  ===================================================
 South strip            4.32 um         channelizer, port clock, reset and rate pins
-Partition row          200.88 um       ``u_port0`` to ``u_port3``, bus register strips
+Partition row          205.20 um       ``u_port0`` to ``u_port3``, bus register strips
 Staging band           13.92 um        window writer p above partition p
 Buffer band            47.52 um        32 burst buffers, logic channels
 Estimator band         51.84 um        two estimate banks at the centre, estimator
 North strip            4.32 um         schedule, estimate, ring, clock, reset and scan pins
 =====================  ==============  ===================================================
 
-The die is 499.824 by 322.800 um. Its width is two bus strips of 11.232 um,
+The die is 499.824 by 327.120 um. Its width is two bus strips of 11.232 um,
 four partitions of 110.592 um and three channels of 11.664 um, which keeps
 every channel under the specification's 12 um. The partitions are placed R0
 at y = 4.32 um and x = 11.232 + 122.256 p um.
@@ -222,8 +226,9 @@ Every macro is fixed, R0 or MY, on the 0.432 by 2.16 um grid, with a halo of
 4. Power grid
 =============
 
-The partition has M1 and M2 follow-pin rails and M5 straps, and its supply
-pins are the M5 straps. The top has the same rails and straps in its cell
+The partition has M1 and M2 follow-pin rails and M5 straps. Its supply pins
+are the pieces of those straps that lie under an M8 strap of the same net of
+the top. The top has the same rails and straps in its cell
 areas, an M5 macro grid over the SRAM M4 supply bars, and an M8 and M9 mesh
 joined to M5 by via stacks. M6 and M7 carry no straps. The shapes are listed
 in the following table.

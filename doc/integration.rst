@@ -21,7 +21,7 @@ protocols are given in the Mallard-BMA Interface Specification, the design in
 the Mallard-BMA Specification, and the port budgets of both levels in the
 Mallard-BMA Port Budgets and Constraints.
 
-The block is delivered as the routed top ``bma_top``, 499.824 by 322.800 um,
+The block is delivered as the routed top ``bma_top``, 499.824 by 327.120 um,
 with the partition ``bma_port`` placed inside it four times. Figures below
 name the run of the run records that made them. Run 16 is the last whole
 run of both levels.
@@ -33,7 +33,7 @@ Partitions
 ----------
 
 The four partitions form one row along the south edge of the top. Each is
-110.592 by 200.880 um and is placed fixed, in orientation R0, at the origin
+110.592 by 205.200 um and is placed fixed, in orientation R0, at the origin
 given in the following table.
 
 =========  ============  ========  ===========

@@ -514,7 +514,7 @@ Power grid
 ----------
 
 Each partition has M1 and M2 follow-pin rails and M5 straps, and its supply
-pins are the M5 straps. The top has rails and M5 straps in its standard-cell
+pins are the pieces of the M5 straps under the top's M8 straps. The top has rails and M5 straps in its standard-cell
 areas, an M5 grid over the SRAM M4 pins, and an M8 and M9 mesh joined to M5 by
 via stacks. It is fed from a modelled bump array, each bump a pad on the M9
 straps, at a pitch of 40 um or less over the buffer band and the partition
@@ -682,7 +682,9 @@ model flagged 855 of 880 early windows (review case S1). After the freeze an
 RTL change needs a reason from a report, a review case or a failing test,
 which its commit names. The measured die outlines at the first freeze were
 110.592 x 200.880 um for ``bma_port`` and 499.824 x 322.800 um for
-``bma_top``.
+``bma_top``. The partition was grown to 110.592 x 205.200 um after the
+second freeze, to bring its utilization back to 62% +/- 2, and the top to
+499.824 x 327.120 um with it.
 
 .. include:: partition.rst
 
