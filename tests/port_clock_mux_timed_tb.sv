@@ -368,17 +368,28 @@ module port_clock_mux_timed_tb;
   endtask
 
   // Every source rising edge after the first new pulse must reach the output.
+  // The window is bounded by two source falls, and each pulse count is read
+  // one mux output fall delay after its source count. Reading both at one
+  // time drops a rise from the source count whenever the wait exceeds the low
+  // phase, as the leaf fall delay of clk_pf does at SS.
   task automatic check_steady(input int index);
     int source_before;
+    int source_after;
     int output_before;
+    int output_after;
+
     @(negedge source[index]);
-    #(max_real(PATH_FALL[0][index], PATH_FALL[1][index]) + 2.0);
     source_before = rises_counted[index];
-    output_before = pulses_from[0][index];
-    repeat (STEADY_CYCLES) @(negedge source[index]);
     #(PATH_FALL[0][index] + 2.0);
-    if (rises_counted[index] - source_before != pulses_from[0][index] - output_before) begin
-      report_error($sformatf("%0d %s edges gave %0d pulses at the mux output", rises_counted[index] - source_before, source_name(index), pulses_from[0][index] - output_before));
+    output_before = pulses_from[0][index];
+
+    repeat (STEADY_CYCLES) @(negedge source[index]);
+    source_after = rises_counted[index];
+    #(PATH_FALL[0][index] + 2.0);
+    output_after = pulses_from[0][index];
+
+    if (source_after - source_before != output_after - output_before) begin
+      report_error($sformatf("%0d %s edges gave %0d pulses at the mux output", source_after - source_before, source_name(index), output_after - output_before));
     end
   endtask
 
