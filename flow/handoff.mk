@@ -134,7 +134,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_roundtrip_rules,$(level))))
 # The top is timed three ways in each mode and corner: flat, with the
 # partition's netlist and parasitics under each instance, and on views, with
 # the hand-off abstract and either the hand-off timing view of the mode or
-# the flow's view of the corner that the top's own flow reads.
+# the flow's view of the corner that the top's own flow reads. All three
+# time the top's port budgets against the same reference registers.
 HANDOFF_NETLISTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v)
 HANDOFF_SPEFS    := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef))
 
@@ -152,10 +153,14 @@ HANDOFF_LEVEL=bma_top HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_TIMING=$(1) 
   HANDOFF_SDC=$(if $(filter flat,$(1)),$(HANDOFF_WORK)/boundary/flat_$(2).sdc,$(call mode_sdc,bma_top,$(2))) \
   HANDOFF_FIGURES=$(HANDOFF_WORK)/boundary/figures_$(1)_$(2)_$(3).txt \
   HANDOFF_PINS=$(HANDOFF_WORK)/boundary/pins_$(1)_$(2)_$(3).tsv \
+  HANDOFF_REFERENCES=$(HANDOFF_WORK)/boundary/references_$(2)_$(3).tsv \
+  HANDOFF_RESOLVED_SDC=$(HANDOFF_WORK)/boundary/flat_$(2)_$(3).sdc \
   $(call layout,flow/handoff/boundary.tcl,$(HANDOFF_WORK)/boundary/$(1)_$(2)_$(3).log) &&
 endef
 
-HANDOFF_TIMINGS := flat handoff flow
+# Flat timing comes last, because it takes the reference registers of the
+# port budgets from the session on the hand-off views.
+HANDOFF_TIMINGS := handoff flow flat
 
 $(HANDOFF_WORK)/boundary.txt: $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF)/bma_port/bma_port.lef \
   $(VIEWS) $(BUILD)/bma_top/13_final.odb $(call handoff_session_scripts,boundary) flow/handoff/boundary.py \

@@ -37,9 +37,63 @@ if {$timing eq "flat"} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The top's port budgets count from the register nearest the mean clock
+# arrival. Flat timing would rank the partitions' registers too, which arrive
+# later than the top's own, and launch the top's ports from another register
+# than the views do. The session on the hand-off views records its reference
+# registers, and the flat session reads its constraints with them.
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+if {$timing eq "flat"} {
+  set source [open $::env(HANDOFF_REFERENCES)]
+  set ::budget_references {}
+  foreach line [split [string trim [read $source]] "\n"] {
+    lassign [split $line "\t"] clock name
+    if {$name eq "-"} {
+      dict set ::budget_references $clock [list -clock $clock]
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pins] != 1} {
+      error "reference register $name of $clock not found in the flat netlist"
+    }
+    dict set ::budget_references $clock [list -clock $clock -reference_pin $pins]
+  }
+  close $source
+
+  set source [open $::env(HANDOFF_SDC)]
+  set text [read $source]
+  close $source
+  set count [regsub -all {\[at_mean_arrival\s+(\w+)\]} $text {[dict get $::budget_references \1]} text]
+  if {$count == 0} {
+    error "no port budget reference found in $::env(HANDOFF_SDC)"
+  }
+  set copy [open $::env(HANDOFF_RESOLVED_SDC) w]
+  puts -nonewline $copy $text
+  close $copy
+  read_sdc $::env(HANDOFF_RESOLVED_SDC)
+} else {
+  read_sdc $::env(HANDOFF_SDC)
+}
 set_propagated_clock [all_clocks]
+
+if {$timing eq "handoff"} {
+  set handle [open $::env(HANDOFF_REFERENCES) w]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set reference [at_mean_arrival $clock_name]
+    set at [lsearch -exact $reference -reference_pin]
+    set name [expr {$at < 0 ? "-" : [get_full_name [lindex $reference $at+1]]}]
+    puts $handle [join [list $clock_name $name] "\t"]
+  }
+  close $handle
+}
 
 write_figures $::env(HANDOFF_FIGURES)
 
