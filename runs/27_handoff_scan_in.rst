@@ -62,7 +62,13 @@ folder). The flat session, which now runs last, replaces each
 reads the resolved copy. It stops with an error where the file is missing,
 where a register is not found in the flat netlist, or where the constraints
 hold no ``at_mean_arrival`` call. Each of the three was run once on a bad
-input and ended with exit code 1 and its error line.
+input and ended with exit code 1 and its error line. The recorded register
+is found by calling ``at_mean_arrival`` again after the constraints are
+read. In a separate session on the hand-off views, each of the 15 budget
+references of the three modes and three corners (``clk_core`` and
+``clk_ring`` in the functional modes, ``clk_scan`` in ``scan_shift``) was
+compared with the register that the constraints themselves chose, and all
+15 were the same.
 
 3. Results
 ==========
@@ -117,8 +123,6 @@ not from the partitions. That check was neither changed nor rerun.
 * Only the comparison was rerun. The views, constraints, round trip,
   abstract check and manifest of the hand-off were not rebuilt, and ``make
   handoff`` was not run as a whole.
-* That the recorded register is the one the top's constraints chose when
-  they were read was compared at SS in ``scan_shift`` only.
 * In ``scan_shift`` the views are up to 357 ps pessimistic at ``win_alive``,
   and 16 groups of asynchronous pins have a hold check in flat timing only,
   as in run 18. Neither was looked into.
