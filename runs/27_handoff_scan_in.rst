@@ -46,11 +46,11 @@ The other suspects were ruled out on the same reports. The flat capture
 clock takes the scan leg of the mux, as the view's arc does. Both sides hold
 ``scan_mode`` and ``scan_en`` at 1, carry the 5% derates and load one corner
 a session. Both drive the partition's ``scan_in`` from the same top buffers,
-so the view's lack of a driving cell does not enter. The flow's views, which the top's own flow reads, give
-the same ``scan_in`` slack as the hand-off views at every corner (3,398.468
-ps at SS) and lie within 0.9 ps of flat timing after the change, so neither
-set of views carries a fault at this pin, and the view scripts were left
-unchanged.
+so the view's lack of a driving cell does not enter. The flow's views, which
+the top's own flow reads, give the same ``scan_in`` slack as the hand-off
+views to 0.01 ps at every corner (3,398.468 ps at SS) and lie within 0.9 ps of flat
+timing after the change, so neither set of views carries a fault at this
+pin, and the view scripts were left unchanged.
 
 2. Change
 =========
@@ -94,6 +94,14 @@ The largest optimism at a clocked pin is 0.9 ps at SS (``u_port2/sched_ready``
 hold) and 0.7 ps at TT and FF in ``scan_shift``, and 0.2 ps in the
 functional modes, as in run 24.
 
+``make handoff THREADS=2`` was then run as a whole on the same databases
+(commit ``767c2c1``, with this record still being edited), with ``-o`` on
+the routed databases and flow views so that none of them was remade. It
+took 422 s and every report passed, the round trip of both levels, the
+comparison and the abstract and GDS check. Its comparison report equals the
+one above line for line, and the rebuilt ``scan_shift`` view at SS equals
+that of run 24 byte for byte.
+
 The worst flat slack of the comparison moved with the reference register,
 as the following table shows (ps). The view figures did not change.
 
@@ -118,11 +126,14 @@ not from the partitions. That check was neither changed nor rerun.
 * The comparison no longer shows where flat timing would take another
   reference register than the views. Which register the top's budgets should
   count from when the partitions are flat is a question for the top's
-  constraints, and it stays open under the flat timing check.
+  constraints, and it stays open under the flat timing check. The top's own
+  timing in ``scan_shift`` counts from its own register. Against the flat
+  choice its input paths gain 38.1 ps of setup slack at SS (3,359.5 ps
+  remain at ``u_port2/scan_in``), and its output paths gain hold slack,
+  which is the flat hold miss of -11.3 ps at SS on ``scan_out[5]`` and
+  ``bus_out`` listed under the flat timing check.
 * The optimism of 0.9 ps at SS leaves 0.1 ps to the limit.
-* Only the comparison was rerun. The views, constraints, round trip,
-  abstract check and manifest of the hand-off were not rebuilt, and ``make
-  handoff`` was not run as a whole.
+* The flat timing check and the sign-off runs were not rerun.
 * In ``scan_shift`` the views are up to 357 ps pessimistic at ``win_alive``,
   and 16 groups of asynchronous pins have a hold check in flat timing only,
   as in run 18. Neither was looked into.
