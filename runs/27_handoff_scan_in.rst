@@ -116,9 +116,11 @@ scan_shift    FF      hold   -17.6         +6.0
 ============  ======  =====  ============  ============
 
 With one reference register on both sides, flat timing equals the views in
-these figures. The setup and hold misses of the flat timing check in the
-pending list therefore come from the same choice of reference register and
-not from the partitions. That check was neither changed nor rerun.
+these figures. The flat timing check read the run 24 figures of this table.
+With the views' register its hold misses in ``scan_shift`` would be gone,
+and its setup miss would shrink to the -9.5 ps of the views, so the
+difference between that check and the views comes from the choice of
+reference register. That check was neither changed nor rerun.
 
 4. Open and not checked
 =======================
