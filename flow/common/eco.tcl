@@ -88,13 +88,16 @@ foreach mode $modes {
 # ------------------------------------------------------------------------------
 
 # Slew misses on the extracted wires
-# The scan_en tree, repaired on placement estimates, reached 0.387 ns at the
-# slow corner once routed (limit 0.32 ns). Only the driver of each net that
-# misses is made two sizes stronger. The sign-off extraction read these slews
-# up to 20% above this session's, so a slew over 85% of the kit's 320 ps
-# counts as a miss here. A whole design repair here buffered and
-# resized some 4,000 cells for margins that no limit asks, and setup fell to
-# -226 ps.
+# The timer of this session gives a driver whose input is held by case
+# analysis no slew of its own, so a held net shows the slew of its wire
+# alone. The test controls are held in every mode, and the scan_en tree read
+# 261 ps here where the sign-off timing reads 387 ps (limit 320 ps). The held
+# inputs are therefore freed while the misses are read, as for design repair.
+# Only the driver of each net that misses is made two sizes stronger, and a
+# slew over 85% of the kit's 320 ps counts as a miss, because the sizes are
+# coarse and the incremental route moves the wires. A whole design repair
+# here buffered and resized some 4,000 cells for margins that no limit asks,
+# and setup fell to -226 ps.
 proc stronger_cell {master} {
   foreach {prefix sizes} {BUFx {2 3 4 5 6f 8 10 12f 16f 24} INVx {1 2 3 4 5 6 8 11 13}} {
     if {[regexp "^${prefix}(\[0-9\]+f?)_(.*)\$" $master -> size suffix] && [lsearch $sizes $size] >= 0} {
@@ -105,17 +108,44 @@ proc stronger_cell {master} {
   return ""
 }
 
+# Pins over the given slew in the current mode, with its held inputs freed
+proc slew_violators {limit} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held [list $port $value]
+      unset_case_analysis $port
+    }
+  }
+  set_max_transition $limit [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach entry $held {
+    lassign $entry port value
+    set_case_analysis $value $port
+  }
+  return [violated_pins $text]
+}
+
+# A line that names a miss in a form not read here stops the stage.
+proc violated_pins {text} {
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unread slew line: $line"
+    }
+  }
+  return $pins
+}
+
 set slew_drivers {}
 set slew_loads {}
 set slew_aim 272.0
 foreach mode $modes {
   set_mode $mode
-  set_max_transition $slew_aim [current_design]
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
+  foreach name [slew_violators $slew_aim] {
     set net [get_nets -of_objects [get_pins $name]]
     if {[get_property [get_pins $name] direction] eq "input" && $name ni $slew_loads} {
       lappend slew_loads $name
@@ -134,7 +164,8 @@ puts $report "slew_miss_drivers [llength $slew_drivers] $slew_drivers"
 puts $report "slew_miss_loads [llength $slew_loads] $slew_loads"
 
 # A load at the far end of a long wire keeps most of its slew from the wire
-# whatever the driver, so it also gets a repeater halfway along the wire.
+# whatever the driver, so the loads that miss on one net share a repeater
+# halfway between the driver and their centre.
 proc pin_location {name} {
   lassign [split $name /] inst_name pin_name
   set inst [[ord::get_db_block] findInst $inst_name]
@@ -146,6 +177,10 @@ proc pin_location {name} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+set net_loads [dict create]
+foreach load $slew_loads {
+  dict lappend net_loads [get_full_name [get_nets -of_objects [get_pins $load]]] $load
+}
 
 # Hold is repaired here to a margin of a few ps at most, because the
 # wires are the extracted ones and each padding cell costs setup on the same
@@ -164,14 +199,19 @@ if {$missed || $slew_misses > 0} {
     replace_cell [get_cells $driver] $stronger
     puts "eco: $driver $master -> $stronger"
   }
-  foreach load $slew_loads {
-    set net [get_nets -of_objects [get_pins $load]]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
+  dict for {net loads} $net_loads {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
     lassign [pin_location [get_full_name $driver]] driver_x driver_y
-    lassign [pin_location $load] load_x load_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      set load_x [expr {$load_x + $x / [llength $loads]}]
+      set load_y [expr {$load_y + $y / [llength $loads]}]
+    }
     set middle [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
-    insert_buffer -load_pins $load -buffer_cell BUFx4_ASAP7_75t_R -location $middle -buffer_name slew_repeater
-    puts "eco: repeater for $load at $middle"
+    insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R -location $middle -buffer_name slew_repeater
+    puts "eco: repeater for [llength $loads] loads of $net at $middle"
   }
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
     */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -192,6 +232,19 @@ if {$missed || $slew_misses > 0} {
 foreach mode $modes {
   puts $report [slack_line $mode after]
 }
+
+# Slew left over the kit's limit
+set slew_left {}
+foreach mode $modes {
+  set_mode $mode
+  foreach name [slew_violators 320.0] {
+    if {$name ni $slew_left} {
+      lappend slew_left $name
+    }
+  }
+}
+set_mode [main_mode]
+puts $report "slew_over_limit [llength $slew_left] $slew_left"
 
 # Route check
 set violations [expr {$missed || $slew_misses > 0 ? [detailed_route_num_drvs] : 0}]
