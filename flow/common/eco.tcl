@@ -8,21 +8,15 @@ source $::env(FLOW_DIR)/common/corners.tcl
 load_stage_corners 12_detail_route
 set_mode [main_mode]
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_layout_dont_use
-keep_instantiated_cells
 
 # Every mode at both corners, without the level's hold scope: the paths that
 # repair before routing leaves alone are judged here on the routed wires.
 set slow_libs [concat [kit_liberty_files SS] [env_list MACRO_LIBS]]
 set fast_libs [concat [kit_liberty_files FF] [env_list MACRO_LIBS_FAST]]
-foreach mode [lrange $::env(MODES) 1 end] sdc [lrange $::env(MODE_SDCS) 1 end] {
+foreach mode [lrange $::env(MODES) 1 end] {
   set_mode $mode
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-  read_sdc -mode $mode $sdc
-  set_propagated_clock [all_clocks]
 }
 set_mode [main_mode]
 
@@ -50,6 +44,22 @@ proc annotate_wires {} {
   }
 }
 annotate_wires
+
+# Constraints after the wires
+# The port budgets take their reference register from the clock arrivals at
+# the time a mode file is read. Read before the extracted wires, the bus
+# inputs of the top counted from a register 5.3 ps earlier at the slow
+# corner than on the wires, and setup read -4.7 ps instead of -10.0 ps.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach mode [lrange $::env(MODES) 1 end] sdc [lrange $::env(MODE_SDCS) 1 end] {
+  set_mode $mode
+  read_sdc -mode $mode $sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode [main_mode]
+set_layout_dont_use
+keep_instantiated_cells
 
 # The main mode's scenes are slow and fast, and the others' MODE_slow and
 # MODE_fast. Hold is read at both corners.

@@ -7,10 +7,16 @@ source $::env(FLOW_DIR)/common/corners.tcl
 
 load_stage_corners 13_final
 set ::clock_tree_built 1
-read_constraints $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
+
+# The extracted wires are read before the constraints, because the port
+# budgets take their reference register from the clock arrivals at the time
+# the mode file is read. Read the other way round, the bus inputs counted
+# from a register 5.6 ps earlier than the sign-off timing's at the slow
+# corner, and setup read -4.7 ps where the sign-off timing reads -10.4 ps.
 read_spef -corner slow $results_dir/final.spef
 read_spef -corner fast $results_dir/final.spef
+read_constraints $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 
 set mode $::env(MODE)
 
