@@ -41,8 +41,24 @@ report_checks -path_delay min -corner fast -digits 1 >> $paths
 report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $paths
 report_clock_skew -digits 1 > [stage_report 14_clocks_$mode.txt]
 report_clock_latency -digits 1 >> [stage_report 14_clocks_$mode.txt]
+
+# Electrical checks with the held inputs freed, because the timer gives a
+# driver whose input is held by case analysis no slew of its own and the
+# scan_en tree would read its wire alone.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend held [list $port $value]
+    unset_case_analysis $port
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [stage_report 14_checks_$mode.txt]
+foreach entry $held {
+  lassign $entry port value
+  set_case_analysis $value $port
+}
 
 # Arrivals by group
 set arrivals [stage_report 14_arrivals_$mode.txt]
