@@ -154,7 +154,8 @@
       "+test=transfer",
       "+test=schedule",
       "+test=credit",
-      "+test=detection"
+      "+test=detection",
+      "+test=settings"
     ]
   },
   "spec": "doc/specification.rst",

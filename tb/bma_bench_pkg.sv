@@ -17,6 +17,7 @@ package bma_bench_pkg;
   localparam int DATASET_WORDS   = LEAD_SAMPLES + WINDOW_SAMPLES;
   localparam int DATASETS        = 26;
   localparam int THRESHOLDS      = 2;
+  localparam int SETTINGS        = 3;
   localparam int SLOT_CYCLES     = 256;
   localparam int ROUND_CYCLES    = 64 * SLOT_CYCLES;
   localparam int SERVICE_LIMIT   = 20480;
@@ -30,6 +31,7 @@ package bma_bench_pkg;
   localparam string CASE_TRAILERS  = "tests/cases/bench/trailers.hex";
   localparam string CASE_ESTIMATES = "tests/cases/bench/estimates.hex";
   localparam string CASE_EXPECT    = "tests/cases/bench/expect.hex";
+  localparam string CASE_SETTINGS  = "tests/cases/bench/settings_estimates.hex";
 
   // Index words
   localparam int INDEX_CORR_LEN     = 0;
@@ -37,6 +39,7 @@ package bma_bench_pkg;
   localparam int INDEX_THRESHOLDS   = 2;
   localparam int INDEX_MU0          = 3;
   localparam int INDEX_LAMBDA_SHIFT = 4;
+  localparam int INDEX_SETTINGS     = 5;
   localparam int INDEX_THRESHOLD    = 8;
   localparam int INDEX_KIND         = 16;
   localparam int INDEX_CUT          = 48;

@@ -179,6 +179,7 @@ module bma_top_tb;
   logic [127:0] case_trailers  [DATASETS * THRESHOLDS];
   logic [255:0] case_estimates [DATASETS * THRESHOLDS * SUBCARRIERS];
   logic [159:0] case_expect    [DATASETS];
+  logic [255:0] case_settings  [SETTINGS * DATASETS * SUBCARRIERS];
 
   localparam logic [15:0] FLOOR_DEFAULT = 16'h0040;
 
@@ -194,6 +195,7 @@ module bma_top_tb;
     $readmemh(CASE_TRAILERS, case_trailers);
     $readmemh(CASE_ESTIMATES, case_estimates);
     $readmemh(CASE_EXPECT, case_expect);
+    $readmemh(CASE_SETTINGS, case_settings);
     for (int t = 0; t < THRESHOLDS; t++) begin
       threshold_value[t] = case_index[INDEX_THRESHOLD + t];
     end
@@ -363,6 +365,7 @@ module bma_top_tb;
   int unsigned window_start     [MAX_WINDOWS];
   int          window_dataset   [MAX_WINDOWS];
   int          window_threshold [MAX_WINDOWS];
+  int          window_setting   [MAX_WINDOWS];
   int          window_outcome   [MAX_WINDOWS];
   int          window_epoch     [MAX_WINDOWS];
   int          window_round_low [MAX_WINDOWS];
@@ -592,6 +595,7 @@ module bma_top_tb;
     window_start[id] = sample_count[port] + lead;
     window_dataset[id] = dataset;
     window_threshold[id] = threshold;
+    window_setting[id] = -1;
     window_epoch[id] = epoch;
     window_open_low[id] = open_low;
     window_open_high[id] = open_high;
@@ -668,6 +672,7 @@ module bma_top_tb;
     window_start[id] = start;
     window_dataset[id] = 0;
     window_threshold[id] = 0;
+    window_setting[id] = -1;
     window_epoch[id] = epoch;
     window_outcome[id] = outcome;
     window_served[id] = '0;
@@ -992,7 +997,11 @@ module bma_top_tb;
     window_served_round[id] = burst;
 
     check_rule(word, id, subcarrier);
-    expected = case_estimates[(window_dataset[id] * THRESHOLDS + window_threshold[id]) * SUBCARRIERS + subcarrier];
+    if (window_setting[id] >= 0) begin
+      expected = case_settings[(window_setting[id] * DATASETS + window_dataset[id]) * SUBCARRIERS + subcarrier];
+    end else begin
+      expected = case_estimates[(window_dataset[id] * THRESHOLDS + window_threshold[id]) * SUBCARRIERS + subcarrier];
+    end
     expected[EST_TAG_LSB +: 16] = tag;
     expected[EST_INDEX_LSB +: 6] = 6'(index);
     if (word !== expected) begin
@@ -1303,6 +1312,7 @@ module bma_top_tb;
       end
       "resets":   watchdog_us = 30.0;
       "transfer": watchdog_us = 20.0;
+      "settings": watchdog_us = 30.0;
       "schedule": watchdog_us = 30.0;
       "detection": begin
         watchdog_us = 30.0;
@@ -1997,6 +2007,64 @@ module bma_top_tb;
     check_counters("detection");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Step and forgetting shift
+  // ---------------------------------------------------------------------------
+
+  // Bits outside each field are written as ones and must read back as zero
+  task automatic write_setting(int setting);
+    logic [7:0] step;
+    logic [2:0] shift;
+    step = 8'(case_index[INDEX_SETTINGS + setting] >> 8);
+    shift = 3'(case_index[INDEX_SETTINGS + setting]);
+    ring_write(8'h08, {8'hFF, step});
+    ring_write(8'h09, {13'h1FFF, shift});
+    ring_expect(8'h08, {8'h00, step}, "step written");
+    ring_expect(8'h09, {13'h0000, shift}, "forgetting written");
+  endtask
+
+  // A setting may change only in slots that read no buffer, so each write falls
+  // in the slots of an idle port and must end before the next port's slots
+  task automatic setting_between(int round, int idle_port, int setting);
+    wait_until(slot_time(round, 16 * idle_port) + cycles(EPOCH_MARGIN));
+    write_setting(setting);
+    if (now() > slot_time(round, 16 * idle_port + 16) - cycles(EPOCH_MARGIN)) begin
+      fail($sformatf("bench: setting %0d written after the slots of port %0d", setting, idle_port));
+    end
+  endtask
+
+  task automatic settings_window(int round, int port, int choice, int setting);
+    int id;
+    plan_done_by(port, slot_time(round, 16 * port) - cycles(EPOCH_MARGIN + 8),
+                 pick_dataset(KIND_BURSTS, choice), 0, id);
+    window_setting[id] = setting;
+    if (window_outcome[id] != OUTCOME_SERVE || window_round_low[id] != round || window_round_high[id] != round) begin
+      fail($sformatf("bench: settings window %0d of port %0d is not sure to be served in round %0d", id, port, round));
+    end
+  endtask
+
+  // Round 0 serves port 1 under setting 0 and port 3 under setting 1, round 1
+  // port 0 under setting 1 and port 2 under setting 2
+  task automatic run_settings();
+    check_identity();
+
+    write_setting(0);
+    settings_window(0, 1, 0, 0);
+    setting_between(0, 2, 1);
+    settings_window(0, 3, 1, 1);
+    settings_window(1, 0, 2, 1);
+    setting_between(1, 1, 2);
+    settings_window(1, 2, 3, 2);
+    wait_bursts(2);
+    check_windows("settings");
+    check_counters("settings");
+
+    // A ring reset returns both registers to their defaults
+    ring_reset();
+    ring_expect(8'h08, 16'(default_mu0), "step after a ring reset");
+    ring_expect(8'h09, 16'(default_lambda_shift), "forgetting after a ring reset");
+  endtask
+
   // Every estimate word carries its own subcarrier index, so a short file shows
   function automatic bit case_files_loaded();
     if (case_index[INDEX_CORR_LEN] < 6 || case_index[INDEX_CORR_LEN] > 18 || case_index[INDEX_DATASETS] !== DATASETS
@@ -2005,6 +2073,11 @@ module bma_top_tb;
     end
     for (int w = 0; w < DATASETS * THRESHOLDS * SUBCARRIERS; w++) begin
       if (case_estimates[w][EST_INDEX_LSB +: 6] !== 6'(w % SUBCARRIERS) || case_estimates[w][EST_FRESH] !== 1'b1) begin
+        return 1'b0;
+      end
+    end
+    for (int w = 0; w < SETTINGS * DATASETS * SUBCARRIERS; w++) begin
+      if (case_settings[w][EST_INDEX_LSB +: 6] !== 6'(w % SUBCARRIERS) || case_settings[w][EST_FRESH] !== 1'b1) begin
         return 1'b0;
       end
     end
@@ -2027,6 +2100,7 @@ module bma_top_tb;
       "schedule": run_schedule();
       "credit":   run_credit();
       "detection": run_detection();
+      "settings": run_settings();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     $display("%0d estimate words checked (%0d fresh, %0d stale), %0d bus words, %0d entries",
