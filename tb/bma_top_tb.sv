@@ -2048,7 +2048,7 @@ module bma_top_tb;
   task automatic run_settings();
     check_identity();
 
-    write_setting(0);
+    setting_between(0, 0, 0);
     settings_window(0, 1, 0, 0);
     setting_between(0, 2, 1);
     settings_window(0, 3, 1, 1);
