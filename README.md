@@ -87,7 +87,7 @@ Every item below stands in `signoff/pending` with its figure.
 * Flat hold in scan_shift: -17.6 ps at FF on the top's outputs, because the partitions' registers arrive 29 to 49 ps after the top's own in that mode.
 * Timed clock mux: at the slow corner 16 of 17 runs of the port clock mux count one output pulse more than clk_pf edges in a switch window. The cause is not yet found.
 * Hand-off views: 38.9 ps of optimism at `scan_in` in scan_shift.
-* Detection: a noise sample over the floor two or three samples before a burst sets the flag at a wrong index (design review case V2), and the bench does not write the step and forgetting registers (0x08, 0x09) to other values.
+* Detection: a noise sample over the floor two or three samples before a burst sets the flag at a wrong index (design review case V2), and two mutants of the core copy of the step and forgetting registers (0x08, 0x09) survive the bench, which writes those registers only in slots that read no buffer.
 
 ## Layout of the repository
 
