@@ -390,25 +390,28 @@ specification gives each subcarrier.
 |     |                                                |          |                                          | purpose.                                     |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 
-The estimator's step and forgetting registers (0x08 and 0x09) lie outside
-the detection rule but were left at their defaults by every bench run. The
-top bench run ``settings`` now writes three pairs of them through the ring
-(0x00 and 0, 0xFF and 7, 0x80 and 4) and compares the 64 fresh estimate words
-of four windows with the model at their own setting. It passed in sign-off's
-bench check of bma_top (seven runs, 31.8 s of simulation, 6.0 s of it in
-this run) and in the four-state simulator, and failed on three bad case
-files, as the Mallard-BMA Testbenches (Runs and Limits) record. The two mutants of the core
-copy of these registers that survive the sign-off draw also survive this run,
-because the specification does not say which estimate a change during a
-served slot reaches.
+The estimator's step and forgetting registers (0x08 and 0x09) lie outside the
+detection rule but were left at their defaults by every bench run. The top
+bench run ``settings`` now writes three pairs of them through the ring (0x00
+and 0, 0xFF and 7, 0x80 and 4) and compares the 64 fresh estimate words of
+four windows with the model at their own setting. It passed in sign-off's
+bench check of bma_top (seven runs, 31.8 s of simulation, 6.0 s of it in this
+run) and in the four-state simulator, and failed on three bad case files, as
+the Mallard-BMA Testbenches (Runs and Limits) record. With it, sign-off's
+coverage check of bma_top reaches 1,519 of 1,525 lines and 772 of 779
+branches, against 1,511 and 768 for the same RTL without it in the sign-off
+report of the release build. The two mutants of the core copy of these
+registers that survive the sign-off draw also survive this run, because the
+specification does not say which estimate a change during a served slot
+reaches.
 
 For V2 the bench's guard dataset was measured again from the model at the
 default threshold, and the partition bench run ``faults``, which compares
-every trailer with the model bit for bit, passed on the RTL. The 8 bursts with a sample over the floor one or four
-samples before them are flagged at the true end. Of the 8 with that sample
-two or three samples before them, 7 are flagged two samples early and one is
-not flagged. No bench run holds V2 as an expected failure, because sign-off
-needs every run to pass without a mutant.
+every trailer with the model bit for bit, passed on the RTL. The 8 bursts with
+a sample over the floor one or four samples before them are flagged at the
+true end. Of the 8 with that sample two or three samples before them, 7 are
+flagged two samples early and one is not flagged. No bench run holds V2 as an
+expected failure, because sign-off needs every run to pass without a mutant.
 
 Cases that held
 ===============
