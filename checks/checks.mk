@@ -103,6 +103,8 @@ check-clock-tree: check-export
 # 2. Flat timing across the hierarchy
 # ------------------------------------------------------------------------------
 
+# Each flat session is preceded by a session of the top on the partition
+# views, which records the registers that the top's port budgets count from.
 check-flat-timing: check-export
 	@mkdir -p $(CHECKS)/flat_timing
 	@clocks=$(if $(filter $(final_odb),$(notdir $(call check_database,bma_top,odb))),propagated,ideal); \
@@ -112,12 +114,21 @@ check-flat-timing: check-export
 	    || { failed="$$failed constraints_$$mode"; continue; }; \
 	  for corner in $(TIMING_CORNERS); do \
 	    case $$corner in SS) libs="$(LIB_FILES_SS)" ;; FF) libs="$(LIB_FILES_FF)" ;; esac; \
+	    references=$(CHECKS)/flat_timing/references_$${corner}_$$mode.tsv; \
+	    log=$(CHECKS)/flat_timing/references_$${corner}_$$mode.log; \
+	    rm -f $$references; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CHECK_LEVEL=bma_top CHECK_CORNER=$$corner \
+	    CHECK_LIBS="$$libs" CHECK_MACRO_LIBS="$(SRAM_LIBS) $(BUILD)/bma_port/bma_port_$$corner.lib" \
+	    CHECK_MODE=$$mode CHECK_TOP_EXPORT=$(call check_export,bma_top) CHECK_CLOCKS=$$clocks \
+	    CHECK_REFERENCES=$$references CHECK_OUT=$(CHECKS)/flat_timing \
+	    $(call check_layout,checks/flat_references.tcl,$$log) \
+	      || { $(call check_result,flat_references_$${corner}_$$mode,$$log); }; \
 	    log=$(CHECKS)/flat_timing/$${corner}_$$mode.log; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CHECK_LEVEL=bma_top CHECK_CORNER=$$corner \
 	    CHECK_LIBS="$$libs" CHECK_MACRO_LIBS="$(SRAM_LIBS)" CHECK_MODE=$$mode \
 	    CHECK_TOP_EXPORT=$(call check_export,bma_top) CHECK_PARTITION_EXPORT=$(call check_export,bma_port) \
 	    CHECK_FLAT_SDC=$(CHECKS)/flat_timing/$$mode.sdc CHECK_CLOCKS=$$clocks \
-	    CHECK_OUT=$(CHECKS)/flat_timing \
+	    CHECK_REFERENCES=$$references CHECK_OUT=$(CHECKS)/flat_timing \
 	    $(call check_layout,checks/flat_timing.tcl,$$log) \
 	      || { $(call check_result,flat_timing_$${corner}_$$mode,$$log); }; \
 	    grep -E '^(PASS|FAIL) ' $$log | sed "s/^/$$corner  /"; \

@@ -37,7 +37,55 @@ foreach inst $partitions {
 # budgets then refer to the mean arrival at the port registers, which the
 # constraints find only when told before they are read that a tree is built.
 set ::clock_tree_built [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
-read_sdc $::env(CHECK_FLAT_SDC)
+
+# The top's port budgets count from the mean arrival at the top's own
+# registers. Ranked over the flat netlist, the later partition registers
+# would move that reference, so each at_mean_arrival call is replaced by the
+# register that the top session of this mode and corner recorded.
+set record $::env(CHECK_REFERENCES)
+if {![file exists $record]} {
+  error "no reference record $record"
+}
+set source [open $record]
+set references {}
+foreach line [split [string trim [read $source]] "\n"] {
+  if {[llength [split $line "\t"]] != 2} {
+    error "unreadable line in $record: $line"
+  }
+  lassign [split $line "\t"] clock name
+  if {$name eq "-"} {
+    dict set references $clock [list -clock $clock]
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pins] != 1} {
+    error "reference register $name of $clock not found in the flat netlist"
+  }
+  dict set references $clock [list -clock $clock -reference_pin $pins]
+}
+close $source
+
+set source [open $::env(CHECK_FLAT_SDC)]
+set text [read $source]
+close $source
+foreach {call clock} [regexp -all -inline {\[at_mean_arrival\s+(\w+)\]} $text] {
+  if {![dict exists $references $clock]} {
+    error "no reference of $clock in $record"
+  }
+}
+set ::budget_references $references
+set count [regsub -all {\[at_mean_arrival\s+(\w+)\]} $text {[dict get $::budget_references \1]} text]
+if {$count == 0} {
+  error "no port budget reference in $::env(CHECK_FLAT_SDC)"
+}
+set resolved $out_dir/${corner}_${mode}.sdc
+set copy [open $resolved w]
+puts -nonewline $copy $text
+close $copy
+read_sdc $resolved
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
