@@ -64,7 +64,9 @@ lib  = { slow = "build/bma_port/bma_port_SS.lib", typical = "build/bma_port/bma_
 
 # Each bump is a 16 um pad on one M9 strap, fed at both ends and the middle of
 # the strap under it. Each rail has a bump every 40 um in both directions, and
-# the VSS array sits halfway between the VDD bumps.
+# the VSS array sits halfway between the VDD bumps. The VSS array ends 35 um
+# short of the east edge, where the east bus stage dropped 2.67% once the
+# partitions' current was counted, so it has a last column at x = 485.08 um.
 [power]
 sources.VDD = [
     ["M9", 8.28, 12.0], ["M9", 8.28, 20.0], ["M9", 8.28, 28.0], ["M9", 48.28, 12.0],
@@ -210,6 +212,12 @@ sources.VSS = [
     ["M9", 345.08, 272.0], ["M9", 345.08, 280.0], ["M9", 345.08, 288.0], ["M9", 385.08, 272.0],
     ["M9", 385.08, 280.0], ["M9", 385.08, 288.0], ["M9", 425.08, 272.0], ["M9", 425.08, 280.0],
     ["M9", 425.08, 288.0], ["M9", 465.08, 272.0], ["M9", 465.08, 280.0], ["M9", 465.08, 288.0],
+    ["M9", 485.08, 32.0], ["M9", 485.08, 40.0], ["M9", 485.08, 48.0], ["M9", 485.08, 72.0],
+    ["M9", 485.08, 80.0], ["M9", 485.08, 88.0], ["M9", 485.08, 112.0], ["M9", 485.08, 120.0],
+    ["M9", 485.08, 128.0], ["M9", 485.08, 152.0], ["M9", 485.08, 160.0], ["M9", 485.08, 168.0],
+    ["M9", 485.08, 192.0], ["M9", 485.08, 200.0], ["M9", 485.08, 208.0], ["M9", 485.08, 232.0],
+    ["M9", 485.08, 240.0], ["M9", 485.08, 248.0], ["M9", 485.08, 272.0], ["M9", 485.08, 280.0],
+    ["M9", 485.08, 288.0],
 ]
 
 # ------------------------------------------------------------------------------
