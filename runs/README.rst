@@ -51,6 +51,14 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 23   bma_port  slack, elec.   +16.2   0           +2.2                0    15,495  23_partition_hold.rst
 24   bma_port  sign-off       +16.2   0           +2.2      0         0    15,409  24_release.rst
 24   bma_top   sign-off       -10.4   -1,838.0    +6.0      0         0            24_release.rst
+25   bma_top   slack, elec.   -10.3   -1,811.0    +6.0                0            25_top_slew_setup.rst
+26   bma_port  check                                                               26_clock_mux_count.rst
+27   both      hand-off                                                            27_handoff_scan_in.rst
+28a  bma_port  routing        +16.8   0           +2.4                0    15,533  28_supply_pins.rst
+28a  bma_top   slack, ir      -0.8    -1.2        +6.8                0            28_supply_pins.rst
+28b  bma_port  routing        +16.8   0           +2.4                0    15,535  28_supply_pins.rst
+28b  bma_top   slack, elec.   +8.2    0           +7.3                0            28_supply_pins.rst
+29   both      check                                                               29_flat_reference.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
@@ -64,6 +72,12 @@ extraction rules, which was not kept. Their slack is that of the sign-off run.
 
 Run 24 is the release run of commit ``5d5e1ce``. Its slack is that of the
 sign-off runs, except the top's hold, which is the flow's routed timing.
+
+Run 25 reruns the top of run 24 from its routed repair with the slew and
+reading-order fixes. Runs 26, 27 and 29 rerun own checks on the databases of
+run 24. Run 28a rebuilds both levels with the grown partition and its supply
+pin pieces, and run 28b rebuilds them again with the changes of run 25. The
+partition slack of runs 28a and 28b is the flow's routed timing.
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
 logs of runs 03 and 04 were overwritten by later runs, so their overflow
