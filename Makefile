@@ -263,12 +263,15 @@ route_env = $(call level_env,$(1)) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
   HOLD_MARGIN=$($(1)_HOLD_MARGIN) CTS_HOLD_REPAIR=$($(1)_CTS_HOLD) ROUTING_LAYERS=$($(1)_ROUTING) \
   MODES="$(MODES)" MODE_SDCS="$(foreach mode,$(MODES),$(call mode_sdc,$(1),$(mode)))"
 
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/common/corners.tcl flow/common/extract.tcl $(wildcard flow/*/hold_scope.tcl flow/*/post_tree.tcl)
+# A session sources only its own level's hooks, so each level hashes only
+# those, and a hook of the top leaves the partition's stages alone.
+route_common = $(LAYOUT_COMMON) flow/common/corners.tcl flow/common/extract.tcl \
+  $(wildcard flow/$(1)/hold_scope.tcl flow/$(1)/post_tree.tcl)
 
 # $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT)
 define route_stage_rules
 $(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb $($(1)_INPUTS)
-	@$$(STAMP) $$@ --files $(ROUTE_COMMON) $(wildcard flow/$(1)/tree_wires.tcl) $(4) \
+	@$$(STAMP) $$@ --files $(call route_common,$(1)) $(wildcard flow/$(1)/tree_wires.tcl) $(4) \
 	  $(BUILD)/$(1)/$(3).odb $($(1)_INPUTS) $(call level_sdcs,$(1)) \
 	  --values '$$(call route_env,$(1))'
 
@@ -287,7 +290,7 @@ $(call route_stage_rules,$(1),12_eco,12_detail_route,flow/common/eco.tcl)
 $(call route_stage_rules,$(1),13_final,12_eco,flow/common/finish.tcl)
 
 $(BUILD)/$(1)/stamps/14_timing.sum: FORCE $(BUILD)/$(1)/13_final.odb $($(1)_INPUTS)
-	@$$(STAMP) $$@ --files $(ROUTE_COMMON) flow/common/final_timing.tcl \
+	@$$(STAMP) $$@ --files $(call route_common,$(1)) flow/common/final_timing.tcl \
 	  $(BUILD)/$(1)/13_final.odb $(BUILD)/$(1)/final.spef $($(1)_INPUTS) $(call level_sdcs,$(1)) \
 	  --values '$$(call route_env,$(1))'
 
