@@ -156,6 +156,17 @@ report these figures for every build (``10_cts_arrivals.txt`` and
 extraction rules balanced them within 6 ps in run 22b, but was not kept
 (run 22 of the run records).
 
+The tree builder works in the main mode, where the top's core clock mux
+passes clk_core, so it balances the partitions' ``clk_scan`` pins only among
+themselves and never against the top's registers behind the mux. After the
+tree, the top's post-tree step measures the partitions' register arrival in
+``scan_shift`` against the top's mean at the slow corner, on the same
+estimates, and puts the tree's own LVT buffers before the scan input of the
+core clock mux until the two meet. No functional clock passes that input.
+On the placement of run 32 this took one BUFx4, and the extracted offsets in
+``scan_shift`` fell from 55 to 68 ps to 30 to 41 ps at SS (run 32 of the run
+records). What is left is the estimate bias described above.
+
 Partition port budgets
 ======================
 

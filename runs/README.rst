@@ -51,6 +51,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 23   bma_port  slack, elec.   +16.2   0           +2.2                0    15,495  23_partition_hold.rst
 24   bma_port  sign-off       +16.2   0           +2.2      0         0    15,409  24_release.rst
 24   bma_top   sign-off       -10.4   -1,838.0    +6.0      0         0            24_release.rst
+32   bma_top   slack, elec.   +7.2    0           +8.6                0    11,841  32_scan_balance.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
