@@ -59,6 +59,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 28b  bma_port  routing        +16.8   0           +2.4                0    15,535  28_supply_pins.rst
 28b  bma_top   slack, elec.   +8.2    0           +7.3                0            28_supply_pins.rst
 29   both      check                                                               29_flat_reference.rst
+32   bma_top   slack, elec.   +7.2    0           +8.6                0    11,841  32_scan_balance.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
