@@ -314,6 +314,25 @@ module bma_top_tb;
     return $realtime;
   endfunction
 
+  // Reset edges
+  // A reset can change in the same time step as a clock edge, and the order in
+  // which the design's synchronous clear and a bench check then see the level is
+  // free. The checks read only the times of the changes, so an edge at which a
+  // reset falls never counts as held, whatever the simulator's order.
+  real core_reset_fall = 0.0;
+  real core_reset_rise = -1.0;
+  real ring_reset_fall = 0.0;
+  real ring_reset_rise = -1.0;
+
+  always @(negedge rst_core_n) core_reset_fall = now();
+  always @(posedge rst_core_n) core_reset_rise = now();
+  always @(negedge rst_ring_n) ring_reset_fall = now();
+  always @(posedge rst_ring_n) ring_reset_rise = now();
+
+  function automatic bit held_since_before(real fall, real rise);
+    return fall < now() && (rise < fall || rise >= now());
+  endfunction
+
   function automatic real cycles(real count);
     return count * core_period;
   endfunction
@@ -858,7 +877,7 @@ module bma_top_tb;
   int core_reset_edges;
 
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (held_since_before(core_reset_fall, core_reset_rise)) begin
       core_reset_edges++;
       if (core_reset_edges >= 2) begin
         if (sched_ready !== 1'b0) begin
@@ -1082,7 +1101,7 @@ module bma_top_tb;
   int ring_reset_edges;
 
   always @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
+    if (held_since_before(ring_reset_fall, ring_reset_rise)) begin
       ring_reset_edges++;
       if (ring_reset_edges >= 2 && ring_out !== 16'h0000) begin
         fail($sformatf("ring_out is %04x during a ring reset", ring_out));
@@ -1098,21 +1117,23 @@ module bma_top_tb;
     logic [15:0] header;
     header = {1'b1, write, node, address};
 
-    // The header is driven after the second ring edge from a release and taken at the third
+    // The header is driven after the second ring edge from a release and taken at the third.
+    // Each frame is driven with a blocking delay, which is how Verilator runs a delayed
+    // nonblocking drive in a task, so that both simulators return from it at the same time.
     @(posedge clk_ring);
     while (!rst_ring_n || now() <= ring_release_time + ring_period * (RING_RELEASE_CYCLES - 2)) begin
       @(posedge clk_ring);
     end
-    ring_in <= #(DRIVE_DELAY) header;
+    ring_in = #(DRIVE_DELAY) header;
     @(posedge clk_ring);
-    ring_in <= #(DRIVE_DELAY) value;
+    ring_in = #(DRIVE_DELAY) value;
     @(posedge clk_ring);
-    ring_in <= #(DRIVE_DELAY) {1'b0, 15'($urandom)};
+    ring_in = #(DRIVE_DELAY) {1'b0, 15'($urandom)};
     if (ring_out !== header) begin
       fail($sformatf("ring header %04x came back as %04x", header, ring_out));
     end
     @(posedge clk_ring);
-    ring_in <= #(DRIVE_DELAY) 16'h0000;
+    ring_in = #(DRIVE_DELAY) 16'h0000;
     result = ring_out;
     if ((write || node != 0) && result !== value) begin
       fail($sformatf("ring data %04x after header %04x came back as %04x", value, header, result));
@@ -1336,6 +1357,16 @@ module bma_top_tb;
     sched_valid = 1'b0;
     sched_data = '0;
     bus_in = '0;
+
+    // The resets fall 1 ps after the start, before any clock runs. A reset whose
+    // start value is already low makes no edge, and the asynchronous clears of the
+    // synchronizer cells act only on an edge.
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      rst_port_n[p] = 1'b1;
+    end
+    #(0.001);
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
