@@ -59,6 +59,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 28b  bma_port  routing        +16.8   0           +2.4                0    15,535  28_supply_pins.rst
 28b  bma_top   slack, elec.   +8.2    0           +7.3                0            28_supply_pins.rst
 29   both      check                                                               29_flat_reference.rst
+33   bma_top   bench                                                               33_top_bench_simulators.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
@@ -75,7 +76,7 @@ sign-off runs, except the top's hold, which is the flow's routed timing.
 
 Run 25 reruns the top of run 24 from its routed repair with the slew and
 reading-order fixes. Runs 26, 27 and 29 rerun own checks on the databases of
-run 24. Run 28a rebuilds both levels with the grown partition and its supply
+run 24. Run 33 runs the top testbench on the RTL alone. Run 28a rebuilds both levels with the grown partition and its supply
 pin pieces, and run 28b rebuilds them again with the changes of run 25. The
 partition slack of runs 28a and 28b is the flow's routed timing.
 
