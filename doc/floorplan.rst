@@ -309,6 +309,21 @@ command's ir check gave 1.68% and 1.85% on the routed top of run 16 and
 1.70% and 1.79% on that of run 17, whose 8-row stacks have 3.53 ohm
 against 2.82 ohm (10 rows) and 1.40 ohm (the partition's 20 rows).
 
+Those runs counted the partitions at no power. The release run (run 24)
+added each partition's 87.3 mW and dropped 13.97% (VDD) and 7.50% (VSS),
+because the analysis draws a block's power at each of its supply pin shapes,
+at the point nearest the block's centre. With full-height straps as pins,
+each strap's 6.5 mA entered 3.24 um from the nearest via stack, along M5 of
+0.463 ohm a square. The partition's abstract therefore gives as supply pins
+only the pieces of its straps under the top's M8 straps of the same net,
+which the plan computes for the partition row, and the top's grid stage
+stops if a piece lies under no such strap. The top then drops 1.69% (VDD)
+and 2.05% (VSS) with a last VSS bump column at x = 485.08 um (run 28,
+diagnostic with the partitions' power of run 24). Fed only at those pieces,
+the partition itself drops about 1.5% against its 0.5% share (section 4 of
+run 28). A top mesh at 10 um over the partition row, with denser partition
+straps, is the way to its share (run 30).
+
 5. Scan chains
 ==============
 

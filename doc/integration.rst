@@ -136,10 +136,14 @@ top       M8 second pairs, north    1.600 um   1.600 um  20.00 um
 top       M9 straps                 2.200 um   1.000 um  10.00 um
 ========  ========================  =========  ========  =========
 
-The partition's supply pins are its M5 straps, and the top reaches them from
-its M8 mesh through via stacks. The top's supply pins are its M9 straps. The
-second M8 pairs lie halfway between the first over the buffer and estimator
-bands, where the SRAMs draw about 3.9 W/mm2.
+The partition's supply pins are the pieces of its M5 straps that lie under
+an M8 strap of the same net of the top, 240 for each net, and the top reaches
+each piece from its M8 mesh through one via stack. The straps run the full
+core height in the partition's layout. An integrator who places the
+partition under another mesh must cross those pieces with M8 straps of the
+same net. The top's supply pins are its M9 straps. The second M8 pairs lie
+halfway between the first over the buffer and estimator bands, where the
+SRAMs draw about 3.9 W/mm2.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off
@@ -158,7 +162,16 @@ bma_top    2.5%     1.68% VDD, 1.85% VSS    256.3 mW as the top's sign-off run
 The top's figure assumes that the chip feeds it through bumps on the M9
 straps, modelled as 16 um pads, one for each rail every 40 um in both
 directions over the whole die, with the VSS bumps halfway between the VDD
-bumps. A coarser bump pitch will raise the top's drop. The SRAM power is not
+bumps and a last VSS column at x = 485.08 um, 15 um from the east edge. A
+coarser bump pitch, or a VSS array without that column, will raise the top's
+drop (2.67% VSS at the east bus stage without it, run 28).
+
+The partition's own figure feeds its M5 straps over their whole length, as
+the sign-off command feeds a block over its pins. Its current in fact
+enters the top's grid only at the crossings, 20 um apart. Fed at the
+crossings alone, the partition drops 1.49% (VDD) and 1.63% (VSS) in a
+diagnostic run (run 28), against its 0.5% share, and neither level's
+sign-off run counts that part of the drop. The SRAM power is not
 measured. It is taken as 2.5 mW for each 128x64 buffer and 5 mW for each
 64x256 bank, 90 mW in all, as the specification gives it.
 
