@@ -59,6 +59,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 28b  bma_port  routing        +16.8   0           +2.4                0    15,535  28_supply_pins.rst
 28b  bma_top   slack, elec.   +8.2    0           +7.3                0            28_supply_pins.rst
 29   both      check                                                               29_flat_reference.rst
+30   bma_port  routing, ir    +17.5   0           +3.0                0            30_partition_feed.rst
+30   bma_top   slack, elec.   +4.7    0           +8.2                0            30_partition_feed.rst
 32   bma_top   slack, elec.   +7.2    0           +8.6                0    11,841  32_scan_balance.rst
 33   bma_top   bench                                                               33_top_bench_simulators.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
