@@ -61,6 +61,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 29   both      check                                                               29_flat_reference.rst
 30   bma_port  routing, ir    +17.5   0           +3.0                0            30_partition_feed.rst
 30   bma_top   slack, elec.   +4.7    0           +8.2                0            30_partition_feed.rst
+31   bma_port  sign-off       +17.2   0           +2.4      0         0    15,448  31_release.rst
+31   bma_top   sign-off       +7.2    0           +8.6      0         0            31_release.rst
 32   bma_top   slack, elec.   +7.2    0           +8.6                0    11,841  32_scan_balance.rst
 33   bma_top   bench                                                               33_top_bench_simulators.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
@@ -81,7 +83,10 @@ Run 25 reruns the top of run 24 from its routed repair with the slew and
 reading-order fixes. Runs 26, 27 and 29 rerun own checks on the databases of
 run 24. Run 33 runs the top testbench on the RTL alone. Run 28a rebuilds both levels with the grown partition and its supply
 pin pieces, and run 28b rebuilds them again with the changes of run 25. The
-partition slack of runs 28a and 28b is the flow's routed timing.
+partition slack of runs 28a and 28b is the flow's routed timing. Run 30 is
+an attempt on the partition's supply feed that is not in the flow. Run 31
+is the release run of release 1.1, with the top rebuilt from its tree stage
+on ``5f75fa8`` during the run, and its slack is that of the sign-off runs.
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
 logs of runs 03 and 04 were overwritten by later runs, so their overflow
