@@ -115,17 +115,21 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          | of five is the stated fallback.          | partition setup slack +15.8, +63.4 and       |
 |     |                                                |          |                                          | +140.2 ps in the three modes. Run 12: placed |
 |     |                                                |          |                                          | setup slack met in every mode at both        |
-|     |                                                |          |                                          | levels. Not met yet: check-flat-timing       |
-|     |                                                |          |                                          | misses setup by 8.0 ps at SS in func_full    |
-|     |                                                |          |                                          | and func_reduced (estimate bank to           |
-|     |                                                |          |                                          | u_streamer.est_data).                        |
+|     |                                                |          |                                          | levels. check-flat-timing passes in every    |
+|     |                                                |          |                                          | mode and corner in the release run (run      |
+|     |                                                |          |                                          | 31).                                         |
+|     |                                                |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Not passed. The top's whole sign-off run of  |
-|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | the release build (run 24) measures 13.97%   |
-|     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | VDD and 7.50% VSS once the partitions' 87.3  |
-|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | mW each is counted (listed in                |
-|     |                                                |          |                                          | signoff/pending). The partition measures     |
-|     |                                                |          |                                          | 0.45%.                                       |
+| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Passed in the release run (run 31): the top  |
+|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | drops 1.69% VDD and 2.35% VSS with each      |
+|     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | partition's own power, and the partition     |
+|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | 0.40%, with the partition's supply pins at   |
+|     |                                                |          |                                          | the top's M8 crossings and a last VSS bump   |
+|     |                                                |          |                                          | column (run 28). Open: fed at the crossings  |
+|     |                                                |          |                                          | alone, the partition drops 1.49% and 1.63%   |
+|     |                                                |          |                                          | (run 28). A 10 um mesh with 2.7 um partition |
+|     |                                                |          |                                          | straps brought that to 0.33% (run 30), which |
+|     |                                                |          |                                          | is not in the release.                       |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | The peak is searched over every window   | Met by the step detection (Burst detection   |
 |     | before the start. The delay line still holds   |          | index with the samples from before the   | by power step, below). Partition bench run   |

@@ -321,8 +321,11 @@ stops if a piece lies under no such strap. The top then drops 1.69% (VDD)
 and 2.05% (VSS) with a last VSS bump column at x = 485.08 um (run 28,
 diagnostic with the partitions' power of run 24). Fed only at those pieces,
 the partition itself drops about 1.5% against its 0.5% share (section 4 of
-run 28). A top mesh at 10 um over the partition row, with denser partition
-straps, is the way to its share (run 30).
+run 28). A top mesh at 10 um over the partition row with partition straps
+at a 2.7 um pitch brought that to 0.33% at 3.5 ps of top setup (run 30),
+which is not in this flow. The release run (run 31) measured 1.69% (VDD)
+and 2.35% (VSS) at the top with each partition's own power, and 0.40% in
+the partition.
 
 5. Scan chains
 ==============

@@ -23,8 +23,8 @@ Mallard-BMA Port Budgets and Constraints.
 
 The block is delivered as the routed top ``bma_top``, 499.824 by 327.120 um,
 with the partition ``bma_port`` placed inside it four times. Figures below
-name the run of the run records that made them. Run 16 is the last whole
-run of both levels.
+name the run of the run records that made them. Run 31, the release run of
+release 1.1, is the last whole run of both levels.
 
 Placement
 =========
@@ -147,16 +147,16 @@ SRAMs draw about 3.9 W/mm2.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off
-runs of run 16 are given in the following table.
+runs of the release run (run 31) are given in the following table.
 
 =========  =======  ======================  ====================================
-Level      Share    Drop (run 16)           Load
+Level      Share    Drop (run 31)           Load
 =========  =======  ======================  ====================================
-bma_port   0.5%     0.40% on both rails     88.8 mW, workload of the partition
+bma_port   0.5%     0.40% on both rails     88.4 mW, workload of the partition
                                             testbench
-bma_top    2.5%     1.68% VDD, 1.85% VSS    256.3 mW as the top's sign-off run
-                                            reports it, SRAMs at the fixed
-                                            figures below
+bma_top    2.5%     1.69% VDD, 2.35% VSS    611.1 mW with the four partitions
+                                            at their own sign-off power, SRAMs
+                                            at the fixed figures below
 =========  =======  ======================  ====================================
 
 The top's figure assumes that the chip feeds it through bumps on the M9
@@ -374,41 +374,26 @@ estimates:
 Listed misses
 =============
 
-The block is not signed off. The release run (run 24) built both levels from
-one commit and ran the sign-off command whole on each. The partition gives
-SIGNOFF PASS. Every miss of the top and of the own checks is listed in the
-sign-off configuration's pending list and given in the following table.
+Both levels give SIGNOFF PASS in the release run of release 1.1 (run 31),
+which built them from one commit with the top rebuilt from its tree stage on
+a later commit during the run, and every own check passes on the same
+databases. The items given in the following table remain open. Only the
+first is a listed miss of the pending list.
 
 +---------------------------+------------------------------------------+-----------------------------------+
-| Check                     | Figure (run 24)                          | Cause                             |
+| Check                     | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| bma_top setup             | -10.4 ps on ``bus_in`` into the west bus | hold padding for the fast corner  |
-|                           | stage, both functional modes, slow       | costs setup at the slow one, and  |
-|                           | corner, 418 endpoints                    | the partitions raise the mean     |
+| Hand-off partition views  | up to 1.3 ps optimistic in scan_shift,   | not yet looked for; within 0.2 ps |
+|                           | limit 1 ps (run 31)                      | in the functional modes           |
 +---------------------------+------------------------------------------+-----------------------------------+
-| bma_top static IR drop    | 13.97% VDD (97.8 mV at ``u_port2``),     | the partitions' current enters    |
-|                           | 7.50% VSS, against 2.5%                  | the top grid through 20 M5 pin    |
-|                           |                                          | shapes for each supply            |
-+---------------------------+------------------------------------------+-----------------------------------+
-| bma_top slew              | 3 pins up to 0.387 ns against 0.32 ns,   | not yet looked into               |
-|                           | functional modes, slow corner            |                                   |
-+---------------------------+------------------------------------------+-----------------------------------+
-| Partition utilization     | 64.6% after the scan swap against 62%    | the outline was kept when the RTL |
-|                           | +/- 2                                    | freeze moved                      |
-+---------------------------+------------------------------------------+-----------------------------------+
-| Flat timing, setup        | -15.0 ps, ``bus_in`` into the west stage | as the top's setup miss           |
-+---------------------------+------------------------------------------+-----------------------------------+
-| Flat timing, hold         | -17.6 ps (fast) and -11.3 ps (slow) in   | the partitions' registers arrive  |
-|                           | scan_shift on ``scan_out`` and           | 29 to 49 ps after the top's own   |
-|                           | ``bus_out``                              | in scan_shift                     |
-+---------------------------+------------------------------------------+-----------------------------------+
-| Hand-off partition views  | 38.9 ps optimistic at ``scan_in`` in     | not yet looked for; within 0.2 ps |
-|                           | scan_shift at the slow corner            | in the functional modes           |
+| Partition drop fed at the | 1.49% VDD, 1.63% VSS against the         | the M5 run between crossings 20   |
+| M8 crossings only         | partition's 0.5% share (run 28)          | um apart; 0.33% with a 10 um mesh |
+|                           |                                          | and 2.7 um straps (run 30)        |
 +---------------------------+------------------------------------------+-----------------------------------+
 
-The IR drop figure matters most to the integrator. Each partition draws
-87.3 mW in the sign-off run's workload, and the present supply pins of the
-partition and the top's connections to them cannot carry it within the
-budget. The detection at CORR_LEN = 6 rests on the floor register, whose
+The partition's drop matters most to the integrator. The partition's own
+sign-off analysis feeds its straps over their length, and the top's draws
+its current at the crossings, so the run along the straps between crossings
+is counted by neither. The detection at CORR_LEN = 6 rests on the floor register, whose
 setting must lie under half the weakest burst's symbol power and over the
 noise tail, as the Partition chapter of the specification derives.

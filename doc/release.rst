@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release.rst : Mallard-BMA release 1.0 notes
+.. release.rst : Mallard-BMA release 1.1 notes
 .. ============================================================================
 
 =======================
-Mallard-BMA Release 1.0
+Mallard-BMA Release 1.1
 =======================
 
 .. sectnum::
@@ -21,17 +21,22 @@ holds the 32 burst buffers, the two estimate banks, the shared estimator, the
 ring node and the 1,024-bit pass-through bus. Sign-off covers the modes
 func_full, func_reduced and scan_shift on one routed database at each level.
 
-Release 1.0 was issued by one ``make signoff`` on a clean checkout of commit
-``5d5e1ce`` with an empty build folder (section 4). The release run is run 24
-of the run records. The partition gives SIGNOFF PASS. The top fails the
-sign-off command on its IR drop and three slew pins, and its setup miss on
-``bus_in`` is open, so the block is not signed off and the release bars were
-not applied.
+Release 1.1 was issued by ``make signoff`` on a clean checkout of commit
+``3789537`` with an empty build folder (section 5). The release run is run 31
+of the run records. While the partition's sign-off run was going on, the
+checkout was brought forward to ``5f75fa8``, which adds a scan clock balance
+step after the top's clock tree and a reset fix in the top testbench, and
+``make`` rebuilt the top from its tree stage in the same build folder. The
+top's sign-off run and every later step ran on that top. Both levels give
+SIGNOFF PASS, and every own check passes on the same databases. The
+hand-off step fails, because the partition views are up to 1.3 ps optimistic
+against flat timing in scan_shift (limit 1 ps), so the release run reports
+FAIL and its release bars were not applied.
 
 Contents
 ========
 
-Release 1.0 contains the parts given in the following table. Netlists,
+Release 1.1 contains the parts given in the following table. Netlists,
 databases, GDS and parasitics are built by make and are not committed.
 
 ========================  ==============================  ==========================================
@@ -76,7 +81,7 @@ View       bma_port                                        bma_top
 GDS        ``bma_port.gds``, with fill and decap cells     ``bma_top.gds``, with the partition GDS under
                                                            each of the four instances
 LEF        ``bma_port.lef``, pins, M1 to M5 obstructions   not built
-           and the M5 supply straps
+           and the supply pin pieces under the top's M8
 Liberty    ``bma_port_<mode>_<corner>.lib``, one for       not built
            each mode and corner
 Netlist    ``bma_port.v`` and ``bma_port_physical.v``      ``bma_top.v`` and ``bma_top_physical.v``
@@ -104,7 +109,7 @@ Floorplan and physical plan                   outlines, macro and pin placement,
 Mallard-BMA Port Budgets and Constraints      port budgets of both levels and the mode files
 Mallard-BMA Integration Notes                 placement, pins, grid, clocks and resets in the chip
 Mallard-BMA Design Review                     the review's failing cases and their fixes
-Mallard-BMA Release 1.0                       this document
+Mallard-BMA Release 1.1                       this document
 ============================================  ====================================================
 
 Correlation length
@@ -124,6 +129,36 @@ as a cut preamble, so the detector locates each burst by the step in sample
 power over the floor register and uses the correlator only to confirm it and
 pick the symbol phase (Mallard-BMA Specification, partition chapter,
 Detection). The RTL is frozen at the commit of that change.
+
+Changes from release 1.0
+========================
+
+The RTL is unchanged. The changes from release 1.0 are given in the
+following table, each with the run of the run records that made and
+measured it.
+
+==============================================  ===================================================  =====
+Change                                          Effect                                               Run
+==============================================  ===================================================  =====
+Routed repair frees held inputs to read slew    the three slew misses of the top's scan_en tree      25
+                                                are found and repaired
+Routed repair and final timing read the wires   the flow reads ``bus_in`` setup as sign-off does,    25
+before the constraints                          and pads hold against the right reference
+Timed clock mux bench counts pulses against     the slow-corner count failures of the port clock     26
+their own source edges                          mux go (a bench fault, not an extra pulse)
+Hand-off and flat timing comparisons use the    the 38.9 ps scan_in difference and the flat          27, 29
+top's own budget reference                      scan_shift hold misses go
+Partition grown to 110.592 x 205.200 um         63.2% after the scan swap                            28
+Partition abstract gives the M5 pieces under    the top's drop with the partitions counted falls     28
+the top's M8 straps as supply pins              from 13.97% to under 2.5%
+Last VSS bump column at x = 485.08 um           VSS drop at the east bus stage under 2.5%            28
+Scan clock delay ahead of the top's core        clk_core skew in scan_shift at SS 132.1 -> 106.3     32
+clock mux                                       ps
+Top bench resets released before the clocks     the bench passes in both simulators and from         33
+                                                random start values
+Top bench run ``settings``                      the estimator's step and forgetting registers are    31
+                                                written to their extremes and checked
+==============================================  ===================================================  =====
 
 Release run
 ===========
@@ -157,104 +192,87 @@ read ``build/``, so the release run is made with the default build folder.
 Results
 =======
 
-The targets are the specification's. The results of the release run are
-given in the following table, each with its run of the run records and the
-commit that made it.
+The targets are the specification's. The results of the release run (run
+31) are given in the following table.
 
-======================  ==========================  ============================================  ==============  ======
-Target                  Limit or plan               Result                                        Run, commit     Status
-======================  ==========================  ============================================  ==============  ======
-Sign-off, both levels   SIGNOFF PASS at both        bma_port PASS; bma_top FAIL (electrical, IR   24, 5d5e1ce     open
-                                                    drop) with setup open
-Clock periods           709 ps clk_core and         constraints at these periods                  24, 5d5e1ce     met
+======================  ==========================  ============================================  ======
+Target                  Limit or plan               Result                                        Status
+======================  ==========================  ============================================  ======
+Sign-off, both levels   SIGNOFF PASS at both        bma_port PASS (27 checks); bma_top PASS (29   met
+                                                    checks)
+Clock periods           709 ps clk_core and         constraints at these periods                  met
                         clk_pf, 943 ps clk_ph
-Setup / hold, bma_port  0 ps, every mode and        +16.2 ps (func_full, SS) / +2.2 ps            24, 5d5e1ce     met
-                        corner                      (func_full, FF)
-Setup / hold, bma_top   0 ps, every mode and        -10.4 ps on ``bus_in`` into the west bus      24, 5d5e1ce     open
-                        corner                      stage (func modes, SS), 418 endpoints /
-                                                    +6.0 ps
-Routed timing of the    0 ps                        bma_port +16.0 / +2.3 ps; bma_top -4.7 /      24, 5d5e1ce     open
-flow                                                +6.0 ps
-DRC, LVS, routing       no marker beyond a stock    pass at both levels (the DRC deck on 51 of    24, 5d5e1ce     met
-                        block's                     252 partition windows and 330 of 1,650 top
-                                                    windows)
-Electrical              Liberty and SDC limits      bma_port pass; bma_top 3 pins over the slew   24, 5d5e1ce     open
-                                                    limit, up to 0.387 ns against 0.32 ns
-Static IR drop          0.5% partition, 2.5% top    0.45%; top 13.97% VDD, 7.50% VSS with the     24, 5d5e1ce     open
-                                                    partitions' 87.3 mW each
-Port clock trees        60 ps skew, 380 ps          36.8 ps, 234.2 ps at SS                       24, 5d5e1ce     met
+Setup / hold, bma_port  0 ps, every mode and        +17.2 ps / +2.4 ps                            met
+                        corner
+Setup / hold, bma_top   0 ps, every mode and        +7.2 ps / +8.6 ps                             met
+                        corner
+Routed timing of the    0 ps                        bma_port +16.8 / +2.4 ps; bma_top +7.5 /      met
+flow                                                +8.6 ps
+DRC, LVS, routing       no marker beyond a stock    pass at both levels, 0 router violations      met
+                        block's
+Electrical              Liberty and SDC limits      pass at both levels                           met
+Static IR drop          0.5% partition, 2.5% top    0.40%; top 1.69% VDD, 2.35% VSS with the      met
+                                                    partitions' 88.4 mW each
+Port clock trees        60 ps skew, 380 ps          39.6 ps, 229.4 ps at SS                       met
                         insertion
-clk_core tree across    120 ps skew, 650 ps         55.8 ps, 430.0 ps (func); 109.1 ps, 558.1 ps  24, 5d5e1ce     met
+clk_core tree across    120 ps skew, 650 ps         59.4 ps, 456.4 ps (func); 106.3 ps, 596.6 ps  met
 the hierarchy           insertion                   (scan_shift) at SS
-Flat timing, setup      0 ps                        -15.0 ps, ``bus_in`` into the west stage      24, 5d5e1ce     open
-                                                    (SS)
-Flat timing, hold       0 ps                        func met; scan_shift -17.6 ps (FF), -11.3 ps  24, 5d5e1ce     open
-                                                    (SS) on ``scan_out`` and ``bus_out``
-Partition utilization,  62%, about 1:1.8            64.6% after the scan swap, 110.592 x 200.880  24, 5d5e1ce     open
+Flat timing             0 ps                        setup +7.0 ps, hold +4.1 ps                   met
+Partition utilization,  62%, about 1:1.8            63.2% after the scan swap, 110.592 x 205.200  met
 outline                                             um
-Channels between        12 um at most               11.664 um                                     24, 5d5e1ce     met
+Channels between        12 um at most               11.664 um                                     met
 partitions
-Die area, outline goal  22,800 um2 partition,       22,216 and 161,343 um2                        24, 5d5e1ce     met
+Die area, outline goal  22,800 um2 partition,       22,693 and 163,502 um2                        met
                         164,000 um2 top
-SLVT share of cells     35% at most                 11.9% partition, 10.7% top                    24, 5d5e1ce     met
-Cells (plan; estimates  83,170 and 40,986;          83,170 and 40,986 synthesized, 373,666 in     24, 5d5e1ce     met
-68,000 and 35,000)      ceilings 136,000 and        all
+SLVT share of cells     35% at most                 13.2% partition, 11.1% top                    met
+Cells                   83,170 and 40,986 planned;  83,170 and 40,986 synthesized, 373,666 in     met
+                        ceilings 136,000 and        all
                         70,000
-Estimator round,        16,384 cycles, 300 cycles   16,384 cycles, 114 cycles                     24, 5d5e1ce     met
+Estimator round,        16,384 cycles, 300 cycles   16,384 cycles, 114 cycles                     met
 estimate latency
-Partition testbench,    every run; 90% lines and    8 of 8 runs; 100% / 100%; 96.7% / 85.0%       24, 5d5e1ce     met
+Partition testbench,    every run; 90% lines and    8 of 8 runs; 100% / 100%; 96.7% / 85.0%       met
 coverage, mutants       branches; 85% / 70%
-Top testbench,          every run; 90% lines and    6 of 6 runs; 99.1% / 98.6%; 93.3% / 85.0%     24, 5d5e1ce     met
+Top testbench,          every run; 90% lines and    7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0%     met
 coverage, mutants       branches; 85% / 70%
-Gate simulation         every run on both netlists  pass at both levels                           24, 5d5e1ce     met
-Scan shift              every chain                 all 16 partition and 8 top chains             24, 5d5e1ce     met
-Control outputs after   none unknown                both netlists pass                            24, 5d5e1ce     met
+Gate simulation         every run on both netlists  pass at both levels                           met
+Scan shift              every chain                 all 16 partition and 8 top chains             met
+Control outputs after   none unknown                both netlists pass                            met
 reset
-Equivalence of the      proved                      both levels proved                            24, 5d5e1ce     met
+Equivalence of the      proved                      both levels proved                            met
 routed netlists
-Port clock mux, routed  every pair, no short        pass                                          24, 5d5e1ce     met
-netlist                 pulse, 8 cycles
-Clock muxes with        no short phase, switch in   FF and three muxes pass; port mux at SS 16    24, 5d5e1ce     open
-routed SDF delays       8 cycles, one pulse per     of 17 runs count an extra pulse
+Clock muxes, routed     no short phase, switch in   pass, 38 of 38 timed runs                     met
+netlist and SDF delays  8 cycles, one pulse per
                         edge
-Hand-off constraints    same slack read back;       pass at both levels                           24, 5d5e1ce     met
+Hand-off constraints    same slack read back;       pass at both levels                           met
 and abstract            abstract equal to the
                         layout
-Hand-off views against  1 ps of optimism            0.2 ps (func modes); 38.9 ps at ``scan_in``   24, 5d5e1ce     open
+Hand-off views against  1 ps of optimism            0.2 ps (func modes); up to 1.3 ps             open
 flat timing                                         (scan_shift)
-CI                      every step passes within    9 of 9 steps in about 33 minutes, fresh       24, e4d668d     met
-                        180 minutes                 clone with an empty HOME
-======================  ==========================  ============================================  ==============  ======
-
-The pending list was completed after the release run with the top's misses
-that it found, so the committed list is later than the release commit. The
-flow's stages did not change after the release commit.
+CI                      every step passes within    9 of 9 steps in about 30 minutes, fresh       met
+                        180 minutes                 clone with an empty HOME (commit fbb5765)
+======================  ==========================  ============================================  ======
 
 Open items
 ==========
 
-Each item below stands in the pending list with its figure.
+None of the items below is a miss of the sign-off command.
 
-* Top setup: -10.4 ps on ``bus_in`` into the west bus stage at the slow corner
-  (-15.0 ps in flat timing). The hold padding that ``bus_in`` needs at the
-  fast corner costs setup at the slow corner, and the partitions' registers,
-  which lie 18 to 25 ps after the top's own at SS, raise the mean arrival
-  that the budget counts from. Three tries are recorded (runs 16, 21 and
-  22b).
-* Top IR drop: 13.97% (VDD) and 7.50% (VSS) against 2.5%. The release run is
-  the first top run in which each partition's 87.3 mW enters the analysis,
-  and the partitions' supply pins and the top's via stacks to them cannot
-  carry it. No fix has been tried yet.
-* Top slew: three pins up to 0.387 ns against 0.32 ns at the slow corner.
-* Partition utilization: 64.6% after the scan swap against 62% +/- 2, because
-  the outline was kept when the RTL freeze moved to the step detection. A
-  taller outline inside the 22,800 um2 goal needs a rebuild of both levels.
-* Flat hold in scan_shift: -17.6 ps at FF on the top's outputs, because the
-  partitions' registers arrive 29 to 49 ps after the top's own in that mode.
-* Timed clock mux: at the slow corner 16 of 17 runs of the port clock mux
-  count one output pulse more than clk_pf edges in a switch window. The
-  cause is not yet found.
-* Hand-off views: 38.9 ps of optimism at ``scan_in`` in scan_shift.
-* Detection: a noise sample over the floor two or three samples before a burst
-  sets the flag at a wrong index (design review case V2), and the bench does
-  not write the step and forgetting registers (0x08, 0x09) to other values.
+* Hand-off views: up to 1.3 ps of optimism against flat timing in
+  scan_shift, against the hand-off check's 1 ps (listed in the pending
+  list). The flow's own partition views read the same. The cause was not
+  looked for.
+* Release bars: skipped by the release run because the hand-off step
+  failed, and not run on this release.
+* Partition drop at the M8 crossings: fed only where the top's M8 straps
+  cross its M5 straps, the partition drops 1.49% (VDD) and 1.63% (VSS)
+  against its 0.5% share (run 28), a part of the drop that neither level's
+  sign-off run counts. A 10 um mesh over the partition row with 2.7 um
+  partition straps brought it to 0.33% (run 30), which is not in this
+  release.
+* Bump array: the top's IR figure assumes a last VSS bump column at
+  x = 485.08 um, which the chip's bump map must provide.
+* Detection: a noise sample over the floor two or three samples before a
+  burst sets the flag at a wrong index (design review case V2), and two
+  mutants of the core copy of the step and forgetting registers survive the
+  bench, because the specification does not say which estimate a write
+  during a served slot reaches.
