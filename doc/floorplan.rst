@@ -233,24 +233,31 @@ areas, an M5 macro grid over the SRAM M4 supply bars, and an M8 and M9 mesh
 joined to M5 by via stacks. M6 and M7 carry no straps. The shapes are listed
 in the following table.
 
-========  ========================  =========  ========  =========  ==========
-Level     Layer                     Width      Spacing   Pitch      Offset
-========  ========================  =========  ========  =========  ==========
-both      M1, M2 follow-pins        0.018 um             0.54 um    0
-both      M5 straps                 0.120 um   0.072 um  5.40 um    1.512 um
-top       M5 over SRAMs             0.216 um   0.072 um  2.70 um    0.700 um
-top       M8 straps                 1.600 um   1.600 um  20.00 um   4.000 um
-top       M8 second pairs, north    1.600 um   1.600 um  20.00 um   194.000 um
-top       M9 straps                 2.200 um   1.000 um  10.00 um   4.000 um
-========  ========================  =========  ========  =========  ==========
+=========  ========================  =========  ========  =========  ==========
+Level      Layer                     Width      Spacing   Pitch      Offset
+=========  ========================  =========  ========  =========  ==========
+both       M1, M2 follow-pins        0.018 um             0.54 um    0
+partition  M5 straps                 0.120 um   0.072 um  2.70 um    1.512 um
+top        M5 straps                 0.120 um   0.072 um  5.40 um    1.512 um
+top        M5 over SRAMs             0.216 um   0.072 um  2.70 um    0.700 um
+top        M8 straps                 1.600 um   1.600 um  20.00 um   4.000 um
+top        M8 second pairs           1.600 um   1.600 um  20.00 um   14.000 um
+top        M9 straps                 2.200 um   1.000 um  10.00 um   4.000 um
+=========  ========================  =========  ========  =========  ==========
 
-The second M8 pairs lie halfway between the first, from one pitch below the
-partitions' north edge (195.08 um) to the north edge of the die, over the
-buffer and estimator bands, where the SRAMs draw about 3.9 W/mm2. With one
-pair every 20 um the SRAM current ran up to 18 um along the thin M5 straps.
+The second M8 pairs lie halfway between the first over the whole die. Over
+the buffer and estimator bands the SRAMs draw about 3.9 W/mm2, and with one
+pair every 20 um their current ran up to 18 um along the thin M5 straps.
 M9 runs at half the M8 pitch, so every bump column lies on a strap of its own
 net. The SRAM grid's halo is 0.54 um, half of the row cut, so that the top's
 M5 straps still reach the last rail beside each SRAM.
+
+Over the partition row the top meets the partition's straps only at the M8
+crossings, so the pairs feed each partition strap every 10 um. The
+partition's straps lie at half the top's pitch for the same reason. Fed
+only at the crossing pieces, the partition drops 0.33% VDD and 0.31% VSS,
+against 1.49% and 1.63% with crossings every 20 um and straps every 5.4 um
+(run 30 of the run records).
 
 The via stacks from M5 to M8 hold at most 8 rows of cuts. Their sizes are
 set by two rules of the kit's DRC deck, given in the following table.

@@ -125,21 +125,23 @@ Power grid
 The rails and straps of both levels are given in the following table. M6 and
 M7 carry no straps, so that the bus and the top's vertical routes have them.
 
-========  ========================  =========  ========  =========
-Level     Layer                     Width      Spacing   Pitch
-========  ========================  =========  ========  =========
-both      M1, M2 follow-pin rails   0.018 um             0.54 um
-both      M5 straps                 0.120 um   0.072 um  5.40 um
-top       M5 over SRAMs             0.216 um   0.072 um  2.70 um
-top       M8 straps                 1.600 um   1.600 um  20.00 um
-top       M8 second pairs, north    1.600 um   1.600 um  20.00 um
-top       M9 straps                 2.200 um   1.000 um  10.00 um
-========  ========================  =========  ========  =========
+=========  ========================  =========  ========  =========
+Level      Layer                     Width      Spacing   Pitch
+=========  ========================  =========  ========  =========
+both       M1, M2 follow-pin rails   0.018 um             0.54 um
+partition  M5 straps                 0.120 um   0.072 um  2.70 um
+top        M5 straps                 0.120 um   0.072 um  5.40 um
+top        M5 over SRAMs             0.216 um   0.072 um  2.70 um
+top        M8 straps                 1.600 um   1.600 um  20.00 um
+top        M8 second pairs           1.600 um   1.600 um  20.00 um
+top        M9 straps                 2.200 um   1.000 um  10.00 um
+=========  ========================  =========  ========  =========
 
-The partition's supply pins are its M5 straps, and the top reaches them from
-its M8 mesh through via stacks. The top's supply pins are its M9 straps. The
-second M8 pairs lie halfway between the first over the buffer and estimator
-bands, where the SRAMs draw about 3.9 W/mm2.
+The partition's supply pins are the pieces of its M5 straps under the top's
+M8 straps of the same net, and the top reaches them from its M8 mesh through
+via stacks. The top's supply pins are its M9 straps. The second M8 pairs lie
+halfway between the first over the whole die, so each partition strap is fed
+every 10 um.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off

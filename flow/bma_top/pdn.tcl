@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
 # The buffer and estimator bands draw about 3.9 W/mm2, and with one M8 pair
 # every 20 um the SRAM current ran up to 18 um along the 0.12 um M5 straps.
 # A second set of M8 pairs, halfway between the first, cuts that run to
-# about 5 um. It starts one pitch below the partitions' north edge, because
-# the north ends of the bus strips lie 35 um from the last VSS bump column.
+# about 5 um. The second pairs also cover the partition row, where the
+# partitions' own M5 straps are fed only at the crossings.
 puts "pdn: second M8 pairs from [format %.3f [expr {$top_core_margin + $mesh_dense_offset}]] um"
 
 # ------------------------------------------------------------------------------

@@ -111,17 +111,18 @@ set bank_gap                12.096
 # ------------------------------------------------------------------------------
 
 # Each M8 pair is a VSS strap and, one width and spacing above it, a VDD
-# strap. The second pairs lie halfway between the first, from one pitch
-# below the partitions' north edge. The partition's supply pins sit where
-# these straps cross its M5 straps, so both levels take the mesh from here.
+# strap. The second pairs lie halfway between the first over the whole die.
+# The partition's supply pins sit where these straps cross its M5 straps, so
+# both levels take the mesh from here.
+# Over the partition row the second pairs cut the run along the 0.12 um M5
+# straps to 5 um from the nearest feed. With feeds every 20 um the partition
+# dropped about three times its share of the rail.
 set mesh_pitch             20.000
 set mesh_offset             4.000
 set mesh_width              1.600
 set mesh_spacing            1.600
 
-set mesh_first_pair [expr {$partition_y + $partition_height - $mesh_pitch - $top_core_margin}]
-set mesh_dense_offset [expr {$mesh_offset + $mesh_pitch / 2.0 \
-  + $mesh_pitch * ceil(($mesh_first_pair - $mesh_offset - $mesh_pitch / 2.0) / $mesh_pitch)}]
+set mesh_dense_offset [expr {$mesh_offset + $mesh_pitch / 2.0}]
 
 # M8 strap bands of one supply net, as {bottom top} pairs in die microns
 proc mesh_bands {net bottom top} {
