@@ -155,11 +155,13 @@ not separated.
 5. Not checked
 ==============
 
-The full sign-off was not run at either level. DRC and LVS were not run, so
-the new stacks over the partitions and the doubled M2 to M5 stacks inside
-the partition were not checked against the kit's deck (run 17 found the
-stack rules M6.W.2 and V7.M7.EN.1 only in a whole sign-off run). The
-partition's and the top's grid checks in ``3_pdn`` passed, including the
+The full sign-off was not run at either level. The partition's DRC group
+(``signoff run signoff/bma_port.toml --only drc``) passed on the 51 of 252
+windows that it draws, so the doubled M2 to M5 stacks were seen only there.
+The top's DRC was not run, so the new stacks over the partitions were not
+checked against the kit's deck (run 17 found the stack rules M6.W.2 and
+V7.M7.EN.1 only in a whole sign-off run). LVS was not run at either level.
+The partition's and the top's grid checks in ``3_pdn`` passed, including the
 check that every partition supply pin lies under an M8 strap of its net. The
 partition's power for the top drop was taken as 87.3 mW from the earlier
 partition sign-off and was not measured on this build. The partition's
