@@ -85,12 +85,150 @@ set hold_margin [expr {$::design_name eq "bma_port" ? 3.0 : 0.0}]
 set report [open [stage_report 12_eco.txt] w]
 set modes $::env(MODES)
 set missed 0
+set setup_missed 0
 foreach mode $modes {
   puts $report [slack_line $mode before]
   lassign [mode_slack $mode] setup hold
   if {$hold < $hold_margin} {
     set missed 1
   }
+  if {$setup < 0.0} {
+    set setup_missed 1
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Hold padding traded for setup
+# ------------------------------------------------------------------------------
+
+# Hold padding goes in before routing, on estimates. On the routed wires a
+# path can then miss setup while its hold has tens of ps to spare: in one
+# build of the top, 38 bus inputs into the west bus stage missed setup by up
+# to 8.0 ps at the slow corner with 30 to 34 ps of hold at the fast one,
+# behind three delay cells each. Each delay cell on a path that misses setup
+# is taken one size down (HB4 to HB3 to HB2 to HB1) while the path still
+# misses, as long as every path through the cell keeps trade_hold_keep of
+# hold in every mode at both corners. A step that breaks that is taken back.
+# Setup repair of the whole routed database is not run: it resized some
+# 25,000 cells of the top and cost 45 ps of hold (see below).
+set trade_setup_aim 5.0
+set trade_hold_keep 10.0
+
+proc smaller_delay_cell {master} {
+  if {[regexp {^HB([2-4])xp67_(ASAP7_75t_.*)$} $master -> size suffix]} {
+    return HB[expr {$size - 1}]xp67_$suffix
+  }
+  return ""
+}
+
+# Worst hold slack of every scene. A smaller delay cell also loads its
+# driver less, which speeds the driver's other loads, so a step is judged by
+# the worst hold of the whole design as well as by the paths through the cell.
+proc scene_hold_slacks {} {
+  set slacks {}
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    set prefix [expr {$mode eq [main_mode] ? "" : "${mode}_"}]
+    foreach corner {fast slow} {
+      dict set slacks $prefix$corner [worst_slack -min -corner $prefix$corner]
+    }
+  }
+  set_mode [main_mode]
+  return $slacks
+}
+
+# Worst hold slack through a pin over every mode and both corners
+proc pin_hold_slack {pin} {
+  set worst ""
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    set prefix [expr {$mode eq [main_mode] ? "" : "${mode}_"}]
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths -through $pin -path_delay min -corner $prefix$corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  set_mode [main_mode]
+  return $worst
+}
+
+# A step keeps trade_hold_keep through the cell, and leaves no scene's worst
+# hold under both its value before the trade and trade_hold_keep.
+proc trade_hold_kept {pin floors} {
+  set hold [pin_hold_slack $pin]
+  if {$hold ne "" && $hold < $::trade_hold_keep} {
+    return 0
+  }
+  dict for {scene slack} [scene_hold_slacks] {
+    if {$slack < [dict get $floors $scene]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc endpoint_setup_slack {endpoint prefix} {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner ${prefix}slow] 0]
+  return [expr {$path eq "" ? "" : [get_property $path slack]}]
+}
+
+proc trade_hold_for_setup {report} {
+  set steps 0
+  set undone 0
+  set floors {}
+  dict for {scene slack} [scene_hold_slacks] {
+    dict set floors $scene [expr {min($slack, $::trade_hold_keep)}]
+  }
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    set prefix [expr {$mode eq [main_mode] ? "" : "${mode}_"}]
+    set paths [find_timing_paths -path_delay max -corner ${prefix}slow -slack_max $::trade_setup_aim \
+      -group_path_count 2000 -endpoint_path_count 1]
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_property $pin instance]
+        if {[smaller_delay_cell [get_property $cell ref_name]] ne ""} {
+          lappend cells [list $cell $pin]
+        }
+      }
+      foreach entry $cells {
+        lassign $entry cell pin
+        while {1} {
+          set_mode $mode
+          set slack [endpoint_setup_slack $endpoint $prefix]
+          if {$slack eq "" || $slack >= $::trade_setup_aim} {
+            break
+          }
+          set master [get_property $cell ref_name]
+          set smaller [smaller_delay_cell $master]
+          if {$smaller eq ""} {
+            break
+          }
+          replace_cell $cell $smaller
+          if {![trade_hold_kept $pin $floors]} {
+            replace_cell $cell $master
+            incr undone
+            break
+          }
+          incr steps
+          puts "eco: trade [get_full_name $cell] $master -> $smaller for [get_full_name $endpoint]"
+        }
+      }
+    }
+  }
+  set_mode [main_mode]
+  puts $report "trade_steps $steps"
+  puts $report "trade_undone $undone"
 }
 
 # ------------------------------------------------------------------------------
@@ -198,7 +336,7 @@ foreach load $slew_loads {
 # Setup repair on the routed database resized some 25,000 cells of the top,
 # and the incremental route of all their nets then lost 45 ps of hold in
 # scan_shift.
-if {$missed || $slew_misses > 0} {
+if {$missed || $setup_missed || $slew_misses > 0} {
   global_route -start_incremental
   foreach driver $slew_drivers {
     set master [get_property [get_cells $driver] ref_name]
@@ -227,6 +365,9 @@ if {$missed || $slew_misses > 0} {
     */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+  if {$setup_missed} {
+    trade_hold_for_setup $report
+  }
   set_dont_use $delay_cells
   detailed_placement
   global_route -end_incremental
@@ -257,7 +398,7 @@ set_mode [main_mode]
 puts $report "slew_over_limit [llength $slew_left] $slew_left"
 
 # Route check
-set violations [expr {$missed || $slew_misses > 0 ? [detailed_route_num_drvs] : 0}]
+set violations [expr {$missed || $setup_missed || $slew_misses > 0 ? [detailed_route_num_drvs] : 0}]
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
