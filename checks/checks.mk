@@ -321,14 +321,21 @@ checks:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The release run. Both levels are built to GDS, the sign-off command runs
+# The sign-off run. Both levels are built to GDS, the sign-off command runs
 # whole on each level, one at a time and the partition first, and then every
 # own check and the hand-off follow on the final databases. Each step runs
 # whatever the earlier ones gave, and adds a line with its verdict and its
 # time to the steps file. Only SIGNOFF PASS at both levels and a pass of every
 # other step make the target pass.
+#
+# The release bars are a second whole run of the sign-off command on each
+# level, with figures compared against runs/signoff.csv. Since they take as
+# long again, they are a target of their own ('make release'), which runs
+# only on the databases of a passing sign-off run of the same commit.
 SIGNOFF_OUT     := $(BUILD)/signoff-make
 SIGNOFF_STEPS   := $(SIGNOFF_OUT)/steps.txt
+RELEASE_OUT     := $(BUILD)/signoff-release
+RELEASE_STEPS   := $(RELEASE_OUT)/steps.txt
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_FLAGS   := --record
@@ -342,11 +349,19 @@ signoff_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 signoff_routed = $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/13_final.odb -o $(BUILD)/$(level)/final.gds) \
   $(addprefix -o ,$(VIEWS))
 
-# $(call signoff_step,NAME,COMMAND)
+# $(call signoff_step,STEPS,NAME,COMMAND)
 define signoff_step
-mkdir -p $(SIGNOFF_OUT); start=$$(date +%s); \
-if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; tail -n 5 $(SIGNOFF_OUT)/$(1).log; fi; \
-printf '%-28s %-8s %8d\n' $(1) $$verdict $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_STEPS)
+mkdir -p $(dir $(1)); start=$$(date +%s); \
+if $(3) > $(dir $(1))$(2).log 2>&1; then verdict=PASS; else verdict=FAIL; tail -n 5 $(dir $(1))$(2).log; fi; \
+printf '%-28s %-8s %8d\n' $(2) $$verdict $$(( $$(date +%s) - start )) | tee -a $(1)
+endef
+
+# Total of a steps file, and the verdict of all its steps
+define signoff_summary
+summary=$$(awk '!/^#/ && $$1 != "step" { total += $$3; if ($$2 != "PASS") failed++ } \
+  END { printf "%-28s %-8s %8d", "$(2)", failed ? "FAIL" : "PASS", total }' $(1)); \
+echo "$$summary" | tee -a $(1); \
+case "$$summary" in $(2)*" PASS "*) ;; *) exit 1;; esac
 endef
 
 signoff:
@@ -355,7 +370,7 @@ signoff:
 	@printf '# commit %s, started %s\n' "$$(git describe --always --dirty)" "$$(date -u +%Y-%m-%dT%H:%MZ)" > $(SIGNOFF_STEPS)
 	@printf '%-28s %-8s %8s\n' step verdict seconds >> $(SIGNOFF_STEPS)
 
-	@$(call signoff_step,build,$(signoff_make) final views gds)
+	@$(call signoff_step,$(SIGNOFF_STEPS),build,$(signoff_make) final views gds)
 
 	@for level in $(LEVELS); do \
 	  log=$(SIGNOFF_OUT)/signoff_$$level.log; \
@@ -367,24 +382,29 @@ signoff:
 	done
 
 	@for target in $(CHECK_TARGETS); do \
-	  $(call signoff_step,$$target,$(signoff_make) $$target CHECK_STAGE=final); \
+	  $(call signoff_step,$(SIGNOFF_STEPS),$$target,$(signoff_make) $$target CHECK_STAGE=final); \
 	done
 
-	@$(call signoff_step,handoff,$(signoff_make) handoff $(signoff_routed))
+	@$(call signoff_step,$(SIGNOFF_STEPS),handoff,$(signoff_make) handoff $(signoff_routed))
 
-	@# The release bars apply only once every other step has passed.
-	@if awk '!/^#/ && $$1 != "step" && $$2 != "PASS" { failed = 1 } END { exit failed }' $(SIGNOFF_STEPS); then \
-	  for level in $(LEVELS); do \
-	    $(call signoff_step,release_$$level,$(SIGNOFF_COMMAND) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff-release/$$level); \
-	  done; \
-	else \
-	  printf '%-28s %-8s %8d\n' release_bars SKIPPED 0 | tee -a $(SIGNOFF_STEPS); \
-	fi
+	@$(call signoff_summary,$(SIGNOFF_STEPS),signoff)
 
-	@summary=$$(awk '!/^#/ && $$1 != "step" { total += $$3; if ($$2 != "PASS") failed++ } \
-	  END { printf "%-28s %-8s %8d", "release", failed ? "FAIL" : "PASS", total }' $(SIGNOFF_STEPS)); \
-	echo "$$summary" | tee -a $(SIGNOFF_STEPS); \
-	case "$$summary" in release*" PASS "*) ;; *) exit 1;; esac
+# The release bars, on the databases of the sign-off run. The steps file of
+# that run must name this commit, with no local change, and end in a pass.
+release:
+	@commit=$$(git describe --always --dirty); \
+	head -n 1 $(SIGNOFF_STEPS) 2>/dev/null | grep -q "^# commit $$commit," || \
+	  { echo "release: no sign-off run of $$commit in $(SIGNOFF_STEPS)"; exit 1; }; \
+	tail -n 1 $(SIGNOFF_STEPS) | grep -Eq '^signoff +PASS ' || \
+	  { echo "release: the sign-off run of $$commit did not pass"; exit 1; }
+	@rm -rf $(RELEASE_OUT)
+	@mkdir -p $(RELEASE_OUT)
+	@printf '# commit %s, started %s\n' "$$(git describe --always --dirty)" "$$(date -u +%Y-%m-%dT%H:%MZ)" > $(RELEASE_STEPS)
+	@printf '%-28s %-8s %8s\n' step verdict seconds >> $(RELEASE_STEPS)
+	@for level in $(LEVELS); do \
+	  $(call signoff_step,$(RELEASE_STEPS),release_$$level,$(SIGNOFF_COMMAND) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/$$level); \
+	done
+	@$(call signoff_summary,$(RELEASE_STEPS),release)
 
 .PHONY: check-export check-clock-tree check-flat-timing check-layout check-scan check-reset-x \
-  check-equivalence $(foreach level,$(LEVELS),check-equivalence-$(level)) checks signoff
+  check-equivalence $(foreach level,$(LEVELS),check-equivalence-$(level)) checks signoff release
