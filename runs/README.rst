@@ -65,6 +65,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 31   bma_top   sign-off       +7.2    0           +8.6      0         0            31_release.rst
 32   bma_top   slack, elec.   +7.2    0           +8.6                0    11,841  32_scan_balance.rst
 33   bma_top   bench                                                               33_top_bench_simulators.rst
+34   bma_port  hand-off       +22.2   0           +2.6                0    15,513  34_clock_root_trade.rst
+34   bma_top   hand-off, drc  +1.8    0           +6.9                0            34_clock_root_trade.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
@@ -81,7 +83,10 @@ sign-off runs, except the top's hold, which is the flow's routed timing.
 
 Run 25 reruns the top of run 24 from its routed repair with the slew and
 reading-order fixes. Runs 26, 27 and 29 rerun own checks on the databases of
-run 24. Run 33 runs the top testbench on the RTL alone. Run 28a rebuilds both levels with the grown partition and its supply
+run 24. Run 33 runs the top testbench on the RTL alone. Run 34 rebuilds both levels
+with the partition feed of run 30, the partition's clk_scan root at its pin
+and the setup trade of the routed repair; its slack is the flow's routed
+timing, and its top passed the sign-off command's DRC group. Run 28a rebuilds both levels with the grown partition and its supply
 pin pieces, and run 28b rebuilds them again with the changes of run 25. The
 partition slack of runs 28a and 28b is the flow's routed timing. Run 30 is
 an attempt on the partition's supply feed that is not in the flow. Run 31

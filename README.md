@@ -122,13 +122,17 @@ and GDS. `make handoff` writes the hand-off views, `make checks` runs the own
 checks, and `make overview-picture` draws the picture above from the routed
 top's DEF.
 
-`make signoff` is the release run. It builds both levels to GDS, runs the
-sign-off command whole on the partition and then on the top, runs every own
-check on the final databases and then `make handoff`. When every step has
-passed it applies the release bars of the sign-off command to both levels.
-Each step runs whatever the earlier ones gave, and its verdict and time in
-seconds go to `build/signoff-make/steps.txt`. The run passes only with
-SIGNOFF PASS at both levels and a pass of every other step. The test command,
+`make signoff` is the sign-off run. It builds both levels to GDS, runs the
+sign-off command whole on the partition and then on the top (recording the
+figures in `runs/signoff.csv`), runs every own check on the final databases
+and then `make handoff`. Each step runs whatever the earlier ones gave, and
+its verdict and time in seconds go to `build/signoff-make/steps.txt`. The run
+passes only with SIGNOFF PASS at both levels and a pass of every other step.
+`make release` then applies the release bars of the sign-off command
+(`signoff run --release`) to both levels, on the databases of a passing
+sign-off run of the same commit; it refuses to start otherwise. The bars are
+a second whole run of the command on each level, about as long as the first.
+The test command,
 which CI runs, is
 
     bash .ci/run
