@@ -116,20 +116,19 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          |                                          | +140.2 ps in the three modes. Run 12: placed |
 |     |                                                |          |                                          | setup slack met in every mode at both        |
 |     |                                                |          |                                          | levels. check-flat-timing passes in every    |
-|     |                                                |          |                                          | mode and corner in the release run (run      |
-|     |                                                |          |                                          | 31).                                         |
+|     |                                                |          |                                          | mode and corner in the sign-off run of       |
+|     |                                                |          |                                          | release 1.2 (run 36).                        |
 |     |                                                |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Passed in the release run (run 31): the top  |
-|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | drops 1.69% VDD and 2.35% VSS with each      |
-|     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | partition's own power, and the partition     |
-|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | 0.40%, with the partition's supply pins at   |
-|     |                                                |          |                                          | the top's M8 crossings and a last VSS bump   |
-|     |                                                |          |                                          | column (run 28). Open: fed at the crossings  |
-|     |                                                |          |                                          | alone, the partition drops 1.49% and 1.63%   |
-|     |                                                |          |                                          | (run 28). A 10 um mesh with 2.7 um partition |
-|     |                                                |          |                                          | straps brought that to 0.33% (run 30), which |
-|     |                                                |          |                                          | is not in the release.                       |
+| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Passed in the sign-off run of release 1.2    |
+|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | (run 36): the top drops 1.61% VDD and 1.90%  |
+|     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | VSS with each partition's own power, and the |
+|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | partition 0.17% and 0.20%, with the          |
+|     |                                                |          |                                          | partition's supply pins at the top's M8      |
+|     |                                                |          |                                          | crossings every 10 um and a last VSS bump    |
+|     |                                                |          |                                          | column. Fed at the crossings alone, the      |
+|     |                                                |          |                                          | partition drops 0.33% and 0.31% on this grid |
+|     |                                                |          |                                          | (run 30).                                    |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | The peak is searched over every window   | Met by the step detection (Burst detection   |
 |     | before the start. The delay line still holds   |          | index with the samples from before the   | by power step, below). Partition bench run   |

@@ -330,9 +330,9 @@ diagnostic with the partitions' power of run 24). Fed only at those pieces,
 the partition itself drops about 1.5% against its 0.5% share (section 4 of
 run 28). A top mesh at 10 um over the partition row with partition straps
 at a 2.7 um pitch brought that to 0.33% at 3.5 ps of top setup (run 30),
-which is not in this flow. The release run (run 31) measured 1.69% (VDD)
-and 2.35% (VSS) at the top with each partition's own power, and 0.40% in
-the partition.
+and this flow builds that grid since run 34. The sign-off run of release
+1.2 (run 36) measured 1.61% (VDD) and 1.90% (VSS) at the top with each
+partition's own power, and 0.17% and 0.20% in the partition.
 
 5. Scan chains
 ==============

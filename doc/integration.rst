@@ -23,8 +23,8 @@ Mallard-BMA Port Budgets and Constraints.
 
 The block is delivered as the routed top ``bma_top``, 499.824 by 327.120 um,
 with the partition ``bma_port`` placed inside it four times. Figures below
-name the run of the run records that made them. Run 31, the release run of
-release 1.1, is the last whole run of both levels.
+name the run of the run records that made them. Run 36, the sign-off run of
+release 1.2, is the last whole run of both levels.
 
 Placement
 =========
@@ -149,14 +149,14 @@ draw about 3.9 W/mm2, they cut the run along the top's M5 straps.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off
-runs of the release run (run 31) are given in the following table.
+runs of the sign-off run (run 36) are given in the following table.
 
 =========  =======  ======================  ====================================
-Level      Share    Drop (run 31)           Load
+Level      Share    Drop (run 36)           Load
 =========  =======  ======================  ====================================
-bma_port   0.5%     0.40% on both rails     88.4 mW, workload of the partition
+bma_port   0.5%     0.17% VDD, 0.20% VSS    88.7 mW, workload of the partition
                                             testbench
-bma_top    2.5%     1.69% VDD, 2.35% VSS    611.1 mW with the four partitions
+bma_top    2.5%     1.61% VDD, 1.90% VSS    612.3 mW with the four partitions
                                             at their own sign-off power, SRAMs
                                             at the fixed figures below
 =========  =======  ======================  ====================================
@@ -170,10 +170,11 @@ drop (2.67% VSS at the east bus stage without it, run 28).
 
 The partition's own figure feeds its M5 straps over their whole length, as
 the sign-off command feeds a block over its pins. Its current in fact
-enters the top's grid only at the crossings, 20 um apart. Fed at the
-crossings alone, the partition drops 1.49% (VDD) and 1.63% (VSS) in a
-diagnostic run (run 28), against its 0.5% share, and neither level's
-sign-off run counts that part of the drop. The SRAM power is not
+enters the top's grid only at the crossings, 10 um apart. Fed at the
+crossings alone, the partition drops 0.33% (VDD) and 0.31% (VSS) in a
+diagnostic run on this grid (run 30), within its 0.5% share, and neither
+level's sign-off run counts that part of the drop. With crossings 20 um
+apart and straps at 5.4 um it dropped 1.49% and 1.63% (run 28). The SRAM power is not
 measured. It is taken as 2.5 mW for each 128x64 buffer and 5 mW for each
 64x256 bank, 90 mW in all, as the specification gives it.
 
@@ -376,21 +377,19 @@ estimates:
 Listed misses
 =============
 
-Both levels give SIGNOFF PASS in the release run of release 1.1 (run 31),
-which built them from one commit with the top rebuilt from its tree stage on
-a later commit during the run, and every own check passes on the same
-databases. The items given in the following table remain open. Only the
-first is a listed miss of the pending list.
+Both levels give SIGNOFF PASS in the sign-off run of release 1.2 (run 36),
+which built them from one commit in an empty build folder, and every own
+check and the hand-off pass on the same databases. The pending list holds
+only the flow gate's unconstrained endpoints. The items given in the
+following table remain open.
 
 +---------------------------+------------------------------------------+-----------------------------------+
-| Check                     | Figure (run)                             | Cause                             |
+| Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Hand-off partition views  | up to 1.3 ps optimistic in scan_shift,   | not yet looked for; within 0.2 ps |
-|                           | limit 1 ps (run 31)                      | in the functional modes           |
+| Release bars              | partition: run 37; top: not run          | a second whole run of each level  |
 +---------------------------+------------------------------------------+-----------------------------------+
-| Partition drop fed at the | 1.49% VDD, 1.63% VSS against the         | the M5 run between crossings 20   |
-| M8 crossings only         | partition's 0.5% share (run 28)          | um apart; 0.33% with a 10 um mesh |
-|                           |                                          | and 2.7 um straps (run 30)        |
+| Top setup and flat hold   | +1.9 ps setup at SS, +1.4 ps flat hold   | bus input padding chosen on       |
+| margins                   | at FF (run 36)                           | global-route estimates            |
 +---------------------------+------------------------------------------+-----------------------------------+
 
 The partition's drop matters most to the integrator. The partition's own

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release.rst : Mallard-BMA release 1.1 notes
+.. release.rst : Mallard-BMA release 1.2 notes
 .. ============================================================================
 
 =======================
-Mallard-BMA Release 1.1
+Mallard-BMA Release 1.2
 =======================
 
 .. sectnum::
@@ -21,22 +21,18 @@ holds the 32 burst buffers, the two estimate banks, the shared estimator, the
 ring node and the 1,024-bit pass-through bus. Sign-off covers the modes
 func_full, func_reduced and scan_shift on one routed database at each level.
 
-Release 1.1 was issued by ``make signoff`` on a clean checkout of commit
-``3789537`` with an empty build folder (section 5). The release run is run 31
-of the run records. While the partition's sign-off run was going on, the
-checkout was brought forward to ``5f75fa8``, which adds a scan clock balance
-step after the top's clock tree and a reset fix in the top testbench, and
-``make`` rebuilt the top from its tree stage in the same build folder. The
-top's sign-off run and every later step ran on that top. Both levels give
-SIGNOFF PASS, and every own check passes on the same databases. The
-hand-off step fails, because the partition views are up to 1.3 ps optimistic
-against flat timing in scan_shift (limit 1 ps), so the release run reports
-FAIL and its release bars were not applied.
+Release 1.2 was issued by ``make signoff`` on a clean clone of commit
+``0bbf932`` with an empty build folder, run once without a break (section
+5). The sign-off run is run 36 of the run records. Both levels give SIGNOFF
+PASS, every own check passes on the same databases, and the hand-off passes,
+so the run passes. The release bars of the sign-off command (``make
+release``) were applied to the partition alone (run 37); the top's bars
+have not been run.
 
 Contents
 ========
 
-Release 1.1 contains the parts given in the following table. Netlists,
+Release 1.2 contains the parts given in the following table. Netlists,
 databases, GDS and parasitics are built by make and are not committed.
 
 ========================  ==============================  ==========================================
@@ -109,7 +105,7 @@ Floorplan and physical plan                   outlines, macro and pin placement,
 Mallard-BMA Port Budgets and Constraints      port budgets of both levels and the mode files
 Mallard-BMA Integration Notes                 placement, pins, grid, clocks and resets in the chip
 Mallard-BMA Design Review                     the review's failing cases and their fixes
-Mallard-BMA Release 1.1                       this document
+Mallard-BMA Release 1.2                       this document
 ============================================  ====================================================
 
 Correlation length
@@ -124,40 +120,32 @@ physical plan, section 1.1). Most of the correlators' and detectors'
 arithmetic does not scale with the length. The planned sizes are therefore
 the synthesized counts at ``CORR_LEN`` = 6, and the design is neither padded
 nor cut toward the estimate. The planned and measured sizes are rows of the
-table in section 5. At this length random payload correlates as strongly
+table in section 6. At this length random payload correlates as strongly
 as a cut preamble, so the detector locates each burst by the step in sample
 power over the floor register and uses the correlator only to confirm it and
 pick the symbol phase (Mallard-BMA Specification, partition chapter,
 Detection). The RTL is frozen at the commit of that change.
 
-Changes from release 1.0
+Changes from release 1.1
 ========================
 
-The RTL is unchanged. The changes from release 1.0 are given in the
+The RTL is unchanged. The changes from release 1.1 are given in the
 following table, each with the run of the run records that made and
-measured it.
+measured it. The changes of release 1.1 from release 1.0 are given in the
+run records, runs 25 to 33.
 
 ==============================================  ===================================================  =====
 Change                                          Effect                                               Run
 ==============================================  ===================================================  =====
-Routed repair frees held inputs to read slew    the three slew misses of the top's scan_en tree      25
-                                                are found and repaired
-Routed repair and final timing read the wires   the flow reads ``bus_in`` setup as sign-off does,    25
-before the constraints                          and pads hold against the right reference
-Timed clock mux bench counts pulses against     the slow-corner count failures of the port clock     26
-their own source edges                          mux go (a bench fault, not an extra pulse)
-Hand-off and flat timing comparisons use the    the 38.9 ps scan_in difference and the flat          27, 29
-top's own budget reference                      scan_shift hold misses go
-Partition grown to 110.592 x 205.200 um         63.2% after the scan swap                            28
-Partition abstract gives the M5 pieces under    the top's drop with the partitions counted falls     28
-the top's M8 straps as supply pins              from 13.97% to under 2.5%
-Last VSS bump column at x = 485.08 um           VSS drop at the east bus stage under 2.5%            28
-Scan clock delay ahead of the top's core        clk_core skew in scan_shift at SS 132.1 -> 106.3     32
-clock mux                                       ps
-Top bench resets released before the clocks     the bench passes in both simulators and from         33
-                                                random start values
-Top bench run ``settings``                      the estimator's step and forgetting registers are    31
-                                                written to their extremes and checked
+Second M8 pairs over the whole die, partition   fed only at the crossings the partition drops        30, 34
+M5 straps at a 2.7 um pitch                     0.33% VDD and 0.31% VSS instead of 1.49% and
+                                                1.63%; 840 supply pin pieces a net
+Partition clock roots next to their pins        the hand-off views' optimism in scan_shift falls     34
+                                                from 1.3 ps to 0.3 ps
+Routed repair trades hold padding for setup     the rebuilt top's 38 bus input misses (-8.0 ps)      34
+                                                close, +1.8 ps in the flow
+Release bars split from the sign-off run        ``make signoff`` ends after the hand-off, and        34
+                                                ``make release`` applies the bars
 ==============================================  ===================================================  =====
 
 Release run
@@ -166,7 +154,7 @@ Release run
 ``make signoff`` runs the steps given in the following table in this order.
 Every step runs whatever the earlier steps gave, and each one adds a line
 with its verdict and its time in seconds to ``build/signoff-make/steps.txt``.
-A last line gives the verdict of the release and the total time. The release
+A last line gives the verdict of the run and the total time. The run
 passes only when every step passes.
 
 =====================  ======================================================  ================
@@ -180,20 +168,24 @@ signoff_bma_top        the same on the top, after the partition                S
 check-*                each own check on the final databases, one a step       the check passes
 handoff                ``make handoff`` on the routed databases, without       every report
                        starting a flow stage                                   passes
-release_*              ``signoff run --release`` on each level, only when      SIGNOFF PASS
-                       every step above has passed
 =====================  ======================================================  ================
 
-The release bars of the sign-off command fail an item that stands in the
-pending list, so they are applied only after every other step has passed.
-Otherwise the steps file says that they were skipped, and the release fails. The sign-off configurations
-read ``build/``, so the release run is made with the default build folder.
+``make release`` then applies the release bars of the sign-off command
+(``signoff run --release``) to each level, on the same databases, and
+writes its steps to ``build/signoff-release/steps.txt``. It starts only
+when the steps file of the sign-off run names the same commit, with no
+local change, and ends in a pass. The bars are a second whole run of the
+command on each level, which compares the figures with
+``runs/signoff.csv`` and fails any item that stands in the pending list;
+on the partition of release 1.1 (run 35) such a run took
+2,969 s and gave SIGNOFF PASS. The sign-off configurations read
+``build/``, so both targets are made with the default build folder.
 
 Results
 =======
 
-The targets are the specification's. The results of the release run (run
-31) are given in the following table.
+The targets are the specification's. The results of the sign-off run (run
+36) are given in the following table.
 
 ======================  ==========================  ============================================  ======
 Target                  Limit or plan               Result                                        Status
@@ -202,22 +194,22 @@ Sign-off, both levels   SIGNOFF PASS at both        bma_port PASS (27 checks); b
                                                     checks)
 Clock periods           709 ps clk_core and         constraints at these periods                  met
                         clk_pf, 943 ps clk_ph
-Setup / hold, bma_port  0 ps, every mode and        +17.2 ps / +2.4 ps                            met
+Setup / hold, bma_port  0 ps, every mode and        +22.3 ps / +2.6 ps                            met
                         corner
-Setup / hold, bma_top   0 ps, every mode and        +7.2 ps / +8.6 ps                             met
+Setup / hold, bma_top   0 ps, every mode and        +1.9 ps / +6.9 ps                             met
                         corner
-Routed timing of the    0 ps                        bma_port +16.8 / +2.4 ps; bma_top +7.5 /      met
-flow                                                +8.6 ps
+Routed timing of the    0 ps                        bma_port +22.2 / +2.6 ps; bma_top +1.8 /      met
+flow                                                +6.9 ps
 DRC, LVS, routing       no marker beyond a stock    pass at both levels, 0 router violations      met
                         block's
 Electrical              Liberty and SDC limits      pass at both levels                           met
-Static IR drop          0.5% partition, 2.5% top    0.40%; top 1.69% VDD, 2.35% VSS with the      met
-                                                    partitions' 88.4 mW each
-Port clock trees        60 ps skew, 380 ps          39.6 ps, 229.4 ps at SS                       met
+Static IR drop          0.5% partition, 2.5% top    0.17% / 0.20%; top 1.61% VDD, 1.90% VSS with  met
+                                                    the partitions' 88.7 mW each
+Port clock trees        60 ps skew, 380 ps          42.6 ps, 225.8 ps at SS                       met
                         insertion
-clk_core tree across    120 ps skew, 650 ps         59.4 ps, 456.4 ps (func); 106.3 ps, 596.6 ps  met
+clk_core tree across    120 ps skew, 650 ps         63.9 ps, 445.8 ps (func); 82.1 ps, 545.3 ps   met
 the hierarchy           insertion                   (scan_shift) at SS
-Flat timing             0 ps                        setup +7.0 ps, hold +4.1 ps                   met
+Flat timing             0 ps                        setup +1.8 ps, hold +1.4 ps                   met
 Partition utilization,  62%, about 1:1.8            63.2% after the scan swap, 110.592 x 205.200  met
 outline                                             um
 Channels between        12 um at most               11.664 um                                     met
@@ -230,7 +222,7 @@ Cells                   83,170 and 40,986 planned;  83,170 and 40,986 synthesize
                         70,000
 Estimator round,        16,384 cycles, 300 cycles   16,384 cycles, 114 cycles                     met
 estimate latency
-Partition testbench,    every run; 90% lines and    8 of 8 runs; 100% / 100%; 96.7% / 85.0%       met
+Partition testbench,    every run; 90% lines and    8 of 8 runs; 100% / 100%; 96.7% / 90.0%       met
 coverage, mutants       branches; 85% / 70%
 Top testbench,          every run; 90% lines and    7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0%     met
 coverage, mutants       branches; 85% / 70%
@@ -246,10 +238,10 @@ netlist and SDF delays  8 cycles, one pulse per
 Hand-off constraints    same slack read back;       pass at both levels                           met
 and abstract            abstract equal to the
                         layout
-Hand-off views against  1 ps of optimism            0.2 ps (func modes); up to 1.3 ps             open
-flat timing                                         (scan_shift)
-CI                      every step passes within    9 of 9 steps in about 30 minutes, fresh       met
-                        180 minutes                 clone with an empty HOME (commit fbb5765)
+Hand-off views against  1 ps of optimism            0.3 ps at most (scan_shift, SS)               met
+flat timing
+CI                      every step passes within    9 of 9 steps in about 31 minutes, fresh       met
+                        180 minutes                 clone with an empty HOME (commit 0bbf932)
 ======================  ==========================  ============================================  ======
 
 Open items
@@ -257,18 +249,16 @@ Open items
 
 None of the items below is a miss of the sign-off command.
 
-* Hand-off views: up to 1.3 ps of optimism against flat timing in
-  scan_shift, against the hand-off check's 1 ps (listed in the pending
-  list). The flow's own partition views read the same. The cause was not
-  looked for.
-* Release bars: skipped by the release run because the hand-off step
-  failed, and not run on this release.
-* Partition drop at the M8 crossings: fed only where the top's M8 straps
-  cross its M5 straps, the partition drops 1.49% (VDD) and 1.63% (VSS)
-  against its 0.5% share (run 28), a part of the drop that neither level's
-  sign-off run counts. A 10 um mesh over the partition row with 2.7 um
-  partition straps brought it to 0.33% (run 30), which is not in this
-  release.
+* Release bars: applied to the partition alone (run 37). The top's bars, a
+  second whole run of about 97 minutes, have not been run.
+* Thin margins: the top's sign-off setup slack is +1.9 ps, on an estimator
+  path, and the flat hold slack of the functional modes +1.4 ps at FF,
+  against +7.2 and +4.1 ps in release 1.1 (run 31). The bus inputs' hold
+  padding is still chosen on global-route estimates, and the routed repair
+  trades its excess for setup (run 34).
+* Partition drop at the M8 crossings: fed only at the crossing pieces, the
+  partition drops 0.33% VDD and 0.31% VSS (run 30, same grid), within its
+  0.5% share; neither level's sign-off run counts that part of the drop.
 * Bump array: the top's IR figure assumes a last VSS bump column at
   x = 485.08 um, which the chip's bump map must provide.
 * Detection: a noise sample over the floor two or three samples before a

@@ -150,4 +150,4 @@ hold at FF in the functional modes (run 31: +7.0 and +4.1 ps).
 
 The sign-off command was not run on this build apart from the top's DRC
 group; the whole sign-off of both levels is the release run of the same
-commit (run 35), built again from an empty folder.
+commit (run 36), built again from an empty folder.
