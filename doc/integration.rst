@@ -386,7 +386,7 @@ following table remain open.
 +---------------------------+------------------------------------------+-----------------------------------+
 | Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Release bars              | partition: run 37; top: not run          | a second whole run of each level  |
+| Release bars              | partition PASS (run 37); top not run     | a second whole run of each level  |
 +---------------------------+------------------------------------------+-----------------------------------+
 | Top setup and flat hold   | +1.9 ps setup at SS, +1.4 ps flat hold   | bus input padding chosen on       |
 | margins                   | at FF (run 36)                           | global-route estimates            |

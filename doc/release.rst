@@ -26,8 +26,8 @@ Release 1.2 was issued by ``make signoff`` on a clean clone of commit
 5). The sign-off run is run 36 of the run records. Both levels give SIGNOFF
 PASS, every own check passes on the same databases, and the hand-off passes,
 so the run passes. The release bars of the sign-off command (``make
-release``) were applied to the partition alone (run 37); the top's bars
-have not been run.
+release``) were applied to the partition alone, which passes them (run
+37); the top's bars have not been run.
 
 Contents
 ========
@@ -249,8 +249,8 @@ Open items
 
 None of the items below is a miss of the sign-off command.
 
-* Release bars: applied to the partition alone (run 37). The top's bars, a
-  second whole run of about 97 minutes, have not been run.
+* Release bars: applied to the partition alone, SIGNOFF PASS (run 37). The
+  top's bars, a second whole run of about 97 minutes, have not been run.
 * Thin margins: the top's sign-off setup slack is +1.9 ps, on an estimator
   path, and the flat hold slack of the functional modes +1.4 ps at FF,
   against +7.2 and +4.1 ps in release 1.1 (run 31). The bus inputs' hold

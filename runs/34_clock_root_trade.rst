@@ -81,7 +81,7 @@ scan_shift    1.3     0.3
 The rebuilt top's routed timing missed setup by 8.0 ps (TNS -102.1 ps) at
 SS in both functional modes, on 38 ``bus_in`` inputs into the west bus
 stage (37 of ``bus_in[0]`` to ``bus_in[95]``, and ``bus_in[1020]``), the kind of
-path that issue item 3.4 traced to the bus inputs' narrow window between
+path whose bus inputs must meet a narrow window between
 hold at FF and setup at SS. The run 31 top met the same paths by 7.5 ps,
 so the margin moved by 15.5 ps between two builds of nearly the same
 flow. The worst

@@ -106,4 +106,5 @@ stand above it. The flat hold margin of the functional modes fell from
 run of each level, about as long as the sign-off runs above (3,009 s and
 5,804 s), and the time left after the sign-off run allowed only the
 partition's. The partition's bars were applied on the same databases after
-the run (``signoff run signoff/bma_port.toml --release``, run 37).
+the run (``signoff run signoff/bma_port.toml --release``, run 37), and
+gave SIGNOFF PASS with 28 checks in 1,788 s.

@@ -70,6 +70,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 35   bma_port  release bars   +17.2   0           +2.4      0         0    15,448  35_partition_release_bars.rst
 36   bma_port  sign-off       +22.3   0           +2.6      0         0    15,425  36_release.rst
 36   bma_top   sign-off       +1.9    0           +6.9      0         0            36_release.rst
+37   bma_port  release bars   +22.3   0           +2.6      0         0    15,425  37_partition_release_bars.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
@@ -91,7 +92,8 @@ with the partition feed of run 30, the partition's clk_scan root at its pin
 and the setup trade of the routed repair; its slack is the flow's routed
 timing, and its top passed the sign-off command's DRC group. Run 35 applies
 the release bars to the partition of run 31, and run 36 is the sign-off run
-of release 1.2 from a clean clone, whose slack is that of the sign-off runs. Run 28a rebuilds both levels with the grown partition and its supply
+of release 1.2 from a clean clone, whose slack is that of the sign-off runs.
+Run 37 applies the release bars to the partition of run 36. Run 28a rebuilds both levels with the grown partition and its supply
 pin pieces, and run 28b rebuilds them again with the changes of run 25. The
 partition slack of runs 28a and 28b is the flow's routed timing. Run 30 is
 an attempt on the partition's supply feed that is not in the flow. Run 31

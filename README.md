@@ -16,7 +16,8 @@ with an empty build folder): `bma_port` with 27 checks passed and `bma_top`
 with 29, the top's levels check against the partition's run on the same GDS.
 Every own check and the hand-off pass on the same databases, and the run
 passes. The release bars of the sign-off command (`make release`) were not
-applied to this build; run 37 applied them to the partition alone.
+applied to this build as a whole; run 37 applied them to the partition
+alone, which passes them.
 Release 1.2 is described in the document Mallard-BMA Release 1.2.
 
 <img src="doc/images/bma_top_overview.png" alt="Placement of bma_top by module" width="600">
@@ -66,7 +67,7 @@ reused synthesis results.
 | Port clock mux, routed netlist | every pair, no short pulse, 8 cycles | pass | 36, `0bbf932` | met |
 | Clock muxes with routed SDF delays | no short phase, switch in 8 cycles, one pulse per edge | 38 of 38 runs pass at SS and FF | 36, `0bbf932` | met |
 | Hand-off views, constraints and abstract | 1 ps of optimism; same slack read back | all three reports pass; views 0.3 ps at most (scan_shift, SS) | 36, `0bbf932` | met |
-| Release bars | SIGNOFF PASS with `--release` at both | bma_port: see run 37; bma_top not run | 37, `0bbf932` | open |
+| Release bars | SIGNOFF PASS with `--release` at both | bma_port PASS (28 checks); bma_top not run | 37, `0bbf932` | open |
 | CI | every step passes within 180 minutes | 9 of 9 steps in about 31 minutes (fresh clone, empty HOME) | CI trial, `0bbf932` | met |
 
 CORR_LEN is 6, because every accepted value gave more partition cells than
@@ -80,7 +81,7 @@ the synthesized count, 373,666 cells for the block against an estimate of
 `signoff/pending` lists the flow gate's unconstrained endpoints, each with
 its reason. None of the items is a miss of the sign-off command.
 
-* Release bars: `make release` was not run on release 1.2, because the bars are a second whole run of each level (about 50 and 97 minutes here) and time did not allow both after the sign-off run. Run 37 applied them to the partition. The top's bars have never been run.
+* Release bars: `make release` was not run on release 1.2, because the bars are a second whole run of each level (about 50 and 97 minutes here) and time did not allow both after the sign-off run. Run 37 applied them to the partition, which gives SIGNOFF PASS with 28 checks. The top's bars have never been run.
 * Thin margins: the top's sign-off setup slack is +1.9 ps (an estimator path) and the flat hold slack of the functional modes +1.4 ps at FF, both lower than in release 1.1 (+7.2 and +4.1 ps, run 31). The bus inputs into the west bus stage move by about 15 ps from build to build; the routed repair now trades their excess hold padding for setup (run 34), but the padding itself is still chosen on global-route estimates.
 * Partition drop at the M8 crossings: the partition's sign-off analysis feeds its M5 straps over their whole length (0.20%). Fed only at the crossing pieces, where its current enters the top's grid, the same grid read 0.33% VDD and 0.31% VSS in run 30, under the partition's 0.5% share; that part of the drop is counted by neither level's sign-off run.
 * Bump array: the top's IR result assumes a last VSS bump column at x = 485.08 um, which the chip's bump map must provide (2.67% VSS at the east bus stage without it, run 28).
