@@ -390,11 +390,14 @@ signoff:
 	@$(call signoff_summary,$(SIGNOFF_STEPS),signoff)
 
 # The release bars, on the databases of the sign-off run. The steps file of
-# that run must name this commit, with no local change, and end in a pass.
+# that run must name this commit, started with no local change, and end in a
+# pass. The only local change allowed now is the record that the run wrote.
 release:
-	@commit=$$(git describe --always --dirty); \
+	@commit=$$(git describe --always); \
 	head -n 1 $(SIGNOFF_STEPS) 2>/dev/null | grep -q "^# commit $$commit," || \
 	  { echo "release: no sign-off run of $$commit in $(SIGNOFF_STEPS)"; exit 1; }; \
+	changed=$$(git status --porcelain --untracked-files=no | grep -v ' runs/signoff.csv$$' || true); \
+	[ -z "$$changed" ] || { echo "release: local changes besides the record: $$changed"; exit 1; }; \
 	tail -n 1 $(SIGNOFF_STEPS) | grep -Eq '^signoff +PASS ' || \
 	  { echo "release: the sign-off run of $$commit did not pass"; exit 1; }
 	@rm -rf $(RELEASE_OUT)
