@@ -8,7 +8,9 @@ limits, and ``make signoff THREADS=8 SIGNOFF_JOBS=6`` ran once, uninterrupted,
 from 05:01 to 07:58 UTC. The commit holds the partition feed of run 30, the
 partition clock root and the routed setup trade of run 34, and the split of
 the release bars into ``make release``. Commits after it change only
-records, documents, ``runs/signoff.csv`` and the overview picture.
+records, documents, ``runs/signoff.csv`` and the overview picture, except
+``1591f83``, which lets ``make release`` accept the record that a sign-off
+run writes into the work tree and touches no step of ``make signoff``.
 
 Both databases equal byte for byte those of run 34, which were built at
 the same thread count from copies of the run 31 synthesis results, so the
