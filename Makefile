@@ -268,10 +268,10 @@ route_env = $(call level_env,$(1)) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
 route_common = $(LAYOUT_COMMON) flow/common/corners.tcl flow/common/extract.tcl \
   $(wildcard flow/$(1)/hold_scope.tcl flow/$(1)/post_tree.tcl)
 
-# $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT)
+# $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT,EXTRA_INPUTS)
 define route_stage_rules
 $(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/$(3).odb $($(1)_INPUTS)
-	@$$(STAMP) $$@ --files $(call route_common,$(1)) $(wildcard flow/$(1)/tree_wires.tcl) $(4) \
+	@$$(STAMP) $$@ --files $(call route_common,$(1)) $(wildcard flow/$(1)/tree_wires.tcl) $(4) $(5) \
 	  $(BUILD)/$(1)/$(3).odb $($(1)_INPUTS) $(call level_sdcs,$(1)) \
 	  --values '$$(call route_env,$(1))'
 
@@ -287,7 +287,7 @@ $(call route_stage_rules,$(1),10_cts,10_tree,flow/common/cts.tcl)
 $(call route_stage_rules,$(1),11_global_route,10_cts,flow/common/global_route.tcl)
 $(call route_stage_rules,$(1),12_detail_route,11_global_route,flow/common/detail_route.tcl)
 $(call route_stage_rules,$(1),12_eco,12_detail_route,flow/common/eco.tcl)
-$(call route_stage_rules,$(1),13_final,12_eco,flow/common/finish.tcl)
+$(call route_stage_rules,$(1),13_final,12_eco,flow/common/finish.tcl,$(wildcard flow/$(1)/supply_pins.tcl))
 
 $(BUILD)/$(1)/stamps/14_timing.sum: FORCE $(BUILD)/$(1)/13_final.odb $($(1)_INPUTS)
 	@$$(STAMP) $$@ --files $(call route_common,$(1)) flow/common/final_timing.tcl \
