@@ -226,9 +226,9 @@ Every macro is fixed, R0 or MY, on the 0.432 by 2.16 um grid, with a halo of
 4. Power grid
 =============
 
-The partition has M1 and M2 follow-pin rails and M5 straps. Its supply pins
-are the pieces of those straps that lie under an M8 strap of the same net of
-the top. The top has the same rails and straps in its cell
+The partition has M1 and M2 follow-pin rails and M5 straps. Its supply pins,
+in its layout and in its abstract, are the pieces of those straps that lie
+under an M8 strap of the same net of the top. The top has the same rails and straps in its cell
 areas, an M5 macro grid over the SRAM M4 supply bars, and an M8 and M9 mesh
 joined to M5 by via stacks. M6 and M7 carry no straps. The shapes are listed
 in the following table.
@@ -257,7 +257,9 @@ crossings, so the pairs feed each partition strap every 10 um. The
 partition's straps lie at half the top's pitch for the same reason. Fed
 only at the crossing pieces, the partition drops 0.33% VDD and 0.31% VSS,
 against 1.49% and 1.63% with crossings every 20 um and straps every 5.4 um
-(run 30 of the run records).
+(run 30 of the run records). Since run 39 the finish stage gives the
+partition's layout those pieces as its supply pins, so the partition's own
+sign-off analysis feeds the grid there too.
 
 The via stacks from M5 to M8 hold at most 8 rows of cuts. Their sizes are
 set by two rules of the kit's DRC deck, given in the following table.
@@ -332,7 +334,9 @@ run 28). A top mesh at 10 um over the partition row with partition straps
 at a 2.7 um pitch brought that to 0.33% at 3.5 ps of top setup (run 30),
 and this flow builds that grid since run 34. The sign-off run of release
 1.2 (run 36) measured 1.61% (VDD) and 1.90% (VSS) at the top with each
-partition's own power, and 0.17% and 0.20% in the partition.
+partition's own power, and 0.17% and 0.20% in the partition with its straps
+fed over their whole length. With the pieces as the partition's pins
+(run 39) its own analysis reads 0.28% and 0.29% on the same layout.
 
 5. Scan chains
 ==============
