@@ -138,9 +138,9 @@ top        M9 straps                 2.200 um   1.000 um  10.00 um
 =========  ========================  =========  ========  =========
 
 The partition's supply pins are the pieces of its M5 straps that lie under
-an M8 strap of the same net of the top, 840 for each net, and the top reaches
-each piece from its M8 mesh through one via stack. The straps run the full
-core height in the partition's layout. An integrator who places the
+an M8 strap of the same net of the top, 840 for each net, in its layout, its
+GDS and its abstract alike, and the top reaches each piece from its M8 mesh
+through one via stack. The straps themselves run the full core height. An integrator who places the
 partition under another mesh must cross those pieces with M8 straps of the
 same net. The top's supply pins are its M9 straps. The second M8 pairs lie
 halfway between the first over the whole die, so that each partition strap
@@ -168,13 +168,13 @@ bumps and a last VSS column at x = 485.08 um, 15 um from the east edge. A
 coarser bump pitch, or a VSS array without that column, will raise the top's
 drop (2.67% VSS at the east bus stage without it, run 28).
 
-The partition's own figure feeds its M5 straps over their whole length, as
-the sign-off command feeds a block over its pins. Its current in fact
-enters the top's grid only at the crossings, 10 um apart. Fed at the
-crossings alone, the partition drops 0.33% (VDD) and 0.31% (VSS) in a
-diagnostic run on this grid (run 30), within its 0.5% share, and neither
-level's sign-off run counts that part of the drop. With crossings 20 um
-apart and straps at 5.4 um it dropped 1.49% and 1.63% (run 28). The SRAM power is not
+The partition's figure in run 36 fed its M5 straps over their whole
+length, because the sign-off command feeds a block over its pins and the
+layout's pins were then whole straps. Its current in fact enters the top's
+grid only at the crossings, 10 um apart. Since run 39 the layout's pins are
+the crossing pieces, and the partition's own analysis reads 0.28% (VDD) and
+0.29% (VSS) on the layout of run 36, within its 0.5% share. With crossings
+20 um apart and straps at 5.4 um it dropped 1.49% and 1.63% (run 28). The SRAM power is not
 measured. It is taken as 2.5 mW for each 128x64 buffer and 5 mW for each
 64x256 bank, 90 mW in all, as the specification gives it.
 

@@ -19,6 +19,12 @@ when a level has it), before the DEF and the database are written. The
 view stage writes the abstract from that database and no longer edits the
 pins. The finish stage stops if a net has fewer pieces than straps.
 
+The change also mends the hand-off abstract. ``make handoff`` writes it
+from the routed database, so in run 36 its VDD and VSS pins were the 40
+whole straps of each net (``build/handoff/bma_port/bma_port.lef``), while
+the release notes of release 1.2 give the pieces, as the flow's own
+abstract has them. From this change on both abstracts carry the pieces.
+
 2. Check on the release 1.2 partition
 =====================================
 
