@@ -71,7 +71,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 36   bma_port  sign-off       +22.3   0           +2.6      0         0    15,425  36_release.rst
 36   bma_top   sign-off       +1.9    0           +6.9      0         0            36_release.rst
 37   bma_port  release bars   +22.3   0           +2.6      0         0    15,425  37_partition_release_bars.rst
-39   bma_port  finish, part. +22.2   0           +2.6                0    15,425  39_partition_supply_pins.rst
+38   bma_top   release bars   +1.9    0           +6.9      0         0            38_top_release_bars.rst
+39   bma_port  finish, part.  +22.2   0           +2.6                0    15,425  39_partition_supply_pins.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
