@@ -73,6 +73,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 37   bma_port  release bars   +22.3   0           +2.6      0         0    15,425  37_partition_release_bars.rst
 38   bma_top   release bars   +1.9    0           +6.9      0         0            38_top_release_bars.rst
 39   bma_port  finish, part.  +22.2   0           +2.6                0    15,425  39_partition_supply_pins.rst
+40   bma_port  sign-off       +22.3   0           +2.6      0         0    15,425  40_release.rst
+40   bma_top   sign-off       +1.9    0           +6.9      0         0            40_release.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
@@ -101,6 +103,13 @@ partition slack of runs 28a and 28b is the flow's routed timing. Run 30 is
 an attempt on the partition's supply feed that is not in the flow. Run 31
 is the release run of release 1.1, with the top rebuilt from its tree stage
 on ``5f75fa8`` during the run, and its slack is that of the sign-off runs.
+Run 38 applies the release bars to the top of run 36. Run 39 rebuilds the
+partition of run 36 from its routed repair with its supply pins at the
+top's via stacks and runs some checks of the sign-off command on it; its
+slack is the flow's routed timing. Run 40 is the sign-off run of release
+1.3 from a clean clone, whose slack is that of the sign-off runs. The CI
+trial of ``d210412``, whose code equals that of run 40, passed 9 of 9
+steps in about 29 minutes from a fresh clone with an empty HOME.
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
 logs of runs 03 and 04 were overwritten by later runs, so their overflow
