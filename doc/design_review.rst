@@ -120,15 +120,14 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          |                                          | release 1.2 (run 36).                        |
 |     |                                                |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Passed in the sign-off run of release 1.2    |
-|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | (run 36): the top drops 1.61% VDD and 1.90%  |
+| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Passed in the sign-off run of release 1.3    |
+|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | (run 40): the top drops 1.61% VDD and 1.90%  |
 |     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | VSS with each partition's own power, and the |
-|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | partition 0.17% and 0.20%, with the          |
-|     |                                                |          |                                          | partition's supply pins at the top's M8      |
-|     |                                                |          |                                          | crossings every 10 um and a last VSS bump    |
-|     |                                                |          |                                          | column. Fed at the crossings alone, the      |
-|     |                                                |          |                                          | partition drops 0.33% and 0.31% on this grid |
-|     |                                                |          |                                          | (run 30).                                    |
+|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | partition 0.28% and 0.29%, fed at its supply |
+|     |                                                |          |                                          | pins, the pieces under the top's M8          |
+|     |                                                |          |                                          | crossings every 10 um, with a last VSS bump  |
+|     |                                                |          |                                          | column.                                      |
+|     |                                                |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | S1  | CORR_LEN = 16 and the burst arrives 12 samples | high     | The peak is searched over every window   | Met by the step detection (Burst detection   |
 |     | before the start. The delay line still holds   |          | index with the samples from before the   | by power step, below). Partition bench run   |

@@ -336,7 +336,8 @@ and this flow builds that grid since run 34. The sign-off run of release
 1.2 (run 36) measured 1.61% (VDD) and 1.90% (VSS) at the top with each
 partition's own power, and 0.17% and 0.20% in the partition with its straps
 fed over their whole length. With the pieces as the partition's pins
-(run 39) its own analysis reads 0.28% and 0.29% on the same layout.
+(run 39) its own analysis reads 0.28% and 0.29% on the same layout, and the
+sign-off run of release 1.3 (run 40) gave the same figures.
 
 5. Scan chains
 ==============

@@ -23,8 +23,8 @@ Mallard-BMA Port Budgets and Constraints.
 
 The block is delivered as the routed top ``bma_top``, 499.824 by 327.120 um,
 with the partition ``bma_port`` placed inside it four times. Figures below
-name the run of the run records that made them. Run 36, the sign-off run of
-release 1.2, is the last whole run of both levels.
+name the run of the run records that made them. Run 40, the sign-off run of
+release 1.3, is the last whole run of both levels.
 
 Placement
 =========
@@ -149,12 +149,12 @@ draw about 3.9 W/mm2, they cut the run along the top's M5 straps.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off
-runs of the sign-off run (run 36) are given in the following table.
+run of release 1.3 (run 40) are given in the following table.
 
 =========  =======  ======================  ====================================
-Level      Share    Drop (run 36)           Load
+Level      Share    Drop (run 40)           Load
 =========  =======  ======================  ====================================
-bma_port   0.5%     0.17% VDD, 0.20% VSS    88.7 mW, workload of the partition
+bma_port   0.5%     0.28% VDD, 0.29% VSS    88.7 mW, workload of the partition
                                             testbench
 bma_top    2.5%     1.61% VDD, 1.90% VSS    612.3 mW with the four partitions
                                             at their own sign-off power, SRAMs
@@ -168,12 +168,12 @@ bumps and a last VSS column at x = 485.08 um, 15 um from the east edge. A
 coarser bump pitch, or a VSS array without that column, will raise the top's
 drop (2.67% VSS at the east bus stage without it, run 28).
 
-The partition's figure in run 36 fed its M5 straps over their whole
-length, because the sign-off command feeds a block over its pins and the
-layout's pins were then whole straps. Its current in fact enters the top's
-grid only at the crossings, 10 um apart. Since run 39 the layout's pins are
-the crossing pieces, and the partition's own analysis reads 0.28% (VDD) and
-0.29% (VSS) on the layout of run 36, within its 0.5% share. With crossings
+The sign-off command feeds a block over its pins, and the partition's
+layout gives as its supply pins the crossing pieces, 10 um apart, where its
+current enters the top's grid. Its figure therefore counts the run along
+the straps between crossings. Up to release 1.2 the layout's pins were
+whole straps, and the same grid read 0.17% (VDD) and 0.20% (VSS) in run
+36. With crossings
 20 um apart and straps at 5.4 um it dropped 1.49% and 1.63% (run 28). The SRAM power is not
 measured. It is taken as 2.5 mW for each 128x64 buffer and 5 mW for each
 64x256 bank, 90 mW in all, as the specification gives it.
@@ -377,24 +377,22 @@ estimates:
 Listed misses
 =============
 
-Both levels give SIGNOFF PASS in the sign-off run of release 1.2 (run 36),
+Both levels give SIGNOFF PASS in the sign-off run of release 1.3 (run 40),
 which built them from one commit in an empty build folder, and every own
-check and the hand-off pass on the same databases. The pending list holds
+check and the hand-off pass on the same databases. The release bars passed at both levels on the same databases (run 41). The pending list holds
 only the flow gate's unconstrained endpoints. The items given in the
 following table remain open.
 
 +---------------------------+------------------------------------------+-----------------------------------+
 | Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Release bars              | partition PASS (run 37); top not run     | a second whole run of each level  |
-+---------------------------+------------------------------------------+-----------------------------------+
 | Top setup and flat hold   | +1.9 ps setup at SS, +1.4 ps flat hold   | bus input padding chosen on       |
-| margins                   | at FF (run 36)                           | global-route estimates            |
+| margins                   | at FF (run 40)                           | global-route estimates            |
 +---------------------------+------------------------------------------+-----------------------------------+
 
-The partition's drop matters most to the integrator. The partition's own
-sign-off analysis feeds its straps over their length, and the top's draws
-its current at the crossings, so the run along the straps between crossings
-is counted by neither. The detection at CORR_LEN = 6 rests on the floor register, whose
+The partition's drop matters most to the integrator. Its own sign-off run
+feeds it at the crossing pieces alone, as the top does, so an integrator
+who adds the two levels' figures covers the run along the straps between
+crossings. The detection at CORR_LEN = 6 rests on the floor register, whose
 setting must lie under half the weakest burst's symbol power and over the
 noise tail, as the Partition chapter of the specification derives.

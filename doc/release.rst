@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release.rst : Mallard-BMA release 1.2 notes
+.. release.rst : Mallard-BMA release 1.3 notes
 .. ============================================================================
 
 =======================
-Mallard-BMA Release 1.2
+Mallard-BMA Release 1.3
 =======================
 
 .. sectnum::
@@ -21,18 +21,16 @@ holds the 32 burst buffers, the two estimate banks, the shared estimator, the
 ring node and the 1,024-bit pass-through bus. Sign-off covers the modes
 func_full, func_reduced and scan_shift on one routed database at each level.
 
-Release 1.2 was issued by ``make signoff`` on a clean clone of commit
-``0bbf932`` with an empty build folder, run once without a break (section
-5). The sign-off run is run 36 of the run records. Both levels give SIGNOFF
+Release 1.3 was issued by ``make signoff`` on a clean clone of commit
+``f5da16e`` with an empty build folder, run once without a break (section
+5). The sign-off run is run 40 of the run records. Both levels give SIGNOFF
 PASS, every own check passes on the same databases, and the hand-off passes,
-so the run passes. The release bars of the sign-off command (``make
-release``) were applied to the partition alone, which passes them (run
-37); the top's bars have not been run.
+so the run passes. The release bars of the sign-off command (``make release``) then passed at both levels on the same databases (run 41).
 
 Contents
 ========
 
-Release 1.2 contains the parts given in the following table. Netlists,
+Release 1.3 contains the parts given in the following table. Netlists,
 databases, GDS and parasitics are built by make and are not committed.
 
 ========================  ==============================  ==========================================
@@ -105,7 +103,7 @@ Floorplan and physical plan                   outlines, macro and pin placement,
 Mallard-BMA Port Budgets and Constraints      port budgets of both levels and the mode files
 Mallard-BMA Integration Notes                 placement, pins, grid, clocks and resets in the chip
 Mallard-BMA Design Review                     the review's failing cases and their fixes
-Mallard-BMA Release 1.2                       this document
+Mallard-BMA Release 1.3                       this document
 ============================================  ====================================================
 
 Correlation length
@@ -126,27 +124,27 @@ power over the floor register and uses the correlator only to confirm it and
 pick the symbol phase (Mallard-BMA Specification, partition chapter,
 Detection). The RTL is frozen at the commit of that change.
 
-Changes from release 1.1
+Changes from release 1.2
 ========================
 
-The RTL is unchanged. The changes from release 1.1 are given in the
-following table, each with the run of the run records that made and
-measured it. The changes of release 1.1 from release 1.0 are given in the
-run records, runs 25 to 33.
+The RTL and the constraints are unchanged. The one change from release 1.2
+is given in the following table, with the runs of the run records that
+made and measured it. The changes of release 1.2 from release 1.1 are
+given in runs 30 and 34, and its release bars in runs 37 and 38.
 
 ==============================================  ===================================================  =====
 Change                                          Effect                                               Run
 ==============================================  ===================================================  =====
-Second M8 pairs over the whole die, partition   fed only at the crossings the partition drops        30, 34
-M5 straps at a 2.7 um pitch                     0.33% VDD and 0.31% VSS instead of 1.49% and
-                                                1.63%; 840 supply pin pieces a net
-Partition clock roots next to their pins        the hand-off views' optimism in scan_shift falls     34
-                                                from 1.3 ps to 0.3 ps
-Routed repair trades hold padding for setup     the rebuilt top's 38 bus input misses (-8.0 ps)      34
-                                                close, +1.8 ps in the flow
-Release bars split from the sign-off run        ``make signoff`` ends after the hand-off, and        34
-                                                ``make release`` applies the bars
+Partition supply pins at the top's via stacks   the partition's own drop analysis feeds the grid     39, 40
+in the layout, not only in the abstract         where the top does, 0.28% VDD and 0.29% VSS
+                                                instead of 0.17% and 0.20% over whole straps; the
+                                                hand-off abstract carries the same 840 pieces a
+                                                net as the flow's
 ==============================================  ===================================================  =====
+
+Apart from those pins the databases equal release 1.2's: the top's routed
+database and DEF and the partition's abstract and timing views are
+identical byte for byte to those of run 36.
 
 Release run
 ===========
@@ -176,16 +174,17 @@ writes its steps to ``build/signoff-release/steps.txt``. It starts only
 when the steps file of the sign-off run names the same commit, with no
 local change, and ends in a pass. The bars are a second whole run of the
 command on each level, which compares the figures with
-``runs/signoff.csv`` and fails any item that stands in the pending list;
-on the partition of release 1.1 (run 35) such a run took
-2,969 s and gave SIGNOFF PASS. The sign-off configurations read
-``build/``, so both targets are made with the default build folder.
+``runs/signoff.csv`` and fails any item that stands in the pending list.
+On release 1.3 (run 41) these runs took 2,015 s for the partition and
+3,200 s for the top at eight jobs, and both gave SIGNOFF PASS. The sign-off
+configurations read ``build/``, so both targets are made with the default
+build folder.
 
 Results
 =======
 
 The targets are the specification's. The results of the sign-off run (run
-36) are given in the following table.
+40) are given in the following table.
 
 ======================  ==========================  ============================================  ======
 Target                  Limit or plan               Result                                        Status
@@ -203,8 +202,9 @@ flow                                                +6.9 ps
 DRC, LVS, routing       no marker beyond a stock    pass at both levels, 0 router violations      met
                         block's
 Electrical              Liberty and SDC limits      pass at both levels                           met
-Static IR drop          0.5% partition, 2.5% top    0.17% / 0.20%; top 1.61% VDD, 1.90% VSS with  met
-                                                    the partitions' 88.7 mW each
+Static IR drop          0.5% partition, 2.5% top    0.28% / 0.29%, fed at the crossing pieces;    met
+                                                    top 1.61% VDD, 1.90% VSS with the
+                                                    partitions' 88.7 mW each
 Port clock trees        60 ps skew, 380 ps          42.6 ps, 225.8 ps at SS                       met
                         insertion
 clk_core tree across    120 ps skew, 650 ps         63.9 ps, 445.8 ps (func); 82.1 ps, 545.3 ps   met
@@ -222,7 +222,7 @@ Cells                   83,170 and 40,986 planned;  83,170 and 40,986 synthesize
                         70,000
 Estimator round,        16,384 cycles, 300 cycles   16,384 cycles, 114 cycles                     met
 estimate latency
-Partition testbench,    every run; 90% lines and    8 of 8 runs; 100% / 100%; 96.7% / 90.0%       met
+Partition testbench,    every run; 90% lines and    8 of 8 runs; 100% / 100%; 96.7% / 85.0%       met
 coverage, mutants       branches; 85% / 70%
 Top testbench,          every run; 90% lines and    7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0%     met
 coverage, mutants       branches; 85% / 70%
@@ -240,8 +240,10 @@ and abstract            abstract equal to the
                         layout
 Hand-off views against  1 ps of optimism            0.3 ps at most (scan_shift, SS)               met
 flat timing
-CI                      every step passes within    9 of 9 steps in about 31 minutes, fresh       met
-                        180 minutes                 clone with an empty HOME (commit 0bbf932)
+Release bars            SIGNOFF PASS with           bma_port PASS (28 checks); bma_top PASS       met
+                        ``--release`` at both       (30 checks), run 41
+CI                      every step passes within    9 of 9 steps in about 29 minutes, fresh       met
+                        180 minutes                 clone with an empty HOME (commit d210412)
 ======================  ==========================  ============================================  ======
 
 Open items
@@ -249,16 +251,11 @@ Open items
 
 None of the items below is a miss of the sign-off command.
 
-* Release bars: applied to the partition alone, SIGNOFF PASS (run 37). The
-  top's bars, a second whole run of about 97 minutes, have not been run.
 * Thin margins: the top's sign-off setup slack is +1.9 ps, on an estimator
   path, and the flat hold slack of the functional modes +1.4 ps at FF,
   against +7.2 and +4.1 ps in release 1.1 (run 31). The bus inputs' hold
   padding is still chosen on global-route estimates, and the routed repair
   trades its excess for setup (run 34).
-* Partition drop at the M8 crossings: fed only at the crossing pieces, the
-  partition drops 0.33% VDD and 0.31% VSS (run 30, same grid), within its
-  0.5% share; neither level's sign-off run counts that part of the drop.
 * Bump array: the top's IR figure assumes a last VSS bump column at
   x = 485.08 um, which the chip's bump map must provide.
 * Detection: a noise sample over the floor two or three samples before a
@@ -266,3 +263,8 @@ None of the items below is a miss of the sign-off command.
   mutants of the core copy of the step and forgetting registers survive the
   bench, because the specification does not say which estimate a write
   during a served slot reaches.
+* Partition mutant figure: the control mutants give 85.0% in the sign-off
+  run (run 40) and 90.0% in the release bars (run 41) on the same RTL and
+  testbench, because the sign-off command's proof of one unreachable event
+  spacing change is limited to 25 s of CPU time and ends on either side of
+  that limit.

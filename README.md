@@ -11,19 +11,18 @@ equalizer loader. The partition `bma_port` is hardened once and placed four
 times, and the top `bma_top` holds 32 burst buffers, two estimate banks, the
 shared estimator, the configuration ring node and the 1,024-bit pass-through
 bus. Both levels give **SIGNOFF PASS** in all three modes in the sign-off run
-of release 1.2 (run 36, `make signoff` on a clean clone of commit `0bbf932`
+of release 1.3 (run 40, `make signoff` on a clean clone of commit `f5da16e`
 with an empty build folder): `bma_port` with 27 checks passed and `bma_top`
 with 29, the top's levels check against the partition's run on the same GDS.
 Every own check and the hand-off pass on the same databases, and the run
-passes. The release bars of the sign-off command (`make release`) were not
-applied to this build as a whole; run 37 applied them to the partition
-alone, which passes them.
-Release 1.2 is described in the document Mallard-BMA Release 1.2.
+passes. The release bars of the sign-off command (`make release`, run 41)
+then passed at both levels on the same databases. Release 1.3 is described in the document Mallard-BMA Release 1.3.
 
 <img src="doc/images/bma_top_overview.png" alt="Placement of bma_top by module" width="600">
 
-Placement of the routed top of the release build (run 36), 499.824 x 327.120
-um, drawn by `make overview-picture` with the wires left out. The four
+Placement of the routed top of the release build, 499.824 x 327.120
+um, drawn by `make overview-picture` with the wires left out from the DEF of
+run 36, which run 40 rebuilt identical byte for byte. The four
 partitions sit along the south edge with each port's eight burst buffers above
 them, and the two estimate banks stand in the estimator band. The bus stages
 (`u_bus`) lie along the west and east edges and in the channels between the
@@ -33,42 +32,41 @@ with the module of their nearest named neighbours.
 ## Targets and results
 
 The targets are the specification's. Unless a row names another run, the
-results come from the sign-off run of release 1.2 (run 36): `make signoff`
-on a clean clone of commit `0bbf932` with an empty build folder, run once
-without a break. The CI trial of the same commit built the same flow from an
-empty folder, and run 34 built both databases identical byte for byte from
-reused synthesis results.
+results come from the sign-off run of release 1.3 (run 40): `make signoff`
+on a clean clone of commit `f5da16e` with an empty build folder, run once
+without a break. Its top database equals that of release 1.2 (run 36) byte
+for byte, and the partition's differs only in its supply pins.
 
 | Target | Limit | Result | Run, commit | Status |
 |---|---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS at both | bma_port PASS (27 checks); bma_top PASS (29 checks) | 36, `0bbf932` | met |
-| Clock periods | 709 ps clk_core and clk_pf, 943 ps clk_ph | constraints at these periods | 36, `0bbf932` | met |
-| Setup / hold, bma_port | 0 ps, every mode and corner | +22.3 ps (func_full, SS) / +2.6 ps (func_full, FF) | 36, `0bbf932` | met |
-| Setup / hold, bma_top | 0 ps, every mode and corner | +1.9 ps (func modes, SS) / +6.9 ps (FF) | 36, `0bbf932` | met |
-| Routed timing of the flow | 0 ps | bma_port +22.2 / +2.6 ps; bma_top +1.8 / +6.9 ps | 36, `0bbf932` | met |
-| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels, 0 router violations | 36, `0bbf932` | met |
-| Electrical | Liberty and SDC limits | pass at both levels | 36, `0bbf932` | met |
-| Static IR drop | 0.5% partition, 2.5% top | 0.17% VDD, 0.20% VSS; top 1.61% VDD, 1.90% VSS with the partitions' 88.7 mW each | 36, `0bbf932` | met |
-| Port clock trees | 60 ps skew, 380 ps insertion | 42.6 ps, 225.8 ps at SS | 36, `0bbf932` | met |
-| clk_core tree across the hierarchy | 120 ps skew, 650 ps insertion | 63.9 ps, 445.8 ps (func); 82.1 ps, 545.3 ps (scan_shift) at SS | 36, `0bbf932` | met |
-| Flat timing | 0 ps | setup +1.8 ps (func modes, SS), hold +1.4 ps (func modes, FF) | 36, `0bbf932` | met |
-| Partition utilization, outline | 62%, about 1:1.8 | 63.2% after the scan swap, 110.592 x 205.200 um | 36, `0bbf932` | met |
-| Channels between partitions | 12 um at most | 11.664 um | 36, `0bbf932` | met |
-| Die area, outline goal | 22,800 um2 partition, 164,000 um2 top | 22,693 and 163,502 um2 | 36, `0bbf932` | met |
-| SLVT share of cells | 35% at most | 13.2% partition, 11.1% top | 36, `0bbf932` | met |
-| Cells (plan; estimates 68,000 and 35,000) | 83,170 and 40,986; ceilings 136,000 and 70,000 | 83,170 and 40,986 synthesized, 373,666 in all | 36, `0bbf932` | met |
-| Estimator round, estimate latency | 16,384 cycles, 300 cycles | 16,384 cycles, 114 cycles | 36, `0bbf932` | met |
-| Partition testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 8 of 8 runs; 100% / 100%; 96.7% / 90.0% | 36, `0bbf932` | met |
-| Top testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0% | 36, `0bbf932` | met |
-| Gate simulation | every run on both netlists | pass at both levels | 36, `0bbf932` | met |
-| Scan shift | every chain | all 16 partition and 8 top chains | 36, `0bbf932` | met |
-| Control outputs after reset | none unknown | both netlists pass | 36, `0bbf932` | met |
-| Equivalence of the routed netlists | proved | both levels proved | 36, `0bbf932` | met |
-| Port clock mux, routed netlist | every pair, no short pulse, 8 cycles | pass | 36, `0bbf932` | met |
-| Clock muxes with routed SDF delays | no short phase, switch in 8 cycles, one pulse per edge | 38 of 38 runs pass at SS and FF | 36, `0bbf932` | met |
-| Hand-off views, constraints and abstract | 1 ps of optimism; same slack read back | all three reports pass; views 0.3 ps at most (scan_shift, SS) | 36, `0bbf932` | met |
-| Release bars | SIGNOFF PASS with `--release` at both | bma_port PASS (28 checks); bma_top not run | 37, `0bbf932` | open |
-| CI | every step passes within 180 minutes | 9 of 9 steps in about 31 minutes (fresh clone, empty HOME) | CI trial, `0bbf932` | met |
+| Sign-off, both levels | SIGNOFF PASS at both | bma_port PASS (27 checks); bma_top PASS (29 checks) | 40, `f5da16e` | met |
+| Clock periods | 709 ps clk_core and clk_pf, 943 ps clk_ph | constraints at these periods | 40, `f5da16e` | met |
+| Setup / hold, bma_port | 0 ps, every mode and corner | +22.3 ps (func_full, SS) / +2.6 ps (func_full, FF) | 40, `f5da16e` | met |
+| Setup / hold, bma_top | 0 ps, every mode and corner | +1.9 ps (func modes, SS) / +6.9 ps (FF) | 40, `f5da16e` | met |
+| Routed timing of the flow | 0 ps | bma_port +22.2 / +2.6 ps; bma_top +1.8 / +6.9 ps | 40, `f5da16e` | met |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels, 0 router violations | 40, `f5da16e` | met |
+| Electrical | Liberty and SDC limits | pass at both levels | 40, `f5da16e` | met |
+| Static IR drop | 0.5% partition, 2.5% top | 0.28% VDD, 0.29% VSS, fed at the top's via stacks; top 1.61% VDD, 1.90% VSS with the partitions' 88.7 mW each | 40, `f5da16e` | met |
+| Port clock trees | 60 ps skew, 380 ps insertion | 42.6 ps, 225.8 ps at SS | 40, `f5da16e` | met |
+| clk_core tree across the hierarchy | 120 ps skew, 650 ps insertion | 63.9 ps, 445.8 ps (func); 82.1 ps, 545.3 ps (scan_shift) at SS | 40, `f5da16e` | met |
+| Flat timing | 0 ps | setup +1.8 ps (func modes, SS), hold +1.4 ps (func modes, FF) | 40, `f5da16e` | met |
+| Partition utilization, outline | 62%, about 1:1.8 | 63.2% after the scan swap, 110.592 x 205.200 um | 40, `f5da16e` | met |
+| Channels between partitions | 12 um at most | 11.664 um | 40, `f5da16e` | met |
+| Die area, outline goal | 22,800 um2 partition, 164,000 um2 top | 22,693 and 163,502 um2 | 40, `f5da16e` | met |
+| SLVT share of cells | 35% at most | 13.2% partition, 11.1% top | 40, `f5da16e` | met |
+| Cells (plan; estimates 68,000 and 35,000) | 83,170 and 40,986; ceilings 136,000 and 70,000 | 83,170 and 40,986 synthesized, 373,666 in all | 40, `f5da16e` | met |
+| Estimator round, estimate latency | 16,384 cycles, 300 cycles | 16,384 cycles, 114 cycles | 40, `f5da16e` | met |
+| Partition testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 8 of 8 runs; 100% / 100%; 96.7% / 85.0% | 40, `f5da16e` | met |
+| Top testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0% | 40, `f5da16e` | met |
+| Gate simulation | every run on both netlists | pass at both levels | 40, `f5da16e` | met |
+| Scan shift | every chain | all 16 partition and 8 top chains | 40, `f5da16e` | met |
+| Control outputs after reset | none unknown | both netlists pass | 40, `f5da16e` | met |
+| Equivalence of the routed netlists | proved | both levels proved | 40, `f5da16e` | met |
+| Port clock mux, routed netlist | every pair, no short pulse, 8 cycles | pass | 40, `f5da16e` | met |
+| Clock muxes with routed SDF delays | no short phase, switch in 8 cycles, one pulse per edge | 38 of 38 runs pass at SS and FF | 40, `f5da16e` | met |
+| Hand-off views, constraints and abstract | 1 ps of optimism; same slack read back | all three reports pass; views 0.3 ps at most (scan_shift, SS) | 40, `f5da16e` | met |
+| Release bars | SIGNOFF PASS with `--release` at both | bma_port PASS (28 checks); bma_top PASS (30 checks) | 41, `f5da16e` | met |
+| CI | every step passes within 180 minutes | 9 of 9 steps in about 29 minutes (fresh clone, empty HOME) | CI trial, `d210412` | met |
 
 CORR_LEN is 6, because every accepted value gave more partition cells than
 the requirements' estimate of 68,000 and 6 gave the fewest (Mallard-BMA
@@ -81,13 +79,12 @@ the synthesized count, 373,666 cells for the block against an estimate of
 `signoff/pending` lists the flow gate's unconstrained endpoints, each with
 its reason. None of the items is a miss of the sign-off command.
 
-* Release bars: `make release` was not run on release 1.2, because the bars are a second whole run of each level (about 50 and 97 minutes here) and time did not allow both after the sign-off run. Run 37 applied them to the partition, which gives SIGNOFF PASS with 28 checks. The top's bars have never been run.
 * Thin margins: the top's sign-off setup slack is +1.9 ps (an estimator path) and the flat hold slack of the functional modes +1.4 ps at FF, both lower than in release 1.1 (+7.2 and +4.1 ps, run 31). The bus inputs into the west bus stage move by about 15 ps from build to build; the routed repair now trades their excess hold padding for setup (run 34), but the padding itself is still chosen on global-route estimates.
-* Partition drop at the M8 crossings: the partition's sign-off analysis feeds its M5 straps over their whole length (0.20%). Fed only at the crossing pieces, where its current enters the top's grid, the same grid read 0.33% VDD and 0.31% VSS in run 30, under the partition's 0.5% share; that part of the drop is counted by neither level's sign-off run.
 * Bump array: the top's IR result assumes a last VSS bump column at x = 485.08 um, which the chip's bump map must provide (2.67% VSS at the east bus stage without it, run 28).
-* Scan clock balance: the step of run 32 measures on placement estimates. With the partition's clk_scan root at its pin, the clk_core skew across the hierarchy in scan_shift is 82.1 ps at SS (limit 120 ps, run 36).
+* Scan clock balance: the step of run 32 measures on placement estimates. With the partition's clk_scan root at its pin, the clk_core skew across the hierarchy in scan_shift is 82.1 ps at SS (limit 120 ps, run 40).
 * Detection: a noise sample over the floor two or three samples before a burst sets the flag at a wrong index (design review case V2). Two mutants of the core copy of the step and forgetting registers (0x08, 0x09) survive the bench, because the specification does not say which estimate a write during a served slot reaches.
 * Partition hold margin at sign-off: 2.6 ps (func_full, FF).
+* Partition mutant figure: the control mutants gave 85.0% in run 40 and 90.0% in runs 36 and 41 on the same RTL and testbench. The sign-off command's proof of mutant 101 (an event spacing change that the ports cannot see) is limited to 25 s of CPU time; it succeeded in 22.0 s in run 36 and ran out of time in run 40, so the change counted as a survivor there.
 
 ## Layout of the repository
 
