@@ -67,7 +67,7 @@ bma_top_MACRO_FAST   := $(SRAM_LIBS) $(BUILD)/bma_port/bma_port_FF.lib
 bma_top_SCAN_CHAINS  := 8
 bma_top_DENSITY      := 0.60
 bma_top_INPUTS       := $(BUILD)/bma_port/bma_port.lef \
-  $(foreach corner,SS TT FF,$(BUILD)/bma_port/bma_port_$(corner).lib)
+  $(foreach corner,SS TT FF,$(BUILD)/bma_port/bma_port_$(corner).lib $(BUILD)/bma_port/port_registers_$(corner).tsv)
 
 # The top's long nets (bus, buffer data, estimator reads) run on M6 and M7,
 # which carry no straps.
@@ -266,7 +266,7 @@ route_env = $(call level_env,$(1)) CTS_MAX_SKEW=$($(1)_CTS_MAX_SKEW) \
 # A session sources only its own level's hooks, so each level hashes only
 # those, and a hook of the top leaves the partition's stages alone.
 route_common = $(LAYOUT_COMMON) flow/common/corners.tcl flow/common/extract.tcl \
-  $(wildcard flow/$(1)/hold_scope.tcl flow/$(1)/post_tree.tcl)
+  $(wildcard flow/$(1)/post_tree.tcl)
 
 # $(call route_stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT,EXTRA_INPUTS)
 define route_stage_rules
@@ -386,7 +386,8 @@ $(BUILD)/bma_port/stamps/9_views.sum: FORCE $(BUILD)/bma_port/13_final.odb
 	  --values '$(call level_env,bma_port) $(VIEW_ENV)'
 
 VIEW_CORNERS := SS TT FF
-VIEWS := $(BUILD)/bma_port/bma_port.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bma_port/bma_port_$(corner).lib)
+VIEWS := $(BUILD)/bma_port/bma_port.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bma_port/bma_port_$(corner).lib \
+  $(BUILD)/bma_port/port_registers_$(corner).tsv)
 
 $(VIEWS) &: $(BUILD)/bma_port/stamps/9_views.sum
 	@echo "== bma_port 9_views"

@@ -20,6 +20,12 @@ DROPPED = re.compile(
 KEPT = re.compile(r"^(set_max_delay|set_false_path|set_disable_timing|set_multicycle_path)\b")
 VARIABLE = re.compile(r"^set (\w+)\s+(.*)$")
 
+# The top reaches its partition registers through the partition views. Flat,
+# the session supplies that arrival itself (flat_register_arrival), so the
+# file that measures it on views is not read.
+REGISTERS_FILE = "constraints/bma_top/partition_registers.sdc"
+REGISTER_CALL = re.compile(r"\[partition_register_arrival\s+\w+\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\]")
+
 
 class Unread(Exception):
     pass
@@ -37,6 +43,8 @@ def expand(path, seen=()):
         if text.endswith("\\"):
             raise Unread(f"{path}:{number}: continued line")
         match = re.match(r"^source\s+(constraints/\S+)$", text)
+        if match and match.group(1) == REGISTERS_FILE:
+            continue
         if match:
             lines += expand(match.group(1), seen + (path,))
             continue
@@ -126,7 +134,9 @@ def top_lines(mode_file):
         text = re.sub(r"-to (\[get_pins \{u_port\*/[^}]*\}\])", r"-through \1", text)
         for name in partition_pin_variables:
             text = re.sub(rf"-to \${name}\b", f"-through ${name}", text)
-        if re.search(r"\bu_port\d?\b(?!\*/)", text) and not text.startswith("set "):
+        text = REGISTER_CALL.sub(r"[flat_register_arrival \1 \2 \3 \4]", text)
+        if re.search(r"\bu_port\d?\b(?!\*/)", re.sub(r"\[flat_register_arrival [^\]]*\]", "", text)) \
+                and not text.startswith("set "):
             raise Unread(f"{where}: partition named as a cell: {text}")
         out.append(text)
     return out

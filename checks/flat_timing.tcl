@@ -81,6 +81,35 @@ set count [regsub -all {\[at_mean_arrival\s+(\w+)\]} $text {[dict get $::budget_
 if {$count == 0} {
   error "no port budget reference in $::env(CHECK_FLAT_SDC)"
 }
+# Channelizer reference
+# Flat, the partitions' registers are in view, so each channelizer stream
+# counts from the mean rising arrival at the registers of its partition that
+# its clock reaches, midway between early and late.
+proc flat_register_arrival {side instance pin clock} {
+  if {!$::clock_tree_built} {
+    return 0.0
+  }
+  if {![dict exists $::flat_register_means $instance $clock]} {
+    if {![dict exists $::flat_clock_sinks $clock]} {
+      dict set ::flat_clock_sinks $clock [lindex [::clock_arrival::sinks $clock] 1]
+    }
+    set arrivals {}
+    dict for {register time} [dict get $::flat_clock_sinks $clock] {
+      if {[string match $instance/* [get_full_name $register]]} {
+        lappend arrivals $time
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no register of $clock in $instance"
+    }
+    dict set ::flat_register_means $instance $clock \
+      [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+  }
+  return [lindex [dict get $::flat_register_means $instance $clock] 0]
+}
+set ::flat_register_means {}
+set ::flat_clock_sinks {}
+
 set resolved $out_dir/${corner}_${mode}.sdc
 set copy [open $resolved w]
 puts -nonewline $copy $text
@@ -93,6 +122,39 @@ if {$::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
+
+# The top session's channelizer launch must match the flat register arrival
+# within 1% of the port period, early at the arrival and late at 45% after it.
+set launch_record [file rootname $record]_channelizer.tsv
+if {![file exists $launch_record]} {
+  error "no channelizer launch record $launch_record"
+}
+set source [open $launch_record]
+set launches [split [string trim [read $source]] "\n"]
+close $source
+if {[llength $launches] != 4} {
+  error "expected 4 channelizer launches in $launch_record"
+}
+set port_pins [dict create func_full clk_pf func_reduced clk_ph scan_shift clk_scan]
+foreach line $launches {
+  if {[llength [split $line "\t"]] != 4} {
+    error "unreadable line in $launch_record: $line"
+  }
+  lassign [split $line "\t"] stream clock early late
+  set port [string range $stream 2 end]
+  set pin [dict get $port_pins $mode]
+  set top_clock [expr {$pin eq "clk_scan" ? "clk_scan" : "$pin$port"}]
+  set period [get_property [get_clocks $top_clock] period]
+  if {!$::clock_tree_built} {
+    puts "NOTE channelizer $stream reference not compared: ideal clocks"
+    continue
+  }
+  set arrival [flat_register_arrival max u_port$port $pin $top_clock]
+  set count [lindex [dict get $::flat_register_means u_port$port $top_clock] 1]
+  set detail [format "top launch %.1f to %.1f ps, registers %.1f ps (%d)" $early $late $arrival $count]
+  verdict "channelizer $stream early offset" [expr {abs($early - $arrival)}] [expr {0.01 * $period}] $detail
+  verdict "channelizer $stream late offset" [expr {abs($late - $arrival - 0.45 * $period)}] [expr {0.01 * $period}] $detail
+}
 
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]

@@ -30,13 +30,13 @@ sdc  = ["constraints/bma_port/scan_shift.sdc"]
 # Port budgets, derived from the top's
 # ------------------------------------------------------------------------------
 
-# The channelizer inputs count from the port clock at the partition pin, 48%
-# of the period there, which leaves about 5% after the slow corner's mean
-# insertion delay of about 300 ps to the port registers.
+# The channelizer inputs keep the top's 45% and add its share of 7% for the
+# port buffer and wire (Mallard-BMA Port Budgets and Constraints, channelizer
+# inputs), against the mean register arrival like every other port.
 [[timing.port]]
 name      = ["ch_data", "ch_valid"]
 modes     = ["func_full", "func_reduced"]
-input_pct = [0.0, 3.0]
+input_pct = [0.0, 52.0]
 
 [[timing.port]]
 name      = ["ch_data", "ch_valid"]

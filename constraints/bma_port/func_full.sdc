@@ -37,18 +37,17 @@ source /opt/signoff/sdc.tcl
 
 set port_period 709.0
 set core_period 709.0
+set port_reference [at_mean_arrival clk_pf]
 set core_reference [at_mean_arrival clk_core]
 
 # Channelizer stream
-# No top register sees these inputs, so the top times them from its own
-# clk_pf port, and only its clock root buffer lies between that port and this
-# pin. They count from the clock edge at the partition pin, not from the mean
-# register arrival: at most 48% of the period after it (the top's 45% and its
-# wire, less the root buffer) and at least 8 ps before it (the root buffer at
-# the fast corner). Hold against the port registers, about 200 ps down the
-# tree at the fast corner, is closed inside the partition.
-set_input_delay -clock clk_pf -max [expr {0.48 * $port_period}] [get_ports {ch_data[*] ch_valid}]
-set_input_delay -clock clk_pf -min -8.0                            [get_ports {ch_data[*] ch_valid}]
+# The chip counts these inputs from the mean clock arrival at the port
+# registers, as every other budget here. The top's port buffer and wire to
+# this pin take up to 7% of the period at the slow corner, so the data may
+# settle up to 52% of the period after that arrival. They only delay the
+# data, so the earliest change stays at the arrival itself.
+set_input_delay {*}$port_reference -max [expr {0.52 * $port_period}] [get_ports {ch_data[*] ch_valid}]
+set_input_delay {*}$port_reference -min 0.0                           [get_ports {ch_data[*] ch_valid}]
 
 # Schedule entries
 set_input_delay  {*}$core_reference -max [expr {0.40 * $core_period}] [get_ports {sched_data[*] sched_valid}]

@@ -44,12 +44,17 @@ set core_reference [at_mean_arrival clk_core]
 set ring_reference [at_mean_arrival clk_ring]
 
 # Channelizer streams
-# No top register sees these inputs, which run through a port buffer to the
-# partition pins, so they count from the clk_pf<p> edge at the top's port, as
-# the partition budget assumes.
+# No top register sees these inputs. They count from the mean clock arrival
+# at the port registers of their partition, for which a virtual clock per
+# port stands, with that arrival as its latency.
+source constraints/bma_top/partition_registers.sdc
 foreach port {0 1 2 3} {
-    set_input_delay -clock clk_pf$port -max [expr {0.45 * $port_period}] [get_ports "ch${port}_data\[*\] ch${port}_valid"]
-    set_input_delay -clock clk_pf$port -min 0.0                           [get_ports "ch${port}_data\[*\] ch${port}_valid"]
+    create_clock -name clk_pf${port}_registers -period $port_period
+    foreach side {max min} {
+        set_clock_latency -$side [partition_register_arrival func_full $side u_port$port clk_pf clk_pf$port] [get_clocks clk_pf${port}_registers]
+    }
+    set_input_delay -clock clk_pf${port}_registers -max [expr {0.45 * $port_period}] [get_ports "ch${port}_data\[*\] ch${port}_valid"]
+    set_input_delay -clock clk_pf${port}_registers -min 0.0                           [get_ports "ch${port}_data\[*\] ch${port}_valid"]
 }
 
 # Schedule and estimate streams

@@ -47,6 +47,28 @@ write_timing_model -library_name ${design_name}_$corner -cell_name $design_name 
   $results_dir/${design_name}_$corner.lib
 
 # ------------------------------------------------------------------------------
+# Port register arrivals
+# ------------------------------------------------------------------------------
+
+# The top counts the channelizer inputs from the mean clock arrival at the
+# port registers, which its view of the partition does not show. Each clock
+# pin's arrivals at the registers that it reaches are recorded here, in ps
+# from the pin, for the top's constraints to read at the same corner.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set record [open $results_dir/port_registers_$corner.tsv w]
+foreach clock {clk_pf clk_ph clk_scan} {
+  set arrivals [dict values [lindex [::clock_arrival::sinks $clock] 1]]
+  if {[llength $arrivals] == 0} {
+    error "no register arrival of $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $record [format "%s\t%.3f\t%.3f\t%.3f\t%d" $clock $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+close $record
+
+# ------------------------------------------------------------------------------
 # Abstract
 # ------------------------------------------------------------------------------
 

@@ -25,9 +25,7 @@ proc main_mode {} {
 # Repair after the tree sees every mode, each at both corners, so that a hold
 # miss of scan shift or a setup miss of the reduced rate is mended too. The
 # scenes of a mode must stand before its constraints are read, because the
-# port budgets find their reference register through them. The main mode
-# takes the level's hold scope here too, because setup repair pads hold on
-# its own before repair_hold runs.
+# port budgets find their reference register through them.
 proc read_other_modes {} {
   set slow_libs [concat [kit_liberty_files SS] [env_list MACRO_LIBS]]
   set fast_libs [concat [kit_liberty_files FF] [env_list MACRO_LIBS_FAST]]
@@ -37,26 +35,14 @@ proc read_other_modes {} {
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
     read_sdc -mode $mode $sdc
     set_propagated_clock [all_clocks]
-    source_hold_scope
   }
   set_mode [main_mode]
-  source_hold_scope
-}
-
-# A level may name paths that its hold repair leaves alone, in every mode, in
-# its own hold_scope.tcl.
-proc source_hold_scope {} {
-  set hold_scope $::env(FLOW_DIR)/$::design_name/hold_scope.tcl
-  if {[file exists $hold_scope]} {
-    uplevel #0 [list source $hold_scope]
-  }
 }
 
 # Hold repair may use the HB delay cells, which are barred from every other
 # repair because setup repair strings them along long wires. One HB cell
 # stands in for three or four plain buffers on a hold path.
 proc repair_hold {} {
-  source_hold_scope
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
     */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells

@@ -67,6 +67,22 @@ if {$timing eq "flat"} {
   }
   close $source
 
+  # The channelizer streams launch where the views session placed the
+  # partition registers, so that both time the same budget.
+  set source [open [file rootname $::env(HANDOFF_REFERENCES)]_registers.tsv]
+  set ::register_latencies {}
+  foreach line [split [string trim [read $source]] "\n"] {
+    if {[llength [split $line "\t"]] != 4} {
+      error "unreadable register latency: $line"
+    }
+    lassign [split $line "\t"] instance pin side latency
+    dict set ::register_latencies $instance/$pin $side $latency
+  }
+  close $source
+  proc flat_register_arrival {side instance pin clock} {
+    dict get $::register_latencies $instance/$pin $side
+  }
+
   set source [open $::env(HANDOFF_SDC)]
   set text [read $source]
   close $source
@@ -86,11 +102,26 @@ set_propagated_clock [all_clocks]
 if {$timing eq "handoff"} {
   set handle [open $::env(HANDOFF_REFERENCES) w]
   foreach clock [all_clocks] {
+    if {[get_property $clock is_virtual]} {
+      continue
+    }
     set clock_name [get_name $clock]
     set reference [at_mean_arrival $clock_name]
     set at [lsearch -exact $reference -reference_pin]
     set name [expr {$at < 0 ? "-" : [get_full_name [lindex $reference $at+1]]}]
     puts $handle [join [list $clock_name $name] "\t"]
+  }
+  close $handle
+
+  set port_pins [dict create func_full clk_pf func_reduced clk_ph scan_shift clk_scan]
+  set pin [dict get $port_pins $::mode]
+  set handle [open [file rootname $::env(HANDOFF_REFERENCES)]_registers.tsv w]
+  foreach port {0 1 2 3} {
+    set clock [expr {$pin eq "clk_scan" ? "clk_scan" : "$pin$port"}]
+    foreach side {max min} {
+      set latency [partition_register_arrival $::mode $side u_port$port $pin $clock]
+      puts $handle [join [list u_port$port $pin $side $latency] "\t"]
+    }
   }
   close $handle
 }
