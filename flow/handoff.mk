@@ -83,26 +83,34 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_write_rules,$(level))))
 
 # ------------------------------------------------------------------------------
-# Partition abstract and timing views
+# Abstract and timing views
 # ------------------------------------------------------------------------------
 
 # One session per mode and corner, each from the mode file without driving
 # cells. Case analysis on scan_mode and the disabled mux gates leave each
-# mode's view with only the arcs of its own clocks.
-HANDOFF_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF)/bma_port/bma_port_$(mode)_$(corner).lib))
+# mode's view with only the arcs of its own clocks. The top's view is written
+# over the partition's flow views of the corner, which are what the top's own
+# sign-off times, and its abstract gives the M9 straps as supply pins.
+handoff_models = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).lib))
 
-$(HANDOFF_MODELS) $(HANDOFF)/bma_port/bma_port.lef &: $(call handoff_routed,bma_port) \
-  $(call handoff_session_scripts,model) $(call level_sdcs,bma_port)
-	@echo "== bma_port hand-off views"
-	@mkdir -p $(HANDOFF)/bma_port $(HANDOFF_WORK)/bma_port/logs $(HANDOFF_WORK)/bma_port/view_sdc
+define handoff_model_rules
+$(call handoff_models,$(1)) $(HANDOFF)/$(1)/$(1).lef &: $(call handoff_routed,$(1)) \
+  $(call handoff_session_scripts,model) $(call level_sdcs,$(1)) $(if $(filter bma_top,$(1)),$(VIEWS))
+	@echo "== $(1) hand-off views"
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)/logs $(HANDOFF_WORK)/$(1)/view_sdc
 	@$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_env,bma_port,$(mode),$(corner)) HANDOFF_SDC=$(call mode_sdc,bma_port,$(mode)) \
-	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/bma_port/view_sdc/$(mode)_$(corner).sdc \
-	  HANDOFF_LIBERTY=$(HANDOFF)/bma_port/bma_port_$(mode)_$(corner).lib \
-	  $(if $(filter func_full_SS,$(mode)_$(corner)),HANDOFF_LEF=$(HANDOFF)/bma_port/bma_port.lef) \
-	  $(call layout,flow/handoff/model.tcl,$(HANDOFF_WORK)/bma_port/logs/model_$(mode)_$(corner).log) &&)) true
-	@$(handoff_record) $(HANDOFF_MODELS) $(HANDOFF)/bma_port/bma_port.lef
+	  $(call handoff_env,$(1),$(mode),$(corner)) HANDOFF_SDC=$(call mode_sdc,$(1),$(mode)) \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)/view_sdc/$(mode)_$(corner).sdc \
+	  HANDOFF_LIBERTY=$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).lib \
+	  $(if $(filter func_full_SS,$(mode)_$(corner)),HANDOFF_LEF=$(HANDOFF)/$(1)/$(1).lef) \
+	  $$(call layout,flow/handoff/model.tcl,$(HANDOFF_WORK)/$(1)/logs/model_$(mode)_$(corner).log) &&)) true
+	@$$(handoff_record) $(call handoff_models,$(1)) $(HANDOFF)/$(1)/$(1).lef
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_model_rules,$(level))))
+
+HANDOFF_MODELS := $(call handoff_models,bma_port)
 
 # ------------------------------------------------------------------------------
 # Round trip of the constraints
@@ -194,7 +202,7 @@ $(HANDOFF_WORK)/layout.txt: $(HANDOFF)/bma_port/bma_port.lef $(HANDOFF)/bma_port
 
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v \
   $(HANDOFF)/$(level)/$(level)_physical.v $(HANDOFF_WORK)/$(level)/published.tsv) \
-  $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF)/bma_port/bma_port.lef
+  $(HANDOFF_SPEFS) $(foreach level,$(LEVELS),$(call handoff_models,$(level)) $(HANDOFF)/$(level)/$(level).lef)
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 	$(PYTHON) flow/handoff/manifest.py write $(HANDOFF) --levels $(LEVELS) > $@.new

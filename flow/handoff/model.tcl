@@ -1,5 +1,5 @@
 # ==============================================================================
-# model.tcl : partition timing view of one mode at one corner
+# model.tcl : timing view of one mode at one corner
 # ==============================================================================
 
 source [file join [file dirname [info script]] session.tcl]
