@@ -184,6 +184,46 @@ $(HANDOFF_WORK)/boundary.txt: $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_MOD
 	@cat $@
 
 # ------------------------------------------------------------------------------
+# Top views against flat timing
+# ------------------------------------------------------------------------------
+
+# The top's ports are timed flat, with the partition's netlist and parasitics
+# under each instance, and on a wrapper that holds the top's view of the mode.
+# The view has no register inside, so both count the port budgets from the
+# clock edge at the port, and the view session reads the port and clock lines
+# of what the flat session timed. Flat timing therefore runs first.
+HANDOFF_TOP_WORK := $(HANDOFF_WORK)/top_boundary
+
+# $(call handoff_wrapper_run,TIMING,MODE,CORNER)
+define handoff_wrapper_run
+HANDOFF_LEVEL=bma_top HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_TIMING=$(1) \
+  HANDOFF_LIBS="$(LIB_FILES_$(3)) $(if $(filter flat,$(1)),$(SRAM_LIBS),$(HANDOFF)/bma_top/bma_top_$(2)_$(3).lib)" \
+  HANDOFF_NETLIST=$(HANDOFF)/bma_top/bma_top.v HANDOFF_PARTITION_NETLIST=$(HANDOFF)/bma_port/bma_port.v \
+  HANDOFF_SPEF=$(HANDOFF)/bma_top/bma_top_$(3).spef HANDOFF_PARTITION_SPEF=$(HANDOFF)/bma_port/bma_port_$(3).spef \
+  HANDOFF_WRAPPER=$(HANDOFF_TOP_WORK)/wrapper.v HANDOFF_SDC=$(HANDOFF_TOP_WORK)/flat_$(2).sdc \
+  HANDOFF_RESOLVED_SDC=$(HANDOFF_TOP_WORK)/flat_$(2)_$(3).sdc HANDOFF_TIMED_SDC=$(HANDOFF_TOP_WORK)/timed_$(2)_$(3).sdc \
+  HANDOFF_PORT_SDC=$(HANDOFF_TOP_WORK)/ports_$(2)_$(3).sdc \
+  HANDOFF_FIGURES=$(HANDOFF_TOP_WORK)/figures_$(1)_$(2)_$(3).txt HANDOFF_PINS=$(HANDOFF_TOP_WORK)/pins_$(1)_$(2)_$(3).tsv \
+  $(call layout,flow/handoff/wrapper.tcl,$(HANDOFF_TOP_WORK)/$(1)_$(2)_$(3).log)
+endef
+
+$(HANDOFF_WORK)/top_boundary.txt: $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(call handoff_models,bma_top) \
+  $(call handoff_session_scripts,wrapper) flow/handoff/top_boundary.py flow/handoff/boundary.py \
+  checks/flat_constraints.py $(call level_sdcs,bma_port) $(call level_sdcs,bma_top)
+	@echo "== top views against flat timing"
+	@rm -rf $(HANDOFF_TOP_WORK)
+	@mkdir -p $(HANDOFF_TOP_WORK)
+	@$(PYTHON) flow/handoff/top_boundary.py wrapper $(HANDOFF)/bma_top/bma_top.v $(HANDOFF_TOP_WORK)/wrapper.v
+	@$(foreach mode,$(MODES),$(PYTHON) checks/flat_constraints.py $(mode) $(HANDOFF_TOP_WORK)/flat_$(mode).sdc &&) true
+	@$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_wrapper_run,flat,$(mode),$(corner)) && \
+	  $(PYTHON) flow/handoff/top_boundary.py ports $(HANDOFF_TOP_WORK)/timed_$(mode)_$(corner).sdc \
+	    $(HANDOFF_TOP_WORK)/ports_$(mode)_$(corner).sdc && \
+	  $(call handoff_wrapper_run,view,$(mode),$(corner)) &&)) true
+	@$(PYTHON) flow/handoff/top_boundary.py compare --work $(HANDOFF_TOP_WORK) --modes $(MODES) \
+	  --corners $(HANDOFF_CORNERS) > $@.new; status=$$?; mv $@.new $@; cat $@; exit $$status
+
+# ------------------------------------------------------------------------------
 # Abstract and GDS against the layout
 # ------------------------------------------------------------------------------
 
@@ -213,7 +253,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 # ------------------------------------------------------------------------------
 
 HANDOFF_REPORTS := $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/roundtrip.txt) \
-  $(HANDOFF_WORK)/boundary.txt $(HANDOFF_WORK)/layout.txt
+  $(HANDOFF_WORK)/boundary.txt $(HANDOFF_WORK)/top_boundary.txt $(HANDOFF_WORK)/layout.txt
 
 # Each report ends in a line of its verdict, and the hand-off fails if one
 # of them is not a pass.
