@@ -77,6 +77,7 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 40   bma_top   sign-off       +1.9    0           +6.9      0         0            40_release.rst
 41   bma_port  release bars   +22.3   0           +2.6      0         0    15,425  41_release_bars.rst
 41   bma_top   release bars   +1.9    0           +6.9      0         0            41_release_bars.rst
+43   bma_top   hand-off                                                            43_top_views.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
@@ -112,7 +113,8 @@ slack is the flow's routed timing. Run 40 is the sign-off run of release
 1.3 from a clean clone, whose slack is that of the sign-off runs. The CI
 trial of ``d210412``, whose code equals that of run 40, passed 9 of 9
 steps in about 29 minutes from a fresh clone with an empty HOME. Run 41
-is ``make release`` on the databases of run 40.
+is ``make release`` on the databases of run 40. Run 43 is ``make handoff``
+with the top's abstract and timing views on the databases of run 40.
 
 Run 01 is the synthesis estimate of the RTL of its time. The placement
 logs of runs 03 and 04 were overwritten by later runs, so their overflow
