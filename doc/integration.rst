@@ -326,6 +326,29 @@ size, checksum and the commit it was built from. The partition's timing
 views were checked against flat timing at the partition pins. Their known
 optimism is given in the pending list.
 
+The top's own abstract and timing views are given in the following table.
+They are written from the routed top with each partition as its flow view of
+the corner, which is the view that the top's sign-off reads.
+
+=================================  ==============================================
+File                               Contents
+=================================  ==============================================
+``bma_top.lef``                    499.824 by 327.12 um, 4,625 pins, every layer
+                                   from M1 to M9 blocked, VDD and VSS as the 51
+                                   M9 straps of each net
+``bma_top_<mode>_<corner>.lib``    one cell ``bma_top``, written in a session of
+                                   its corner without driving cells, with the
+                                   arcs of the mode's clocks only
+=================================  ==============================================
+
+The views carry the mode's 5% derates in their checks, and the chip's own
+derates are expected on their clock-to-output arcs, as for the partition's
+views. Their arcs count from the clock pins, so they include the top's clock
+insertion. They hold no set_max_delay bound, so the bounds on the resets,
+rate_sel and the functional scan ports must be taken from the top's SDC. At
+the clocked ports the views were at most 0.99 ps more optimistic than flat
+timing in run 43, against a limit of 1 ps.
+
 Scan
 ====
 
