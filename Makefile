@@ -444,6 +444,21 @@ overview-picture:
 .PHONY: overview-picture
 
 # ------------------------------------------------------------------------------
+# Contract figures
+# ------------------------------------------------------------------------------
+
+# The tables that the port budgets and integration notes include are written
+# from a finished sign-off build (make signoff), named by its run number.
+CONTRACT_BUILD ?= $(BUILD)
+RUN            ?=
+
+contract-figures:
+	@test -n "$(RUN)" || { echo "contract-figures: give RUN, the run number of the build"; exit 1; }
+	$(PYTHON) flow/contract_figures.py $(CONTRACT_BUILD) --run $(RUN) --out doc/generated
+
+.PHONY: contract-figures
+
+# ------------------------------------------------------------------------------
 # Aggregate targets
 # ------------------------------------------------------------------------------
 
