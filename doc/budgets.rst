@@ -117,44 +117,16 @@ arrival of the top's registers. The tree is built in a session that holds
 only the slow views, because the tree builder takes a block's insertion from
 the last view read of it.
 
-The insertion and the resulting register arrival of each partition clock pin
-are given in the following table for the routed top of the release build
-(run 24, ``14_arrivals_<mode>.txt``), with extracted wires, in ps from the
-top's clock port. The top mean is that of the top's registers, from which the port budgets count. ``func_reduced``
-gives the same figures as ``func_full``.
+.. include:: generated/partition_pin_arrivals.rst
 
-==========  ======  ================  =====  ==============  ==========  ========  ======
-Mode        Corner  Pin               Pin    Insertion       Registers   Top mean  Offset
-==========  ======  ================  =====  ==============  ==========  ========  ======
-func_full   SS      u_port0/clk_core  261.8  142.3 to 159.7  412.8       393.0     +19.7
-func_full   SS      u_port1/clk_core  260.6  141.6 to 159.0  410.8       393.0     +17.8
-func_full   SS      u_port2/clk_core  266.8  142.0 to 159.4  417.5       393.0     +24.5
-func_full   SS      u_port3/clk_core  267.0  142.3 to 159.6  417.9       393.0     +24.9
-func_full   FF      u_port0/clk_core  152.6  87.2 to 98.0    245.2       238.2     +7.0
-func_full   FF      u_port1/clk_core  151.8  86.8 to 97.6    244.0       238.2     +5.9
-func_full   FF      u_port2/clk_core  157.2  87.1 to 97.9    249.6       238.2     +11.5
-func_full   FF      u_port3/clk_core  157.3  87.2 to 98.0    249.9       238.2     +11.7
-scan_shift  SS      u_port0/clk_scan  188.3  299.0 to 343.0  509.3       470.3     +39.1
-scan_shift  SS      u_port1/clk_scan  198.3  299.2 to 343.1  519.4       470.3     +49.1
-scan_shift  SS      u_port2/clk_scan  190.1  300.5 to 344.5  512.6       470.3     +42.3
-scan_shift  SS      u_port3/clk_scan  190.2  299.0 to 343.0  511.2       470.3     +40.9
-scan_shift  FF      u_port0/clk_scan  114.7  182.2 to 215.0  313.3       284.3     +29.0
-scan_shift  FF      u_port1/clk_scan  114.0  182.3 to 215.1  312.7       284.3     +28.4
-scan_shift  FF      u_port2/clk_scan  116.8  183.0 to 215.8  316.2       284.3     +31.9
-scan_shift  FF      u_port3/clk_scan  118.0  182.2 to 215.0  316.6       284.3     +32.3
-==========  ======  ================  =====  ==============  ==========  ========  ======
-
-On the placement estimates of the tree stage the partitions lay 8 to 9 ps
-after the top's mean at the slow corner in the functional modes
-(``10_cts_arrivals.txt`` of run 24). Extracted, the top's tree is about 10%
-faster than those estimates (mean 437.3 ps estimated, 393.0 ps extracted at
-SS), while the insertion inside the partition is fixed by its view, so the
-partitions end 18 to 25 ps late in the functional modes and 39 to 49 ps late
-in ``scan_shift`` at the slow corner. The tree stage and the routed timing
-report these figures for every build (``10_cts_arrivals.txt`` and
-``14_arrivals_<mode>.txt``). A tree built on estimates forecast from the
-extraction rules balanced them within 6 ps in run 22b, but was not kept
-(run 22 of the run records).
+The tree stage balances the partition pins on placement estimates.
+Extraction changes the top's tree delays, while the insertion inside each
+partition is fixed by its view, so the offsets after extraction differ from
+those that the tree stage aimed at. The second table compares the two. The
+tree stage and the routed timing report these figures for
+every build (``10_cts_arrivals.txt`` and ``14_arrivals_<mode>.txt``). A tree
+built on estimates forecast from the extraction rules balanced them more
+closely, but was not kept (run 22 of the run records).
 
 The tree builder works in the main mode, where the top's core clock mux
 passes clk_core, so it balances the partitions' ``clk_scan`` pins only among
@@ -163,9 +135,8 @@ tree, the top's post-tree step measures the partitions' register arrival in
 ``scan_shift`` against the top's mean at the slow corner, on the same
 estimates, and puts the tree's own LVT buffers before the scan input of the
 core clock mux until the two meet. No functional clock passes that input.
-On the placement of run 32 this took one BUFx4, and the extracted offsets in
-``scan_shift`` fell from 55 to 68 ps to 30 to 41 ps at SS (run 32 of the run
-records). What is left is the estimate bias described above.
+The cells it placed and the delay they add are given after the tables above.
+What is left in ``scan_shift`` is the estimate bias described above.
 
 Partition port budgets
 ======================
@@ -355,7 +326,7 @@ rst_port_n, rst_core_n, rate_sel      350        1,000      1,350      none
 
 The grant toggle is the tightest, because it is bounded to one clk_core
 period. The stat_event bound at the top runs from the partition clock pin, so
-it also covers the partition's clock insertion delay of up to 341 ps. A
+it also covers the partition's clock insertion delay (section 3.5). A
 stat_event toggle is held for at least 32 port cycles (22.7 ns at clk_pf), so
 the 10 ns clk_ring samples every level.
 
@@ -363,72 +334,22 @@ Clock pins
 ----------
 
 The top balances its trees against the arrivals behind each partition clock
-pin, which the partition's timing views carry. The arrivals measured on the
-routed partition of run 16 are given in the following table (ps from the
-partition pin, mean of rise arrivals over the register clock pins, without
-OCV derates, flow's extraction). The clock gates of the window FIFO and the
-enable synchronizers of the port clock mux are not counted as sinks. The
-table was made by ``make clock-pins`` with that layout, one session for each
-corner and mode.
+pin, which the partition's timing views carry. The clock tree check measures
+those arrivals on the routed partition of every sign-off build, one session
+for each corner and mode.
 
-+--------------+--------+----------+------+-------+------------------+------+-----------+
-| Mode         | Corner | Pin      | Tree | Mux   | Earliest / mean  | Skew | From mux  |
-|              |        |          |      | out   | / latest         |      | output    |
-+==============+========+==========+======+=======+==================+======+===========+
-| func_full    | SS     | clk_pf   | port | 88.2  | 277.1 / 296.4 /  | 41.6 | 230.5     |
-|              |        |          |      |       | 318.7            |      |           |
-|              |        +----------+------+-------+------------------+------+-----------+
-|              |        | clk_core | core | 55.9  | 139.1 / 148.5 /  | 20.5 | 103.7     |
-|              |        |          |      |       | 159.7            |      |           |
-|              +--------+----------+------+-------+------------------+------+-----------+
-|              | TT     | clk_pf   | port | 67.5  | 208.2 / 222.8 /  | 31.2 | 171.8     |
-|              |        |          |      |       | 239.3            |      |           |
-|              |        +----------+------+-------+------------------+------+-----------+
-|              |        | clk_core | core | 40.2  | 103.1 / 110.2 /  | 15.5 | 78.5      |
-|              |        |          |      |       | 118.7            |      |           |
-|              +--------+----------+------+-------+------------------+------+-----------+
-|              | FF     | clk_pf   | port | 56.2  | 168.7 / 181.5 /  | 26.1 | 138.6     |
-|              |        |          |      |       | 194.8            |      |           |
-|              |        +----------+------+-------+------------------+------+-----------+
-|              |        | clk_core | core | 31.7  | 83.5 / 89.3 /    | 13.0 | 64.8      |
-|              |        |          |      |       | 96.4             |      |           |
-+--------------+--------+----------+------+-------+------------------+------+-----------+
-| func_reduced | SS     | clk_ph   | port | 90.3  | 279.7 / 298.7 /  | 41.1 | 230.5     |
-|              |        |          |      |       | 320.8            |      |           |
-|              +--------+----------+------+-------+------------------+------+-----------+
-|              | TT     | clk_ph   | port | 69.1  | 210.1 / 224.5 /  | 30.8 | 171.8     |
-|              |        |          |      |       | 240.9            |      |           |
-|              +--------+----------+------+-------+------------------+------+-----------+
-|              | FF     | clk_ph   | port | 57.5  | 170.3 / 182.9 /  | 25.8 | 138.6     |
-|              |        |          |      |       | 196.1            |      |           |
-+--------------+--------+----------+------+-------+------------------+------+-----------+
-| scan_shift   | SS     | clk_scan | port | 109.9 | 298.7 / 318.0 /  | 41.6 | 230.5     |
-|              |        |          |      |       | 340.3            |      |           |
-|              |        +----------+------+-------+------------------+------+-----------+
-|              |        | clk_scan | core | 246.9 | 324.4 / 336.6 /  | 26.2 | 103.7     |
-|              |        |          |      |       | 350.6            |      |           |
-|              +--------+----------+------+-------+------------------+------+-----------+
-|              | TT     | clk_scan | port | 80.6  | 221.5 / 236.0 /  | 30.8 | 171.8     |
-|              |        |          |      |       | 252.3            |      |           |
-|              |        +----------+------+-------+------------------+------+-----------+
-|              |        | clk_scan | core | 184.4 | 243.1 / 252.2 /  | 19.6 | 78.4      |
-|              |        |          |      |       | 262.8            |      |           |
-|              +--------+----------+------+-------+------------------+------+-----------+
-|              | FF     | clk_scan | port | 64.3  | 177.4 / 189.9 /  | 25.6 | 138.6     |
-|              |        |          |      |       | 203.0            |      |           |
-|              |        +----------+------+-------+------------------+------+-----------+
-|              |        | clk_scan | core | 148.3 | 197.3 / 204.5 /  | 15.7 | 64.7      |
-|              |        |          |      |       | 213.0            |      |           |
-+--------------+--------+----------+------+-------+------------------+------+-----------+
+.. include:: generated/partition_clock_trees.rst
 
-The port tree holds 22,877 register clock pins and the core tree 809. The
-clk_core rows of func_reduced equal those of func_full. The port tree meets
-the specification's 60 ps of skew and 380 ps of insertion from the mux output
-at every corner and in every mode. In scan_shift clk_scan reaches the core
-tree about 240 ps later than in the functional modes, because it passes the
-clock input buffer and the static core clock mux from the north edge. The
-top's clk_core skew across the hierarchy in that mode is listed as a miss in
-the integration notes.
+The clock tree check fails a build whose port tree exceeds the
+specification's 60 ps of skew or 380 ps of insertion from the mux output in
+any mode or at any corner. In ``scan_shift`` clk_scan reaches the core tree
+later than clk_core does in the functional modes, because it passes the
+clock input buffer and the static core clock mux from the north edge.
+
+.. include:: generated/core_tree_hierarchy.rst
+
+The same check fails a build in which this tree exceeds 120 ps of skew or
+650 ps of insertion in any mode or at any corner, ``scan_shift`` included.
 
 Top port budgets
 ================

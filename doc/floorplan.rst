@@ -358,16 +358,8 @@ east half, row band by row band, so that both ends lie near the scan pins on
 the north edge. Chain i takes ``scan_in[i]`` and ``scan_out[i]``. SDFH has
 only a QN output, so every link inverts.
 
-The chain lengths of run 09 are given in the following table.
-
-==========  ======  ==========================  ==========================
-Level       Chains  Tree                        Flops per chain
-==========  ======  ==========================  ==========================
-bma_port    15      port clock (mux output)     1,522 or 1,523
-bma_port    1       partition clk_core          723
-bma_top     7       clk_core                    1,476 or 1,477
-bma_top     1       clk_ring                    339
-==========  ======  ==========================  ==========================
+The chain lengths of the released layouts, and the scan check's results on
+them, are given in the Scan section of the Mallard-BMA Integration Notes.
 
 Every switching top port has a buffer of its own at its pin, and the buffer
 of a fenced register joins that register's fence. The test controls

@@ -116,8 +116,10 @@ and test pins
 =========================================  =====  ==============================================
 
 Because each channelizer pin of the top lies straight below the matching
-partition pin, the top's port buffer and wire add only about 11 ps to the
-channelizer data at the fast corner (run 16).
+partition pin, the top adds only its port buffer and a few microns of wire to
+the channelizer data.
+
+.. include:: generated/channelizer_top_paths.rst
 
 Power grid
 ==========
@@ -239,12 +241,14 @@ The chip changes the mux selects in the following order.
    four of its own cycles, start the new source if it was stopped, and
    release the reset. The mux passes the new source from its second or third
    falling edge after the release.
-2. To enter scan shift, assert every reset, set ``scan_mode``, and then raise
-   ``scan_en``. The static muxes then switch while every register behind
-   them is held in reset, so a short pulse they pass clears nothing.
-3. To leave scan shift, lower ``scan_en`` and then ``scan_mode`` with every
-   reset still asserted, keep clk_scan running for four of its cycles, and
-   then release the resets.
+2. To enter scan shift, assert every reset, set ``scan_mode``, then release
+   the resets, raise ``scan_en`` and let clk_scan run before the first shift,
+   in the order given in the Scan section. The static muxes switch while
+   every register behind them is held in reset, so a short pulse they pass
+   clears nothing.
+3. To leave scan shift, assert every reset, lower ``scan_en`` and then
+   ``scan_mode``, keep clk_scan running for four of its cycles, and then
+   release the resets. The scan check does not run this step.
 
 A switch of the port clock mux completes within eight cycles of the slower
 source. ``scan_mode`` must never change while any reset is released.
@@ -332,22 +336,14 @@ Scan
 The block has 72 scan chains, shifted on clk_scan at 125 MHz with
 ``scan_en`` high and ``scan_mode`` high. Bits ``[7:0]`` of ``scan_in`` and
 ``scan_out`` are the eight top chains, and bits ``[8+16p+15:8+16p]`` the 16
-chains of partition p. No chain crosses a level or a clock tree. The chains
-of the routed layouts of run 16 are given in the following table.
+chains of partition p. No chain crosses a level or a clock tree.
 
-==========  ==========  ========================  ===============
-Level       Chains      Tree                      Flops a chain
-==========  ==========  ========================  ===============
-bma_port    15          port clock (mux output)   1,523 or 1,524
-bma_port    1 (7)       partition clk_core        787
-bma_top     7           clk_core                  1,449 or 1,450
-bma_top     1 (3)       clk_ring                  339
-==========  ==========  ========================  ===============
+.. include:: generated/scan_chains.rst
 
-The number in parentheses is the chain index. A full load takes 1,524 shift
-cycles (12.2 us). ASAP7's scan flop has only an inverted output, so every
-link of a chain inverts, which the test patterns must allow for. The reset synchronizers, the synchronizer stages and the enable
-stages of the port clock muxes are non-scan flops and lie on no chain.
+ASAP7's scan flop has only an inverted output, so every link of a chain
+inverts, which the test patterns must allow for. The reset synchronizers,
+the synchronizer stages and the enable stages of the port clock muxes are
+non-scan flops and lie on no chain.
 
 ``scan_mode`` is a static test control. It selects clk_scan at every clock
 root, makes every partition mux ignore ``rate_sel``, and changes only while
@@ -355,6 +351,36 @@ every reset is asserted. ``scan_en`` is the shift enable and the test enable
 of every clock gate. Only shift is constrained (the ``scan_shift`` mode),
 because the specification gives clk_scan for shift only. No capture mode is
 timed.
+
+Shift sequence
+--------------
+
+The port clock mux enables clk_scan through its own enable synchronizer,
+which ``rst_portp_n`` holds cleared. While the port reset is asserted the
+port clock therefore stays low, and the port-domain chains do not shift
+however long clk_scan runs. The resets must be released before the first
+shift. The tester applies the following steps:
+
+1. Hold every reset asserted for at least its minimum length (Resets section)
+   with clk_scan running, and set ``scan_mode`` high. The functional clocks
+   may rest low.
+2. Release every reset and raise ``scan_en``.
+3. Keep clk_scan running with no shift data for long enough that the port
+   clock mux passes clk_scan, from its second or third falling edge after
+   the release, and the port reset synchronizer, held for eight cycles after
+   that, has run out.
+4. Shift every chain for the length of the longest one, with ``scan_in``
+   driven on the falling edge of clk_scan.
+
+This is the sequence that the scan check runs on the routed netlists of
+each sign-off build. Its timing is given in the following table.
+
+.. include:: generated/scan_sequence.rst
+
+The check shifts each level on its own netlist, the top with every
+partition replaced by a model whose outputs are low, so the 72 chains have
+not been shifted together in one simulation. The check also runs no capture
+cycle.
 
 SRAM models
 ===========
@@ -371,8 +397,8 @@ estimates:
 * the SRAM power of 2.5 and 5 mW, and with it the top's static IR drop and
   power, and
 * every top testbench result that reads or writes a buffer or a bank,
-  including the round of 16,384 cycles and the estimate latency of 114 cycles
-  (run 16, top sign-off run).
+  including the round of 16,384 cycles and the estimate latency that the
+  top testbench's workload run measures.
 
 Listed misses
 =============
