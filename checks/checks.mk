@@ -4,7 +4,7 @@
 
 CHECKS         := $(BUILD)/checks
 CHECK_CORNERS  := SS TT FF
-TIMING_CORNERS := SS FF
+TIMING_CORNERS := SS TT FF
 
 # The checks judge each level's final database and the flow's extracted
 # parasitics of it. Until the flow routes, they take the placed database and
@@ -113,7 +113,7 @@ check-flat-timing: check-export
 	  $(PYTHON) checks/flat_constraints.py $$mode $(CHECKS)/flat_timing/$$mode.sdc \
 	    || { failed="$$failed constraints_$$mode"; continue; }; \
 	  for corner in $(TIMING_CORNERS); do \
-	    case $$corner in SS) libs="$(LIB_FILES_SS)" ;; FF) libs="$(LIB_FILES_FF)" ;; esac; \
+	    case $$corner in SS) libs="$(LIB_FILES_SS)" ;; TT) libs="$(LIB_FILES_TT)" ;; FF) libs="$(LIB_FILES_FF)" ;; esac; \
 	    references=$(CHECKS)/flat_timing/references_$${corner}_$$mode.tsv; \
 	    log=$(CHECKS)/flat_timing/references_$${corner}_$$mode.log; \
 	    rm -f $$references; \

@@ -24,10 +24,10 @@ written. Times are in ps and capacitances in fF.
 The top's port budgets are the specification's. The partition's port budgets
 are derived from them in section 3, and are held by the partition's sign-off
 configuration. Port delays count from the mean clock arrival at the
-registers, which the sign-off helper ``at_mean_arrival`` supplies once the
-clock tree is built, except on the channelizer inputs, which count from the
-clock edge at the port (section 3.2). Before the tree all delays count from
-the clock edge at the port.
+registers that the port reaches, which the sign-off helper ``at_mean_arrival``
+supplies once the clock tree is built. For the channelizer inputs these are
+the partition's port registers, at both levels (section 3.2). Before the tree
+all delays count from the clock edge at the port.
 
 Clocks and modes
 ================
@@ -145,10 +145,9 @@ Budgets by port
 ---------------
 
 The partition ``bma_port`` is timed against the budgets below in each mode,
-and the top must deliver and accept its signals within them. A delay counts
-either from the clock edge at the partition's own clock pin or from the mean
-arrival of that clock at the partition's registers, the reference that the
-sign-off command uses for port budgets. Every partition output is driven by a
+and the top must deliver and accept its signals within them. Every delay
+counts from the mean arrival of its clock at the partition's registers, the
+reference that the sign-off command uses for port budgets. Every partition output is driven by a
 register and every input goes to a register or a synchronizer, so each
 synchronous path across the boundary runs from a register at one level to a
 register at the other. The budgets of the functional modes are given in the
@@ -157,10 +156,10 @@ following table (ps, and as a share of the period of the delay's clock).
 +-------------------------+-----+--------------+-----------------+---------------+------------------+
 | Ports                   | Dir | Clock        | Maximum         | Minimum       | Reference        |
 +=========================+=====+==============+=================+===============+==================+
-| ch_data, ch_valid       | in  | clk_pf       | 340.3 (48%)     | -8.0 (-1.1%)  | clock pin        |
+| ch_data, ch_valid       | in  | clk_pf       | 368.7 (52%)     | 0             | mean arrival     |
 | (func_full)             |     |              |                 |               |                  |
 +-------------------------+-----+--------------+-----------------+---------------+------------------+
-| ch_data, ch_valid       | in  | clk_ph       | 452.6 (48%)     | -8.0 (-0.8%)  | clock pin        |
+| ch_data, ch_valid       | in  | clk_ph       | 490.4 (52%)     | 0             | mean arrival     |
 | (func_reduced)          |     |              |                 |               |                  |
 +-------------------------+-----+--------------+-----------------+---------------+------------------+
 | sched_data, sched_valid | in  | clk_core     | 283.6 (40%)     | 0             | mean arrival     |
@@ -202,65 +201,43 @@ Channelizer inputs
 ------------------
 
 No top register sees the channelizer stream. It passes a port buffer in the
-south port strip and a few microns of wire to the partition pin, while the
-port clock reaches the partition's clk_pf or clk_ph pin through the top's
-clock root buffer. The partition therefore counts these inputs from the
-clock edge at its own pin, not from the mean register arrival. The integrator
-must guarantee the following at that pin, in both functional modes:
+south port strip and a few microns of wire to the partition pin. The chip
+launches it against the mean clock arrival at the partition's port
+registers, the reference of every other port budget, so the partition counts
+``ch_data`` and ``ch_valid`` from that arrival too. In both functional modes
+the data may settle up to 52% of the period after it (368.7 ps at clk_pf,
+490.4 ps at clk_ph) and may change from the arrival itself (a minimum delay
+of 0). The partition's sign-off configuration holds these delays to at least
+52% and at most 0.
 
-* data changes no earlier than 8 ps before the port clock edge at the pin
-  (the minimum delay), and
-* data is stable no later than 48% of the period after that edge (340.3 ps at
-  clk_pf, 452.6 ps at clk_ph).
+The partition closes hold on these inputs by the flow's ordinary hold repair
+against the minimum of 0, and carries no delay chain of its own. Up to
+release 1.3 the inputs counted from the clock edge at the partition pin,
+about 300 ps ahead of the registers, and each input passed a chain of eight
+SLVT delay cells, 16,412 cells, 1,615 um2 and about 6.5 mW in the four
+partitions. The cost of the change is given in the release notes (Mallard-BMA
+Release 1.4, section 2).
 
-The port registers lie 169 to 196 ps behind the pin at the fast corner and
-277 to 341 ps at the slow corner (section 3.5), so the hold that the early
-edge of the window leaves is closed inside the partition. Each channelizer
-input buffer is followed by a chain of seven HB4xp67 and one HB2xp67 SLVT
-delay cells, and ``ch_valid``, which passes a gate before its register, by
-six HB4xp67 and one HB2xp67. The SLVT cell was chosen because its delay
-changes least between the corners (about 2.4 times from fast to slow,
-against 1.7 times for the clock tree), so one chain meets hold at the fast
-corner and setup at the slow one. The cost of the chains in the routed
-partition of run 16 of the run records is given in the following table.
-The power comes from the sign-off run of that layout, at the typical corner
-with the activity of the partition testbench's workload run.
+At the top the reference lies inside the partition's timing view, where the
+sign-off helper does not reach. The top's constraints give each partition's
+stream a virtual clock of its port clock's period (``clk_pfp_registers``,
+``clk_php_registers`` and ``clk_scanp_registers``) whose latency is that
+arrival, taken midway between early and late: the top's own clock arrival at
+the partition pin, measured in the session, plus the partition's insertion
+from the pin to the mean of its registers, which the partition's view step
+records for each corner (``port_registers_<corner>.tsv``). The block's
+budget of 45% and 0 counts from that clock (section 4). The insertion from
+the block's clock ports to the port registers of the released layout is
+given in the integration notes (Mallard-BMA Integration Notes, section 7).
 
-==============================  ===============  ==============  ==============
-Figure                          Chains           Partition       Share
-==============================  ===============  ==============  ==============
-Delay cells                     4,103            100,442 placed  4.1%
-HB4xp67 / HB2xp67 SLVT          3,590 / 513
-Cell area                       403.8 um2        15,206.5 um2    2.7%
-Power                           1.62 mW          88.77 mW        1.8%
-==============================  ===============  ==============  ==============
-
-The four partitions hold 16,412 such cells, 1,615 um2 and about 6.5 mW. The
-chain power depends on the channelizer's activity, which the workload run
-models only as a random stream.
-
-The hold margin left at the fast corner is the figure that the channelizer's
-clock may lead by. The sign-off run of the rebuilt partition of run 23 read
-a hold slack of +2.2 ps on ``ch_data[460]`` in ``func_full`` (+6.6 ps in
-``func_reduced``), so data may change at most 10.2 ps before the edge at the
-partition pin. Run 16 had read -0.5 ps on ``ch_data[342]``, because its
-routed repair timed an extraction that read that path 3.9 ps better. At the
-block port the top adds 11.4 ps of data delay and 16.6 ps of clock delay to
-the partition pin at the fast corner (run 16, sign-off run of ``bma_top``,
-``ch0_data[342]``). Measured at ``clk_pfp`` and ``clk_php`` of the block,
-the channelizer's data may therefore change no earlier than 5.0 ps before
-the clock edge, if every pin sees those top delays, which no top built
-against the partition of run 23 has checked yet. Its clock may lead the
-block's port clock by no more than 5.0 ps plus the minimum clock-to-output
-time of its own registers. Since run 23 the partition views carry the
-partition's derates, and the top's timing on them read these inputs
-within 2 ps of flat timing in the functional modes, on the layouts of run
-16. The partition figure is the binding one.
-
-Counted from the mean register arrival, as the sign-off command counts port
-budgets, the maximum of 48% lies 43.9 ps (6.2%) after the mean at the slow
-corner at clk_pf and 153.9 ps (16.3%) at clk_ph. The partition's sign-off
-configuration holds it to at least 3%.
+Because the virtual clock has no register of its own, the sign-off command
+reads the top's channelizer delays as written, and its check of 45% and 0
+at the top cannot fail. The flat timing check stands in. In every mode and
+at every corner it counts these inputs from the mean arrival at the
+partition's registers in flat timing, and fails a build in which the top's
+launch of a stream lies more than 1% of the period from that arrival, early
+or late. It failed as required on a copy of the top's constraints with the
+earlier reference at the bare port clock (run 44 of the run records).
 
 Derivation from the top budgets
 -------------------------------
@@ -274,7 +251,7 @@ as a share of the period of the delay's clock.
 =================================  =========  ========  =========  =========
 Partition ports                    Outside    Top       Partition  Delay
 =================================  =========  ========  =========  =========
-ch_data, ch_valid (in)             45%        3%        52%        48%
+ch_data, ch_valid (in)             45%        7%        48%        52%
 sched_data, sched_valid (in)       none       40%       60%        40%
 win_data, win_valid, win_first,    none       60%       40%        60%
 win_last, win_alive, sched_ready
@@ -283,16 +260,15 @@ scan_in (in, scan_shift)           50%        10%       40%        60%
 scan_out (out, scan_shift)         50%        10%       40%        60%
 =================================  =========  ========  =========  =========
 
-The channelizer keeps the specification's 45% at the block port. The top
-adds its port buffer and wire to the data and its clock root buffer to the
-clock, and the 3% (21.3 ps at clk_pf) covers the first less the second. At
-the fast corner the clock path is the longer one by 5.2 ps (run 16), so the
-minimum delay of -8 ps holds the top's clock path with 2.8 ps to spare.
-That leaves 52% of the port period (368.7 ps at clk_pf, 490.4 ps at clk_ph)
-for the partition's input buffer, its delay chain, the wire to the input
-flops at the south edge, their setup time and the setup margin. The routed
-partition of run 16 met it with 14.1 ps of setup slack at clk_pf (flow's
-extraction, slow corner).
+The channelizer keeps the specification's 45% at the block port, counted
+from the same register arrival, and the top adds its port buffer and wire to
+the data. Its share is 7% (49.6 ps at clk_pf, 66.0 ps at clk_ph), against
+about 35 ps at the slow corner on the released layout (Mallard-BMA
+Integration Notes, section 3). The top's wire only delays the data, so the
+partition's minimum stays at 0 and the top's fast-corner data delay (about
+14.5 ps) is margin. That leaves 48% of the port period (340.3 ps at clk_pf,
+452.6 ps at clk_ph) for the partition's input buffer, the wire to the input
+flops at the south edge, their setup time and the setup margin.
 
 The schedule entries leave a router register in the staging band directly
 above the partition, so the top needs only its clock-to-output time and about
@@ -356,10 +332,9 @@ Top port budgets
 
 The top's port budgets are the specification's, as a share of the period of
 the clock that the delay names. The values of each mode are given in the
-following table. The minimum delay of every clocked port is 0. The
-channelizer delays count from the port clock edge at ``clk_pfp`` or
-``clk_php`` of the block, and all others from the mean register arrival of
-their clock.
+following table. The minimum delay of every clocked port is 0. Every delay
+counts from the mean register arrival of its clock, the channelizer delays
+from that at the port registers of their partition (section 3.2).
 
 =====================================  ======  ==========  ============  ==========
 Ports                                  Share   func_full   func_reduced  scan_shift

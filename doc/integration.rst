@@ -289,6 +289,25 @@ first round of the estimator.
 Streams
 =======
 
+Each port's channelizer stream is timed against the mean clock arrival at
+the port registers of its partition, like every other stream of the block.
+The chip must launch ``chp_data`` and ``chp_valid`` so that they change no
+earlier than that arrival and settle no later than 45% of the port period
+after it (319.1 ps at clk_pfp, 424.4 ps at clk_php), in both functional
+modes. The insertion from the block's clock ports to those registers on the
+released layout is given in the following table.
+
+.. include:: generated/port_register_insertion.rst
+
+A channelizer whose launch registers are balanced to this mean arrival meets
+the window if its minimum clock-to-output time and wire are not negative and
+its maximum clock-to-output time and wire stay within 45% of the period. Its
+launch clock may lead the mean arrival by no more than its own minimum
+clock-to-output time and wire, and may trail it by no more than 45% of the
+period less its maximum clock-to-output time and wire. The spread between the
+earliest and latest port register, which the table gives, is covered inside
+the block.
+
 The MAC sends schedule entries in order of opening time across all ports,
 because the schedule stream is served in order and an entry for a port
 without room holds back the entries behind it. The lead time that keeps an

@@ -408,6 +408,34 @@ def channelizer_top(build, writer):
     ])
 
 
+def register_insertion(build, writer):
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            path = build / f"handoff/work/boundary/references_{mode}_{corner}_insertion.tsv"
+            lines = read(path).strip().splitlines()
+            if len(lines) != 4:
+                raise MissingFigure(f"{path}: 4 partitions expected, {len(lines)} found")
+            for line in lines:
+                fields = line.split("\t")
+                if len(fields) != 6:
+                    raise MissingFigure(f"{path}: cannot read '{line}'")
+                instance, clock = fields[:2]
+                try:
+                    pin, mean, earliest, latest = map(float, fields[2:])
+                except ValueError:
+                    raise MissingFigure(f"{path}: cannot read '{line}'") from None
+                rows.append((mode, corner, instance, clock, ps(pin), ps(mean), ps(earliest), ps(latest)))
+    writer.write("port_register_insertion.rst", [
+        f"The clock insertion from each block clock port to the registers of its partition in run "
+        f"{writer.run} is given in the following table (ps, midway between early and late with the "
+        "mode's derates). The partition pin column is the top's share, and the mean, earliest and "
+        "latest registers add the partition's insertion that its view step records at the same corner.",
+        table(("Mode", "Corner", "Partition", "Block clock", "Partition pin", "Mean", "Earliest",
+               "Latest"), rows),
+    ])
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -425,7 +453,8 @@ def main():
     build = arguments.build.resolve()
     try:
         writer = Writer(arguments.run, build_commit(build))
-        for make in (scan_tables, partition_trees, hierarchy_tree, partition_pins, channelizer_top):
+        for make in (scan_tables, partition_trees, hierarchy_tree, partition_pins, channelizer_top,
+                     register_insertion):
             make(build, writer)
     except MissingFigure as error:
         print(f"contract-figures FAIL {error}")

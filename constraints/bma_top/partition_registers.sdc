@@ -8,9 +8,14 @@
 # pin plus the partition's insertion from the pin, which the partition's view
 # step records per corner. Both are taken midway between early and late.
 
-# Corner of each side of the session: the session's own corner where it has
-# one, else the flow's slow scene for setup and fast scene for hold.
-proc partition_register_corner {mode side} {
+# Corner of the session: its own where it has one. The flow's sessions hold
+# the slow and fast scenes of each mode together, and one latency cannot
+# follow both: with the fast arrival for hold, the slow scene's hold check
+# launched these streams 100 ps early and repair padded them at the top. The
+# slow scene's arrival is taken for both sides, so the slow corner is timed
+# exactly, the fast corner's setup pessimistically, and the fast corner's
+# hold on these inputs is left to the sign-off timing, one corner a session.
+proc partition_register_corner {mode} {
   foreach name {SIGNOFF_CORNER HANDOFF_CORNER CHECK_CORNER} {
     if {[info exists ::env($name)]} {
       return [list $::env($name) ""]
@@ -20,17 +25,17 @@ proc partition_register_corner {mode side} {
   if {[llength $scenes] == 1} {
     return [list SS ""]
   }
-  set wanted [expr {$side eq "max" ? "slow" : "fast"}]
-  foreach scene [list ${mode}_$wanted $wanted] {
+  foreach scene [list ${mode}_slow slow] {
     if {$scene in $scenes} {
-      return [list [expr {$side eq "max" ? "SS" : "FF"}] $scene]
+      return [list SS $scene]
     }
   }
-  error "partition_register_corner: no $wanted scene of $mode among $scenes"
+  error "partition_register_corner: no slow scene of $mode among $scenes"
 }
 
-# Insertion from a partition clock pin to the mean of its registers, in ps.
-proc partition_insertion {pin corner} {
+# Insertion from a partition clock pin to the mean of its registers, or to
+# the earliest or latest of them, in ps.
+proc partition_insertion {pin corner {which mean}} {
   set record build/bma_port/port_registers_$corner.tsv
   if {![file exists $record]} {
     error "partition_insertion: no record $record"
@@ -39,9 +44,9 @@ proc partition_insertion {pin corner} {
   set lines [split [string trim [read $source]] "\n"]
   close $source
   foreach line $lines {
-    lassign [split $line "\t"] name mean
+    lassign [split $line "\t"] name mean earliest latest
     if {$name eq $pin} {
-      return $mean
+      return [dict get [dict create mean $mean min $earliest max $latest] $which]
     }
   }
   error "partition_insertion: no $pin in $record"
@@ -68,6 +73,6 @@ proc partition_register_arrival {mode side instance pin clock} {
   if {[llength [get_lib_cells -quiet */bma_port]] == 0} {
     return 0.0
   }
-  lassign [partition_register_corner $mode $side] corner scene
+  lassign [partition_register_corner $mode] corner scene
   expr {[partition_pin_arrival $instance/$pin $clock $scene] + [partition_insertion $pin $corner]}
 }

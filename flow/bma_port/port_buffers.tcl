@@ -38,6 +38,23 @@ puts "port_buffers: $added inputs buffered one at a time"
 # register that drives nothing else, and the outputs are buffered alike.
 buffer_ports -outputs -buffer_cell $port_buffer_cell
 
+# Setup repair took the buffer of ch_valid out again once its budget counted
+# from the registers, so every port buffer is kept from repair.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[string match clk_* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port_buffers: $kept port buffers kept from repair"
+
 # ------------------------------------------------------------------------------
 # Check
 # ------------------------------------------------------------------------------

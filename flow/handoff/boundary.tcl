@@ -124,6 +124,20 @@ if {$timing eq "handoff"} {
     }
   }
   close $handle
+
+  # Insertion from the block's clock port to the partition's registers, for
+  # the integration notes
+  set handle [open [file rootname $::env(HANDOFF_REFERENCES)]_insertion.tsv w]
+  foreach port {0 1 2 3} {
+    set clock [expr {$pin eq "clk_scan" ? "clk_scan" : "$pin$port"}]
+    set outside [partition_pin_arrival u_port$port/$pin $clock ""]
+    set row [list u_port$port $clock [format %.3f $outside]]
+    foreach which {mean min max} {
+      lappend row [format %.3f [expr {$outside + [partition_insertion $pin $::corner $which]}]]
+    }
+    puts $handle [join $row "\t"]
+  }
+  close $handle
 }
 
 write_figures $::env(HANDOFF_FIGURES)
