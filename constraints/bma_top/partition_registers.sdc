@@ -53,11 +53,11 @@ proc partition_insertion {pin corner {which mean}} {
 }
 
 # Arrival of a clock's rising edge at an inner pin, in ps; 0 before the tree.
+# The budgets' at_mean_arrival calls ahead of this have propagated the clocks.
 proc partition_pin_arrival {pin clock scene} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return 0.0
   }
-  set_propagated_clock [get_clocks $clock]
   set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
   with_output_to_variable text [list report_arrival {*}$options -digits 6 [get_pins $pin]]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
