@@ -5,6 +5,12 @@
 include = "signoff/bma_top.limits.toml"
 design  = "design.json"
 
+# The constraint audit traces each of the 3,242 inputs over all 27,752
+# endpoints on one thread and took up to 56.3 minutes (run 40). Three times
+# the 60-minute time-out leaves it at 31% of 180 minutes, and at 39% on a
+# machine 25% slower (run 42).
+patience = 3
+
 [files]
 synth = "build/bma_top/1_synth.v"
 def   = "build/bma_top/final.def"
