@@ -97,4 +97,26 @@ foreach bterm [$block getBTerms] {
   dict incr counts $direction
 }
 puts "port_buffers: [dict get $counts INPUT] inputs and [dict get $counts OUTPUT] outputs buffered"
+
+# Channelizer nets
+# Each channelizer input runs a few microns through its port buffer to the
+# partition pin, and hold on it is closed inside the partition, since the top
+# only delays the data. The router's hold repair still padded 406 of them by
+# its own reading of the virtual clocks, where the timer read 90
+# ps of hold slack at the slow corner, so these nets are kept from repair.
+# The sign-off timing checks their hold at every corner.
+set channelizer_nets 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ch\d_(data\[\d+\]|valid)$} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    $net setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    incr channelizer_nets
+  }
+}
+puts "port_buffers: $channelizer_nets channelizer nets kept from repair"
 puts "port_buffers: [llength $skipped] ports without cells or tied: $skipped"
