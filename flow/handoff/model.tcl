@@ -15,10 +15,10 @@ set copy [open $::env(HANDOFF_VIEW_SDC) w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $copy
 
+read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(HANDOFF_SPEF)
 
 write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $::env(HANDOFF_LIBERTY)
 
