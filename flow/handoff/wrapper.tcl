@@ -44,6 +44,11 @@ if {$timing eq "flat"} {
 # lines of that file that name ports and clocks.
 set ::clock_tree_built 1
 if {$timing eq "flat"} {
+  # The channelizer streams' clocks stand for the partition registers, which
+  # count from the port edge here like the rest.
+  proc flat_register_arrival {side instance pin clock} {
+    return 0.0
+  }
   set source [open $::env(HANDOFF_SDC)]
   set text [read $source]
   close $source
