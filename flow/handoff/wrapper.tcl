@@ -56,6 +56,15 @@ if {$timing eq "flat"} {
   if {$count == 0} {
     error "no port budget reference found in $::env(HANDOFF_SDC)"
   }
+  # The views are written without a driving cell, for the chip's clock tree
+  # to drive each clock pin. A driving cell on a clock port sees the wire
+  # behind the pin flat but only a lumped pin load on the view, which read
+  # the view up to 1.95 ps optimistic at est_data (run 44), so both sides
+  # drive the clock ports ideally and keep the cell on every other input.
+  set count [regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
+  if {$count == 0} {
+    error "no driving cell on the inputs in $::env(HANDOFF_SDC)"
+  }
   set copy [open $::env(HANDOFF_RESOLVED_SDC) w]
   puts -nonewline $copy $text
   close $copy
