@@ -367,7 +367,7 @@ def channel_paths(path, mode):
     text = read(path)
     found = {}
     for block in re.split(r"\n(?=Startpoint: )", text):
-        start = re.match(r"Startpoint: ch(\d)_data\[\d+\] \(input port clocked by (clk_p[fh])\d\)", block)
+        start = re.match(r"Startpoint: ch(\d)_data\[\d+\] \(input port clocked by (clk_p[fh])\d(?:_registers)?\)", block)
         if not start:
             continue
         kind = re.search(r"^Path Type: (max|min)$", block, re.M)
@@ -397,14 +397,13 @@ def channelizer_top(build, writer):
             if (corner, kind) not in (("SS", "max"), ("FF", "min")):
                 continue
             rows.append((mode, f"u_port{port}", corner, "setup" if kind == "max" else "hold",
-                         ps(data), f"{clock}{port} to {clock}", ps(network), f"{network - data:+.1f}"))
+                         ps(data), f"{clock}{port} to {clock}", ps(network)))
     writer.write("channelizer_top_paths.rst", [
         f"The top's share of the worst channelizer path of each port in run {writer.run} is given "
         "in the following table (ps, with the mode's derates, from the routed timing report). The "
         "data delay runs from the block's chp_data pin through the port buffer to the partition "
         "pin, and the clock delay from the block's clock pin to the partition's clock pin.",
-        table(("Mode", "Partition", "Corner", "Check", "Data", "Clock pins", "Clock",
-               "Clock less data"), rows),
+        table(("Mode", "Partition", "Corner", "Check", "Data", "Clock pins", "Clock"), rows),
     ])
 
 
