@@ -216,7 +216,7 @@ release 1.3 the inputs counted from the clock edge at the partition pin,
 about 300 ps ahead of the registers, and each input passed a chain of eight
 SLVT delay cells, 16,412 cells, 1,615 um2 and about 6.5 mW in the four
 partitions. The cost of the change is given in the release notes (Mallard-BMA
-Release 1.4, section 2).
+Release 1.4, section 4).
 
 At the top the reference lies inside the partition's timing view, where the
 sign-off helper does not reach. The top's constraints give each partition's

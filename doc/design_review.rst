@@ -212,18 +212,16 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          |                                          | takes, so a FIFO one synchronizer stage      |
 |     |                                                |          |                                          | slower could still pass.                     |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | In part (run 16). The channelizer hold is    |
-|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | met at the top, and the partition misses it  |
-|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | by 0.5 ps on one input. The top misses setup |
-|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | by 3.5 ps on bus_in, whose west stage is     |
-|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | clocked 57 ps after the mean arrival at the  |
-|     | least 530 ps. The channelizer inputs, with a   |          | insertion. The channelizer inputs, which | fast corner and 33 ps before it at the slow  |
-|     | minimum input delay of zero, need about 320 ps |          | no top register sees, count from the     | one. check-flat-timing, whose reference is   |
-|     | of hold delay on 2,052 inputs.                 |          | port clock edge at the partition pin     | the mean over the partition registers too,   |
-|     |                                                |          | instead, and the partition closes their  | misses setup by 12.7 ps on bus_in and hold   |
-|     |                                                |          | hold with a chain of delay cells behind  | by 38.3 ps at FF on outputs in scan_shift.   |
-|     |                                                |          | each input.                              | check-clock-tree: clk_core skew 85.7 ps      |
-|     |                                                |          |                                          | (func) and 123.7 ps (scan_shift) at SS.      |
+| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | Release 1.4 (runs 44 and 45): both sign-off  |
+|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | runs pass. check-flat-timing counts the      |
+|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | channelizer inputs from the flat mean        |
+|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | arrival at the partition registers and fails |
+|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | where the top's launch lies more than 1% of  |
+|     | least 530 ps. The channelizer inputs, with a   |          | insertion. Since release 1.4 the         | the period away, as it did on the            |
+|     | minimum input delay of zero, need about 320 ps |          | channelizer inputs count from the        | constraints of release 1.3. Flat setup +3.2  |
+|     | of hold delay on 2,052 inputs.                 |          | partition's port registers at both       | ps, hold +4.0 ps. check-clock-tree: clk_core |
+|     |                                                |          | levels, and ordinary hold repair closes  | skew 56.9 ps (func) and 78.9 ps (scan_shift) |
+|     |                                                |          | them.                                    | at SS.                                       |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | D4  | Port 1 keeps its clock but its channelizer     | medium   | None in hardware, because the block      | In part. Top bench run schedule holds port 0 |
 |     | stops sending valid samples. Its counter       |          | cannot tell a quiet port from an idle    | in reset while its entries are discarded and |

@@ -44,15 +44,15 @@ before the next build.
 Build  Fault                                                        Fix
 =====  ===========================================================  ==========================
 1      setup repair at placement took out the port buffer of        port buffers kept from
-       ``ch_valid`` (electrical check: "1 ports meet logic with     repair
-       no buffer or pad"); the top's routed repair padded 3,729
+       ``ch_valid`` (electrical check: "1 ports meet logic with     repair; slow arrival on
+       no buffer or pad"); the top's routed repair padded 3,729     both sides
        endpoints, because its two-corner sessions launched these
        streams at the fast arrival in the slow scene's hold check
 2      the top's global-route hold repair added one hold cell to    channelizer nets of the
-       406 of the 2,052 channelizer nets, which the timer read     top kept from repair
+       406 of the 2,052 channelizer nets, which the timer read      top kept from repair
        with about 90 ps of hold slack at the slow corner (its
        own reading of the virtual clocks)
-3      none                                                         
+3      none
 =====  ===========================================================  ==========================
 
 In the flow's two-corner sessions one latency cannot follow both scenes.

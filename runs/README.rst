@@ -77,7 +77,10 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 40   bma_top   sign-off       +1.9    0           +6.9      0         0            40_release.rst
 41   bma_port  release bars   +22.3   0           +2.6      0         0    15,425  41_release_bars.rst
 41   bma_top   release bars   +1.9    0           +6.9      0         0            41_release_bars.rst
+42   bma_top   sdc audit                                                           42_audit_time.rst
 43   bma_top   hand-off                                                            43_top_views.rst
+44   bma_port  slack, elec.   +33.7   0           +5.8                0            44_channelizer_reference.rst
+44   bma_top   slack, elec.   +3.0    0           +7.3                0            44_channelizer_reference.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
