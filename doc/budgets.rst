@@ -218,11 +218,11 @@ SLVT delay cells, 16,412 cells, 1,615 um2 and about 6.5 mW in the four
 partitions. The cost of the change is given in the release notes (Mallard-BMA
 Release 1.4, section 4).
 
-At the top the reference lies inside the partition's timing view, where the
-sign-off helper does not reach. The top's constraints give each partition's
-stream a virtual clock of its port clock's period (``clk_pfp_registers``,
-``clk_php_registers`` and ``clk_scanp_registers``) whose latency is that
-arrival, taken midway between early and late: the top's own clock arrival at
+At the top, in the functional modes, the reference lies inside the
+partition's timing view, where the sign-off helper does not reach. The
+top's constraints give each partition's stream a virtual clock of its port
+clock's period (``clk_pfp_registers`` and ``clk_php_registers``) whose
+latency is that arrival, taken midway between early and late: the top's own clock arrival at
 the partition pin, measured in the session, plus the partition's insertion
 from the pin to the mean of its registers, which the partition's view step
 records for each corner (``port_registers_<corner>.tsv``). The block's
@@ -232,7 +232,11 @@ given in the integration notes (Mallard-BMA Integration Notes, section 7).
 
 Because the virtual clock has no register of its own, the sign-off command
 reads the top's channelizer delays as written, and its check of 45% and 0
-at the top cannot fail. The flat timing check stands in. In every mode and
+at the top cannot fail. In ``scan_shift`` clk_scan also clocks the top's own
+registers, and the sign-off command counts the channelizer delays from
+their mean arrival, which lay 5 to 18 ps ahead of the partitions' registers
+at the slow corner in run 45. It failed the virtual clocks there, so the
+top keeps the command's reference in that mode. The flat timing check stands in. In every mode and
 at every corner it counts these inputs from the mean arrival at the
 partition's registers in flat timing, and fails a build in which the top's
 launch of a stream lies more than 1% of the period from that arrival, early

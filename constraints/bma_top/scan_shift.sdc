@@ -46,18 +46,13 @@ set scan_period 8000.0
 set scan_reference [at_mean_arrival clk_scan]
 
 # Channelizer streams
-# No top register sees these inputs. They count from the mean clock arrival
-# at the registers of their partition, for which a virtual clock per port
-# stands, with that arrival as its latency.
-source constraints/bma_top/partition_registers.sdc
-foreach port {0 1 2 3} {
-    create_clock -name clk_scan${port}_registers -period $scan_period
-    foreach side {max min} {
-        set_clock_latency -$side [partition_register_arrival scan_shift $side u_port$port clk_scan clk_scan] [get_clocks clk_scan${port}_registers]
-    }
-    set_input_delay -clock clk_scan${port}_registers -max [expr {0.45 * $scan_period}] [get_ports "ch${port}_data\[*\] ch${port}_valid"]
-    set_input_delay -clock clk_scan${port}_registers -min 0.0                           [get_ports "ch${port}_data\[*\] ch${port}_valid"]
-}
+# In shift clk_scan also clocks the top's own registers, and the sign-off
+# command counts these inputs from their mean arrival, 5 to 18 ps ahead of
+# the partitions' registers at the slow corner (run 45). The top keeps that
+# reference here, and the flat timing check holds it within 1% of the period
+# of the partitions' registers.
+set_input_delay {*}$scan_reference -max [expr {0.45 * $scan_period}] [get_ports {ch*_data[*] ch*_valid}]
+set_input_delay {*}$scan_reference -min 0.0                           [get_ports {ch*_data[*] ch*_valid}]
 
 # Schedule and estimate streams
 set_input_delay  {*}$scan_reference -max [expr {0.40 * $scan_period}] [get_ports {sched_data[*] sched_valid est_ready}]

@@ -113,6 +113,9 @@ if {$timing eq "handoff"} {
   }
   close $handle
 
+  # The scan_shift constraints count these inputs from the top's own clk_scan
+  # registers and do not read the partition register procedures.
+  source constraints/bma_top/partition_registers.sdc
   set port_pins [dict create func_full clk_pf func_reduced clk_ph scan_shift clk_scan]
   set pin [dict get $port_pins $::mode]
   set handle [open [file rootname $::env(HANDOFF_REFERENCES)]_registers.tsv w]
