@@ -26,7 +26,8 @@ are derived from them in section 3, and are held by the partition's sign-off
 configuration. Port delays count from the mean clock arrival at the
 registers that the port reaches, which the sign-off helper ``at_mean_arrival``
 supplies once the clock tree is built. For the channelizer inputs these are
-the partition's port registers, at both levels (section 3.2). Before the tree
+the partition's port registers, at both levels in the functional modes
+(section 3.2). Before the tree
 all delays count from the clock edge at the port.
 
 Clocks and modes
@@ -338,7 +339,8 @@ The top's port budgets are the specification's, as a share of the period of
 the clock that the delay names. The values of each mode are given in the
 following table. The minimum delay of every clocked port is 0. Every delay
 counts from the mean register arrival of its clock, the channelizer delays
-from that at the port registers of their partition (section 3.2).
+of the functional modes from that at the port registers of their partition
+(section 3.2).
 
 =====================================  ======  ==========  ============  ==========
 Ports                                  Share   func_full   func_reduced  scan_shift
