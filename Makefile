@@ -455,7 +455,8 @@ RUN            ?=
 
 contract-figures:
 	@test -n "$(RUN)" || { echo "contract-figures: give RUN, the run number of the build"; exit 1; }
-	$(PYTHON) flow/contract_figures.py $(CONTRACT_BUILD) --run $(RUN) --out doc/generated
+	$(PYTHON) flow/contract_figures.py $(CONTRACT_BUILD) --run $(RUN) --out doc/generated \
+	  $(if $(COMMIT),--commit $(COMMIT))
 
 .PHONY: contract-figures
 

@@ -216,8 +216,7 @@ against the minimum of 0, and carries no delay chain of its own. Up to
 release 1.3 the inputs counted from the clock edge at the partition pin,
 about 300 ps ahead of the registers, and each input passed a chain of eight
 SLVT delay cells, 16,412 cells, 1,615 um2 and about 6.5 mW in the four
-partitions. The cost of the change is given in the release notes (Mallard-BMA
-Release 1.4, section 4).
+partitions. The cost of the change is given in run 44 of the run records.
 
 At the top, in the functional modes, the reference lies inside the
 partition's timing view, where the sign-off helper does not reach. The
@@ -228,7 +227,7 @@ the partition pin, measured in the session, plus the partition's insertion
 from the pin to the mean of its registers, which the partition's view step
 records for each corner (``port_registers_<corner>.tsv``). The block's
 budget of 45% and 0 counts from that clock (section 4). The insertion from
-the block's clock ports to the port registers of the released layout is
+the block's clock ports to the port registers of the current layout is
 given in the integration notes (Mallard-BMA Integration Notes, section 7).
 
 Because the virtual clock has no register of its own, the sign-off command

@@ -294,8 +294,8 @@ the port registers of its partition, like every other stream of the block.
 The chip must launch ``chp_data`` and ``chp_valid`` so that they change no
 earlier than that arrival and settle no later than 45% of the port period
 after it (319.1 ps at clk_pfp, 424.4 ps at clk_php), in both functional
-modes. The insertion from the block's clock ports to those registers on the
-released layout is given in the following table.
+modes. The insertion from the block's clock ports to those registers is
+given in the following table, for the layout of the run that it names.
 
 .. include:: generated/port_register_insertion.rst
 
@@ -329,9 +329,9 @@ View         bma_port                                      bma_top
 ===========  ============================================  ==========================================
 GDS          ``bma_port.gds``, with fill and decap cells   ``bma_top.gds``, with the partition GDS
                                                            under each instance
-LEF          ``bma_port.lef``, pins, obstructions on M1
+LEF          ``bma_port.lef``, pins, obstructions on M1    ``bma_top.lef`` (below)
              to M5, VDD and VSS on M5
-Liberty      ``bma_port_<mode>_<corner>.lib``
+Liberty      ``bma_port_<mode>_<corner>.lib``              ``bma_top_<mode>_<corner>.lib`` (below)
 Netlist      ``bma_port.v``, ``bma_port_physical.v``       ``bma_top.v``, ``bma_top_physical.v``
 SPEF         ``bma_port_<corner>.spef``                    ``bma_top_<corner>.spef``
 SDC          ``bma_port_<mode>.sdc``, or one file per      ``bma_top_<mode>_<corner>.sdc``
@@ -346,8 +346,8 @@ timer's own record of the mode's constraints at the routed database, so it
 sources no file, and its port budgets name the register nearest the mean
 clock arrival at that corner. ``MANIFEST.txt`` lists every file with its
 size, checksum and the commit it was built from. The partition's timing
-views were checked against flat timing at the partition pins. Their known
-optimism is given in the pending list.
+views are checked against flat timing at the partition pins in every build,
+to at most 1 ps of optimism.
 
 The top's own abstract and timing views are given in the following table.
 They are written from the routed top with each partition as its flow view of
@@ -368,9 +368,11 @@ The views carry the mode's 5% derates in their checks, and the chip's own
 derates are expected on their clock-to-output arcs, as for the partition's
 views. Their arcs count from the clock pins, so they include the top's clock
 insertion. They hold no set_max_delay bound, so the bounds on the resets,
-rate_sel and the functional scan ports must be taken from the top's SDC. At
-the clocked ports the views were at most 0.99 ps more optimistic than flat
-timing in run 43, against a limit of 1 ps.
+rate_sel and the functional scan ports must be taken from the top's SDC. The
+hand-off compares them with flat timing at the clocked ports, with the clock
+ports driven ideally on both sides as the views assume, and the views were
+at most 0.41 ps more optimistic on the databases of run 44, against a
+limit of 1 ps.
 
 Scan
 ====
@@ -445,17 +447,22 @@ estimates:
 Listed misses
 =============
 
-Both levels give SIGNOFF PASS in the sign-off run of release 1.3 (run 40),
-which built them from one commit in an empty build folder, and every own
-check and the hand-off pass on the same databases. The release bars passed at both levels on the same databases (run 41). The pending list holds
-only the flow gate's unconstrained endpoints. The items given in the
+Both levels gave SIGNOFF PASS in the sign-off run of release 1.3 (run 40),
+and the release bars passed on the same databases (run 41). The
+constraints, layout and hand-off of these notes have changed since (runs 42
+to 47), and their whole sign-off run is still open. The items given in the
 following table remain open.
 
 +---------------------------+------------------------------------------+-----------------------------------+
 | Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Top setup and flat hold   | +1.9 ps setup at SS, +1.4 ps flat hold   | bus input padding chosen on       |
-| margins                   | at FF (run 40)                           | global-route estimates            |
+| Top setup margin          | -10.0 ps at SS before and +4.4 ps        | bus output padding chosen on      |
+|                           | after the routed repair's HB1 step (runs | global-route estimates for shift  |
+|                           | 46, 47)                                  | hold                              |
++---------------------------+------------------------------------------+-----------------------------------+
+| Channelizer reference at  | top launch within 2.6 ps of the flat     | the sign-off command cannot reach |
+| the top                   | register mean (run 44)                   | into a partition view, so the     |
+|                           |                                          | flat timing check stands in       |
 +---------------------------+------------------------------------------+-----------------------------------+
 
 The partition's drop matters most to the integrator. Its own sign-off run

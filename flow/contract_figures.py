@@ -444,6 +444,7 @@ def main():
     parser.add_argument("build", type=pathlib.Path)
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "doc/generated")
+    parser.add_argument("--commit", help="the commit of a build that the hand-off manifest does not name alone")
     arguments = parser.parse_args()
 
     if not re.fullmatch(r"\d+[a-z]?", arguments.run):
@@ -451,7 +452,7 @@ def main():
         return 1
     build = arguments.build.resolve()
     try:
-        writer = Writer(arguments.run, build_commit(build))
+        writer = Writer(arguments.run, arguments.commit or build_commit(build))
         for make in (scan_tables, partition_trees, hierarchy_tree, partition_pins, channelizer_top,
                      register_insertion):
             make(build, writer)

@@ -16,7 +16,13 @@ with an empty build folder): `bma_port` with 27 checks passed and `bma_top`
 with 29, the top's levels check against the partition's run on the same GDS.
 Every own check and the hand-off pass on the same databases, and the run
 passes. The release bars of the sign-off command (`make release`, run 41)
-then passed at both levels on the same databases. Release 1.3 is described in the document Mallard-BMA Release 1.3.
+then passed at both levels on the same databases. Release 1.3 is described
+in the document Mallard-BMA Release 1.3, and it is the released design.
+
+Main has moved on toward release 1.4 with constraint, layout and hand-off
+changes and no RTL change (section Changes since release 1.3). Their whole
+sign-off run and the release bars are still open, so the table below is
+that of release 1.3.
 
 <img src="doc/images/bma_top_overview.png" alt="Placement of bma_top by module" width="600">
 
@@ -74,11 +80,50 @@ Specification, section Correlation length). The planned size is therefore
 the synthesized count, 373,666 cells for the block against an estimate of
 307,000.
 
+## Changes since release 1.3
+
+The changes since release 1.3 are given in the following table, with the
+runs that made and measured them.
+
+| Change | Reason and effect | Runs |
+|---|---|---|
+| Channelizer inputs count from the mean clock arrival at the partition's port registers: the partition takes 52% and 0 against `at_mean_arrival` of its port clock, and the top 45% and 0 against a virtual clock per stream in the functional modes, whose latency is the top's clock arrival at the partition pin plus the partition's recorded insertion | release 1.3 counted them from the clock edge at the partition pin, which timed the partition about 275 ps too kindly on setup and held the data about 300 ps with delay chains | 44 to 47 |
+| Delay chains and their hold exclusion removed; ordinary hold repair closes these inputs; port buffers and the top's channelizer nets kept from repair | one partition: 98,251 placed cells against 101,821, 15,042 against 15,425 um2 of cells, 87.02 against 88.71 mW, setup +33.7 and hold +5.8 ps against +22.3 and +2.6 ps (run 46 against run 40) | 44, 46 |
+| In scan_shift the top keeps the sign-off command's reference at its own clk_scan registers | the command counts there from the top's clk_scan registers, 5 to 18 ps ahead of the partitions', and failed the virtual clocks | 45 |
+| The flat timing check counts the channelizer inputs from the flat register arrival, fails beyond 1% of the period, and runs at TT too | stands in for the sign-off command, which cannot place the top's reference inside a partition view; it failed as required on the constraints of release 1.3 | 44 |
+| The top's abstract and nine timing views are built by `make handoff` and compared with flat timing at its ports | the block is delivered as bma_top; the views read at most 0.41 ps optimistic (limit 1 ps) with the clock ports driven ideally on both sides | 43, 44 |
+| Hand-off sessions read the wires before the constraints | the published top constraints had launched the channelizer streams up to 30 ps early in scan_shift | 44 |
+| The routed repair takes an HB1 delay cell on a path that misses setup on to a BUFx2 | the top of run 46 missed setup by 10.0 ps on bus outputs behind five HB1 cells with 86 ps of hold to spare; the same routed database repaired this way reads +4.4 ps in the sign-off timing | 46, 47 |
+| The top's sign-off configuration gives patience 3 | the constraint audit traces each of 3,242 inputs over all endpoints on one thread, took up to 56.3 minutes in run 40 and ran out of the 60-minute time-out on a slower machine; 44.4 minutes at most in run 45 | 42, 45 |
+| Integration notes give the scan check's shift sequence, and the contract figures are generated from a build (`make contract-figures`) | the notes entered scan shift with the resets asserted, and several figures came from runs 16 to 24 | 44 |
+
 ## Open items
 
 `signoff/pending` lists the flow gate's unconstrained endpoints, each with
-its reason. None of the items is a miss of the sign-off command.
+its reason. None of the items is a miss of the sign-off command on release
+1.3.
 
+* Release 1.4: the whole sign-off run (`make signoff`) and the release bars
+  (`make release`) of the current commit have not been run. Run 46, on the
+  commit before the routed repair's HB1 step, passed the partition and
+  missed the top's setup by 10.0 ps in the flow's routed timing. The same
+  routed database repaired with that step reads +3.8 ps setup and +7.5 ps hold in the flow, and +4.4
+  and +7.5 ps in `signoff run --only slack,electrical` (run 47), but its
+  whole sign-off run is still to be made.
+* Channelizer reference at the top: in the functional modes the sign-off
+  command cannot place the top's reference inside a partition view, so it
+  reads the top's channelizer delays as written against their virtual
+  clocks, and its check of 45% and 0 there cannot fail. The flat timing
+  check stands in (Mallard-BMA Port Budgets and Constraints, channelizer
+  inputs). The latency of each virtual clock is measured when the
+  constraints are read, so a session must read its wires first. In the
+  flow's two-corner sessions the slow corner's latency serves both sides, so
+  the fast corner's hold on these inputs is judged by the sign-off timing
+  alone.
+* Top constraint audit: the sign-off command traces each of the top's 3,242
+  inputs over all endpoints on one thread, which the project's constraints
+  do not shorten (run 42). The top's configuration gives it a patience of
+  3, and its slowest audit took 44.4 minutes in run 45.
 * Thin margins: the top's sign-off setup slack is +1.9 ps (an estimator path) and the flat hold slack of the functional modes +1.4 ps at FF, both lower than in release 1.1 (+7.2 and +4.1 ps, run 31). The bus inputs into the west bus stage move by about 15 ps from build to build; the routed repair now trades their excess hold padding for setup (run 34), but the padding itself is still chosen on global-route estimates.
 * Bump array: the top's IR result assumes a last VSS bump column at x = 485.08 um, which the chip's bump map must provide (2.67% VSS at the east bus stage without it, run 28).
 * Scan clock balance: the step of run 32 measures on placement estimates. With the partition's clk_scan root at its pin, the clk_core skew across the hierarchy in scan_shift is 82.1 ps at SS (limit 120 ps, run 40).
@@ -118,6 +163,12 @@ floorplan, power grid, scan, placement, clock trees, routing, routed repair
 and GDS. `make handoff` writes the hand-off views, `make checks` runs the own
 checks, and `make overview-picture` draws the picture above from the routed
 top's DEF.
+
+`make contract-figures RUN=<run>` writes the tables of the port budgets and
+integration notes that come from a finished build (clock pins, clock trees,
+scan chains and sequence, channelizer paths and register insertion) into
+`doc/generated/`, each naming its run, and fails on a missing or unreadable
+figure.
 
 `make signoff` is the sign-off run. It builds both levels to GDS, runs the
 sign-off command whole on the partition and then on the top (recording the
