@@ -109,6 +109,8 @@ foreach mode $modes {
 # is taken one size down (HB4 to HB3 to HB2 to HB1) while the path still
 # misses, as long as every path through the cell keeps trade_hold_keep of
 # hold in every mode at both corners. A step that breaks that is taken back.
+# An HB1 goes on to a plain BUFx2: in one build of the top a bus output
+# missed setup by 10.0 ps behind five HB1 cells with 86 ps of hold to spare.
 # Setup repair of the whole routed database is not run: it resized some
 # 25,000 cells of the top and cost 45 ps of hold (see below).
 set trade_setup_aim 5.0
@@ -117,6 +119,9 @@ set trade_hold_keep 10.0
 proc smaller_delay_cell {master} {
   if {[regexp {^HB([2-4])xp67_(ASAP7_75t_.*)$} $master -> size suffix]} {
     return HB[expr {$size - 1}]xp67_$suffix
+  }
+  if {[regexp {^HB1xp67_(ASAP7_75t_.*)$} $master -> suffix]} {
+    return BUFx2_$suffix
   }
   return ""
 }
