@@ -212,16 +212,16 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          |                                          | takes, so a FIFO one synchronizer stage      |
 |     |                                                |          |                                          | slower could still pass.                     |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | In part (runs 44 to 47). The partition signs |
-|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | off with these budgets (runs 45 and 46).     |
-|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | check-flat-timing counts the channelizer     |
-|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | inputs from the flat mean arrival at the     |
-|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | partition registers and fails where the      |
-|     | least 530 ps. The channelizer inputs, with a   |          | insertion. After release 1.3 the         | top's launch lies more than 1% of the period |
-|     | minimum input delay of zero, need about 320 ps |          | channelizer inputs count from the        | away, as it did on the constraints of        |
-|     | of hold delay on 2,052 inputs.                 |          | partition's port registers at both       | release 1.3. Flat setup +3.2 ps, hold +4.0   |
-|     |                                                |          | levels, and ordinary hold repair closes  | ps (run 44). The whole sign-off run of the   |
-|     |                                                |          | them.                                    | top on the current commit is open.           |
+| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | In part. Run 46 passes the sign-off command  |
+|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | at both levels with these budgets, and fails |
+|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | check-flat-timing by 10.2 ps at bus outputs, |
+|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | which the routed repair's HB1 step mends     |
+|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | (run 47). check-flat-timing counts the       |
+|     | least 530 ps. The channelizer inputs, with a   |          | insertion. After release 1.3 the         | channelizer inputs from the flat mean        |
+|     | minimum input delay of zero, need about 320 ps |          | channelizer inputs count from the        | arrival at the partition registers and fails |
+|     | of hold delay on 2,052 inputs.                 |          | partition's port registers at both       | where the top's launch lies more than 1% of  |
+|     |                                                |          | levels, and ordinary hold repair closes  | the period away, as it did on the            |
+|     |                                                |          | them.                                    | constraints of release 1.3 (run 44).         |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | D4  | Port 1 keeps its clock but its channelizer     | medium   | None in hardware, because the block      | In part. Top bench run schedule holds port 0 |
 |     | stops sending valid samples. Its counter       |          | cannot tell a quiet port from an idle    | in reset while its entries are discarded and |

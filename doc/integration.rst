@@ -449,19 +449,22 @@ Listed misses
 
 Both levels gave SIGNOFF PASS in the sign-off run of release 1.3 (run 40),
 and the release bars passed on the same databases (run 41). The
-constraints, layout and hand-off of these notes have changed since (runs 42
-to 47), and their whole sign-off run is still open. The items given in the
-following table remain open.
+constraints, layout and hand-off of these notes have changed since. Their
+sign-off run (run 46) gave SIGNOFF PASS at both levels and failed only the
+flat timing check, which the last flow change mends (run 47). The whole
+sign-off run of that flow and its release bars are still to be made. The
+items given in the following table remain open.
 
 +---------------------------+------------------------------------------+-----------------------------------+
 | Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Top setup margin          | -10.0 ps at SS before and +4.4 ps        | bus output padding chosen on      |
-|                           | after the routed repair's HB1 step (runs | global-route estimates for shift  |
-|                           | 46, 47)                                  | hold                              |
+| Top setup margin          | +4.4 ps at SS in the sign-off timing and | bus output padding chosen on      |
+|                           | +3.6 ps flat (run 47); -10.2 ps flat     | global-route estimates            |
+|                           | before the routed repair's HB1 step      |                                   |
+|                           | (run 46)                                 |                                   |
 +---------------------------+------------------------------------------+-----------------------------------+
 | Channelizer reference at  | top launch within 2.6 ps of the flat     | the sign-off command cannot reach |
-| the top                   | register mean (run 44)                   | into a partition view, so the     |
+| the top                   | register mean (run 47)                   | into a partition view, so the     |
 |                           |                                          | flat timing check stands in       |
 +---------------------------+------------------------------------------+-----------------------------------+
 

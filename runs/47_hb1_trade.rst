@@ -3,7 +3,7 @@ Run 47: routed repair trades HB1 for BUFx2
 ==========================================
 
 The top of run 46 (commit ``3e8a26f``) came out of its routed repair with
-a setup miss of -10.0 ps at the slow corner, on bus outputs of the east
+a setup miss of -10.0 ps at the slow corner in the flow's own timing, on bus outputs of the east
 bus stage. The worst, ``bus_out[138]``, ran through five HB1 delay cells
 that repair before routing had put in for hold, and read 86.1 ps of hold
 slack at the fast corner on the routed wires (the setup line at the slow
@@ -55,3 +55,11 @@ contract-figures RUN=47 COMMIT=83c16c3``, with the partition's sign-off
 report of run 46, whose partition database this run kept). The whole
 sign-off run, the release bars and the layout, reset, equivalence and
 clock-mux checks were not run on these databases.
+
+3. Outcome
+==========
+
+Run 46 passed the sign-off command at both levels without this step, with
++3.8 ps of top setup, but its flat timing check read the same bus outputs
+at -10.2 ps and failed, as the flow did. The step is therefore kept in the
+flow. The sign-off run of the commit that holds it has not been made.

@@ -83,8 +83,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 44   bma_top   slack, elec.   +3.0    0           +7.3                0            44_channelizer_reference.rst
 45   bma_port  sign-off       +33.7   0           +5.8      0         0    15,042  45_signoff_scan_shift.rst
 45   bma_top   sign-off       +3.0    0           +7.3      0         0            45_signoff_scan_shift.rst
-46   bma_port  sign-off       @R46P@                                               46_signoff_top_setup.rst
-46   bma_top   sign-off       @R46T@                                               46_signoff_top_setup.rst
+46   bma_port  sign-off       +33.7   0           +5.8      0         0    15,042  46_signoff.rst
+46   bma_top   sign-off       +3.8    0           +7.5      0         0            46_signoff.rst
 47   bma_top   routing        +3.8    0           +7.5                0            47_hb1_trade.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 

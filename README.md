@@ -20,9 +20,14 @@ then passed at both levels on the same databases. Release 1.3 is described
 in the document Mallard-BMA Release 1.3, and it is the released design.
 
 Main has moved on toward release 1.4 with constraint, layout and hand-off
-changes and no RTL change (section Changes since release 1.3). Their whole
-sign-off run and the release bars are still open, so the table below is
-that of release 1.3.
+changes and no RTL change (section Changes since release 1.3). The sign-off
+run of the commit before the last flow change (run 46, `make signoff` on a
+clean clone of `3e8a26f`) gave SIGNOFF PASS at both levels (27 and 29
+checks), but its flat timing check missed setup by 10.2 ps at bus outputs,
+so the run failed. The routed repair step that main adds clears that miss
+on the same routed top (run 47). The sign-off run of main and the release
+bars are still to be made, so release 1.3 stays the released design and
+the table below is that of release 1.3.
 
 <img src="doc/images/bma_top_overview.png" alt="Placement of bma_top by module" width="600">
 
@@ -88,12 +93,12 @@ runs that made and measured them.
 | Change | Reason and effect | Runs |
 |---|---|---|
 | Channelizer inputs count from the mean clock arrival at the partition's port registers: the partition takes 52% and 0 against `at_mean_arrival` of its port clock, and the top 45% and 0 against a virtual clock per stream in the functional modes, whose latency is the top's clock arrival at the partition pin plus the partition's recorded insertion | release 1.3 counted them from the clock edge at the partition pin, which timed the partition about 275 ps too kindly on setup and held the data about 300 ps with delay chains | 44 to 47 |
-| Delay chains and their hold exclusion removed; ordinary hold repair closes these inputs; port buffers and the top's channelizer nets kept from repair | one partition: 98,251 placed cells against 101,821, 15,042 against 15,425 um2 of cells, 87.02 against 88.71 mW, setup +33.7 and hold +5.8 ps against +22.3 and +2.6 ps (run 46 against run 40) | 44, 46 |
+| Delay chains and their hold exclusion removed; ordinary hold repair closes these inputs; port buffers and the top's channelizer nets kept from repair | one partition: 98,251 placed cells against 101,821, 15,042 against 15,425 um2 of cells, 68.7% against 70.5% utilization, 87.02 against 88.71 mW, setup +33.7 and hold +5.8 ps against +22.3 and +2.6 ps (run 46 against run 40); the top's sign-off setup +3.8 ps and hold +7.5 ps against +1.9 and +6.9 ps | 44, 46 |
 | In scan_shift the top keeps the sign-off command's reference at its own clk_scan registers | the command counts there from the top's clk_scan registers, 5 to 18 ps ahead of the partitions', and failed the virtual clocks | 45 |
 | The flat timing check counts the channelizer inputs from the flat register arrival, fails beyond 1% of the period, and runs at TT too | stands in for the sign-off command, which cannot place the top's reference inside a partition view; it failed as required on the constraints of release 1.3 | 44 |
 | The top's abstract and nine timing views are built by `make handoff` and compared with flat timing at its ports | the block is delivered as bma_top; the views read at most 0.41 ps optimistic (limit 1 ps) with the clock ports driven ideally on both sides | 43, 44 |
 | Hand-off sessions read the wires before the constraints | the published top constraints had launched the channelizer streams up to 30 ps early in scan_shift | 44 |
-| The routed repair takes an HB1 delay cell on a path that misses setup on to a BUFx2 | the top of run 46 missed setup by 10.0 ps on bus outputs behind five HB1 cells with 86 ps of hold to spare; the same routed database repaired this way reads +4.4 ps in the sign-off timing | 46, 47 |
+| The routed repair takes an HB1 delay cell on a path that misses setup on to a BUFx2 | run 46's top missed setup by 10.2 ps in the flat timing check and 10.0 ps in the flow at bus outputs behind five HB1 cells with 86 ps of hold to spare; the same routed top repaired this way reads +3.6 ps flat, +3.8 ps in the flow and +4.4 ps in the sign-off timing | 46, 47 |
 | The top's sign-off configuration gives patience 3 | the constraint audit traces each of 3,242 inputs over all endpoints on one thread, took up to 56.3 minutes in run 40 and ran out of the 60-minute time-out on a slower machine; 44.4 minutes at most in run 45 | 42, 45 |
 | Integration notes give the scan check's shift sequence, and the contract figures are generated from a build (`make contract-figures`) | the notes entered scan shift with the resets asserted, and several figures came from runs 16 to 24 | 44 |
 
@@ -103,13 +108,12 @@ runs that made and measured them.
 its reason. None of the items is a miss of the sign-off command on release
 1.3.
 
-* Release 1.4: the whole sign-off run (`make signoff`) and the release bars
-  (`make release`) of the current commit have not been run. Run 46, on the
-  commit before the routed repair's HB1 step, passed the partition and
-  missed the top's setup by 10.0 ps in the flow's routed timing. The same
-  routed database repaired with that step reads +3.8 ps setup and +7.5 ps hold in the flow, and +4.4
-  and +7.5 ps in `signoff run --only slack,electrical` (run 47), but its
-  whole sign-off run is still to be made.
+* Release 1.4: `make signoff` and `make release` of main have not been
+  run. Run 46 passed the sign-off command at both levels on the commit
+  before the routed repair's HB1 step and failed only its flat timing check
+  (setup -10.2 ps at SS). With the step the same routed top passes the flat
+  timing check, the flow gate and `signoff run --only slack,electrical`
+  (run 47), but the other checks have not judged it.
 * Channelizer reference at the top: in the functional modes the sign-off
   command cannot place the top's reference inside a partition view, so it
   reads the top's channelizer delays as written against their virtual
@@ -123,7 +127,7 @@ its reason. None of the items is a miss of the sign-off command on release
 * Top constraint audit: the sign-off command traces each of the top's 3,242
   inputs over all endpoints on one thread, which the project's constraints
   do not shorten (run 42). The top's configuration gives it a patience of
-  3, and its slowest audit took 44.4 minutes in run 45.
+  3, and its slowest audit took 43.7 minutes in run 46.
 * Thin margins: the top's sign-off setup slack is +1.9 ps (an estimator path) and the flat hold slack of the functional modes +1.4 ps at FF, both lower than in release 1.1 (+7.2 and +4.1 ps, run 31). The bus inputs into the west bus stage move by about 15 ps from build to build; the routed repair now trades their excess hold padding for setup (run 34), but the padding itself is still chosen on global-route estimates.
 * Bump array: the top's IR result assumes a last VSS bump column at x = 485.08 um, which the chip's bump map must provide (2.67% VSS at the east bus stage without it, run 28).
 * Scan clock balance: the step of run 32 measures on placement estimates. With the partition's clk_scan root at its pin, the clk_core skew across the hierarchy in scan_shift is 82.1 ps at SS (limit 120 ps, run 40).
