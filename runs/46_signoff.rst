@@ -30,12 +30,11 @@ check-reset-x             PASS      4
 check-equivalence         PASS      38
 check-clock-mux           PASS      14
 check-clock-mux-timed     PASS      155
-handoff                   none
+handoff                   PASS      380
+signoff                   FAIL      6,764
 ========================  ========  ========
 
-The hand-off step was still running when this record was written, and the
-session's stop ended it, so the run has no verdict. It would have failed
-on the flat timing check in any case::
+The run failed on the flat timing check alone::
 
    SS  FAIL setup WNS func_full                          -10.2  floor     0.0  TNS -32.5 ps
    SS  FAIL setup WNS func_reduced                       -10.2  floor     0.0  TNS -32.5 ps
