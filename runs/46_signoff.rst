@@ -81,7 +81,9 @@ The sign-off timing of the same database read +3.8 ps worst, on
 ``bus_in[67]``, and passed every mode and corner. The flat timing check,
 which takes its reference registers from a session of the top on the
 partition views, read the bus outputs at -10.2 ps like the flow. The cause
-of the difference from the sign-off timing was not examined. Run 47 takes
+of the difference from the sign-off timing was not examined in this run;
+run 50 found it in the timers' reading of the output budget's reference
+pin. Run 47 takes
 the padding cells of such paths on to BUFx2 in the routed repair, which
 clears the flow's and the flat check's miss, and that step is now in the
 flow.

@@ -86,6 +86,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 46   bma_port  sign-off       +33.7   0           +5.8      0         0    15,042  46_signoff.rst
 46   bma_top   sign-off       +3.8    0           +7.5      0         0            46_signoff.rst
 47   bma_top   routing        +3.8    0           +7.5                0            47_hb1_trade.rst
+48   bma_port  sign-off       +33.7   0           +5.8      0         0    15,042  48_signoff.rst
+48   bma_top   sign-off       +4.4    0           +7.5      0         0            48_signoff.rst
 50   bma_top   timing                                                              50_output_reference.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 

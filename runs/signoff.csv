@@ -14,7 +14,7 @@ bma_port,timed_endpoints,145159
 bma_port,wire_length_um,438577
 bma_top,bench_estimate_latency_cycles,114
 bma_top,bench_round_cycles,16384
-bma_top,cell_area_um2,11639.8
+bma_top,cell_area_um2,11645.5
 bma_top,core_area_um2,161646
 bma_top,die_area_um2,163502
 bma_top,excepted_endpoints,1429
@@ -22,8 +22,8 @@ bma_top,exceptions,44
 bma_top,hold_slack_ns,0.007466
 bma_top,max_delays_ns,8.059
 bma_top,period_ns,0.709
-bma_top,power_mw,606.008
-bma_top,setup_slack_ns,0.003795
+bma_top,power_mw,606.009
+bma_top,setup_slack_ns,0.004391
 bma_top,synth_cells,41121
 bma_top,timed_endpoints,83027
-bma_top,wire_length_um,1.42824e+06
+bma_top,wire_length_um,1.42828e+06
