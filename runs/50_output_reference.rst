@@ -76,6 +76,9 @@ the outputs to the stricter reading, and both pass on main's flow (run
 47). The sign-off command's setup and hold figures at outputs budgeted
 from a reference pin are therefore optimistic by up to the reference
 register's early-to-late spread less the shared clock path, about 40 ps at
-the top's slow corner; the flat timing check stands in for them. No
-pending row was written, because the design meets both readings and a
-pending row marks an item as failed.
+the top's slow corner; the flow's routed timing and the flat timing
+check stand in for them. The pending list holds this as a row whose reason
+starts with 'tool:', under a key of the project's own
+(``signoff-timer/bma_*/output_reference``), because the command's own
+checks pass on either reading and a row under one of its keys must cover
+a failure.
