@@ -65,8 +65,16 @@ Input budgets are not affected in the same way: the worst input path of
 run 46, into ``u_bus.u_stage_west.q[67]``, reads +3.74 ps in the flow and
 +3.8 ps in the sign-off timing.
 
+The same two sessions on the partition of run 48 (commit ``07d5d99``),
+at ``win_data[139]`` in func_full at SS, gave setup +92.9 ps in the
+sign-off timer and +79.9 ps in the layout tool, and hold +135.2 and
++122.2 ps: 13.0 ps kinder in both checks. There the sign-off timer's
+reference register (``u_schedule_fifo.storage[3][10]``) differs from the
+layout tool's (``u_window_fifo.read_data[291]``); the sign-off timer gave
+no reconvergence credit, and the layout tool 14.6 ps.
+
 3. Outcome
-==========
+===========
 
 The difference between the flow and the sign-off timing at the top's bus
 outputs comes from the sign-off timer's reading of the reference pin, not
