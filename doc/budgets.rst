@@ -357,6 +357,17 @@ The scan ports carry data only in ``scan_shift``. In the functional modes a
 stitched chain still joins them to functional flops, so those paths are
 bounded to 4,000 ps with no hold check (section 5).
 
+The sign-off timer and the layout tool read an output budget that counts
+from a reference register in two ways. The sign-off timer takes that
+register's late clock arrival in the setup check and its early one in the
+hold check, with no credit for the clock path that the reference shares
+with the launching register. The layout tool takes the early arrival for
+setup and the late one for hold, with that credit, as for a register
+inside the block. At the top's bus outputs the sign-off reading was 40 ps
+kinder in both checks (run 50 of the run records). The flow's routed
+timing, which the flow gate holds to 0 ps, and the flat timing check read
+the outputs the stricter way.
+
 Exceptions
 ==========
 

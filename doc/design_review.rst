@@ -120,10 +120,10 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          |                                          | release 1.2 (run 36).                        |
 |     |                                                |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Passed in the sign-off run of release 1.3    |
-|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | (run 40): the top drops 1.61% VDD and 1.90%  |
+| R11 | The buffers alone put 3.9 W/mm2 into the       | medium   | The limit is shared as 0.5% in the       | Passed in the sign-off run of release 1.4    |
+|     | buffer band, where the drop scales to about    |          | partition and 2.5% at the top, and bumps | (run 48): the top drops 1.61% VDD and 1.90%  |
 |     | 3.2% against a top share of 2.0%, while the    |          | are modelled as pads on the M9 straps at | VSS with each partition's own power, and the |
-|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | partition 0.28% and 0.29%, fed at its supply |
+|     | partition needs about 0.2% of its 1.0%.        |          | 40 um or less.                           | partition 0.30% and 0.27%, fed at its supply |
 |     |                                                |          |                                          | pins, the pieces under the top's M8          |
 |     |                                                |          |                                          | crossings every 10 um, with a last VSS bump  |
 |     |                                                |          |                                          | column.                                      |
@@ -212,16 +212,16 @@ or its check has not passed yet, the entry says so.
 |     |                                                |          |                                          | takes, so a FIFO one synchronizer stage      |
 |     |                                                |          |                                          | slower could still pass.                     |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | In part. Run 46 passes the sign-off command  |
-|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | at both levels with these budgets, and fails |
-|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | check-flat-timing by 10.2 ps at bus outputs, |
-|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | which the routed repair's HB1 step mends     |
-|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | (run 47). check-flat-timing counts the       |
-|     | least 530 ps. The channelizer inputs, with a   |          | insertion. After release 1.3 the         | channelizer inputs from the flat mean        |
-|     | minimum input delay of zero, need about 320 ps |          | channelizer inputs count from the        | arrival at the partition registers and fails |
-|     | of hold delay on 2,052 inputs.                 |          | partition's port registers at both       | where the top's launch lies more than 1% of  |
-|     |                                                |          | levels, and ordinary hold repair closes  | the period away, as it did on the            |
-|     |                                                |          | them.                                    | constraints of release 1.3 (run 44).         |
+| D3  | The port budgets are shares of the period.     | high     | Every port delay counts from the mean    | The sign-off run of release 1.4 (run 48)     |
+|     | bus_out with 55% output delay leaves 298 ps    |          | clock arrival at the boundary registers, | passes the sign-off command at both levels   |
+|     | from the clock at the port, but a clk_core     |          | as the Mallard-BMA Port Budgets and      | with these budgets, and check-flat-timing    |
+|     | tree that uses its 650 ps insertion with 120   |          | Constraints state, so the chip clock is  | passes with setup +3.6 ps. It counts the     |
+|     | ps skew reaches the east register after at     |          | taken to arrive with the block's own     | channelizer inputs from the flat mean        |
+|     | least 530 ps. The channelizer inputs, with a   |          | insertion. After release 1.3 the         | arrival at the partition registers and fails |
+|     | minimum input delay of zero, need about 320 ps |          | channelizer inputs count from the        | where the top's launch lies more than 1% of  |
+|     | of hold delay on 2,052 inputs.                 |          | partition's port registers at both       | the period away, as it did on the            |
+|     |                                                |          | levels, and ordinary hold repair closes  | constraints of release 1.3 (run 44).         |
+|     |                                                |          | them.                                    |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | D4  | Port 1 keeps its clock but its channelizer     | medium   | None in hardware, because the block      | In part. Top bench run schedule holds port 0 |
 |     | stops sending valid samples. Its counter       |          | cannot tell a quiet port from an idle    | in reset while its entries are discarded and |

@@ -337,7 +337,9 @@ and this flow builds that grid since run 34. The sign-off run of release
 partition's own power, and 0.17% and 0.20% in the partition with its straps
 fed over their whole length. With the pieces as the partition's pins
 (run 39) its own analysis reads 0.28% and 0.29% on the same layout, and the
-sign-off run of release 1.3 (run 40) gave the same figures.
+sign-off run of release 1.3 (run 40) gave the same figures. In the
+sign-off run of release 1.4 (run 48), with the partition's power at 87.0
+mW, the top reads 1.61% and 1.90% and the partition 0.30% and 0.27%.
 
 5. Scan chains
 ==============

@@ -23,8 +23,9 @@ Mallard-BMA Port Budgets and Constraints.
 
 The block is delivered as the routed top ``bma_top``, 499.824 by 327.120 um,
 with the partition ``bma_port`` placed inside it four times. Figures below
-name the run of the run records that made them. Run 40, the sign-off run of
-release 1.3, is the last whole run of both levels.
+name the run of the run records that made them. Run 48, the sign-off run of
+release 1.4, is the last whole run of both levels, and the tables generated
+from a build come from its databases.
 
 Placement
 =========
@@ -151,14 +152,14 @@ draw about 3.9 W/mm2, they cut the run along the top's M5 straps.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off
-run of release 1.3 (run 40) are given in the following table.
+run of release 1.4 (run 48) are given in the following table.
 
 =========  =======  ======================  ====================================
-Level      Share    Drop (run 40)           Load
+Level      Share    Drop (run 48)           Load
 =========  =======  ======================  ====================================
-bma_port   0.5%     0.28% VDD, 0.29% VSS    88.7 mW, workload of the partition
+bma_port   0.5%     0.30% VDD, 0.27% VSS    87.0 mW, workload of the partition
                                             testbench
-bma_top    2.5%     1.61% VDD, 1.90% VSS    612.3 mW with the four partitions
+bma_top    2.5%     1.61% VDD, 1.90% VSS    606.0 mW with the four partitions
                                             at their own sign-off power, SRAMs
                                             at the fixed figures below
 =========  =======  ======================  ====================================
@@ -371,7 +372,7 @@ insertion. They hold no set_max_delay bound, so the bounds on the resets,
 rate_sel and the functional scan ports must be taken from the top's SDC. The
 hand-off compares them with flat timing at the clocked ports, with the clock
 ports driven ideally on both sides as the views assume, and the views were
-at most 0.41 ps more optimistic on the databases of run 44, against a
+at most 0.48 ps more optimistic on the databases of run 48, against a
 limit of 1 ps.
 
 Scan
@@ -447,25 +448,26 @@ estimates:
 Listed misses
 =============
 
-Both levels gave SIGNOFF PASS in the sign-off run of release 1.3 (run 40),
-and the release bars passed on the same databases (run 41). The
-constraints, layout and hand-off of these notes have changed since. Their
-sign-off run (run 46) gave SIGNOFF PASS at both levels and failed only the
-flat timing check, which the last flow change mends (run 47). The whole
-sign-off run of that flow and its release bars are still to be made. The
-items given in the following table remain open.
+Both levels gave SIGNOFF PASS in the sign-off run of release 1.4 (run 48),
+with every own check and the hand-off passing on the same databases, and
+the release bars passed on them (run 49). The items given in the following
+table remain open; none is a miss of the sign-off command.
 
 +---------------------------+------------------------------------------+-----------------------------------+
 | Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Top setup margin          | +4.4 ps at SS in the sign-off timing and | bus output padding chosen on      |
-|                           | +3.6 ps flat (run 47); -10.2 ps flat     | global-route estimates            |
-|                           | before the routed repair's HB1 step      |                                   |
-|                           | (run 46)                                 |                                   |
+| Top setup margin          | +4.4 ps at SS in the sign-off timing,    | bus padding chosen on global-     |
+|                           | +3.8 ps in the flow and +3.6 ps flat     | route estimates                   |
+|                           | (run 48)                                 |                                   |
++---------------------------+------------------------------------------+-----------------------------------+
+| Output budgets in the     | 40 ps kinder than the flow's reading at  | the sign-off timer takes the      |
+| sign-off timing           | the top's bus outputs (run 50); the flow | reference register's late arrival |
+|                           | and the flat timing check stand in       | for setup and early one for hold, |
+|                           |                                          | without reconvergence credit      |
 +---------------------------+------------------------------------------+-----------------------------------+
 | Channelizer reference at  | top launch within 2.6 ps of the flat     | the sign-off command cannot reach |
-| the top                   | register mean (run 47)                   | into a partition view, so the     |
-|                           |                                          | flat timing check stands in       |
+| the top                   | register mean in the functional modes    | into a partition view, so the     |
+|                           | (run 48)                                 | flat timing check stands in       |
 +---------------------------+------------------------------------------+-----------------------------------+
 
 The partition's drop matters most to the integrator. Its own sign-off run

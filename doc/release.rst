@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release.rst : Mallard-BMA release 1.3 notes
+.. release.rst : Mallard-BMA release 1.4 notes
 .. ============================================================================
 
 =======================
-Mallard-BMA Release 1.3
+Mallard-BMA Release 1.4
 =======================
 
 .. sectnum::
@@ -21,16 +21,19 @@ holds the 32 burst buffers, the two estimate banks, the shared estimator, the
 ring node and the 1,024-bit pass-through bus. Sign-off covers the modes
 func_full, func_reduced and scan_shift on one routed database at each level.
 
-Release 1.3 was issued by ``make signoff`` on a clean clone of commit
-``f5da16e`` with an empty build folder, run once without a break (section
-5). The sign-off run is run 40 of the run records. Both levels give SIGNOFF
+Release 1.4 was issued by ``make signoff`` on a clean clone of commit
+``07d5d99`` with an empty build folder, run once without a break (section
+5). The sign-off run is run 48 of the run records. Both levels give SIGNOFF
 PASS, every own check passes on the same databases, and the hand-off passes,
-so the run passes. The release bars of the sign-off command (``make release``) then passed at both levels on the same databases (run 41).
+so the run passes. The release bars of the sign-off command (``make
+release``) then passed at both levels on the same databases (run 49).
+Release 1.4 changes constraints, layout, hand-off and documents from
+release 1.3; the RTL and the testbenches are unchanged.
 
 Contents
 ========
 
-Release 1.3 contains the parts given in the following table. Netlists,
+Release 1.4 contains the parts given in the following table. Netlists,
 databases, GDS and parasitics are built by make and are not committed.
 
 ========================  ==============================  ==========================================
@@ -74,10 +77,10 @@ View       bma_port                                        bma_top
 =========  ==============================================  ==============================================
 GDS        ``bma_port.gds``, with fill and decap cells     ``bma_top.gds``, with the partition GDS under
                                                            each of the four instances
-LEF        ``bma_port.lef``, pins, M1 to M5 obstructions   not built
-           and the supply pin pieces under the top's M8
-Liberty    ``bma_port_<mode>_<corner>.lib``, one for       not built
-           each mode and corner
+LEF        ``bma_port.lef``, pins, M1 to M5 obstructions   ``bma_top.lef``, pins, M1 to M9 obstructions
+           and the supply pin pieces under the top's M8    and the M9 supply straps
+Liberty    ``bma_port_<mode>_<corner>.lib``, one for       ``bma_top_<mode>_<corner>.lib``, one for each
+           each mode and corner                            mode and corner, over the partition's views
 Netlist    ``bma_port.v`` and ``bma_port_physical.v``      ``bma_top.v`` and ``bma_top_physical.v``
 SPEF       ``bma_port_<corner>.spef`` at SS, TT and FF     ``bma_top_<corner>.spef`` at SS, TT and FF
 SDC        ``bma_port_<mode>.sdc``, or one file for each   ``bma_top_<mode>_<corner>.sdc``, or one file
@@ -103,7 +106,7 @@ Floorplan and physical plan                   outlines, macro and pin placement,
 Mallard-BMA Port Budgets and Constraints      port budgets of both levels and the mode files
 Mallard-BMA Integration Notes                 placement, pins, grid, clocks and resets in the chip
 Mallard-BMA Design Review                     the review's failing cases and their fixes
-Mallard-BMA Release 1.3                       this document
+Mallard-BMA Release 1.4                       this document
 ============================================  ====================================================
 
 Correlation length
@@ -124,27 +127,86 @@ power over the floor register and uses the correlator only to confirm it and
 pick the symbol phase (Mallard-BMA Specification, partition chapter,
 Detection). The RTL is frozen at the commit of that change.
 
-Changes from release 1.2
+Changes from release 1.3
 ========================
 
-The RTL and the constraints are unchanged. The one change from release 1.2
-is given in the following table, with the runs of the run records that
-made and measured it. The changes of release 1.2 from release 1.1 are
-given in runs 30 and 34, and its release bars in runs 37 and 38.
+The RTL and the testbenches are unchanged. The changes from release 1.3 are
+given in the following table, with the runs of the run records that made
+and measured them.
 
-==============================================  ===================================================  =====
-Change                                          Effect                                               Run
-==============================================  ===================================================  =====
-Partition supply pins at the top's via stacks   the partition's own drop analysis feeds the grid     39, 40
-in the layout, not only in the abstract         where the top does, 0.28% VDD and 0.29% VSS
-                                                instead of 0.17% and 0.20% over whole straps; the
-                                                hand-off abstract carries the same 840 pieces a
-                                                net as the flow's
-==============================================  ===================================================  =====
+==============================================  ===================================================  ======
+Change                                          Reason and effect                                    Runs
+==============================================  ===================================================  ======
+Channelizer inputs count from the mean clock    release 1.3 counted them from the clock edge at      44, 48
+arrival at the partition's port registers: the  the partition pin, which timed the partition about
+partition takes 52% and 0 against its own port  275 ps too kindly on setup and made it hold the
+clock's register mean, the top 45% and 0        data about 300 ps with delay chains
+against a virtual clock per stream in the
+functional modes
+Delay chains and their hold exclusion removed;  each partition has 3,570 fewer placed cells and      44, 48
+ordinary hold repair closes these inputs; port  uses 1.69 mW less (table below); setup repair had
+buffers and the top's channelizer nets kept     removed the buffer of ch_valid, and the top's hold
+from repair                                     repair had padded 406 channelizer nets
+Top scan_shift keeps the sign-off command's     clk_scan also clocks top registers, and the          45, 46
+reference at the top's clk_scan registers       command counts from their mean, 5 to 18 ps ahead
+                                                of the partitions'; the flat check holds it within
+                                                1% of the period
+Flat timing check counts the channelizer        stands in for the sign-off command, which cannot     44, 48
+inputs from the flat register arrival, fails    place the top's reference inside a partition view;
+beyond 1% of the period, and runs at TT too     it failed as required on the constraints of
+                                                release 1.3
+Top abstract and nine timing views in the       the block is delivered as bma_top; views within      43, 48
+hand-off, compared with flat timing             0.48 ps of flat timing (limit 1 ps)
+Hand-off sessions read the wires before the     the published top constraints had launched the       44
+constraints                                     channelizer streams up to 30 ps early in
+                                                scan_shift
+Routed repair takes an HB1 delay cell on a      the top of run 46 missed setup by 10.2 ps in the     46, 47
+path that misses setup on to a BUFx2            flat timing check at bus outputs behind five HB1
+                                                cells with 86 ps of hold to spare
+Top sign-off patience of 3                      the constraint audit traces each of 3,242 inputs     42, 48
+                                                over all endpoints on one thread, and a run on a
+                                                machine 25% slower ran out of the 60-minute
+                                                time-out; its slowest audit now takes
+                                                26% of the 180-minute limit
+Integration notes: scan shift sequence and      the notes entered scan shift with the resets         48
+contract figures from the released layout       asserted, and several figures came from runs 16 to
+                                                24; the figures are now generated from the release
+                                                build by ``make contract-figures``
+==============================================  ===================================================  ======
 
-Apart from those pins the databases equal release 1.2's: the top's routed
-database and DEF and the partition's abstract and timing views are
-identical byte for byte to those of run 36.
+The partition's figures that moved are given in the following table, for
+one partition, from the sign-off runs of release 1.3 (run 40) and of this
+release (run 48).
+
+=====================================  ==============  ==============
+Figure (one partition)                 Run 40          Run 48
+=====================================  ==============  ==============
+Placed cells                           101,821         98,251
+Cell area                              15,425 um2      15,042 um2
+Utilization of the rows                70.5%           68.7%
+Power                                  88.71 mW        87.02 mW
+SLVT share of cells                    13.2%           10.1%
+Setup / hold at sign-off               +22.3 / +2.6    +33.7 / +5.8
+Static IR drop VDD / VSS               0.28% / 0.29%   0.30% / 0.27%
+Synthesized cells                      83,170          83,253
+Mutants, all / control                 96.7% / 85.0%   96.7% / 90.0%
+=====================================  ==============  ==============
+
+Over the four partitions the change saves 14,280 placed cells,
+1,532 um2 of cells and 6.8 mW. The top's figures that moved are
+given in the following table.
+
+=====================================  ==============  ==============
+Figure (bma_top)                       Run 40          Run 48
+=====================================  ==============  ==============
+Setup / hold at sign-off               +1.9 / +6.9     +4.4 / +7.5
+Flat timing setup / hold               +1.8 / +1.4     +3.6 / +4.0
+Power with the four partitions         612.3 mW        606.0 mW
+Cell area                              11,447 um2      11,646 um2
+SLVT share of cells                    11.1%           11.7%
+Synthesized cells                      40,986          41,121
+Slowest constraint audit               56.3 min        46.8 min
+=====================================  ==============  ==============
 
 Release run
 ===========
@@ -168,15 +230,42 @@ handoff                ``make handoff`` on the routed databases, without       e
                        starting a flow stage                                   passes
 =====================  ======================================================  ================
 
+In run 48 the steps took the times given in the following table, at
+THREADS=8 and eight sign-off jobs.
+
+=====================  ========  ========
+Step                   Verdict   Seconds
+=====================  ========  ========
+build                  PASS      1,045
+signoff_bma_port       PASS      1,799
+signoff_bma_top        PASS      3,350
+check-clock-tree       PASS      32
+check-flat-timing      PASS      289
+check-layout           PASS      13
+check-scan             PASS      4
+check-reset-x          PASS      3
+check-equivalence      PASS      36
+check-clock-mux        PASS      14
+check-clock-mux-timed  PASS      162
+handoff                PASS      411
+signoff                PASS      7,158
+=====================  ========  ========
+
+The top's constraint audits, one a mode at the slow corner, took
+46.8 minutes in func_full, 45.3 in func_reduced and 40.9 in scan_shift, by the
+file times of their scripts and results; the other corners share them. The
+slowest took 26% of the 180 minutes that patience 3 gives.
+
 ``make release`` then applies the release bars of the sign-off command
 (``signoff run --release``) to each level, on the same databases, and
 writes its steps to ``build/signoff-release/steps.txt``. It starts only
-when the steps file of the sign-off run names the same commit, with no
-local change, and ends in a pass. The bars are a second whole run of the
+when the steps file of the sign-off run names the same commit and ends in
+a pass, and the work tree holds no local change but the figures that the
+sign-off steps wrote to ``runs/signoff.csv``. The bars are a second whole run of the
 command on each level, which compares the figures with
 ``runs/signoff.csv`` and fails any item that stands in the pending list.
-On release 1.3 (run 41) these runs took 2,015 s for the partition and
-3,200 s for the top at eight jobs, and both gave SIGNOFF PASS. The sign-off
+In run 49 they took 1,929 s for the partition and 3,297 s for
+the top at eight jobs, and both gave SIGNOFF PASS. The sign-off
 configurations read ``build/``, so both targets are made with the default
 build folder.
 
@@ -184,87 +273,113 @@ Results
 =======
 
 The targets are the specification's. The results of the sign-off run (run
-40) are given in the following table.
+48) are given in the following table.
 
-======================  ==========================  ============================================  ======
-Target                  Limit or plan               Result                                        Status
-======================  ==========================  ============================================  ======
-Sign-off, both levels   SIGNOFF PASS at both        bma_port PASS (27 checks); bma_top PASS (29   met
-                                                    checks)
-Clock periods           709 ps clk_core and         constraints at these periods                  met
-                        clk_pf, 943 ps clk_ph
-Setup / hold, bma_port  0 ps, every mode and        +22.3 ps / +2.6 ps                            met
-                        corner
-Setup / hold, bma_top   0 ps, every mode and        +1.9 ps / +6.9 ps                             met
-                        corner
-Routed timing of the    0 ps                        bma_port +22.2 / +2.6 ps; bma_top +1.8 /      met
-flow                                                +6.9 ps
-DRC, LVS, routing       no marker beyond a stock    pass at both levels, 0 router violations      met
-                        block's
-Electrical              Liberty and SDC limits      pass at both levels                           met
-Static IR drop          0.5% partition, 2.5% top    0.28% / 0.29%, fed at the crossing pieces;    met
-                                                    top 1.61% VDD, 1.90% VSS with the
-                                                    partitions' 88.7 mW each
-Port clock trees        60 ps skew, 380 ps          42.6 ps, 225.8 ps at SS                       met
-                        insertion
-clk_core tree across    120 ps skew, 650 ps         63.9 ps, 445.8 ps (func); 82.1 ps, 545.3 ps   met
-the hierarchy           insertion                   (scan_shift) at SS
-Flat timing             0 ps                        setup +1.8 ps, hold +1.4 ps                   met
-Partition utilization,  62%, about 1:1.8            63.2% after the scan swap, 110.592 x 205.200  met
-outline                                             um
-Channels between        12 um at most               11.664 um                                     met
+========================  ============================  ==============================================  ======
+Target                    Limit or plan                 Result                                          Status
+========================  ============================  ==============================================  ======
+Sign-off, both levels     SIGNOFF PASS at both          bma_port PASS (27 checks); bma_top PASS (29     met
+                                                        checks)
+Clock periods             709 ps clk_core and clk_pf,   constraints at these periods                    met
+                          943 ps clk_ph
+Setup / hold, bma_port    0 ps, every mode and corner   +33.7 ps (func_full, SS) / +5.8 ps (FF)         met
+Setup / hold, bma_top     0 ps, every mode and corner   +4.4 ps (func modes, SS) / +7.5 ps (FF)         met
+Routed timing of the      0 ps                          bma_port +33.3 / +5.9 ps; bma_top +3.8 / +7.5   met
+flow                                                    ps
+Channelizer launch at     within 1% of the period of    2.6 ps in the functional modes (limits 7.1 and  met
+the top, flat             the partition registers'      9.4 ps); 55.0 ps in scan_shift (limit 80 ps)
+                          mean
+DRC, LVS, routing         no marker beyond a stock      pass at both levels, 0 router violations        met
+                          block's
+Electrical                Liberty and SDC limits        pass at both levels                             met
+Static IR drop            0.5% partition, 2.5% top      0.30% VDD, 0.27% VSS, fed at the crossing       met
+                                                        pieces; top 1.61% VDD, 1.90% VSS with the
+                                                        partitions' 87.0 mW each
+Port clock trees          60 ps skew, 380 ps insertion  39.8 ps, 230.9 ps at SS                         met
+clk_core tree across the  120 ps skew, 650 ps           57.2 ps, 455.5 ps (func); 80.6 ps, 552.9 ps     met
+hierarchy                 insertion                     (scan_shift) at SS
+Flat timing               0 ps                          setup +3.6 ps (func modes, SS), hold +4.0 ps    met
+                                                        (func modes, FF)
+Partition utilization,    62%, about 1:1.8              63.2% after the scan swap, 110.592 x 205.200    met
+outline                                                 um
+Channels between          12 um at most                 11.664 um                                       met
 partitions
-Die area, outline goal  22,800 um2 partition,       22,693 and 163,502 um2                        met
-                        164,000 um2 top
-SLVT share of cells     35% at most                 13.2% partition, 11.1% top                    met
-Cells                   83,170 and 40,986 planned;  83,170 and 40,986 synthesized, 373,666 in     met
-                        ceilings 136,000 and        all
-                        70,000
-Estimator round,        16,384 cycles, 300 cycles   16,384 cycles, 114 cycles                     met
+Die area, outline goal    22,800 um2 partition,         22,693 and 163,502 um2                          met
+                          164,000 um2 top
+SLVT share of cells       35% at most                   10.1% partition, 11.7% top                      met
+Cells                     83,170 and 40,986 planned;    83,253 and 41,121 synthesized, 374,133 in all   met
+                          ceilings 136,000 and 70,000
+Estimator round,          16,384 cycles, 300 cycles     16,384 cycles, 114 cycles                       met
 estimate latency
-Partition testbench,    every run; 90% lines and    8 of 8 runs; 100% / 100%; 96.7% / 85.0%       met
-coverage, mutants       branches; 85% / 70%
-Top testbench,          every run; 90% lines and    7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0%     met
-coverage, mutants       branches; 85% / 70%
-Gate simulation         every run on both netlists  pass at both levels                           met
-Scan shift              every chain                 all 16 partition and 8 top chains             met
-Control outputs after   none unknown                both netlists pass                            met
+Partition testbench,      every run; 90% lines and      8 of 8 runs; 100% / 100%; 96.7% / 90.0%         met
+coverage, mutants         branches; 85% / 70%
+Top testbench, coverage,  every run; 90% lines and      7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0%       met
+mutants                   branches; 85% / 70%
+Gate simulation           every run on both netlists    pass at both levels                             met
+Scan shift                every chain                   all 16 partition and 8 top chains               met
+Control outputs after     none unknown                  both netlists pass                              met
 reset
-Equivalence of the      proved                      both levels proved                            met
+Equivalence of the        proved                        both levels proved                              met
 routed netlists
-Clock muxes, routed     no short phase, switch in   pass, 38 of 38 timed runs                     met
-netlist and SDF delays  8 cycles, one pulse per
-                        edge
-Hand-off constraints    same slack read back;       pass at both levels                           met
-and abstract            abstract equal to the
-                        layout
-Hand-off views against  1 ps of optimism            0.3 ps at most (scan_shift, SS)               met
-flat timing
-Release bars            SIGNOFF PASS with           bma_port PASS (28 checks); bma_top PASS       met
-                        ``--release`` at both       (30 checks), run 41
-CI                      every step passes within    9 of 9 steps in about 29 minutes, fresh       met
-                        180 minutes                 clone with an empty HOME (commit d210412)
-======================  ==========================  ============================================  ======
+Clock muxes, routed       no short phase, switch in 8   pass, 38 of 38 timed runs                       met
+netlist and SDF delays    cycles, one pulse per edge
+Hand-off constraints and  same slack read back;         pass at both levels                             met
+abstract                  abstract equal to the layout
+Hand-off views against    1 ps of optimism              partition views 0.5 ps, top views 0.48 ps at    met
+flat timing                                             most
+Top constraint audit      at most half of its time-out  46.8 of 180 minutes                             met
+Release bars              SIGNOFF PASS with             bma_port PASS (28 checks, record 15 of 15);     met
+                          ``--release`` at both         bma_top PASS (30 checks, record 17 of 17), run
+                                                        49
+CI                        every step passes within 180  passed in 1,374 s on commit 07d5d99 when it     met
+                          minutes                       landed
+========================  ============================  ==============================================  ======
+
+Synthesis reads the mode constraints, so the channelizer budgets of this
+release moved the synthesized counts by 83 cells at the partition and 135
+at the top from the plan, which is the count of run 24. The partition's
+control mutants gave 90.0% here and 85.0% in release 1.3 on the same RTL
+and testbench (section 7).
 
 Open items
 ==========
 
-None of the items below is a miss of the sign-off command.
+None of the items below is a miss of the sign-off command. The pending
+list holds the flow gate's unconstrained endpoints, each with its reason,
+and one row whose reason starts with 'tool:', on the first item below,
+which was added after the release run.
 
-* Thin margins: the top's sign-off setup slack is +1.9 ps, on an estimator
-  path, and the flat hold slack of the functional modes +1.4 ps at FF,
-  against +7.2 and +4.1 ps in release 1.1 (run 31). The bus inputs' hold
-  padding is still chosen on global-route estimates, and the routed repair
-  trades its excess for setup (run 34).
+* Output budgets in the sign-off timing: at an output whose budget counts
+  from a reference pin, the sign-off timer takes the reference register's
+  late clock arrival in the setup check and its early one in the hold
+  check, without reconvergence credit, where the layout tool takes the
+  early and the late one with the credit. On the top's bus outputs the two
+  readings were 40 ps apart (run 50). The flow's routed timing, which the
+  flow gate holds to 0 ps, and the flat timing check read the stricter
+  way and pass, and they stand in for the sign-off command's figures at
+  these outputs.
+* Channelizer reference at the top: in the functional modes the sign-off
+  command cannot place the top's reference inside a partition view, so its
+  check of 45% and 0 there cannot fail, and the flat timing check stands in
+  (Mallard-BMA Port Budgets and Constraints, channelizer inputs). In the
+  flow's two-corner sessions the slow corner's latency of the virtual
+  clocks serves both sides, so the fast corner's hold on these inputs is
+  judged by the sign-off timing and the flat check alone.
+* Thin margins: the top's sign-off setup slack is +4.4 ps, on a bus input into the west bus
+  stage, and the flat setup slack +3.6 ps at SS on bus outputs of the east
+  bus stage, whose hold padding the routed repair takes down to BUFx2. The bus inputs' hold padding is still chosen on
+  global-route estimates, and the routed repair trades its excess for
+  setup (runs 34 and 47).
 * Bump array: the top's IR figure assumes a last VSS bump column at
   x = 485.08 um, which the chip's bump map must provide.
+* Scan clock balance: the scan balance step measures on placement
+  estimates, and no bench shifts the partition and top chains together.
 * Detection: a noise sample over the floor two or three samples before a
   burst sets the flag at a wrong index (design review case V2), and two
   mutants of the core copy of the step and forgetting registers survive the
   bench, because the specification does not say which estimate a write
-  during a served slot reaches.
-* Partition mutant figure: the control mutants give 85.0% in the sign-off
-  run (run 40) and 90.0% in the release bars (run 41) on the same RTL and
-  testbench, because the sign-off command's proof of one unreachable event
-  spacing change is limited to 25 s of CPU time and ends on either side of
-  that limit.
+  during a served slot reaches. Neither is part of this release.
+* Partition mutant figure: the control mutants give 85.0% or 90.0% on the
+  same RTL and testbench (runs 40, 41 and 46), because the sign-off
+  command's proof of one unreachable event spacing change is limited to
+  25 s of CPU time and ends on either side of that limit.

@@ -88,6 +88,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 47   bma_top   routing        +3.8    0           +7.5                0            47_hb1_trade.rst
 48   bma_port  sign-off       +33.7   0           +5.8      0         0    15,042  48_signoff.rst
 48   bma_top   sign-off       +4.4    0           +7.5      0         0            48_signoff.rst
+49   bma_port  release bars   +33.7   0           +5.8      0         0    15,042  49_release_bars.rst
+49   bma_top   release bars   +4.4    0           +7.5      0         0            49_release_bars.rst
 50   bma_top   timing                                                              50_output_reference.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
