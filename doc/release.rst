@@ -332,7 +332,9 @@ Release bars              SIGNOFF PASS with             bma_port PASS (28 checks
                           ``--release`` at both         bma_top PASS (30 checks, record 17 of 17), run
                                                         49
 CI                        every step passes within 180  passed in 1,374 s on commit 07d5d99 when it     met
-                          minutes                       landed
+                          minutes                       landed; 9 of 9 steps in about 22 minutes in a
+                                                        trial of commit 1806bd5 (fresh clone, empty
+                                                        HOME)
 ========================  ============================  ==============================================  ======
 
 Synthesis reads the mode constraints, so the channelizer budgets of this

@@ -70,7 +70,7 @@ byte.
 | Hand-off views, constraints and abstract | 1 ps of optimism; same slack read back | all reports pass; partition views 0.5 ps, top views 0.48 ps at most (func modes, SS) | 48, `07d5d99` | met |
 | Top constraint audit | at most half of its time-out | 46.8 of 180 minutes (func_full, SS) | 48, `07d5d99` | met |
 | Release bars | SIGNOFF PASS with `--release` at both | bma_port PASS (28 checks, record 15 of 15); bma_top PASS (30 checks, record 17 of 17) | 49, `07d5d99` | met |
-| CI | every step passes within 180 minutes | passed in 1,374 s when the commit landed | CI, `07d5d99` | met |
+| CI | every step passes within 180 minutes | passed in 1,374 s when the commit landed; a CI trial of the release documents (fresh clone, empty HOME) passed 9 of 9 steps in about 22 minutes | CI, `07d5d99`; trial, `1806bd5` | met |
 
 CORR_LEN is 6, because every accepted value gave more partition cells than
 the requirements' estimate of 68,000 and 6 gave the fewest (Mallard-BMA
