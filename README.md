@@ -101,7 +101,8 @@ stand in Mallard-BMA Release 1.4, section Changes from release 1.3.
 
 `signoff/pending` lists the flow gate's unconstrained endpoints, each with
 its reason, and one row whose reason starts with 'tool:', on the sign-off
-timer's reading of output budgets (first item below). None of the items is
+timer's reading of output budgets (first item below), added after the
+release run from the findings of run 50. None of the items is
 a miss of the sign-off command on release 1.4.
 
 * Output budgets in the sign-off timing: at an output whose budget counts from a reference register, the sign-off timer takes that register's late clock arrival in the setup check and its early one in the hold check, without credit for the shared clock path; the flow's layout tool takes the early and the late one with the credit. On the top's bus outputs the two readings were 40 ps apart (run 50). The flow's routed timing, which the flow gate holds to 0 ps, and the flat timing check read the stricter way and pass (+3.8 and +3.6 ps, run 48); they stand in for the sign-off command's figures at these outputs. `signoff/pending` holds this as a 'tool:' row under a key of the project's own, which the sign-off command does not judge; the design passes the command's slack check on either reading.
