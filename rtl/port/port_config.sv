@@ -58,7 +58,8 @@ module port_config #(
   // cfg_data is held static by the ring node for a ring cycle before each
   // cfg_load toggle, so it is sampled here without a synchronizer. A load
   // waits while a window is open or its trailer pending, so that one window
-  // sees one threshold and one floor.
+  // sees one threshold and one floor. A waiting load is dropped when the ring
+  // goes into reset, because cfg_data then already holds the defaults.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_reset  <= 1'b1;
@@ -67,8 +68,8 @@ module port_config #(
       floor        <= FLOOR_DEFAULT;
     end else begin
       after_reset  <= 1'b0;
-      load_waiting <= (load_waiting | load_now) & window_busy;
-      if ((load_now | load_waiting) & ~window_busy) begin
+      load_waiting <= (load_waiting | load_now) & window_busy & alive_level;
+      if ((load_now | (load_waiting & alive_level)) & ~window_busy) begin
         threshold <= cfg_data[7:0];
         floor     <= cfg_data[15:8];
       end

@@ -58,6 +58,20 @@ module estimator #(
     .stat_latency_max  (stat_latency_max)
   );
 
+  // Step settings of the slot
+  logic [7:0] slot_mu0;
+  logic [2:0] slot_lambda_shift;
+
+  // The core copy can load in any cycle, while one training step reads mu0
+  // and lambda_shift over several cycles. Both are taken in the slot's first
+  // cycle, so a load that falls in a slot takes effect from the next slot.
+  always_ff @(posedge clk) begin
+    if (slot_cycle == 8'd0) begin
+      slot_mu0          <= mu0;
+      slot_lambda_shift <= lambda_shift;
+    end
+  end
+
   // Subcarrier of the slot, from the trailer of its port
   logic         job_start;
   logic [1:0]   port;
@@ -176,8 +190,8 @@ module estimator #(
   estimator_power u_power (
     .clk           (clk),
     .rst_n         (rst_n),
-    .mu0           (mu0),
-    .lambda_shift  (lambda_shift),
+    .mu0           (slot_mu0),
+    .lambda_shift  (slot_lambda_shift),
     .start_power   (start_power),
     .symbol_valid  (symbol_valid),
     .symbol_first  (symbol_index == 5'd0),

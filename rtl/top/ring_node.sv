@@ -86,9 +86,16 @@ module ring_node #(
       lambda_shift_ring <= LAMBDA_SHIFT_DEFAULT;
       port_written      <= 4'b0000;
       core_written      <= 1'b0;
-      cfg_load          <= 4'b0000;
-      core_load         <= 1'b0;
       ring_alive        <= 1'b0;
+
+      // A receiver that saw a toggle change before ring_alive fell would
+      // load the defaults at once. The toggles therefore clear at the
+      // earliest one ring cycle (10 ns) after ring_alive has fallen, far
+      // beyond the 1,350 ps that either crossing may take.
+      if (!ring_alive) begin
+        cfg_load  <= 4'b0000;
+        core_load <= 1'b0;
+      end
     end else begin
       for (int port = 0; port < 4; port++) begin
         port_written[port] <= register_write && ((header_address == 8'h04 + 8'(port))
