@@ -249,11 +249,11 @@ or its check has not passed yet, the entry says so.
 |     | gone, and a view taken from the reset pins     |          |                                          |                                              |
 |     | alone counts the change.                       |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| D7  | With the latch-based gates of S6, a source     | medium   | A source that is not running must rest   | tests/run_clock_mux.sh on RTL, start from    |
-|     | that stands still high from power-up never     |          | low. The integration notes state the     | all ones with clk_scan resting low, BENCH    |
-|     | opens its latch, so a latch that powers up set |          | rule, and the clock-mux testbench starts | PASS. A source resting high at power-up is   |
-|     | holds the mux output high and no other source  |          | from all ones with clk_scan resting low. | not run, because the rule excludes it.       |
-|     | is passed, whatever the port reset does.       |          |                                          |                                              |
+| D7  | With the latch-based gates of S6, a source     | medium   | A source that has not run since power-up | tests/run_clock_mux.sh on RTL, start from    |
+|     | that stands still high from power-up never     |          | must rest low. The integration notes     | all ones with clk_scan resting low, BENCH    |
+|     | opens its latch, so a latch that powers up set |          | state the rule, and the clock-mux        | PASS. A source resting high at power-up is   |
+|     | holds the mux output high and no other source  |          | testbench starts from all ones with      | not run, because the rule excludes it.       |
+|     | is passed, whatever the port reset does.       |          | clk_scan resting low.                    |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | D8  | With payload after the preamble, the payload   | medium   | Open. The specification states the       | Model offset sweep (Offset range section of  |
 |     | adds its own correlation. In the model sweep   |          | measured limit of about half the range   | the Partition chapter). Top bench run credit |

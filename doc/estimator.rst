@@ -137,10 +137,11 @@ R = round(2^16 / L), which is exact for L = 16::
 
    inc = rnd(z R, 16)
 
-The increment is signed, in units of 2^-20 turn per sample. Its range is
-``|inc| < 2^19 / L``, which is the specified offset range of fs / (2L). The
-preamble power P0, the mean of ``|x|^2`` per sample over both polarizations in
-U17.7, uses the same constant::
+The increment is signed, in units of 2^-20 turn per sample. It covers the
+specified offset range of fs / (2L). ``|z|`` is at most 553,073, so near half
+a turn ``|inc|`` can exceed 2^19 / L by up to 5.5%, and the offset field holds
+it exactly. The preamble power P0, the mean of ``|x|^2`` per sample over both
+polarizations in U17.7, uses the same constant::
 
    P0 = rnd(E R, 10)
 

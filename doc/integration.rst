@@ -198,13 +198,15 @@ clk_pfp       port p PLL             1.41 GHz   at most 1% faster than clk_core
 clk_php       port p PLL, second     1.06 GHz   used when rate_sel[p] is 1
               output
 clk_ring      ring master            100 MHz    runs whenever the ring is used
-clk_scan      tester                 125 MHz    shift only, rests low otherwise
+clk_scan      tester                 125 MHz    shift only
 ============  =====================  =========  ================================
 
 The 1% limit on clk_pfp is the margin of the window FIFO, which has no
 back-pressure and is sized for it. A port clock that is not selected may be
-stopped. A clock that is not running must rest low, because a clock gate of
-the port clock mux whose source stands still high keeps its power-up state.
+stopped. A source that has not run since power-up must rest low, because a
+clock gate of the port clock mux whose source stands still high keeps its
+power-up state. A source that the port clock mux has switched away from may
+stop at either level after four of its cycles.
 
 Inside the block each partition roots its port clock at the glitch-free port
 clock mux, which selects clk_pf, clk_ph or clk_scan. The partition's clk_core

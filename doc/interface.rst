@@ -339,7 +339,9 @@ once after each partition reset. A load that falls while a window is open or
 waiting for its trailer is held until the trailer is written, so one window
 sees one threshold and one floor. The estimator parameters at 0x08 and 0x09
 are loaded into the core domain under the same rules, with the core reset in
-place of the partition reset.
+place of the partition reset. A load that falls in a slot takes effect from
+the next slot, so each estimate word is computed with one mu0 and one
+forgetting shift.
 
 Each ``stat_event`` bit reports one kind of event as a change of level, as
 given in the following table.
@@ -448,8 +450,8 @@ resource is given in the following table.
 | port                               | compared some samples later, finds d of 1 or more    |
 |                                    | and is dropped as late.                              |
 +------------------------------------+------------------------------------------------------+
-| Late entry                         | Dropped and counted as late. Counting is exact at    |
-|                                    | any rate of drops.                                   |
+| Late entry                         | Dropped and counted as late. Counting is exact up to |
+|                                    | 255 pending late events of the port.                 |
 +------------------------------------+------------------------------------------------------+
 | Entry for a port in reset          | Discarded by the router and counted in 0x1C. Other   |
 |                                    | ports are not stalled.                               |
@@ -528,9 +530,11 @@ following table.
 |                    | ``rst_core_n``     | clk_core edge after the  | after the port domain leaves |
 |                    |                    | assertion                | reset                        |
 +--------------------+--------------------+--------------------------+------------------------------+
-| partition          | ``rst_port_n`` or  | low                      | low, then high from the      |
-| ``sched_ready``    | ``rst_core_n``     |                          | second cycle (the schedule   |
-|                    |                    |                          | FIFO is empty)               |
+| partition          | ``rst_port_n`` or  | low                      | low, then high 2 to 4        |
+| ``sched_ready``    | ``rst_core_n``     |                          | clk_core cycles after the    |
+|                    |                    |                          | port domain leaves reset, as |
+|                    |                    |                          | ``win_alive`` rises (the     |
+|                    |                    |                          | schedule FIFO is empty)      |
 +--------------------+--------------------+--------------------------+------------------------------+
 | ``stat_event``     | ``rst_port_n`` or  | zero once the port clock | zero, receivers take the     |
 |                    | ``rst_core_n``     | runs, receivers ignore   | level as seen                |

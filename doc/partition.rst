@@ -169,9 +169,9 @@ or one noise sample over the floor before the burst), so a step taken at
 ``126 - 2L`` or earlier always belongs to a preamble whose last symbol-centred
 sample lies in the window, and no preamble cut by the window end is flagged.
 The margin that this gives the schedule is stated in the Window margin
-section. Confirmed steps lie at least 2L - 1 samples apart, because a step
-needs two adjacent samples under the floor where an earlier step needs its
-symbol-spaced samples over it, and two spans therefore never overlap. Within a
+section. Confirmed steps lie at least 2L - 1 samples apart, except steps at s
+and s + 1 when s - 1 is also under the floor. The later of the two finds the
+span of the earlier open and is not taken, so two spans never overlap. Within a
 burst every symbol-centred sample is at full power, so a dip of one odd sample
 (zero power with probability 1/16 in QPSK payload) cannot form the guard. A
 burst must follow the previous burst on its subcarrier by at least two samples

@@ -124,7 +124,8 @@ clk_scan          125 MHz    8 ns    every register during scan shift
 Inside the partition the ports and the timing clocks are named ``clk_pf``,
 ``clk_ph``, ``clk_core`` and ``clk_scan``. The clk_pf and clk_ph of one port
 come from the same port PLL and are used one at a time. A source that is not
-selected may be stopped, and it must then rest low (section 3.3).
+selected may be stopped. A source that has not run since power-up must rest
+low (section 3.3).
 
 Modes
 -----
@@ -306,8 +307,8 @@ state.
 
 A gate latch is written only while its clock is low. A source that stands
 still high from power-up keeps its latch at the power-up value, and a latch
-that powers up set would hold the output high. A source that is not running
-must therefore rest low, as the integration notes require.
+that powers up set would hold the output high. A source that has not run
+since power-up must therefore rest low, as the integration notes require.
 
 Static clock muxes
 ------------------

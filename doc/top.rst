@@ -62,12 +62,14 @@ which the partition's ``sched_ready`` is high.
 
 ``sched_ready`` is registered. It is high in a cycle when the holding stage
 will be empty at the next edge, so the router takes at most one entry in two
-cycles, and exactly one in two while the addressed ports have room. An entry
-whose port has staged ``win_alive`` low is discarded when it is accepted, and
-an entry already in the holding stage is discarded in the first cycle in
-which its port is not alive and does not take it. Each discard is counted in
-register 0x1C. A port can hold up to six entries: four in its schedule FIFO,
-one in its capture controller and one in the holding stage.
+cycles for ports that are alive, and exactly one in two while the addressed
+ports have room. After an entry that is discarded when it is accepted, the
+next entry can be accepted in the following cycle. An entry whose port has
+staged ``win_alive`` low is discarded when it is accepted, and an entry
+already in the holding stage is discarded in the first cycle in which its port
+is not alive and does not take it. Each discard is counted in register 0x1C.
+A port can hold up to six entries: four in its schedule FIFO, one in its
+capture controller and one in the holding stage.
 
 After a core reset ``sched_ready`` stays low until, in one cycle, every port
 has its staged ``win_alive`` high or its own reset asserted as seen in
@@ -83,8 +85,8 @@ is idle, that is while every word of the bank it last took has been
 transferred. The banks swap in the first cycle in which ``round_end`` has
 been seen and the streamer is idle. That is the cycle of ``round_end`` itself
 when the last bank was already sent, and otherwise the cycle in which
-``round_continue`` rises, which is also the cycle that the waiting estimator
-takes as the start of its next round.
+``round_continue`` rises. In both cases the next round starts in the cycle
+after the swap.
 
 Reads are issued only while the output register and a two-entry queue have
 room for every word in flight, so ``est_ready`` does not reach the banks in
@@ -124,18 +126,21 @@ cycle later the node changes ``cfg_load[p]`` for a threshold, or the core
 load toggle for registers 0x08 and 0x09. ``ring_alive`` is a register that
 is low in ring reset and high from the first cycle after it.
 
-The threshold registers reset to the partition's own default, 2 x CORR_LEN
-(0x0C). The top has no CORR_LEN parameter, because the hardened partition is
-placed without overrides, so ``bma_top`` holds the design value 6 as a local
-constant. It sets this reset value and the estimator's CORR_LEN, and must be
-changed together with the default of ``bma_port``.
+The threshold registers reset to the partition's own default, floor(4L/3) in
+4.4 format (0x08 at L = 6). The top has no CORR_LEN parameter, because the
+hardened partition is placed without overrides, so ``bma_top`` holds the
+design value 6 as a local constant. It sets this reset value and the
+estimator's CORR_LEN, and must be changed together with the default of
+``bma_port``.
 
 The core copy of mu0 and lambda_shift is loaded from the ring registers on
 each change of the core load toggle while ``ring_alive`` is high, once when
 ``ring_alive`` rises, and once after each core reset. Both signals pass two
-clk_core synchronizer stages, so a write reaches the estimator within three
-clk_ring cycles. While ``ring_alive`` is low, and until the first load, the
-core copy holds the defaults given in the Estimator chapter.
+clk_core synchronizer stages, so a write reaches the core copy within three
+clk_ring cycles and the estimator from its next slot. After a core reset the
+core copy holds the defaults given in the Estimator chapter until its first
+load. While ``ring_alive`` is low it keeps its value, and it loads the
+defaults when ``ring_alive`` rises.
 
 Registers 0x20 and 0x21 are copied from the estimator's outputs by a
 request and acknowledge handshake. The core side loads a holding register and
