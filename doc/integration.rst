@@ -198,7 +198,7 @@ clk_pfp       port p PLL             1.41 GHz   at most 1% faster than clk_core
 clk_php       port p PLL, second     1.06 GHz   used when rate_sel[p] is 1
               output
 clk_ring      ring master            100 MHz    runs whenever the ring is used
-clk_scan      tester                 125 MHz    shift only
+clk_scan      tester                 125 MHz    shift only, rests low otherwise
 ============  =====================  =========  ================================
 
 The 1% limit on clk_pfp is the margin of the window FIFO, which has no
