@@ -331,11 +331,12 @@ Configuration and events
 
 The threshold and floor registers of port p drive ``cfg_data`` of its
 partition, bits 7:0 and 15:8. One clk_ring cycle after a write to registers
-0x04 to 0x09 or 0x0C to 0x0F the ring node changes the matching
-``cfg_load``, so ``cfg_data`` is stable before and long after each change. A
-partition loads ``cfg_data`` into its port domain on each change of
-``cfg_load`` while ``ring_alive`` is high, once when ``ring_alive`` rises, and
-once after each partition reset. A load that falls while a window is open or
+0x04 to 0x07 or 0x0C to 0x0F the ring node changes the matching
+``cfg_load``, and after a write to 0x08 or 0x09 the core load toggle, so
+``cfg_data`` is stable before and long after each change. A partition
+loads ``cfg_data`` into its port domain on each change of ``cfg_load`` while
+``ring_alive`` is high, once when ``ring_alive`` rises, and once after each
+partition reset. A load that falls while a window is open or
 waiting for its trailer is held until the trailer is written, so one window
 sees one threshold and one floor. The estimator parameters at 0x08 and 0x09
 are loaded into the core domain under the same rules, with the core reset in
@@ -472,9 +473,10 @@ resource is given in the following table.
 +------------------------------------+------------------------------------------------------+
 | Ring reset and configuration       | Every receiver ignores ``cfg_load`` while            |
 |                                    | ``ring_alive`` is low and loads the default          |
-|                                    | ``cfg_data`` once when it rises. A write during a    |
-|                                    | partition reset is loaded when the partition leaves  |
-|                                    | reset.                                               |
+|                                    | ``cfg_data`` once when it rises. A load that waits   |
+|                                    | for a trailer when ``ring_alive`` falls is dropped.  |
+|                                    | A write during a partition reset is loaded when the  |
+|                                    | partition leaves reset.                              |
 +------------------------------------+------------------------------------------------------+
 | Counter update and read in one     | The read returns the value before the update.        |
 | ring cycle                         |                                                      |

@@ -124,7 +124,11 @@ Address    Register            Held in     Cleared by       Feeds
 The write takes effect at the clk_ring edge that ends the data frame. One
 cycle later the node changes ``cfg_load[p]`` for a threshold, or the core
 load toggle for registers 0x08 and 0x09. ``ring_alive`` is a register that
-is low in ring reset and high from the first cycle after it.
+is low in ring reset and high from the first cycle after it. The ring reset
+clears the load toggles only once ``ring_alive`` has been low for a clk_ring
+cycle, because a receiver that saw a toggle change while its ``ring_alive``
+was still high would load the defaults. Both crossings are bounded to 1,350
+ps, far less than the 10 ns between the two changes.
 
 The threshold registers reset to the partition's own default, floor(4L/3) in
 4.4 format (0x08 at L = 6). The top has no CORR_LEN parameter, because the
