@@ -30,8 +30,8 @@ Port                 Dir  Width     Use
 ===================  ===  ========  ===========================================
 clk                  in   1         clk_core
 rst_n                in   1         synchronous reset of the control state
-mu0                  in   8         NLMS step, static configuration
-lambda_shift         in   3         power forgetting shift, static
+mu0                  in   8         NLMS step, taken in each slot's first cycle
+lambda_shift         in   3         forgetting shift, taken with mu0
 buffer_held          in   4         buffer p is held
 buffer_take          out  4         pulse, buffer p goes from held to taken
 buffer_release       out  4         pulse, buffer p goes from taken to free
@@ -249,7 +249,9 @@ Register  Field          Format   Default     Meaning
 0x09      lambda_shift   3 bits   3           lambda = 1 - 2^-3 = 0.875
 ========  =============  =======  ==========  =================================
 
-A step of 0 leaves W at zero. A shift of 0 sets P to the power of the current
+Both are taken from the core copy in the first cycle of each slot and held
+for the slot, so every training step of an estimate uses one mu0 and one
+forgetting shift. A step of 0 leaves W at zero. A shift of 0 sets P to the power of the current
 symbol alone. The defaults were chosen with the model's self-test, which
 trains on noiseless bursts of amplitude 40 to 90 per component, each with the
 leading half sample of its first pulse, through a
