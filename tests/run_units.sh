@@ -131,5 +131,33 @@ else
   echo "FAIL  crossings build (see $build/crossings.build.log)"
 fi
 
+# ------------------------------------------------------------------------------
+# Configuration loads
+# ------------------------------------------------------------------------------
+
+ring_files=(rtl/top/ring_node.sv rtl/top/config_receiver.sv rtl/top/event_counter.sv
+            rtl/top/event_source.sv rtl/top/snapshot_crossing.sv rtl/lib/sync_2ff.sv)
+if build_bench config_slot --top-module config_slot_tb "${cells[@]}" "${ring_files[@]}" rtl/top/estimator*.sv \
+     tests/config_slot_tb.sv; then
+  "$build/config_slot/sim" +case=tests/cases/config_slot > "$build/config_slot.log" 2>&1
+  verdict "configuration load inside a slot" "$build/config_slot.log"
+else
+  failed=$((failed + 1))
+  echo "FAIL  configuration slot build (see $build/config_slot.build.log)"
+fi
+
+if build_bench config_ring_reset --top-module config_ring_reset_tb "${cells[@]}" "${ring_files[@]}" \
+     rtl/port/port_config.sv tests/config_ring_reset_tb.sv; then
+  modes=("no window" "window ends in ring reset" "window ends after ring_alive")
+  for mode in 0 1 2; do
+    log="$build/config_ring_reset.$mode.log"
+    "$build/config_ring_reset/sim" +mode=$mode > "$log" 2>&1
+    verdict "configuration ring reset, ${modes[$mode]}" "$log"
+  done
+else
+  failed=$((failed + 1))
+  echo "FAIL  configuration ring reset build (see $build/config_ring_reset.build.log)"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
