@@ -15,9 +15,10 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it: ordinary traffic, limits, errors and
 mode changes, and the budgets. A second review of the plan added cases S1 to
 S6, and cases D1 to D10 were found while the specification and the reference
-model were written. Each finding is given in the following table with its fix
-and the tests or runs that cover it. Where a finding is covered only in part,
-or its check has not passed yet, the entry says so.
+model were written. Case D11 was found after the layout of release 1.4. Each
+finding is given in the following table with its fix and the tests or runs
+that cover it. Where a finding is covered only in part, or its check has not
+passed yet, the entry says so.
 
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 | ID  | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                                   |
@@ -283,6 +284,16 @@ or its check has not passed yet, the entry says so.
 |     | are flagged at their true peak, and 13 of 80   |          |                                          |                                              |
 |     | bursts at +-0.95 of the offset range reach the |          |                                          |                                              |
 |     | threshold.                                     |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D11 | A ring write of 0x08 whose load reached the    | high     | The estimator takes both settings in the | tests/config_slot_tb.sv: four changes inside |
+|     | core copy inside the training of a served slot |          | first cycle of each slot, so a load      | training (mu0, lambda_shift, a 40 ns ring    |
+|     | gave an estimate word that no single mu0       |          | takes effect from the next slot. The     | reset), every word against the model at its  |
+|     | gives, because one training step reads mu0 and |          | ring reset clears the toggles one        | slot's setting.                              |
+|     | lambda_shift over several cycles. The ring     |          | clk_ring cycle after ring_alive falls,   | tests/config_ring_reset_tb.sv: ring_alive    |
+|     | reset also changed each load toggle with       |          | and a load waiting for a trailer is      | one receiver cycle after the toggle at four  |
+|     | ring_alive, so a receiver that saw the toggle  |          | dropped when ring_alive falls.           | ports and the core copy, with and without a  |
+|     | first loaded the defaults at the start of the  |          |                                          | waiting load. Both failed before the fix.    |
+|     | reset.                                         |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 
 Burst detection by power step
