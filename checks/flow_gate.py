@@ -31,9 +31,11 @@ class Unreadable(Exception):
 # Pending rows
 # ------------------------------------------------------------------------------
 
-# Only * is a wildcard, because endpoint names hold brackets.
+# Only * is a wildcard, because endpoint names hold brackets. It stops at a
+# slash, a dot or a bracket, so that a row never reaches past the part of a
+# name that it was written for.
 def key_pattern(key):
-    return re.compile("^" + ".*".join(re.escape(part) for part in key.split("*")) + "$")
+    return re.compile("^" + r"[^/.\[\]]*".join(re.escape(part) for part in key.split("*")) + "$")
 
 
 def read_pending(path, levels):
