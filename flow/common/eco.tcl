@@ -237,6 +237,84 @@ proc trade_hold_for_setup {report} {
 }
 
 # ------------------------------------------------------------------------------
+# Threshold swap for setup
+# ------------------------------------------------------------------------------
+
+# A register path that still misses setup after the trade has no padding to
+# give back. Its logic cells are taken one threshold faster (R to L to SL),
+# one cell at a time from the endpoint back, while the path misses
+# trade_setup_aim and every path through the cell keeps trade_hold_keep of
+# hold. A swap keeps the footprint and the pins, so it needs no placement or
+# routing of its own. Flops and delay cells are left alone.
+proc faster_threshold {master} {
+  foreach {from to} {R L L SL} {
+    if {[regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base]} {
+      set faster ${base}_ASAP7_75t_$to
+      return [expr {[get_lib_cells -quiet */$faster] eq "" ? "" : $faster}]
+    }
+  }
+  return ""
+}
+
+proc swap_threshold_for_setup {report} {
+  set steps 0
+  set undone 0
+  set floors {}
+  dict for {scene slack} [scene_hold_slacks] {
+    dict set floors $scene [expr {min($slack, $::trade_hold_keep)}]
+  }
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    set prefix [expr {$mode eq [main_mode] ? "" : "${mode}_"}]
+    set paths [find_timing_paths -path_delay max -corner ${prefix}slow -slack_max 0.0 \
+      -group_path_count 200 -endpoint_path_count 1]
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      set tried {}
+      while {1} {
+        set_mode $mode
+        set worst [lindex [find_timing_paths -to $endpoint -path_delay max -corner ${prefix}slow] 0]
+        if {$worst eq "" || [get_property $worst slack] >= $::trade_setup_aim} {
+          break
+        }
+        set chosen ""
+        foreach point [lreverse [get_property $worst points]] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output"} {
+            continue
+          }
+          set cell [get_property $pin instance]
+          set master [get_property $cell ref_name]
+          if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB[1-4])} $master] || [get_full_name $cell] in $tried} {
+            continue
+          }
+          if {[faster_threshold $master] ne ""} {
+            set chosen [list $cell $pin $master]
+            break
+          }
+        }
+        if {$chosen eq ""} {
+          break
+        }
+        lassign $chosen cell pin master
+        replace_cell $cell [faster_threshold $master]
+        if {![trade_hold_kept $pin $floors]} {
+          replace_cell $cell $master
+          lappend tried [get_full_name $cell]
+          incr undone
+          continue
+        }
+        incr steps
+        puts "eco: threshold [get_full_name $cell] $master -> [get_property $cell ref_name] for [get_full_name $endpoint]"
+      }
+    }
+  }
+  set_mode [main_mode]
+  puts $report "threshold_steps $steps"
+  puts $report "threshold_undone $undone"
+}
+
+# ------------------------------------------------------------------------------
 # Repair and incremental route
 # ------------------------------------------------------------------------------
 
@@ -372,6 +450,7 @@ if {$missed || $setup_missed || $slew_misses > 0} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
   if {$setup_missed} {
     trade_hold_for_setup $report
+    swap_threshold_for_setup $report
   }
   set_dont_use $delay_cells
   detailed_placement
