@@ -91,6 +91,9 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 49   bma_port  release bars   +33.7   0           +5.8      0         0    15,042  49_release_bars.rst
 49   bma_top   release bars   +4.4    0           +7.5      0         0            49_release_bars.rst
 50   bma_top   timing                                                              50_output_reference.rst
+51   bma_top   timing         +4.4    0           +7.5                               51_output_reference_again.rst
+52   bma_port  routing        +21.3   0           +7.5                0    15,248  52_config_loads_layout.rst
+52   bma_top   routing        -5.8    -5.8        +2.4                0            52_config_loads_layout.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
