@@ -505,6 +505,19 @@ module crossings_unit_tb #(
     wait_core(4);
   endtask
 
+  // The registers behind load_now change only on rising edges, so a falling
+  // edge with load_now high names the next rising edge as the load's own.
+  task automatic wait_load_arrival(output bit arrived);
+    arrived = 1'b0;
+    repeat (100) begin
+      @(negedge clk_port);
+      if (u_config.load_now === 1'b1) begin
+        arrived = 1'b1;
+        break;
+      end
+    end
+  endtask
+
   // Count port clock edges from a reset release to the rise of rst_n_port
   task automatic measure_port_release(output int edges, output realtime delay);
     realtime start;
@@ -555,6 +568,12 @@ module crossings_unit_tb #(
   int      words_before;
   logic [7:0] saturated;
   int      toggles_before;
+  bit      arrived;
+  int      early_changes;
+  logic [15:0] settings_before;
+  logic [15:0] settings_written;
+  logic [15:0] settings_after;
+  int      held_cycles [8] = '{0, 1, 2, 3, 4, 5, 130, 131};
 
   initial begin
     // Power-up from whatever state the registers hold, then both resets. The
@@ -762,6 +781,73 @@ module crossings_unit_tb #(
     window_busy = 1'b0;
     wait_core(4);
     check(threshold === 8'h55 && floor === 8'hA4, "a held load is taken when the window ends");
+
+    // Held loads, window ending an odd or even number of cycles after the load
+    foreach (held_cycles[index]) begin
+      settings_before = {floor, threshold};
+      settings_written = {8'hC0 + 8'(index), 8'h20 + 8'(index)};
+      @(posedge clk_port);
+      #0.1;
+      window_busy = 1'b1;
+      ring_write(settings_written);
+      wait_load_arrival(arrived);
+      check(arrived, "cfg_load toggle reaches the load logic");
+      early_changes = 0;
+      repeat (held_cycles[index] + 1) begin
+        @(posedge clk_port);
+        #0.1;
+        if ({floor, threshold} !== settings_before) begin
+          early_changes++;
+        end
+      end
+      window_busy = 1'b0;
+      check(early_changes == 0,
+            $sformatf("no load while a window is open, %0d busy cycles after the load", held_cycles[index]));
+      @(posedge clk_port);
+      #0.1;
+      settings_after = {floor, threshold};
+      check(settings_after === settings_written,
+            $sformatf("load taken at the first cycle after a window ending %0d busy cycles after the load",
+                      held_cycles[index]));
+
+      // A second load would take cfg_data moved ahead of its next toggle
+      cfg_data = ~settings_written;
+      repeat (20) @(posedge clk_port);
+      check({floor, threshold} === settings_after,
+            $sformatf("held load taken once, %0d busy cycles after the load", held_cycles[index]));
+      cfg_data = settings_written;
+      repeat (4) @(posedge clk_port);
+    end
+
+    // Windows without a load, with cfg_data changed ahead of its toggle as the
+    // ring node does for one ring cycle
+    for (int length = 1; length <= 6; length++) begin
+      ring_write({8'hD0 + 8'(length), 8'hE0 + 8'(length)});
+      wait_core(40);
+      settings_before = {floor, threshold};
+      cfg_data = ~settings_before;
+      @(posedge clk_port);
+      #0.1;
+      window_busy = 1'b1;
+      early_changes = 0;
+      repeat (length) begin
+        @(posedge clk_port);
+        #0.1;
+        if ({floor, threshold} !== settings_before) begin
+          early_changes++;
+        end
+      end
+      window_busy = 1'b0;
+      repeat (8) @(posedge clk_port);
+      #0.1;
+      check(early_changes == 0 && {floor, threshold} === settings_before,
+            $sformatf("window %0d cycles long without a load changes nothing", length));
+    end
+    @(posedge clk_ring);
+    #10;
+    cfg_load = ~cfg_load;
+    wait_core(40);
+    check({floor, threshold} === ~settings_before, "cfg_data taken at its toggle after a window without a load");
 
     // Ring reset after an odd and after an even number of writes
     ring_write(8'h61);
