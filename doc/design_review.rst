@@ -412,9 +412,10 @@ the Mallard-BMA Testbenches (Runs and Limits) record. With it, sign-off's
 coverage check of bma_top reaches 1,519 of 1,525 lines and 772 of 779
 branches, against 1,511 and 768 for the same RTL without it in the sign-off
 report of the release build. The two mutants of the core copy of these
-registers that survive the sign-off draw also survive this run, because the
-specification does not say which estimate a change during a served slot
-reaches.
+registers that survive the sign-off draw also survive this run. Since case
+D11, the unit testbench ``tests/config_ring_reset_tb.sv`` catches the one
+that holds ``alive_seen`` at 0, while the one that inverts ``core_written``
+changes no output in simulation without wire delays (run 53).
 
 For V2 the bench's guard dataset was measured again from the model at the
 default threshold, and the partition bench run ``faults``, which compares

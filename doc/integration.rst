@@ -23,9 +23,9 @@ Mallard-BMA Port Budgets and Constraints.
 
 The block is delivered as the routed top ``bma_top``, 499.824 by 327.120 um,
 with the partition ``bma_port`` placed inside it four times. Figures below
-name the run of the run records that made them. Run 48, the sign-off run of
-release 1.4, is the last whole run of both levels, and the tables generated
-from a build come from its databases.
+name the run of the run records that made them. Run 53, the sign-off run of
+the configuration-load repair, is the last whole run of both levels, and the
+tables generated from a build come from its databases.
 
 Placement
 =========
@@ -152,14 +152,15 @@ draw about 3.9 W/mm2, they cut the run along the top's M5 straps.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off
-run of release 1.4 (run 48) are given in the following table.
+run of the configuration-load repair (run 53) are given in the following
+table.
 
 =========  =======  ======================  ====================================
-Level      Share    Drop (run 48)           Load
+Level      Share    Drop (run 53)           Load
 =========  =======  ======================  ====================================
-bma_port   0.5%     0.30% VDD, 0.27% VSS    87.0 mW, workload of the partition
+bma_port   0.5%     0.29% VDD, 0.27% VSS    88.7 mW, workload of the partition
                                             testbench
-bma_top    2.5%     1.61% VDD, 1.90% VSS    606.0 mW with the four partitions
+bma_top    2.5%     1.61% VDD, 1.90% VSS    612.1 mW with the four partitions
                                             at their own sign-off power, SRAMs
                                             at the fixed figures below
 =========  =======  ======================  ====================================
@@ -373,9 +374,10 @@ views. Their arcs count from the clock pins, so they include the top's clock
 insertion. They hold no set_max_delay bound, so the bounds on the resets,
 rate_sel and the functional scan ports must be taken from the top's SDC. The
 hand-off compares them with flat timing at the clocked ports, with the clock
-ports driven ideally on both sides as the views assume, and the views were
-at most 0.48 ps more optimistic on the databases of run 48, against a
-limit of 1 ps.
+ports driven ideally on both sides as the views assume. On the databases of
+run 53 the views were at most 0.53 ps more optimistic in the functional
+modes, and 1.08 ps at the hold of ``scan_in[0]`` in scan_shift at TT, over
+the limit of 1 ps (Listed misses).
 
 Scan
 ====
@@ -450,26 +452,31 @@ estimates:
 Listed misses
 =============
 
-Both levels gave SIGNOFF PASS in the sign-off run of release 1.4 (run 48),
-with every own check and the hand-off passing on the same databases, and
-the release bars passed on them (run 49). The items given in the following
-table remain open; none is a miss of the sign-off command.
+Both levels gave SIGNOFF PASS in the sign-off run of the configuration-load
+repair (run 53), and every own check passed on the same databases. The
+hand-off failed on the top's view at ``scan_in[0]``, so the release bars were
+not run. The items given in the following table remain open; none is a miss
+of the sign-off command.
 
 +---------------------------+------------------------------------------+-----------------------------------+
 | Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Top setup margin          | +4.4 ps at SS in the sign-off timing,    | bus padding chosen on global-     |
-|                           | +3.8 ps in the flow and +3.6 ps flat     | route estimates                   |
-|                           | (run 48)                                 |                                   |
+| Top view at scan_in       | hold 1.08 ps optimistic against flat     | the view lumps the pin's long     |
+|                           | timing in scan_shift at TT, limit 1 ps   | wire into a pin capacitance, so   |
+|                           | (run 53)                                 | the driving cell reads slower     |
++---------------------------+------------------------------------------+-----------------------------------+
+| Top setup margin          | +2.6 ps at SS in the sign-off timing,    | bus padding chosen on global-     |
+|                           | +2.4 ps in the flow and +3.0 ps flat     | route estimates                   |
+|                           | (run 53)                                 |                                   |
 +---------------------------+------------------------------------------+-----------------------------------+
 | Output budgets in the     | 40 ps kinder than the flow's reading at  | the sign-off timer takes the      |
-| sign-off timing           | the top's bus outputs (run 50); the flow | reference register's late arrival |
-|                           | and the flat timing check stand in       | for setup and early one for hold, |
+| sign-off timing           | the top's bus outputs (runs 50, 51); the | reference register's late arrival |
+|                           | flow and the flat check stand in         | for setup and early one for hold, |
 |                           |                                          | without reconvergence credit      |
 +---------------------------+------------------------------------------+-----------------------------------+
 | Channelizer reference at  | top launch within 2.6 ps of the flat     | the sign-off command cannot reach |
 | the top                   | register mean in the functional modes    | into a partition view, so the     |
-|                           | (run 48)                                 | flat timing check stands in       |
+|                           | (run 53)                                 | flat timing check stands in       |
 +---------------------------+------------------------------------------+-----------------------------------+
 
 The partition's drop matters most to the integrator. Its own sign-off run

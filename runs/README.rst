@@ -94,6 +94,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 51   bma_top   timing         +4.4    0           +7.5                               51_output_reference_again.rst
 52   bma_port  routing        +21.3   0           +7.5                0    15,248  52_config_loads_layout.rst
 52   bma_top   routing        -5.8    -5.8        +2.4                0            52_config_loads_layout.rst
+53   bma_port  sign-off       +21.3   0           +7.5      0         0    15,160  53_signoff.rst
+53   bma_top   sign-off       +2.6    0           +3.0      0         0            53_signoff.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
