@@ -76,7 +76,7 @@ A CI trial built the same databases byte for byte from an empty folder.
 | Hand-off views, constraints and abstract | 1 ps of optimism; same slack read back | constraints and abstract pass; partition views 0.4 ps at most; top view 1.08 ps optimistic at `scan_in[0]` hold (scan_shift, TT), 0.94 ps at FF, 0.53 ps at most elsewhere | 53, `7f477c6` | not met |
 | Top constraint audit | at most half of its time-out | 60.8 of 180 minutes (func_full, SS) | 53, `7f477c6` | met |
 | Release bars | SIGNOFF PASS with `--release` at both | not run, because the sign-off run failed its hand-off step | 53, `7f477c6` | not run |
-| CI | every step passes within 180 minutes | a CI trial of `61daeb7` (fresh clone, empty HOME, THREADS=8) passed 9 of 9 steps, with the flow in 1,822 s | trial, `61daeb7` | met |
+| CI | every step passes within 180 minutes | CI trials (fresh clone, empty HOME, THREADS=8) passed 9 of 9 steps on `61daeb7`, with the flow in 1,822 s, and on `1d65901`, whose later commits change only documents | trials, `61daeb7` and `1d65901` | met |
 
 CORR_LEN is 6, because every accepted value gave more partition cells than
 the requirements' estimate of 68,000 and 6 gave the fewest (Mallard-BMA
