@@ -145,9 +145,14 @@ Slew at the pin                 17.39     16.09
 Slack                           -309.23   -308.15
 ==============================  ========  ========
 
-The view lumps the pin's wire into a pin capacitance of 4.64 fF, so the
+The pin lies at the die's north-west corner (1.07, 327.08 um), while its
+port buffer was placed at (1.19, 201.42 um), 126 um away, and the design
+repair put the BUFx2 halfway along the wire. The view lumps that wire into a
+pin capacitance of 4.64 fF, so the
 driving cell of the mode file reads 0.70 ps slower than on the wire itself,
 whose resistance shields part of that load. The view's hold table gives the
-other 0.39 ps. The miss stands among the open items. In
+other 0.39 ps. The miss stands among the open items. Placing the scan_in port buffers at
+their pins, as the port buffer step intends, should remove the wire from the
+view's reading, and needs a new layout and sign-off run. In
 run 48 the head of chain 0 was ``u_bus.u_stage_west.q[1021]``, and the top's
 views read 0.48 ps at most.

@@ -109,7 +109,7 @@ name with its reason, and one row whose reason starts with 'tool:', on the
 sign-off timer's reading of output budgets (first item below). None of the
 items is a miss of the sign-off command in run 53.
 
-* Hand-off view of the top: at `scan_in[0]`, whose wire runs from the pin to a buffer that the design repair added, the view lumps the wire into the pin's capacitance, so the driving cell reads 0.70 ps slower than flat timing with the wire's shielding, and the view's hold table adds 0.39 ps. The view reads hold 1.08 ps optimistic in scan_shift at TT (0.94 ps at FF, limit 1 ps, run 53). The path ends on the top's own chain head `u_bus.u_stage_west.q[1023]`, so the partition views play no part. The make signoff run of `7f477c6` fails on this step.
+* Hand-off view of the top: at `scan_in[0]`, whose port buffer stands 126 um from the pin with a repair buffer halfway, the view lumps the wire into the pin's capacitance, so the driving cell reads 0.70 ps slower than flat timing with the wire's shielding, and the view's hold table adds 0.39 ps. The view reads hold 1.08 ps optimistic in scan_shift at TT (0.94 ps at FF, limit 1 ps, run 53). The path ends on the top's own chain head `u_bus.u_stage_west.q[1023]`, so the partition views play no part. The make signoff run of `7f477c6` fails on this step. Placing the scan_in port buffers at their pins needs a new layout and sign-off run.
 * Output budgets in the sign-off timing: at an output whose budget counts from a reference register, the sign-off timer takes that register's late clock arrival in the setup check and its early one in the hold check, without credit for the shared clock path; the flow's layout tool takes the early and the late one with the credit. On the top's bus outputs the two readings were 40 ps apart (run 50), and version 1.6d of the sign-off command still reads them 39.8 ps kinder (run 51). The flow's routed timing, which the flow gate holds to 0 ps, and the flat timing check read the stricter way and pass (+2.4 and +3.0 ps, run 53); they stand in for the sign-off command's figures at these outputs. `signoff/pending` holds this as a 'tool:' row under a key of the project's own, which the sign-off command does not judge.
 * Channelizer reference at the top: in the functional modes the sign-off command cannot place the top's reference inside a partition view, so it reads the top's channelizer delays as written against their virtual clocks, and its check of 45% and 0 there cannot fail. The flat timing check stands in (Mallard-BMA Port Budgets and Constraints, channelizer inputs). The latency of each virtual clock is measured when the constraints are read, so a session must read its wires first. In the flow's two-corner sessions the slow corner's latency serves both sides, so the fast corner's hold on these inputs is judged by the sign-off timing and the flat check alone.
 * Top constraint audit: the sign-off command traces each of the top's 3,242 inputs over all endpoints on one thread, which the project's constraints do not shorten (run 42). The top's configuration gives it a patience of 3, and its slowest audit took 60.8 minutes in run 53, with the DRC deck and the mutants running beside it.
