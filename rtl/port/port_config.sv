@@ -55,11 +55,11 @@ module port_config #(
   // seen while the ring is in reset is dropped.
   assign load_now = alive_level & (after_reset | ~alive_seen | (load_level ^ load_seen));
 
-  // cfg_data is held static by the ring node for a ring cycle before each
-  // cfg_load toggle, so it is sampled here without a synchronizer. A load
-  // waits while a window is open or its trailer pending, so that one window
-  // sees one threshold and one floor. A waiting load is dropped when the ring
-  // goes into reset, because cfg_data then already holds the defaults.
+  // The ring node holds cfg_data static for a ring cycle before each cfg_load
+  // toggle and after ring_alive falls, so it is sampled without a
+  // synchronizer. A load waits while a window is open or its trailer pending,
+  // so that one window sees one threshold and one floor. A waiting load is
+  // dropped when ring_alive falls, and the defaults load when it rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_reset  <= 1'b1;

@@ -81,20 +81,22 @@ module ring_node #(
 
   always_ff @(posedge clk_ring) begin
     if (!rst_n_ring) begin
-      cfg_data          <= {4{FLOOR_DEFAULT, THRESHOLD_DEFAULT}};
-      mu0_ring          <= MU0_DEFAULT;
-      lambda_shift_ring <= LAMBDA_SHIFT_DEFAULT;
-      port_written      <= 4'b0000;
-      core_written      <= 1'b0;
-      ring_alive        <= 1'b0;
+      port_written <= 4'b0000;
+      core_written <= 1'b0;
+      ring_alive   <= 1'b0;
 
-      // A receiver that saw a toggle change before ring_alive fell would
-      // load the defaults at once. The toggles therefore clear at the
-      // earliest one ring cycle (10 ns) after ring_alive has fallen, far
-      // beyond the 1,350 ps that either crossing may take.
+      // A receiver that still sees ring_alive high loads cfg_data on a toggle
+      // change, and a partition also when the trailer of a window with a
+      // waiting load is written. The values and the toggles that feed the
+      // receivers therefore take their defaults at the earliest one ring
+      // cycle (10 ns) after ring_alive has fallen, far beyond the 1,350 ps
+      // that either crossing may take.
       if (!ring_alive) begin
-        cfg_load  <= 4'b0000;
-        core_load <= 1'b0;
+        cfg_data          <= {4{FLOOR_DEFAULT, THRESHOLD_DEFAULT}};
+        mu0_ring          <= MU0_DEFAULT;
+        lambda_shift_ring <= LAMBDA_SHIFT_DEFAULT;
+        cfg_load          <= 4'b0000;
+        core_load         <= 1'b0;
       end
     end else begin
       for (int port = 0; port < 4; port++) begin
