@@ -53,21 +53,65 @@ proc buffer_output {net} {
 # A fence shuts out every cell of no group, so a port buffer of a fenced
 # register would stand outside the strip, and the 1,024 bus buffers crowded
 # the die corners until global routing failed. Each buffer joins the fence of
-# the cell that it drives or that drives it.
-proc join_fence {buffer} {
+# the cell that it drives or that drives it, where that fence faces its pin.
+# A pin far from the fence keeps its buffer at the pin instead. Joined to the
+# west bus band, the buffer of scan_in[0] stood 126 um from its pin, and the
+# top's timing view, which lumps that wire into the pin, read its scan_shift
+# hold 1.08 ps kinder than flat timing.
+set fence_reach 20.0
+
+proc box_distance {box x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) / double($dbu)}]
+  set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax]) / double($dbu)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+proc fence_of {buffer} {
   foreach pin {Y A} {
     foreach iterm [[[$buffer findITerm $pin] getNet] getITerms] {
       set group [[$iterm getInst] getGroup]
       if {[$iterm getInst] ne $buffer && $group ne "NULL"} {
-        $group addInst $buffer
-        return
+        return $group
       }
     }
   }
+  return "NULL"
+}
+
+proc place_at_pin {buffer bterm} {
+  set pin [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc join_fence {buffer bterm} {
+  set group [fence_of $buffer]
+  if {$group eq "NULL"} {
+    return 1
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach box [[$group getRegion] getBoundaries] {
+    if {[box_distance $box $x $y] <= $::fence_reach} {
+      $group addInst $buffer
+      return 1
+    }
+  }
+  place_at_pin $buffer $bterm
+  return 0
 }
 
 set counts [dict create INPUT 0 OUTPUT 0]
 set skipped {}
+set at_pin {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -93,10 +137,13 @@ foreach bterm [$block getBTerms] {
     error "port_buffers: $name is $direction, which the top does not have"
   }
   $buffer setDoNotTouch 1
-  join_fence $buffer
+  if {![join_fence $buffer $bterm]} {
+    lappend at_pin $name
+  }
   dict incr counts $direction
 }
 puts "port_buffers: [dict get $counts INPUT] inputs and [dict get $counts OUTPUT] outputs buffered"
+puts "port_buffers: [llength $at_pin] buffers placed at their pins: $at_pin"
 
 # Channelizer nets
 # Each channelizer input runs a few microns through its port buffer to the
