@@ -159,5 +159,14 @@ else
   echo "FAIL  configuration ring reset build (see $build/config_ring_reset.build.log)"
 fi
 
+if build_bench config_trailer_reset --top-module config_trailer_reset_tb "${cells[@]}" "${ring_files[@]}" \
+     rtl/port/port_config.sv tests/config_trailer_reset_tb.sv; then
+  "$build/config_trailer_reset/sim" > "$build/config_trailer_reset.log" 2>&1
+  verdict "configuration ring reset across a waiting load's trailer" "$build/config_trailer_reset.log"
+else
+  failed=$((failed + 1))
+  echo "FAIL  configuration trailer reset build (see $build/config_trailer_reset.build.log)"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
