@@ -168,5 +168,21 @@ else
   echo "FAIL  configuration trailer reset build (see $build/config_trailer_reset.build.log)"
 fi
 
+if build_bench config_trailer_partition -GCORR_LEN=18 --top-module config_trailer_partition_tb "${cells[@]}" \
+     rtl/top/ring_node.sv rtl/top/config_receiver.sv rtl/top/event_counter.sv rtl/top/event_source.sv \
+     rtl/top/snapshot_crossing.sv rtl/lib/*.sv rtl/port/*.sv tests/config_trailer_partition_tb.sv; then
+  for rate in full reduced; do
+    log="$build/config_trailer_partition.$rate.log"
+    option=()
+    [ "$rate" = reduced ] && option=(+reduced)
+    "$build/config_trailer_partition/sim" +case=tests/cases/partition/corr_len_18 "${option[@]}" \
+      +verilator+seed+1 +verilator+rand+reset+2 > "$log" 2>&1
+    verdict "configuration ring reset across a trailer, partition at CORR_LEN 18, $rate rate" "$log"
+  done
+else
+  failed=$((failed + 1))
+  echo "FAIL  configuration trailer partition build (see $build/config_trailer_partition.build.log)"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
