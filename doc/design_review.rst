@@ -15,8 +15,8 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it: ordinary traffic, limits, errors and
 mode changes, and the budgets. A second review of the plan added cases S1 to
 S6, and cases D1 to D10 were found while the specification and the reference
-model were written. Case D11 was found after the layout of release 1.4. Each
-finding is given in the following table with its fix and the tests or runs
+model were written. Cases D11 and D12 were found after the layout of
+release 1.4. Each finding is given in the following table with its fix and the tests or runs
 that cover it. Where a finding is covered only in part, or its check has not
 passed yet, the entry says so.
 
@@ -294,6 +294,15 @@ passed yet, the entry says so.
 |     | ring_alive, so a receiver that saw the toggle  |          | dropped when ring_alive falls.           | ports and the core copy, with and without a  |
 |     | first loaded the defaults at the start of the  |          |                                          | waiting load. Both failed before the fix.    |
 |     | reset.                                         |          |                                          |                                              |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D12 | A threshold write that waited for a trailer,   | high     | The ring node keeps cfg_data and its     | tests/config_trailer_reset_tb.sv: the        |
+|     | with a ring reset whose first clk_ring edge    |          | copies of mu0 and lambda_shift in ring   | reset's first edge swept from 6 port cycles  |
+|     | fell two port cycles before the trailer,       |          | reset until ring_alive has been low for  | before the trailer to 8 after it at four     |
+|     | loaded the defaults, which then held through   |          | a clk_ring cycle, as it does for the     | ports and the core copy, 2,250 points.       |
+|     | the reset. The node put the defaults on        |          | load toggles.                            | tests/config_trailer_partition_tb.sv: a      |
+|     | cfg_data and dropped ring_alive at one edge,   |          |                                          | second window at CORR_LEN 18 flags nothing   |
+|     | and the partition saw cfg_data at once but     |          |                                          | while the ring is in reset, 240 points. Both |
+|     | ring_alive through its synchronizer.           |          |                                          | failed before the fix.                       |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 
 Burst detection by power step

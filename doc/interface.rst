@@ -333,7 +333,9 @@ The threshold and floor registers of port p drive ``cfg_data`` of its
 partition, bits 7:0 and 15:8. One clk_ring cycle after a write to registers
 0x04 to 0x07 or 0x0C to 0x0F the ring node changes the matching
 ``cfg_load``, and after a write to 0x08 or 0x09 the core load toggle, so
-``cfg_data`` is stable before and long after each change. A partition
+``cfg_data`` is stable before and long after each change. In a ring reset
+``cfg_data`` keeps its value until ``ring_alive`` has been low for a clk_ring
+cycle. A partition
 loads ``cfg_data`` into its port domain on each change of ``cfg_load`` while
 ``ring_alive`` is high, once when ``ring_alive`` rises, and once after each
 partition reset. A load that falls while a window is open or

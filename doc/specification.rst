@@ -682,7 +682,8 @@ metric cannot tell where a burst begins, and at CORR_LEN = 6 the reference
 model flagged 855 of 880 early windows (review case S1). After the freeze an
 RTL change needs a reason from a report, a review case or a failing test,
 which its commit names. Commit ``07a1aee`` changed the ring node, the
-estimator and the partition's configuration receiver for review case D11. The measured die outlines at the first freeze were
+estimator and the partition's configuration receiver for review case D11, and
+commit ``b817681`` the ring node for case D12. The measured die outlines at the first freeze were
 110.592 x 200.880 um for ``bma_port`` and 499.824 x 322.800 um for
 ``bma_top``. The partition was grown to 110.592 x 205.200 um after the
 second freeze, to bring its utilization back to 62% +/- 2, and the top to

@@ -125,9 +125,12 @@ The write takes effect at the clk_ring edge that ends the data frame. One
 cycle later the node changes ``cfg_load[p]`` for a threshold, or the core
 load toggle for registers 0x08 and 0x09. ``ring_alive`` is a register that
 is low in ring reset and high from the first cycle after it. The ring reset
-clears the load toggles only once ``ring_alive`` has been low for a clk_ring
-cycle, because a receiver that saw a toggle change while its ``ring_alive``
-was still high would load the defaults. Both crossings are bounded to 1,350
+sets ``cfg_data``, the ring copies of mu0 and lambda_shift and the load
+toggles to their reset values only once ``ring_alive`` has been low for a
+clk_ring cycle. A receiver that still sees ``ring_alive`` high loads
+``cfg_data`` on a toggle change, and a partition also when the trailer of a
+window with a waiting load is written, so a reset value on its inputs would
+be loaded before ``ring_alive`` rises. Both crossings are bounded to 1,350
 ps, far less than the 10 ns between the two changes.
 
 The threshold registers reset to the partition's own default, floor(4L/3) in
