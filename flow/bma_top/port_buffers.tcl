@@ -54,11 +54,14 @@ proc buffer_output {net} {
 # register would stand outside the strip, and the 1,024 bus buffers crowded
 # the die corners until global routing failed. Each buffer joins the fence of
 # the cell that it drives or that drives it, where that fence faces its pin.
-# A pin far from the fence keeps its buffer at the pin instead. Joined to the
-# west bus band, the buffer of scan_in[0] stood 126 um from its pin, and the
-# top's timing view, which lumps that wire into the pin, read its scan_shift
-# hold 1.08 ps kinder than flat timing.
+# A pin far from the fence keeps its buffer at the pin instead, held there
+# from the first legal placement on, because the placement improvement moved
+# the buffer of scan_out[7] back beside its driver. Joined to the west bus
+# band, the buffer of scan_in[0] stood 126 um from its pin, and the top's
+# timing view, which lumps that wire into the pin, read its scan_shift hold
+# 1.08 ps kinder than flat timing.
 set fence_reach 20.0
+set pinned_buffers {}
 
 proc box_distance {box x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -139,6 +142,7 @@ foreach bterm [$block getBTerms] {
   $buffer setDoNotTouch 1
   if {![join_fence $buffer $bterm]} {
     lappend at_pin $name
+    lappend pinned_buffers $buffer
   }
   dict incr counts $direction
 }

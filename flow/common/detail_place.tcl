@@ -34,6 +34,11 @@ repair_static_and_design
 # the long hops of the top (bus, buffer data, estimator reads), which global
 # placement buffers with cells still moving.
 detailed_placement
+if {[info exists pinned_buffers]} {
+  foreach buffer $pinned_buffers {
+    $buffer setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
