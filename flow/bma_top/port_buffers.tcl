@@ -55,11 +55,10 @@ proc buffer_output {net} {
 # the die corners until global routing failed. Each buffer joins the fence of
 # the cell that it drives or that drives it, where that fence faces its pin.
 # A pin far from the fence keeps its buffer at the pin instead, held there
-# from the first legal placement on, because the placement improvement moved
-# the buffer of scan_out[7] back beside its driver. Joined to the west bus
-# band, the buffer of scan_in[0] stood 126 um from its pin, and the top's
-# timing view, which lumps that wire into the pin, read its scan_shift hold
-# 1.08 ps kinder than flat timing.
+# from the first legal placement on. Joined to the west bus band, the buffer
+# of scan_in[0] stood 126 um from its pin, and the top's timing view, which
+# lumps that wire into the pin, read its scan_shift hold 1.08 ps kinder than
+# flat timing.
 set fence_reach 20.0
 set pinned_buffers {}
 
@@ -82,7 +81,13 @@ proc fence_of {buffer} {
   return "NULL"
 }
 
+# A buffer inserted on an output comes in its driver's group, so it leaves
+# the group before it goes to the pin.
 proc place_at_pin {buffer bterm} {
+  set group [$buffer getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $buffer
+  }
   set pin [$bterm getBBox]
   set core [[ord::get_db_block] getCoreArea]
   set master [$buffer getMaster]
