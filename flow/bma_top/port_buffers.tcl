@@ -54,13 +54,7 @@ proc buffer_output {net} {
 # register would stand outside the strip, and the 1,024 bus buffers crowded
 # the die corners until global routing failed. Each buffer joins the fence of
 # the cell that it drives or that drives it, where that fence faces its pin.
-# A pin far from the fence keeps its buffer at the pin instead, held there
-# from the first legal placement on. Joined to the west bus band, the buffer
-# of scan_in[0] stood 126 um from its pin, and the top's timing view, which
-# lumps that wire into the pin, read its scan_shift hold 1.08 ps kinder than
-# flat timing.
 set fence_reach 20.0
-set pinned_buffers {}
 
 proc box_distance {box x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -102,7 +96,7 @@ proc place_at_pin {buffer bterm} {
 proc join_fence {buffer bterm} {
   set group [fence_of $buffer]
   if {$group eq "NULL"} {
-    return 1
+    return free
   }
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -110,12 +104,22 @@ proc join_fence {buffer bterm} {
   foreach box [[$group getRegion] getBoundaries] {
     if {[box_distance $box $x $y] <= $::fence_reach} {
       $group addInst $buffer
-      return 1
+      return joined
     }
   }
-  place_at_pin $buffer $bterm
-  return 0
+  return far
 }
+
+# Buffers at their pins
+# The top's timing view lumps the wire from an input pin to its buffer into
+# the pin capacitance, and reads hold kinder than flat timing the longer it
+# is: 1.08 ps at scan_in[0], whose buffer had joined the west bus band 126 um
+# away (run 53), and 1.20 ps at ring_in[15], 29 um from its buffer (run 54).
+# Every input buffer without a fence, and every buffer whose fence lies far
+# from its pin, is therefore placed at the pin and held there from the first
+# legal placement on. Channelizer buffers are inserted within 3.3 um of their
+# pins and stay where they are.
+set pinned_buffers {}
 
 set counts [dict create INPUT 0 OUTPUT 0]
 set skipped {}
@@ -145,14 +149,17 @@ foreach bterm [$block getBTerms] {
     error "port_buffers: $name is $direction, which the top does not have"
   }
   $buffer setDoNotTouch 1
-  if {![join_fence $buffer $bterm]} {
+  set fence [join_fence $buffer $bterm]
+  if {$fence eq "far" || ($fence eq "free" && $direction eq "INPUT"
+                          && ![regexp {^ch\d_(data\[\d+\]|valid)$} $name])} {
+    place_at_pin $buffer $bterm
     lappend at_pin $name
     lappend pinned_buffers $buffer
   }
   dict incr counts $direction
 }
 puts "port_buffers: [dict get $counts INPUT] inputs and [dict get $counts OUTPUT] outputs buffered"
-puts "port_buffers: [llength $at_pin] buffers placed at their pins: $at_pin"
+puts "port_buffers: [llength $at_pin] buffers placed at their pins"
 
 # Channelizer nets
 # Each channelizer input runs a few microns through its port buffer to the
