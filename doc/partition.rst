@@ -100,7 +100,9 @@ the samples before count 0 taken as zero. M equals its definition from count
 stream.
 
 The widths of the values are given in the following table. None of them can
-overflow for any 8-bit input.
+overflow for any 8-bit input. At L = 6, M is at most
+8 x 384^2 = 1,179,648, below 2^21, so bits 21 to 23 of M stay at zero in
+the hardened partition and are exercised only by cases at a larger L.
 
 ==========================  ========  ===========================  ======================
 Value                       Width     Range                        Storage at L=16
@@ -545,6 +547,9 @@ double_grant      16  two grants before one window, then an entry that must be
 offset_range      16  offsets 0, +-0.5 and +-0.95 of the range, no noise
 full_scale_L      16  preambles at full scale on both polarizations, which
                       bring Q, M and E to their largest values (also L = 18)
+high_metric       16  preambles on both polarizations whose M lies just over
+                      2^22 at the true end and under it beside the end, so
+                      the span compare must use every bit of M
 corr_len_L        L   one window for each other L from 6 to 18
 ================  ==  ============================================================
 
@@ -552,8 +557,9 @@ The testbench takes CORR_LEN as a parameter, which must match the case, and
 the plusargs listed in the following table. It prints ``BENCH PASS`` or
 ``BENCH FAIL`` as its last line. Every case at L = 6, 16 and 18 has passed
 in Verilator with random register start values, at full and at reduced rate.
-Every one of them has also passed in the four-state simulator at full rate,
-starting from unknown register values. The reduced rate was not run there.
+Every one of them except high_metric has also passed in the four-state
+simulator at full rate, starting from unknown register values. The reduced
+rate and high_metric were not run there.
 
 ===============  ===========================================================
 Plusarg          Effect

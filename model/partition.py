@@ -869,6 +869,22 @@ def case_definitions():
             corr_len=corr_len, threshold=default_threshold(corr_len), length=400, bursts=bursts,
             entries=[(100, 0x0F5F)], grants=[0], gap=5)
 
+    # Metrics just over 2^22 at the true end and under it beside the end, so
+    # that every bit of the span compare decides the chosen index
+    corr_len = 16
+    rng = random.Random(610)
+    bursts = []
+    for k in range(SUBCARRIERS):
+        amplitude = 92.0 + 0.5 * k
+        payload, _ = payload_symbols(20, rng)
+        symbols = upsample([complex(-p, -p) * amplitude for p in PREAMBLE_X[corr_len]]
+                           + [s * amplitude for s in payload])
+        turn = cmath.exp(0.4j * k)
+        bursts.append((k, 104 + 5 * k, [(x * turn, x * turn * cmath.exp(0.9j)) for x in symbols]))
+    cases["high_metric"] = dict(
+        corr_len=corr_len, threshold=default_threshold(corr_len), length=400, bursts=bursts,
+        entries=[(100, 0x0F22)], grants=[0], gap=10, noise=1.0)
+
     cases.update(detection_cases())
     return cases
 
