@@ -525,6 +525,15 @@ module top_unit_tb #(
     ring_read(8'h10, value);
     check(value == 16'd0, "ring: captured count of port 0 moved");
 
+    // No-credit count of port 0 past 0x0FFF
+    for (int i = 0; i < 4096; i++) begin
+      stat_event[0][1] = ~stat_event[0][1];
+      ring_cycles(3);
+    end
+    ring_cycles(2);
+    ring_read(8'h14, value);
+    check(value == 16'h1000, $sformatf("ring: no-credit count of port 0 is %h after 4096 events", value));
+
     // Router discards: five in consecutive core cycles arrive as five toggles
     @(negedge clk_core);
     ring_discards = 1'b1;
