@@ -96,6 +96,12 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 52   bma_top   routing        -5.8    -5.8        +2.4                0            52_config_loads_layout.rst
 53   bma_port  sign-off       +21.3   0           +7.5      0         0    15,160  53_signoff.rst
 53   bma_top   sign-off       +2.6    0           +3.0      0         0            53_signoff.rst
+54a  bma_top   routing        +2.9    0           +6.8                0            54_ring_reset_layout.rst
+54b  bma_top   routing        +1.1    0           +7.8                0            54_ring_reset_layout.rst
+54c  bma_top   routing        +8.2    0           +6.0                0            54_ring_reset_layout.rst
+54d  bma_top   routing        +3.2    0           +7.3                0            54_ring_reset_layout.rst
+55   bma_port  sign-off       +21.3   0           +7.5      0         0    15,160  55_signoff.rst
+55   bma_top   sign-off       +3.1    0           +7.3      0         0            55_signoff.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
