@@ -23,9 +23,9 @@ Mallard-BMA Port Budgets and Constraints.
 
 The block is delivered as the routed top ``bma_top``, 499.824 by 327.120 um,
 with the partition ``bma_port`` placed inside it four times. Figures below
-name the run of the run records that made them. Run 53, the sign-off run of
-the configuration-load repair, is the last whole run of both levels, and the
-tables generated from a build come from its databases.
+name the run of the run records that made them. Run 55, the sign-off run of
+the ring-reset repair, is the last whole run of both levels, and the tables
+generated from a build come from its databases.
 
 Placement
 =========
@@ -152,15 +152,14 @@ draw about 3.9 W/mm2, they cut the run along the top's M5 straps.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off
-run of the configuration-load repair (run 53) are given in the following
-table.
+run of the ring-reset repair (run 55) are given in the following table.
 
 =========  =======  ======================  ====================================
-Level      Share    Drop (run 53)           Load
+Level      Share    Drop (run 55)           Load
 =========  =======  ======================  ====================================
 bma_port   0.5%     0.29% VDD, 0.27% VSS    88.7 mW, workload of the partition
                                             testbench
-bma_top    2.5%     1.61% VDD, 1.90% VSS    612.1 mW with the four partitions
+bma_top    2.5%     1.61% VDD, 1.90% VSS    612.7 mW with the four partitions
                                             at their own sign-off power, SRAMs
                                             at the fixed figures below
 =========  =======  ======================  ====================================
@@ -374,10 +373,10 @@ views. Their arcs count from the clock pins, so they include the top's clock
 insertion. They hold no set_max_delay bound, so the bounds on the resets,
 rate_sel and the functional scan ports must be taken from the top's SDC. The
 hand-off compares them with flat timing at the clocked ports, with the clock
-ports driven ideally on both sides as the views assume. On the databases of
-run 53 the views were at most 0.53 ps more optimistic in the functional
-modes, and 1.08 ps at the hold of ``scan_in[0]`` in scan_shift at TT, over
-the limit of 1 ps (Listed misses).
+ports driven ideally on both sides as the views assume. The view lumps the
+wire from an input pin to its buffer into the pin capacitance, so every top
+input buffer stands at its pin. On the databases of run 55 the views were at
+most 0.04 ps more optimistic than flat timing, within the limit of 1 ps.
 
 Scan
 ====
@@ -452,31 +451,31 @@ estimates:
 Listed misses
 =============
 
-Both levels gave SIGNOFF PASS in the sign-off run of the configuration-load
-repair (run 53), and every own check passed on the same databases. The
-hand-off failed on the top's view at ``scan_in[0]``, so the release bars were
-not run. The items given in the following table remain open; none is a miss
-of the sign-off command.
+Both levels gave SIGNOFF PASS in the sign-off run of the ring-reset repair
+(run 55), and every own check and the hand-off passed on the same
+databases. The release bars passed at the partition; those of the top had not finished (run 56). The items given in the following table remain open;
+none is a miss of the sign-off command.
 
 +---------------------------+------------------------------------------+-----------------------------------+
 | Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Top view at scan_in       | hold 1.08 ps optimistic against flat     | the view lumps the pin's long     |
-|                           | timing in scan_shift at TT, limit 1 ps   | wire into a pin capacitance, so   |
-|                           | (run 53)                                 | the driving cell reads slower     |
+| Top setup margin          | +3.1 ps at SS in the sign-off timing,    | the router's schedule input path, |
+|                           | +3.2 ps in the flow and +4.5 ps flat     | which moved with each placement   |
+|                           | (run 55)                                 | of run 54                         |
 +---------------------------+------------------------------------------+-----------------------------------+
-| Top setup margin          | +2.6 ps at SS in the sign-off timing,    | bus padding chosen on global-     |
-|                           | +2.4 ps in the flow and +3.0 ps flat     | route estimates                   |
-|                           | (run 53)                                 |                                   |
-+---------------------------+------------------------------------------+-----------------------------------+
-| Output budgets in the     | 40 ps kinder than the flow's reading at  | the sign-off timer takes the      |
-| sign-off timing           | the top's bus outputs (runs 50, 51); the | reference register's late arrival |
-|                           | flow and the flat check stand in         | for setup and early one for hold, |
-|                           |                                          | without reconvergence credit      |
+| Output budgets in the     | 35 to 40 ps kinder than the flow's       | the sign-off timer takes the      |
+| sign-off timing           | reading at the top's bus outputs (runs   | reference register's late arrival |
+|                           | 50, 51, 55); the flow and the flat check | for setup and early one for hold, |
+|                           | stand in                                 | without reconvergence credit      |
 +---------------------------+------------------------------------------+-----------------------------------+
 | Channelizer reference at  | top launch within 2.6 ps of the flat     | the sign-off command cannot reach |
 | the top                   | register mean in the functional modes    | into a partition view, so the     |
-|                           | (run 53)                                 | flat timing check stands in       |
+|                           | (run 55)                                 | flat timing check stands in       |
++---------------------------+------------------------------------------+-----------------------------------+
+| Waiting loads             | a second threshold or floor write while  | the partition reads ``cfg_data``  |
+|                           | a load waits for a trailer can be taken  | when the trailer is written,      |
+|                           | with mixed bits (found by reasoning, no  | without a synchronizer            |
+|                           | test)                                    |                                   |
 +---------------------------+------------------------------------------+-----------------------------------+
 
 The partition's drop matters most to the integrator. Its own sign-off run

@@ -102,6 +102,8 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 54d  bma_top   routing        +3.2    0           +7.3                0            54_ring_reset_layout.rst
 55   bma_port  sign-off       +21.3   0           +7.5      0         0    15,160  55_signoff.rst
 55   bma_top   sign-off       +3.1    0           +7.3      0         0            55_signoff.rst
+56   bma_port  release bars   +21.3   0           +7.5      0         0    15,160  56_release_bars.rst
+56   bma_top   release bars                                                        56_release_bars.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh

@@ -14,16 +14,16 @@ bma_port,timed_endpoints,145159
 bma_port,wire_length_um,450271
 bma_top,bench_estimate_latency_cycles,114
 bma_top,bench_round_cycles,16384
-bma_top,cell_area_um2,11312
+bma_top,cell_area_um2,11810.1
 bma_top,core_area_um2,161646
 bma_top,die_area_um2,163502
 bma_top,excepted_endpoints,1429
 bma_top,exceptions,44
-bma_top,hold_slack_ns,0.002965
+bma_top,hold_slack_ns,0.007323
 bma_top,max_delays_ns,8.059
 bma_top,period_ns,0.709
-bma_top,power_mw,612.119
-bma_top,setup_slack_ns,0.002557
-bma_top,synth_cells,41264
+bma_top,power_mw,612.738
+bma_top,setup_slack_ns,0.00307
+bma_top,synth_cells,41004
 bma_top,timed_endpoints,83093
-bma_top,wire_length_um,1.35964e+06
+bma_top,wire_length_um,1.41101e+06

@@ -11,26 +11,22 @@ equalizer loader. The partition `bma_port` is hardened once and placed four
 times, and the top `bma_top` holds 32 burst buffers, two estimate banks, the
 shared estimator, the configuration ring node and the 1,024-bit pass-through
 bus. Both levels give **SIGNOFF PASS** in all three modes in the sign-off run
-of the configuration-load repair (run 53, `make signoff` on a clone of commit
-`7f477c6`): `bma_port` with 27 checks passed and `bma_top` with 29, the
+of the ring-reset repair (run 55, `make signoff` on a clone of commit
+`2cf9dc5`): `bma_port` with 27 checks passed and `bma_top` with 29, the
 top's levels check against the partition's run on the same GDS. Every own
-check passes on the same databases, but the run's hand-off step failed: the
-top's timing view reads hold at `scan_in[0]` in scan_shift at TT 1.08 ps
-more optimistically than flat timing, against a limit of 1 ps. The run
-therefore does not pass, and the release bars of the sign-off command were
-not run on it. The repair changes the RTL of the estimator, the ring node
-and the partition's configuration receiver, so that a configuration load
-reaches the estimator from its next slot and a ring reset creates no load
-(design review case D11), together with the routed repair, the flow gate's
-pending rows and the specification (runs 51 to 53). Release 1.4 (runs 48
-and 49, the document Mallard-BMA Release 1.4) is the last released design,
-and it holds the two faults of case D11.
+check and the hand-off pass on the same databases. Since release 1.4 the
+RTL of the estimator, the ring node and the partition's configuration
+receiver has changed, so that a configuration load reaches the estimator from
+its next slot and a ring reset creates no load and loads no default before
+`ring_alive` rises (design review cases D11 and D12). The top's input buffers
+now stand at their pins (runs 51 to 55). The release bars of the sign-off command (run 56) passed at `bma_port` and had not finished at `bma_top` when this was written, so release 1.4 stays the last released design, and it holds the faults of
+cases D11 and D12.
 
 <img src="doc/images/bma_top_overview.png" alt="Placement of bma_top by module" width="600">
 
-Placement of the routed top of run 53, 499.824 x 327.120
+Placement of the routed top of run 55, 499.824 x 327.120
 um, drawn by `make overview-picture` with the wires left out from the DEF of
-run 53. The four partitions sit along the south edge with each port's eight
+run 55. The four partitions sit along the south edge with each port's eight
 burst buffers above them, and the two estimate banks stand in the estimator
 band. The bus stages (`u_bus`) lie along the west and east edges and in the
 channels between the partitions. Cells without a module name, such as repair
@@ -39,44 +35,43 @@ buffers, are shaded with the module of their nearest named neighbours.
 ## Targets and results
 
 The targets are the specification's. Unless a row names another run, the
-results come from the sign-off run of the configuration-load repair (run
-53): `make signoff` on a clone of commit `7f477c6` in the build folder of run
-52, which rebuilt the stages whose inputs had changed, run once without a
-break in 8,815 s.
-A CI trial built the same databases byte for byte from an empty folder.
+results come from the sign-off run of the ring-reset repair (run 55): `make
+signoff` on a clone of commit `2cf9dc5` in the build folder of run 54, which
+rebuilt the stages whose inputs had changed, run once without a break in
+8,010 s.
 
 | Target | Limit | Result | Run, commit | Status |
 |---|---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS at both | bma_port PASS (27 checks); bma_top PASS (29 checks) | 53, `7f477c6` | met |
-| Clock periods | 709 ps clk_core and clk_pf, 943 ps clk_ph | constraints at these periods | 53, `7f477c6` | met |
-| Setup / hold, bma_port | 0 ps, every mode and corner | +21.3 ps (func_full, SS) / +7.5 ps (func_full, FF) | 53, `7f477c6` | met |
-| Setup / hold, bma_top | 0 ps, every mode and corner | +2.6 ps (func modes, SS) / +3.0 ps (scan_shift, FF) | 53, `7f477c6` | met |
-| Routed timing of the flow | 0 ps | bma_port +21.3 / +7.5 ps; bma_top +2.4 / +2.4 ps | 53, `7f477c6` | met |
-| Channelizer launch at the top, flat | within 1% of the period of the partition registers' mean | 2.6 ps in the functional modes (limits 7.1 and 9.4 ps), 73.3 ps in scan_shift (limit 80 ps), at SS, TT and FF | 53, `7f477c6` | met |
-| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels, 0 router violations | 53, `7f477c6` | met |
-| Electrical | Liberty and SDC limits | pass at both levels | 53, `7f477c6` | met |
-| Static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.27% VSS, fed at the top's via stacks; top 1.61% VDD, 1.90% VSS with the partitions' 88.7 mW each | 53, `7f477c6` | met |
-| Port clock trees | 60 ps skew, 380 ps insertion | 39.1 ps, 232.0 ps at SS | 53, `7f477c6` | met |
-| clk_core tree across the hierarchy | 120 ps skew, 650 ps insertion | 55.4 ps, 457.5 ps (func); 85.2 ps, 606.6 ps (scan_shift) at SS | 53, `7f477c6` | met |
-| Flat timing | 0 ps | setup +3.0 ps (func modes, SS), hold +1.7 ps (func modes, FF) | 53, `7f477c6` | met |
-| Partition utilization, outline | 62%, about 1:1.8 | 63.1% after the scan swap, 110.592 x 205.200 um | 53, `7f477c6` | met |
-| Channels between partitions | 12 um at most | 11.664 um | 53, `7f477c6` | met |
-| Die area, outline goal | 22,800 um2 partition, 164,000 um2 top | 22,693 and 163,502 um2 | 53, `7f477c6` | met |
-| SLVT share of cells | 35% at most | 13.1% partition, 9.1% top | 53, `7f477c6` | met |
-| Cells (plan; estimates 68,000 and 35,000) | 83,170 and 40,986; ceilings 136,000 and 70,000 | 83,088 and 41,264 synthesized, 373,616 in all | 53, `7f477c6` | met |
-| Estimator round, estimate latency | 16,384 cycles, 300 cycles | 16,384 cycles, 114 cycles | 53, `7f477c6` | met |
-| Partition testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 8 of 8 runs; 100% / 100%; 93.3% / 90.0% | 53, `7f477c6` | met |
-| Top testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0% | 53, `7f477c6` | met |
-| Gate simulation | every run on both netlists | pass at both levels | 53, `7f477c6` | met |
-| Scan shift | every chain | all 16 partition and 8 top chains | 53, `7f477c6` | met |
-| Control outputs after reset | none unknown | both netlists pass | 53, `7f477c6` | met |
-| Equivalence of the routed netlists | proved | both levels proved | 53, `7f477c6` | met |
-| Port clock mux, routed netlist | every pair, no short pulse, 8 cycles | pass | 53, `7f477c6` | met |
-| Clock muxes with routed SDF delays | no short phase, switch in 8 cycles, one pulse per edge | 38 of 38 runs pass at SS and FF | 53, `7f477c6` | met |
-| Hand-off views, constraints and abstract | 1 ps of optimism; same slack read back | constraints and abstract pass; partition views 0.4 ps at most; top view 1.08 ps optimistic at `scan_in[0]` hold (scan_shift, TT), 0.94 ps at FF, 0.53 ps at most elsewhere | 53, `7f477c6` | not met |
-| Top constraint audit | at most half of its time-out | 60.8 of 180 minutes (func_full, SS) | 53, `7f477c6` | met |
-| Release bars | SIGNOFF PASS with `--release` at both | not run, because the sign-off run failed its hand-off step | 53, `7f477c6` | not run |
-| CI | every step passes within 180 minutes | CI trials (fresh clone, empty HOME, THREADS=8) passed 9 of 9 steps on `61daeb7`, with the flow in 1,822 s, and on `1d65901`, whose later commits change only documents | trials, `61daeb7` and `1d65901` | met |
+| Sign-off, both levels | SIGNOFF PASS at both | bma_port PASS (27 checks); bma_top PASS (29 checks) | 55, `2cf9dc5` | met |
+| Clock periods | 709 ps clk_core and clk_pf, 943 ps clk_ph | constraints at these periods | 55, `2cf9dc5` | met |
+| Setup / hold, bma_port | 0 ps, every mode and corner | +21.3 ps (func_full, SS) / +7.5 ps (func_full, FF) | 55, `2cf9dc5` | met |
+| Setup / hold, bma_top | 0 ps, every mode and corner | +3.1 ps (func modes, SS) / +7.3 ps (every mode, FF) | 55, `2cf9dc5` | met |
+| Routed timing of the flow | 0 ps | bma_port +21.3 / +7.5 ps; bma_top +3.2 / +7.3 ps | 55, `2cf9dc5` | met |
+| Channelizer launch at the top, flat | within 1% of the period of the partition registers' mean | 2.6 ps in the functional modes (limits 7.1 and 9.4 ps), 46.2 ps in scan_shift (limit 80 ps), at SS, TT and FF | 55, `2cf9dc5` | met |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels, 0 router violations | 55, `2cf9dc5` | met |
+| Electrical | Liberty and SDC limits | pass at both levels | 55, `2cf9dc5` | met |
+| Static IR drop | 0.5% partition, 2.5% top | 0.29% VDD, 0.27% VSS, fed at the top's via stacks; top 1.61% VDD, 1.90% VSS with the partitions' 88.7 mW each | 55, `2cf9dc5` | met |
+| Port clock trees | 60 ps skew, 380 ps insertion | 39.1 ps, 232.0 ps at SS | 55, `2cf9dc5` | met |
+| clk_core tree across the hierarchy | 120 ps skew, 650 ps insertion | 48.1 ps, 457.8 ps (func); 61.1 ps, 552.1 ps (scan_shift) at SS | 55, `2cf9dc5` | met |
+| Flat timing | 0 ps | setup +4.5 ps (func modes, SS), hold +1.7 ps (func modes, FF) | 55, `2cf9dc5` | met |
+| Partition utilization, outline | 62%, about 1:1.8 | 63.1% after the scan swap, 110.592 x 205.200 um | 55, `2cf9dc5` | met |
+| Channels between partitions | 12 um at most | 11.664 um | 55, `2cf9dc5` | met |
+| Die area, outline goal | 22,800 um2 partition, 164,000 um2 top | 22,693 and 163,502 um2 | 55, `2cf9dc5` | met |
+| SLVT share of cells | 35% at most | 13.1% partition, 9.1% top | 55, `2cf9dc5` | met |
+| Cells (plan; estimates 68,000 and 35,000) | 83,170 and 40,986; ceilings 136,000 and 70,000 | 83,088 and 41,004 synthesized, 373,356 in all | 55, `2cf9dc5` | met |
+| Estimator round, estimate latency | 16,384 cycles, 300 cycles | 16,384 cycles, 114 cycles | 55, `2cf9dc5` | met |
+| Partition testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 8 of 8 runs; 100% / 100%; 93.3% / 90.0% | 55, `2cf9dc5` | met |
+| Top testbench, coverage, mutants | every run; 90% lines and branches; 85% / 70% | 7 of 7 runs; 99.6% / 99.1%; 93.3% / 85.0% | 55, `2cf9dc5` | met |
+| Gate simulation | every run on both netlists | pass at both levels | 55, `2cf9dc5` | met |
+| Scan shift | every chain | all 16 partition and 8 top chains | 55, `2cf9dc5` | met |
+| Control outputs after reset | none unknown | both netlists pass | 55, `2cf9dc5` | met |
+| Equivalence of the routed netlists | proved | both levels proved | 55, `2cf9dc5` | met |
+| Port clock mux, routed netlist | every pair, no short pulse, 8 cycles | pass | 55, `2cf9dc5` | met |
+| Clock muxes with routed SDF delays | no short phase, switch in 8 cycles, one pulse per edge | 38 of 38 runs pass at SS and FF | 55, `2cf9dc5` | met |
+| Hand-off views, constraints and abstract | 1 ps of optimism; same slack read back | constraints and abstract pass; partition views 0.4 ps at most; top view 0.04 ps at most | 55, `2cf9dc5` | met |
+| Top constraint audit | at most half of its time-out | 61.7 of 180 minutes (func_reduced, SS) | 55, `2cf9dc5` | met |
+| Release bars | SIGNOFF PASS with `--release` at both | bma_port PASS (28 checks, record 15 of 15); bma_top not finished | 56, `2cf9dc5` | not met |
+| CI | every step passes within 180 minutes | CI trials (fresh clone, empty HOME, THREADS=8) passed 9 of 9 steps on `2cf9dc5`, with the flow in 1,777 s, and on `4002bf9`, whose later commits change only documents | trials, `2cf9dc5` and `4002bf9` | met |
 
 CORR_LEN is 6, because every accepted value gave more partition cells than
 the requirements' estimate of 68,000 and 6 gave the fewest (Mallard-BMA
@@ -84,13 +79,14 @@ Specification, section Correlation length). The planned size is therefore
 the synthesized count of run 24, 373,666 cells for the block against an
 estimate of 307,000. Synthesis reads the mode constraints, so the
 channelizer budgets of release 1.4 moved the count to 374,133 (run 48), and
-the configuration-load repair to 373,616 (run 53).
+the configuration-load repair to 373,616 (run 53) and the ring-reset repair
+to 373,356 (run 55).
 
 ## Changes since release 1.4
 
 The changes since release 1.4 are given in the following table, with the
 runs that made and measured them. The figures that moved stand in the
-record of run 53.
+records of runs 53 to 55.
 
 | Change | Reason and effect | Runs |
 |---|---|---|
@@ -100,6 +96,9 @@ record of run 53.
 | Unit testbenches `tests/config_slot_tb.sv` and `tests/config_ring_reset_tb.sv` | four configuration changes inside training, compared word by word with the model at each slot's setting, and ring resets with `ring_alive` one receiver cycle after the toggle at four ports and the core copy; both failed on the RTL of release 1.4 and pass now | 52 |
 | The routed repair takes the logic cells of a register path that still misses setup after the hold trade one threshold faster, while every path through a cell keeps 10 ps of hold | the layout of the new RTL missed setup by 5.8 ps on `u_estimator.u_packer.word_peak[4]`, a path without hold padding; two swaps mended it without new placement or routing | 52, 53 |
 | The flow gate's wildcard matches within one part of a name, and its pending rows name the endpoints of their reasons | a row such as `u_port*/*` excused every partition pin at the top; a pin such as `u_port1/win_grant` without a timed path now fails the gate | 52, 53 |
+| In a ring reset the ring node keeps `cfg_data`, its copies of mu0 and lambda_shift and the load toggles until `ring_alive` has been low for a clk_ring cycle (`rtl/top/ring_node.sv`) | the node put the defaults on `cfg_data` and dropped `ring_alive` at one edge, so a partition whose waiting load's trailer was written in the two or three port cycles before it saw `ring_alive` low loaded the defaults, which held through the reset (design review case D12) | 54, 55 |
+| Unit testbenches `tests/config_trailer_reset_tb.sv` and `tests/config_trailer_partition_tb.sv` | the ring reset's first edge swept port cycle by port cycle across a waiting load's trailer, at four receivers and the core copy (2,250 points) and in the whole partition at CORR_LEN 18 in both rates (240 points); with the ring node before the repair 348 and 44 points failed, and none fails now | 54 |
+| Every top input buffer without a fence, and every buffer whose fence lies far from its pin, is placed at its pin and held there; the channelizer buffers stay where they are inserted, within 3.3 um of their pins | the top's timing view lumps the wire from an input pin to its buffer into the pin capacitance, and read hold 1.08 ps kinder than flat timing at `scan_in[0]` (buffer 126 um away in the west bus band, run 53) and 1.20 ps at `ring_in[15]` (29 um, run 54); now at most 0.04 ps | 54, 55 |
 | Ten passages of the specification corrected | they were false or left the reader to guess (threshold reset value, router rate, which slot a load reaches, the rest-low rule, step spacing, the range of inc, sched_ready after reset, round start, the core copy in ring reset, late-entry counting) | none |
 
 ## Open items
@@ -107,17 +106,18 @@ record of run 53.
 `signoff/pending` lists the flow gate's unconstrained endpoints, each by
 name with its reason, and one row whose reason starts with 'tool:', on the
 sign-off timer's reading of output budgets (first item below). None of the
-items is a miss of the sign-off command in run 53.
+items is a miss of the sign-off command in run 55.
 
-* Hand-off view of the top: at `scan_in[0]`, whose port buffer stands 126 um from the pin with a repair buffer halfway, the view lumps the wire into the pin's capacitance, so the driving cell reads 0.70 ps slower than flat timing with the wire's shielding, and the view's hold table adds 0.39 ps. The view reads hold 1.08 ps optimistic in scan_shift at TT (0.94 ps at FF, limit 1 ps, run 53). The path ends on the top's own chain head `u_bus.u_stage_west.q[1023]`, so the partition views play no part. The make signoff run of `7f477c6` fails on this step. Placing the scan_in port buffers at their pins needs a new layout and sign-off run.
-* Output budgets in the sign-off timing: at an output whose budget counts from a reference register, the sign-off timer takes that register's late clock arrival in the setup check and its early one in the hold check, without credit for the shared clock path; the flow's layout tool takes the early and the late one with the credit. On the top's bus outputs the two readings were 40 ps apart (run 50), and version 1.6d of the sign-off command still reads them 39.8 ps kinder (run 51). The flow's routed timing, which the flow gate holds to 0 ps, and the flat timing check read the stricter way and pass (+2.4 and +3.0 ps, run 53); they stand in for the sign-off command's figures at these outputs. `signoff/pending` holds this as a 'tool:' row under a key of the project's own, which the sign-off command does not judge.
+* Release bars of the top: `make release` of run 56 passed at the partition (28 checks, record 15 of 15) and had not finished at the top when this was written. The bars must be run again on the databases of run 55, or of a later passing `make signoff`, before release 1.5 can be issued.
+* Waiting loads read `cfg_data` late: a partition applies a load that waited for a trailer from `cfg_data` as it is when the trailer is written, without a synchronizer. The ring node now holds `cfg_data` in a ring reset, but a second write to the threshold or floor of the same port while a load waits changes `cfg_data` at a time that the partition does not know. A trailer written within about a port cycle of that change can take a mix of old and new bits. The second write's own load follows about 10 ns later and mends the value, unless a new window has opened on the port by then, which then runs with the mixed value. This was found by reasoning from the RTL, and no test covers it. Mending it changes the partition (it would keep the `cfg_data` that it samples when it sees the load).
+* Output budgets in the sign-off timing: at an output whose budget counts from a reference register, the sign-off timer takes that register's late clock arrival in the setup check and its early one in the hold check, without credit for the shared clock path; the flow's layout tool takes the early and the late one with the credit. On the top's bus outputs the two readings were 40 ps apart (run 50), and version 1.6d of the sign-off command still reads them 39.8 ps kinder (run 51) and, at `bus_out[423]`, 35.2 ps kinder (+121.5 against +86.2 ps, run 55). The flow's routed timing, which the flow gate holds to 0 ps, and the flat timing check read the stricter way and pass (+3.2 and +4.5 ps, run 55); they stand in for the sign-off command's figures at these outputs. `signoff/pending` holds this as a 'tool:' row under a key of the project's own, which the sign-off command does not judge.
 * Channelizer reference at the top: in the functional modes the sign-off command cannot place the top's reference inside a partition view, so it reads the top's channelizer delays as written against their virtual clocks, and its check of 45% and 0 there cannot fail. The flat timing check stands in (Mallard-BMA Port Budgets and Constraints, channelizer inputs). The latency of each virtual clock is measured when the constraints are read, so a session must read its wires first. In the flow's two-corner sessions the slow corner's latency serves both sides, so the fast corner's hold on these inputs is judged by the sign-off timing and the flat check alone.
-* Top constraint audit: the sign-off command traces each of the top's 3,242 inputs over all endpoints on one thread, which the project's constraints do not shorten (run 42). The top's configuration gives it a patience of 3, and its slowest audit took 60.8 minutes in run 53, with the DRC deck and the mutants running beside it.
-* Thin margins: the top's sign-off setup slack is +2.6 ps (`bus_in[203]` into the west bus stage) and its hold slack +3.0 ps (`ch0_data[451]` into `u_port0` in scan_shift at FF); the flat timing reads +3.0 ps setup and +1.7 ps hold. The bus inputs' hold padding is still chosen on global-route estimates; the routed repair trades its excess for setup and swaps the threshold of logic cells on a register path that still misses (runs 34, 47 and 52).
+* Top constraint audit: the sign-off command traces each of the top's 3,242 inputs over all endpoints on one thread, which the project's constraints do not shorten (run 42). The top's configuration gives it a patience of 3, and its slowest audit took 61.7 minutes in run 55, with the DRC deck and the mutants running beside it.
+* Thin margins: the top's sign-off setup slack is +3.1 ps (`sched_valid` into the router's port registers) and its hold slack +7.3 ps; the flat timing reads +4.5 ps setup and +1.7 ps hold (at FF in the functional modes). The worst setup path moved with each of the four placements of run 54 (+1.1 to +8.2 ps in the flow). The bus inputs' hold padding is still chosen on global-route estimates; the routed repair trades its excess for setup and swaps the threshold of logic cells on a register path that still misses (runs 34, 47 and 52).
 * Bump array: the top's IR result assumes a last VSS bump column at x = 485.08 um, which the chip's bump map must provide (2.67% VSS at the east bus stage without it, run 28).
-* Scan clock balance: the step of run 32 measures on placement estimates, and no bench shifts the partition and top chains together. With the partition's clk_scan root at its pin, the clk_core tree across the hierarchy in scan_shift has 85.2 ps of skew and 606.6 ps of insertion at SS (limits 120 and 650 ps, run 53).
-* Chain heads in the pending list: the scan stitch picks each chain's head by placement, so the flow gate's rows for the 16 and 8 chain heads name the flops of run 52's placement. A change that moves the placement makes the gate fail on the old rows until they are renewed from `6_scan_chains.tsv`.
-* Mutants: two mutants of the ring node's core copy survive the top bench (run 53). Mutant 103 (the core copy's `alive_seen` stuck at 0) is caught by the unit testbench `tests/config_ring_reset_tb.sv`, which the sign-off command does not run. Mutant 102 (`core_written` inverted) changes the core load toggle in every ring cycle, so the copy reloads the same value, and no testbench can see it without wire delays. The partition's survivors 9 (the core reset synchronizer's clear stuck at 1) and 101 and 105 (event spacing) are caught by no testbench; its survivor 1 (a window's held load) is caught by the crossings unit testbench. The sign-off command's proof of mutant 101 is limited to 25 s of CPU time, so the partition's control figure has read 85.0% or 90.0% on the same RTL and testbench (runs 40 to 48).
+* Scan clock balance: the step of run 32 measures on placement estimates, and no bench shifts the partition and top chains together. With the partition's clk_scan root at its pin, the clk_core tree across the hierarchy in scan_shift has 61.1 ps of skew and 552.1 ps of insertion at SS (limits 120 and 650 ps, run 55).
+* Chain heads in the pending list: the scan stitch picks each chain's head by placement, so the flow gate's rows for the 16 partition and 8 top chain heads name the flops of runs 52 (partition) and 54 (top). A change that moves the placement makes the gate fail on the old rows until they are renewed from `6_scan_chains.tsv`.
+* Mutants: five mutants survive the top bench in run 55, whose draw differs from run 53's because the netlist changed. Mutant 94 (bit 12 of port 0's no-credit counter stuck at 0) is caught by the unit testbench `tests/top_unit_tb.sv`, which now counts 4,096 events, and mutant 103 (the core copy's `alive_seen` stuck at 0) by `tests/config_ring_reset_tb.sv`; the sign-off command runs only the locked benches, so it still counts both. Mutant 1 (bit 22 of `metric_candidate` stuck at 1 in one detector) changes no output at CORR_LEN 6, where the metric stays below 2^21 and both sides of every compare carry the same added bit; the partition case `high_metric` at CORR_LEN 16 catches the same fault. Mutant 13 (the router's `discard` not cleared by the core reset) differs only at the second reset edge, where its only reader, the ring node's discard event source, is itself in reset, and the core reset synchronizer always gives at least two reset edges; a simulation of twelve resets around a discard read register 0x1C equal with and without it. Mutant 102 (`core_written` inverted) changes the core load toggle in every ring cycle, so the copy reloads the same value, and no testbench can see it without wire delays. The partition's survivors 9 (the core reset synchronizer's clear stuck at 1) and 101 and 105 (event spacing) are caught by no testbench; its survivor 1 (a window's held load) is caught by the crossings unit testbench. The sign-off command's proof of mutant 101 is limited to 25 s of CPU time, so the partition's control figure has read 85.0% or 90.0% on the same RTL and testbench (runs 40 to 55). The event counters' bits 13 to 15 and their wrap at 2^16 are exercised by no testbench.
 * Detection: a noise sample over the floor two or three samples before a burst sets the flag at a wrong index (design review case V2).
 
 ## Layout of the repository
