@@ -5,6 +5,7 @@
     "rtl/lib/clock_mux2.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sync_2ff.sv",
+    "rtl/lib/sync_word.sv",
     "rtl/port/bma_port.sv",
     "rtl/port/burst_detector.sv",
     "rtl/port/capture_controller.sv",

@@ -93,9 +93,9 @@ from   = ["cfg_load", "ring_alive"]
 reason = "clk_ring load toggle and ring state from the ring node"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from   = ["cfg_data"]
-reason = "held static by the ring node and sampled after the synchronized cfg_load toggle"
+reason = "clk_ring settings word, each bit synchronized and taken only when four successive samples agree"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -263,7 +263,7 @@ reason = "grant toggle into the synchronizer of the partition grant receiver"
 scheme = "other"
 from   = ["u_ring.cfg_data", "u_ring.cfg_load", "u_ring.ring_alive"]
 to     = ["u_port*.cfg_data", "u_port*.cfg_load", "u_port*.ring_alive"]
-reason = "configuration into the partition: cfg_load and ring_alive meet synchronizers there, and cfg_data is held static before each cfg_load toggle"
+reason = "configuration into the partition, where cfg_data, cfg_load and ring_alive meet synchronizers"
 
 [[crossing]]
 scheme = "other"
@@ -298,9 +298,9 @@ from   = ["u_ring.core_load", "u_ring.ring_alive"]
 reason = "clk_ring load toggle and ring state into the core configuration copy"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from   = ["u_ring.mu0_ring", "u_ring.lambda_shift_ring"]
-reason = "held static by the ring node and sampled after the synchronized core load toggle"
+reason = "clk_ring settings word into the core copy, each bit synchronized and taken only when four successive samples agree"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -98,7 +98,7 @@ done
 top_files=(rtl/top/schedule_router.sv rtl/top/window_writer.sv rtl/top/burst_buffer.sv
            rtl/top/estimate_bank.sv rtl/top/estimate_streamer.sv rtl/top/event_counter.sv
            rtl/top/event_source.sv rtl/top/config_receiver.sv rtl/top/snapshot_crossing.sv
-           rtl/top/ring_node.sv rtl/lib/sync_2ff.sv macros/fakeram7_128x64.sv
+           rtl/top/ring_node.sv rtl/lib/sync_2ff.sv rtl/lib/sync_word.sv macros/fakeram7_128x64.sv
            macros/fakeram7_64x256.sv tests/top_unit_tb.sv)
 if build_bench top_units --top-module top_unit_tb "${cells[@]}" "${top_files[@]}"; then
   "$build/top_units/sim" > "$build/top_units.log" 2>&1
@@ -108,7 +108,7 @@ else
   echo "FAIL  top units build (see $build/top_units.build.log)"
 fi
 
-crossing_files=(rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv rtl/lib/clock_gate.sv rtl/lib/clock_mux2.sv
+crossing_files=(rtl/lib/sync_2ff.sv rtl/lib/sync_word.sv rtl/lib/reset_sync.sv rtl/lib/clock_gate.sv rtl/lib/clock_mux2.sv
                 rtl/port/port_clock_mux.sv rtl/port/partition_reset.sv rtl/port/window_fifo.sv
                 rtl/port/schedule_fifo.sv rtl/port/grant_receiver.sv rtl/port/port_config.sv
                 tests/crossings_unit_tb.sv)
@@ -136,7 +136,7 @@ fi
 # ------------------------------------------------------------------------------
 
 ring_files=(rtl/top/ring_node.sv rtl/top/config_receiver.sv rtl/top/event_counter.sv
-            rtl/top/event_source.sv rtl/top/snapshot_crossing.sv rtl/lib/sync_2ff.sv)
+            rtl/top/event_source.sv rtl/top/snapshot_crossing.sv rtl/lib/sync_2ff.sv rtl/lib/sync_word.sv)
 if build_bench config_slot --top-module config_slot_tb "${cells[@]}" "${ring_files[@]}" rtl/top/estimator*.sv \
      tests/config_slot_tb.sv; then
   "$build/config_slot/sim" +case=tests/cases/config_slot > "$build/config_slot.log" 2>&1

@@ -96,8 +96,9 @@ set_false_path -hold -from $schedule_storage -to [get_clocks {clk_pf clk_ph}]
 set_max_delay $boundary_bound -ignore_clock_latency -from [get_ports {win_grant cfg_load ring_alive}]
 set_false_path -hold -from [get_ports {win_grant cfg_load ring_alive}]
 
-# cfg_data is held static for a ring cycle before each cfg_load toggle and is
-# sampled only after that toggle has been synchronized.
+# Each cfg_data bit meets a two-stage synchronizer. A word is loaded only when
+# four successive samples agree, and these span longer than the 1,350 ps that
+# a bit may take across both levels.
 set_max_delay $boundary_bound -ignore_clock_latency -from [get_ports {cfg_data[*]}]
 set_false_path -hold -from [get_ports {cfg_data[*]}]
 

@@ -59,22 +59,17 @@ set_false_path -hold -from $functional_clocks -to [get_pins {u_port*/win_grant}]
 # Configuration, clk_ring to partitions and clk_core
 # ------------------------------------------------------------------------------
 
-# cfg_load and ring_alive are synchronized inside each partition, and cfg_data
-# is held static for a ring cycle before every cfg_load toggle.
+# cfg_data, cfg_load and ring_alive meet two-stage synchronizers inside each
+# partition.
 set partition_config [get_pins {u_port*/cfg_data[*] u_port*/cfg_load u_port*/ring_alive}]
 set_max_delay $ring_bound -ignore_clock_latency -to $partition_config
 set_false_path -hold -from $functional_clocks -to $partition_config
 
-# The core copy of mu0 and lambda_shift takes the same load toggle and ring
-# state through two clk_core stages.
-set core_config_syncs [get_pins {u_ring.u_core_config.u_load_sync.gen_bit*.u_sync/D u_ring.u_core_config.u_alive_sync.gen_bit*.u_sync/D}]
+# The core copy of mu0 and lambda_shift takes the same value, load toggle and
+# ring state through two clk_core stages.
+set core_config_syncs [get_pins {u_ring.u_core_config.u_load_sync.gen_bit*.u_sync/D u_ring.u_core_config.u_alive_sync.gen_bit*.u_sync/D u_ring.u_core_config.u_data_sync.u_sync.gen_bit*.u_sync/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -to $core_config_syncs
 set_false_path -hold -from $functional_clocks -to $core_config_syncs
-
-# The configuration value is sampled only after its load toggle is synchronized.
-set core_config_values [get_cells {u_ring.u_core_config.value*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to $core_config_values
-set_false_path -hold -from [get_clocks clk_ring] -to $core_config_values
 
 # ------------------------------------------------------------------------------
 # Events and statistics, to clk_ring

@@ -29,6 +29,7 @@ module port_config #(
   logic after_reset;
   logic load_now;
   logic load_waiting;
+  logic [15:0] cfg_settled;
 
   // Neither synchronizer is cleared, so the levels are valid when the
   // partition leaves reset.
@@ -46,6 +47,16 @@ module port_config #(
     .q     (alive_level)
   );
 
+  // The bits of one cfg_data change arrive at different times, and a waiting
+  // load or the load after reset can fall among them. Every load therefore
+  // takes the settled word, which passes only a whole old or new value and
+  // follows a change well before its cfg_load toggle is seen.
+  sync_word #(.WIDTH(16)) u_data_sync (
+    .clk (clk),
+    .d   (cfg_data),
+    .q   (cfg_settled)
+  );
+
   always_ff @(posedge clk) begin
     load_seen <= load_level;
     alive_seen <= alive_level;
@@ -55,11 +66,9 @@ module port_config #(
   // seen while the ring is in reset is dropped.
   assign load_now = alive_level & (after_reset | ~alive_seen | (load_level ^ load_seen));
 
-  // The ring node holds cfg_data static for a ring cycle before each cfg_load
-  // toggle and after ring_alive falls, so it is sampled without a
-  // synchronizer. A load waits while a window is open or its trailer pending,
-  // so that one window sees one threshold and one floor. A waiting load is
-  // dropped when ring_alive falls, and the defaults load when it rises.
+  // A load waits while a window is open or its trailer pending, so that one
+  // window sees one threshold and one floor. A waiting load is dropped when
+  // ring_alive falls, and the defaults load when it rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_reset  <= 1'b1;
@@ -70,8 +79,8 @@ module port_config #(
       after_reset  <= 1'b0;
       load_waiting <= (load_waiting | load_now) & window_busy & alive_level;
       if ((load_now | (load_waiting & alive_level)) & ~window_busy) begin
-        threshold <= cfg_data[7:0];
-        floor     <= cfg_data[15:8];
+        threshold <= cfg_settled[7:0];
+        floor     <= cfg_settled[15:8];
       end
     end
   end

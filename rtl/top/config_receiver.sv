@@ -19,6 +19,7 @@ module config_receiver #(
   logic load_seen;
   logic alive_seen;
   logic load;
+  logic [WIDTH-1:0] cfg_settled;
 
   sync_2ff #(.WIDTH(1)) u_load_sync (
     .clk   (clk),
@@ -34,9 +35,17 @@ module config_receiver #(
     .q     (alive_level)
   );
 
+  // The load after a reset can fall among the bits of a cfg_data change, so
+  // every load takes the settled word, which passes only a whole old or new
+  // value and follows a change well before its cfg_load toggle is seen.
+  sync_word #(.WIDTH(WIDTH)) u_data_sync (
+    .clk (clk),
+    .d   (cfg_data),
+    .q   (cfg_settled)
+  );
+
   // A load follows each cfg_load change, each rise of ring_alive and each
-  // reset, because alive_seen is cleared in reset. cfg_data is static while
-  // alive_level is high and no write is under way, so it is sampled only then.
+  // reset, because alive_seen is cleared in reset.
   assign load = alive_level & (~alive_seen | (load_level != load_seen));
 
   always_ff @(posedge clk) begin
@@ -48,7 +57,7 @@ module config_receiver #(
       load_seen  <= load_level;
       alive_seen <= alive_level;
       if (load) begin
-        value <= cfg_data;
+        value <= cfg_settled;
       end
     end
   end
