@@ -184,5 +184,29 @@ else
   echo "FAIL  configuration trailer partition build (see $build/config_trailer_partition.build.log)"
 fi
 
+if build_bench config_data_skew --top-module config_data_skew_tb "${cells[@]}" rtl/lib/*.sv \
+     rtl/port/port_config.sv rtl/top/config_receiver.sv tests/config_data_skew_tb.sv; then
+  "$build/config_data_skew/sim" > "$build/config_data_skew.log" 2>&1
+  verdict "configuration loads against skewed cfg_data bits" "$build/config_data_skew.log"
+else
+  failed=$((failed + 1))
+  echo "FAIL  configuration skew build (see $build/config_data_skew.build.log)"
+fi
+
+if build_bench config_data_skew_partition -GCORR_LEN=18 --top-module config_data_skew_partition_tb "${cells[@]}" \
+     rtl/lib/*.sv rtl/port/*.sv tests/config_data_skew_partition_tb.sv; then
+  for rate in full reduced; do
+    log="$build/config_data_skew_partition.$rate.log"
+    option=()
+    [ "$rate" = reduced ] && option=(+reduced)
+    "$build/config_data_skew_partition/sim" +case=tests/cases/partition/corr_len_18 "${option[@]}" \
+      +verilator+seed+1 +verilator+rand+reset+2 > "$log" 2>&1
+    verdict "skewed floor write at a trailer and after a port reset, CORR_LEN 18, $rate rate" "$log"
+  done
+else
+  failed=$((failed + 1))
+  echo "FAIL  configuration skew partition build (see $build/config_data_skew_partition.build.log)"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
