@@ -299,13 +299,16 @@ two levels add up as given in the following table.
 Path                                  Partition  Top        Sum        Limit
 ====================================  =========  =========  =========  =========
 win_grant, top register to sync       350        350        700        709
-cfg_data, cfg_load, ring_alive        350        1,000      1,350      10,000
+cfg_data                              350        1,000      1,350      2,127
+cfg_load, ring_alive                  350        1,000      1,350      10,000
 stat_event, register to ring sync     350        2,000      2,350      10,000
 rst_port_n, rst_core_n, rate_sel      350        1,000      1,350      none
 ====================================  =========  =========  =========  =========
 
 The grant toggle is the tightest, because it is bounded to one clk_core
-period. The stat_event bound at the top runs from the partition clock pin, so
+period. The limit of ``cfg_data`` is the span of the four samples that each
+receiver compares before it takes a word, three periods of the fastest port
+clock. The stat_event bound at the top runs from the partition clock pin, so
 it also covers the partition's clock insertion delay (section 3.5). A
 stat_event toggle is held for at least 32 port cycles (22.7 ns at clk_pf), so
 the 10 ns clk_ring samples every level.
@@ -394,7 +397,7 @@ Schedule FIFO pointers              both ways        709        Gray code
 Schedule FIFO head entry            core to port     709        write pointer
 Reset state (alive flags)           both ways        709        synchronizer
 win_grant, cfg_load, ring_alive     into port        350        synchronizer
-cfg_data                            ring to port     350        cfg_load
+cfg_data                            ring to port     350        synchronizer
 stat_event                          port to ring     350        toggle
 rst_port_n, rst_core_n, rate_sel    asynchronous     350        synchronizer
 ==================================  ===============  =========  ==============
@@ -405,8 +408,8 @@ The crossings of the top are listed in the following table.
 Crossing                            Clocks           Bound      Qualifier
 ==================================  ===============  =========  ==============
 Grant toggle to each partition      core to port     350        synchronizer
-Configuration to each partition     ring to port     1,000      cfg_load
-Core configuration copy             ring to core     709        load toggle
+Configuration to each partition     ring to port     1,000      synchronizer
+Core configuration copy             ring to core     709        synchronizer
 Partition event toggles             port to ring     2,000      synchronizer
 Partition alive levels              core to ring     2,000      synchronizer
 Router discard toggle               core to ring     709        synchronizer

@@ -15,7 +15,7 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it: ordinary traffic, limits, errors and
 mode changes, and the budgets. A second review of the plan added cases S1 to
 S6, and cases D1 to D10 were found while the specification and the reference
-model were written. Cases D11 and D12 were found after the layout of
+model were written. Cases D11 to D13 were found after the layout of
 release 1.4. Each finding is given in the following table with its fix and the tests or runs
 that cover it. Where a finding is covered only in part, or its check has not
 passed yet, the entry says so.
@@ -303,6 +303,16 @@ passed yet, the entry says so.
 |     | cfg_data and dropped ring_alive at one edge,   |          |                                          | second window at CORR_LEN 18 flags nothing   |
 |     | and the partition saw cfg_data at once but     |          |                                          | while the ring is in reset, 240 points. Both |
 |     | ring_alive through its synchronizer.           |          |                                          | failed before the fix.                       |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
+| D13 | A second floor write while a load waited for a | high     | Each receiver synchronizes cfg_data bit  | tests/config_data_skew_tb.sv: the change     |
+|     | trailer, or one that met the load after a port |          | by bit and keeps a settled word, taken   | swept in sixths of a cycle across a waiting  |
+|     | reset, was taken with some bits old and some   |          | only when four successive samples agree. | load's trailer and the load after a reset at |
+|     | new (floor 0x40 to 0x80 read as 0x00), and a   |          | Every load takes that word.              | four ports and the core copy, 1,680 points.  |
+|     | window opened before the write's own cfg_load  |          |                                          | tests/config_data_skew_partition_tb.sv: a    |
+|     | change ran with it and flagged nothing. Both   |          |                                          | window at CORR_LEN 18 flags all 16           |
+|     | loads read the live cfg_data at an edge that   |          |                                          | subcarriers, 38 points at each rate. Both    |
+|     | no cfg_load change bounds, and the core copy   |          |                                          | failed before the fix.                       |
+|     | did the same after a core reset.               |          |                                          |                                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 
 Burst detection by power step

@@ -472,11 +472,6 @@ none is a miss of the sign-off command.
 | the top                   | register mean in the functional modes    | into a partition view, so the     |
 |                           | (run 55)                                 | flat timing check stands in       |
 +---------------------------+------------------------------------------+-----------------------------------+
-| Waiting loads             | a second threshold or floor write while  | the partition reads ``cfg_data``  |
-|                           | a load waits for a trailer can be taken  | when the trailer is written,      |
-|                           | with mixed bits (found by reasoning, no  | without a synchronizer            |
-|                           | test)                                    |                                   |
-+---------------------------+------------------------------------------+-----------------------------------+
 
 The partition's drop matters most to the integrator. Its own sign-off run
 feeds it at the crossing pieces alone, as the top does, so an integrator

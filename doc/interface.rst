@@ -332,19 +332,30 @@ Configuration and events
 The threshold and floor registers of port p drive ``cfg_data`` of its
 partition, bits 7:0 and 15:8. One clk_ring cycle after a write to registers
 0x04 to 0x07 or 0x0C to 0x0F the ring node changes the matching
-``cfg_load``, and after a write to 0x08 or 0x09 the core load toggle, so
-``cfg_data`` is stable before and long after each change. In a ring reset
-``cfg_data`` keeps its value until ``ring_alive`` has been low for a clk_ring
-cycle. A partition
-loads ``cfg_data`` into its port domain on each change of ``cfg_load`` while
-``ring_alive`` is high, once when ``ring_alive`` rises, and once after each
-partition reset. A load that falls while a window is open or
-waiting for its trailer is held until the trailer is written, so one window
-sees one threshold and one floor. The estimator parameters at 0x08 and 0x09
-are loaded into the core domain under the same rules, with the core reset in
-place of the partition reset. A load that falls in a slot takes effect from
-the next slot, so each estimate word is computed with one mu0 and one
-forgetting shift.
+``cfg_load``, and after a write to 0x08 or 0x09 the core load toggle. In a
+ring reset ``cfg_data`` keeps its value until ``ring_alive`` has been low for
+a clk_ring cycle.
+
+The bits of one ``cfg_data`` change may arrive up to 1,350 ps apart, and a
+receiver can take a load at any edge. Each receiver therefore passes
+``cfg_data`` through a two-stage synchronizer per bit and keeps a settled
+word, which takes a new value only when four successive samples agree. The
+settled word is never a mix of old and new bits, and it follows a change
+within six receiver cycles of its last bit, before the change of
+``cfg_load`` is seen. Every load takes the settled word at the edge at which
+it is applied.
+
+A partition loads the settled word into its threshold and floor two or three
+port cycles after a change of ``cfg_load`` arrives while ``ring_alive`` is
+high, two or three port cycles after ``ring_alive`` rises, and in the first
+port cycle after each partition reset. A load that falls while a window is
+open or waiting for its trailer is held until the trailer is written, and
+then takes the settled word at that edge. One window therefore sees one
+threshold and one floor, each a written value, old or new, whole. The
+estimator parameters at 0x08 and 0x09 are loaded into the core domain under
+the same rules, with the core reset in place of the partition reset. A load
+that falls in a slot takes effect from the next slot, so each estimate word
+is computed with one mu0 and one forgetting shift.
 
 Each ``stat_event`` bit reports one kind of event as a change of level, as
 given in the following table.

@@ -218,7 +218,11 @@ Every crossing of the partition boundary is register to register. Words cross
 through the two asynchronous FIFOs, whose Gray-coded pointers pass through
 two-stage synchronizers. Single events cross as toggles (``win_grant``,
 ``cfg_load``, ``stat_event``), and levels (``win_alive``, ``ring_alive``)
-through two-stage synchronizers.
+through two-stage synchronizers. The configuration words (``cfg_data`` and
+the core copy's mu0 and lambda_shift) cross bit by bit through two-stage
+synchronizers, and a receiver takes a word only when four successive samples
+agree. These span three receiver periods, longer than the 1,350 ps that any
+bit may take.
 
 A toggle receiver keeps a last-seen copy of the synchronized level and reports
 an event when the two differ. While its own domain or the sender's domain is
@@ -683,7 +687,8 @@ model flagged 855 of 880 early windows (review case S1). After the freeze an
 RTL change needs a reason from a report, a review case or a failing test,
 which its commit names. Commit ``07a1aee`` changed the ring node, the
 estimator and the partition's configuration receiver for review case D11, and
-commit ``b817681`` the ring node for case D12. The measured die outlines at the first freeze were
+commit ``b817681`` the ring node for case D12, and commit ``f12a918``
+the partition's configuration receiver and the core copy for case D13. The measured die outlines at the first freeze were
 110.592 x 200.880 um for ``bma_port`` and 499.824 x 322.800 um for
 ``bma_top``. The partition was grown to 110.592 x 205.200 um after the
 second freeze, to bring its utilization back to 62% +/- 2, and the top to

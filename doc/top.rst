@@ -144,7 +144,9 @@ The core copy of mu0 and lambda_shift is loaded from the ring registers on
 each change of the core load toggle while ``ring_alive`` is high, once when
 ``ring_alive`` rises, and once after each core reset. Both signals pass two
 clk_core synchronizer stages, so a write reaches the core copy within three
-clk_ring cycles and the estimator from its next slot. After a core reset the
+clk_ring cycles and the estimator from its next slot. The values are taken
+from a settled word, as in the partition, so a load after a core reset that
+falls among the bits of a change takes the old or the new word, whole. After a core reset the
 core copy holds the defaults given in the Estimator chapter until its first
 load. While ``ring_alive`` is low it keeps its value, and it loads the
 defaults when ``ring_alive`` rises.
