@@ -56,3 +56,19 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "post_tree: $moved clock roots moved to their pins"
+
+# ------------------------------------------------------------------------------
+# Channelizer hold in scan_shift
+# ------------------------------------------------------------------------------
+
+# In scan_shift the top launches the channelizer streams from the mean clock
+# arrival of its own registers, which its tree placed 31 ps (run 55) and 41 ps
+# (run 57) ahead of this partition's registers at FF, and it keeps these nets
+# from repair. In run 57 the inputs held 14.7 ps of hold slack here and -1.0
+# ps at the top. The hold repair after the tree therefore takes them as
+# arriving 20 ps early in scan_shift. Later stages read the mode file as it
+# stands, so they keep the padding and judge the partition by its own budget.
+set_mode scan_shift
+set_input_delay {*}[at_mean_arrival clk_scan] -min -20.0 [get_ports {ch_data[*] ch_valid}]
+set_mode [main_mode]
+puts "post_tree: channelizer inputs taken 20 ps early for hold repair in scan_shift"
