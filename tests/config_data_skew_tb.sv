@@ -15,12 +15,14 @@ module config_data_skew_tb;
   localparam logic [15:0] PORT_DEFAULT      = {FLOOR_DEFAULT, THRESHOLD_DEFAULT};
 
   // Arrival of the first changed bit against the load edge, in sixths of the
-  // receiver cycle
+  // receiver cycle. The sweep starts ten cycles ahead, so that a load falls in
+  // every cycle in which the settled word holds while its samples disagree.
   localparam int STEPS      = 6;
-  localparam int FIRST_STEP = -14;
+  localparam int FIRST_STEP = -60;
   localparam int LAST_STEP  = 6;
   localparam int OFFSETS    = LAST_STEP - FIRST_STEP + 1;
   localparam int PASSES     = 8;
+  localparam int LOAD_EDGE  = (STEPS - 1 - FIRST_STEP) / STEPS + 3;
 
   localparam int RESET_CYCLES = 24;
   localparam int SETTLE       = 8;
@@ -122,17 +124,27 @@ module config_data_skew_tb;
   // ---------------------------------------------------------------------------
 
   // Each change rewrites one field with both rising and falling bits. The
-  // partitions change the floor on even passes and the threshold on odd ones.
-  localparam logic [7:0] OLD_FIELD [PASSES] = '{8'h40, 8'h18, 8'h80, 8'h5A, 8'h33, 8'hC3, 8'h0F, 8'h81};
-  localparam logic [7:0] NEW_FIELD [PASSES] = '{8'h80, 8'h24, 8'h40, 8'hA5, 8'hCC, 8'h3C, 8'hF0, 8'h7E};
+  // partitions change the floor on even passes and the threshold on odd ones,
+  // the core copy its low byte on even passes and its top three bits on odd
+  // ones. The kept field and the kept top bits alternate with their
+  // complements, so every bit is held at 0 in one pass and at 1 in another.
+  localparam logic [7:0] OLD_FIELD  [PASSES] = '{8'h40, 8'h18, 8'h80, 8'h5A, 8'h33, 8'hC3, 8'h0F, 8'h81};
+  localparam logic [7:0] NEW_FIELD  [PASSES] = '{8'h80, 8'h24, 8'h40, 8'hA5, 8'hCC, 8'h3C, 8'hF0, 8'h7E};
+  localparam logic [7:0] KEPT_FIELD [PASSES] = '{8'h18, 8'h60, 8'hE7, 8'h9F, 8'h18, 8'h60, 8'hE7, 8'h9F};
 
   function automatic logic [15:0] written(input int r, input int pass, input bit new_value);
     logic [7:0] field;
+    logic [2:0] top;
     field = new_value ? NEW_FIELD[pass] : OLD_FIELD[pass];
     if (r == CORE) begin
-      return {5'b00000, (new_value ^ pass[0]) ? 3'b010 : 3'b101, field};
+      if (pass % 2 == 0) begin
+        top = pass % 4 == 0 ? 3'b010 : 3'b101;
+        return {5'b00000, top, field};
+      end
+      top = (new_value ^ (pass % 4 == 3)) ? 3'b101 : 3'b010;
+      return {5'b00000, top, KEPT_FIELD[pass]};
     end
-    return pass % 2 == 0 ? {field, 8'h18} : {8'h60, field};
+    return pass % 2 == 0 ? {field, KEPT_FIELD[pass]} : {KEPT_FIELD[pass], field};
   endfunction
 
   // Falling bits arrive early and rising bits late on even passes, the other
@@ -267,6 +279,7 @@ module config_data_skew_tb;
       longint      first_arrival;
       longint      load_arrival;
       longint      window_edge;
+      logic [15:0] window_value;
       int          earliest;
       int          load_delay;
       string       fault;
@@ -296,9 +309,9 @@ module config_data_skew_tb;
         repeat (RESET_CYCLES) @(posedge clk[r]);
       end
 
-      // The load edge is the sixth edge from here, the first that samples
-      // window_busy low or the reset released
-      load_edge     = $time + 6 * PERIOD;
+      // The load edge is the first edge that samples window_busy low or the
+      // reset released
+      load_edge     = $time + LOAD_EDGE * PERIOD;
       earliest      = CROSSING;
       for (int i = 0; i < 16; i++) begin
         if (old_word[i] != new_word[i] && bit_delay(old_word, new_word, i, pass) < earliest) begin
@@ -315,7 +328,7 @@ module config_data_skew_tb;
 
       fork
         begin
-          repeat (5) @(posedge clk[r]);
+          repeat (LOAD_EDGE - 1) @(posedge clk[r]);
           if (scenario == TRAILER) begin
             #1 busy[r] = 1'b0;
           end else begin
@@ -326,25 +339,40 @@ module config_data_skew_tb;
             fault = $sformatf("load edge at %0d ps, %0d ps planned", $time, load_edge);
           end
 
-          // The next window opens before the write's own cfg_load change is
-          // seen, and stays open until well after it
+          // The next window opens at the second edge after the load edge
           @(posedge clk[r]);
           window_edge = $time + PERIOD;
           #1 busy[r] = r != CORE;
+          @(negedge clk[r]);
+          @(negedge clk[r]);
+          window_value = value[r];
         end
         begin
-          #(first_arrival - longint'(earliest) - $time);
+          if (first_arrival - longint'(earliest) < $time) begin
+            fault = $sformatf("first bit planned at %0d ps, already past", first_arrival);
+          end else begin
+            #(first_arrival - longint'(earliest) - $time);
+          end
           deliver(new_word, pass, 1'b1, load_delay, load_arrival);
         end
       join
 
-      if (r != CORE && load_arrival <= window_edge) begin
-        fault = $sformatf("cfg_load changed at %0d ps, before the window opened at %0d ps", load_arrival,
+      // A cfg_load change is applied at the third edge after it arrives. Even
+      // at the earliest first bit it arrives later than three edges before the
+      // window opens, so the write's own load waits for the next trailer.
+      if (fault == "" && r != CORE && load_arrival <= window_edge - 3 * PERIOD) begin
+        fault = $sformatf("cfg_load changed at %0d ps, seen before the window opened at %0d ps", load_arrival,
                           window_edge);
       end
-      #(load_arrival - $time);
+      if (load_arrival > $time) begin
+        #(load_arrival - $time);
+      end
       repeat (SETTLE) @(posedge clk[r]);
-      #1 busy[r] = 1'b0;
+      #1;
+      if (fault == "" && r != CORE && value[r] !== window_value) begin
+        fault = $sformatf("window changed from %04h to %04h while open", window_value, value[r]);
+      end
+      busy[r] = 1'b0;
       repeat (SETTLE) @(posedge clk[r]);
       @(negedge clk[r]);
       watch[r] = 1'b0;
@@ -424,7 +452,7 @@ module config_data_skew_tb;
 
   // Watchdog
   initial begin
-    #(64'd200_000_000);
+    #(64'd2_000_000_000);
     $display("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $fatal(1, "configuration loads against skewed cfg_data stopped by its watchdog");
