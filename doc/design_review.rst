@@ -304,15 +304,15 @@ passed yet, the entry says so.
 |     | and the partition saw cfg_data at once but     |          |                                          | while the ring is in reset, 240 points. Both |
 |     | ring_alive through its synchronizer.           |          |                                          | failed before the fix.                       |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
-| D13 | A second floor write while a load waited for a | high     | Each receiver synchronizes cfg_data bit  | tests/config_data_skew_tb.sv: the change     |
-|     | trailer, or one that met the load after a port |          | by bit and keeps a settled word, taken   | swept in sixths of a cycle across a waiting  |
-|     | reset, was taken with some bits old and some   |          | only when four successive samples agree. | load's trailer and the load after a reset at |
-|     | new (floor 0x40 to 0x80 read as 0x00), and a   |          | Every load takes that word.              | four ports and the core copy, 1,680 points.  |
-|     | window opened before the write's own cfg_load  |          |                                          | tests/config_data_skew_partition_tb.sv: a    |
-|     | change ran with it and flagged nothing. Both   |          |                                          | window at CORR_LEN 18 flags all 16           |
-|     | loads read the live cfg_data at an edge that   |          |                                          | subcarriers, 38 points at each rate. Both    |
-|     | no cfg_load change bounds, and the core copy   |          |                                          | failed before the fix.                       |
-|     | did the same after a core reset.               |          |                                          |                                              |
+| D13 | A second floor write while a load waited for a | high     | Each receiver synchronizes cfg_data bit  | tests/config_data_skew_tb.sv: the first      |
+|     | trailer, or one that met the load after a port |          | by bit and keeps a settled word, taken   | changed bit swept in sixths of a cycle from  |
+|     | reset, was taken with some bits old and some   |          | only when four successive samples agree. | ten cycles before a waiting load's trailer   |
+|     | new (floor 0x40 to 0x80 read as 0x00), and a   |          | Every load takes that word.              | and the load after a reset to one after, at  |
+|     | window opened before the write's own cfg_load  |          |                                          | four ports and the core copy, 5,360 points.  |
+|     | change ran with it and flagged nothing. Both   |          |                                          | tests/config_data_skew_partition_tb.sv: a    |
+|     | loads read the live cfg_data at an edge that   |          |                                          | window at CORR_LEN 18 flags all 16           |
+|     | no cfg_load change bounds, and the core copy   |          |                                          | subcarriers, 38 points at each rate. Both    |
+|     | did the same after a core reset.               |          |                                          | failed before the fix.                       |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------------------+
 
 Burst detection by power step
