@@ -104,6 +104,12 @@ Run  Level     Stage reached  WNS     TNS         Hold WNS  Overflow  DRC  Area 
 55   bma_top   sign-off       +3.1    0           +7.3      0         0            55_signoff.rst
 56   bma_port  release bars   +21.3   0           +7.5      0         0    15,160  56_release_bars.rst
 56   bma_top   release bars                                                        56_release_bars.rst
+57a  bma_port  routing        +17.5   0           +6.7                0            57_settled_word_layout.rst
+57a  bma_top   routing        +10.2   0           -1.0                0            57_settled_word_layout.rst
+57b  bma_port  routing        +18.5   0           +7.4                0    15,299  57_settled_word_layout.rst
+57b  bma_top   routing        +11.3   0           +7.7                0            57_settled_word_layout.rst
+58   bma_port  sign-off       +18.7   0           +7.4      0         0    15,211  58_signoff.rst
+58   bma_top   sign-off       +10.7   0           +7.7      0         0            58_signoff.rst
 ===  ========  =============  ======  ==========  ========  ========  ===  ======  =======================
 
 Run 20 is the CI trial of the grid of run 17 (commit ``b43a929``, a fresh
