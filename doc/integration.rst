@@ -152,14 +152,14 @@ draw about 3.9 W/mm2, they cut the run along the top's M5 straps.
 
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The shares and the drops of the sign-off
-run of the ring-reset repair (run 55) are given in the following table.
+run of the settled-word repair (run 58) are given in the following table.
 
 =========  =======  ======================  ====================================
-Level      Share    Drop (run 55)           Load
+Level      Share    Drop (run 58)           Load
 =========  =======  ======================  ====================================
-bma_port   0.5%     0.29% VDD, 0.27% VSS    88.7 mW, workload of the partition
+bma_port   0.5%     0.33% VDD, 0.27% VSS    87.3 mW, workload of the partition
                                             testbench
-bma_top    2.5%     1.61% VDD, 1.90% VSS    612.7 mW with the four partitions
+bma_top    2.5%     1.74% VDD, 1.90% VSS    607.1 mW with the four partitions
                                             at their own sign-off power, SRAMs
                                             at the fixed figures below
 =========  =======  ======================  ====================================
@@ -375,8 +375,8 @@ rate_sel and the functional scan ports must be taken from the top's SDC. The
 hand-off compares them with flat timing at the clocked ports, with the clock
 ports driven ideally on both sides as the views assume. The view lumps the
 wire from an input pin to its buffer into the pin capacitance, so every top
-input buffer stands at its pin. On the databases of run 55 the views were at
-most 0.04 ps more optimistic than flat timing, within the limit of 1 ps.
+input buffer stands at its pin. On the databases of run 58 the views were at
+most 0.08 ps more optimistic than flat timing, within the limit of 1 ps.
 
 Scan
 ====
@@ -451,26 +451,27 @@ estimates:
 Listed misses
 =============
 
-Both levels gave SIGNOFF PASS in the sign-off run of the ring-reset repair
-(run 55), and every own check and the hand-off passed on the same
-databases. The release bars passed at the partition; those of the top had not finished (run 56). The items given in the following table remain open;
-none is a miss of the sign-off command.
+Both levels gave SIGNOFF PASS in the sign-off run of the settled-word repair
+(run 58), and every own check and the hand-off passed on the same
+databases. The release bars have not been run on this RTL. The items given
+in the following table remain open; none is a miss of the sign-off command.
 
 +---------------------------+------------------------------------------+-----------------------------------+
 | Item                      | Figure (run)                             | Cause                             |
 +===========================+==========================================+===================================+
-| Top setup margin          | +3.1 ps at SS in the sign-off timing,    | the router's schedule input path, |
-|                           | +3.2 ps in the flow and +4.5 ps flat     | which moved with each placement   |
-|                           | (run 55)                                 | of run 54                         |
+| Top margins               | setup +10.7 ps at SS in the sign-off     | the bus input path into the west  |
+|                           | timing, +11.3 ps in the flow and +11.1   | stage, which moves with each      |
+|                           | ps flat; flat hold +1.4 ps at FF (run    | placement (runs 54 and 57)        |
+|                           | 58)                                      |                                   |
 +---------------------------+------------------------------------------+-----------------------------------+
 | Output budgets in the     | 35 to 40 ps kinder than the flow's       | the sign-off timer takes the      |
 | sign-off timing           | reading at the top's bus outputs (runs   | reference register's late arrival |
-|                           | 50, 51, 55); the flow and the flat check | for setup and early one for hold, |
-|                           | stand in                                 | without reconvergence credit      |
+|                           | 50, 51, 55, 58); the flow and the flat   | for setup and early one for hold, |
+|                           | check stand in                           | without reconvergence credit      |
 +---------------------------+------------------------------------------+-----------------------------------+
 | Channelizer reference at  | top launch within 2.6 ps of the flat     | the sign-off command cannot reach |
 | the top                   | register mean in the functional modes    | into a partition view, so the     |
-|                           | (run 55)                                 | flat timing check stands in       |
+|                           | (run 58)                                 | flat timing check stands in       |
 +---------------------------+------------------------------------------+-----------------------------------+
 
 The partition's drop matters most to the integrator. Its own sign-off run
