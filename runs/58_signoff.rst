@@ -7,7 +7,10 @@ Run 58 is ``make signoff THREADS=8 SIGNOFF_JOBS=8`` on a clone of commit
 rebuilt nothing but the GDS. Every step passed in 10,990 s, against 8,010 s
 for run 55, mostly in the top's sign-off (6,024 against 4,257 s). Unit
 simulations for the mutant probes below and a CI trial ran beside parts of
-it.
+it. The CI trial, of commit ``0011b84`` (the same design files with the
+widened skew bench), in a fresh clone with an empty HOME and THREADS=8,
+passed 9 of 9 steps with the flow in 1,713 s. It built ``12_eco.odb`` and
+``13_final.odb`` of both levels equal to run 58's byte for byte.
 
 1. Steps
 ========

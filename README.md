@@ -74,7 +74,7 @@ in 10,990 s.
 | Hand-off views, constraints and abstract | 1 ps of optimism; same slack read back | constraints and abstract pass; partition views 0.3 ps at most; top view 0.08 ps at most | 58, `f411723` | met |
 | Top constraint audit | at most half of its time-out | 87.7 of 180 minutes (func_reduced, SS) | 58, `f411723` | met |
 | Release bars | SIGNOFF PASS with `--release` at both | not run on this RTL; run 56 (`2cf9dc5`, before case D13) passed at bma_port (28 checks, record 15 of 15) and had not finished at bma_top | 56 | not met |
-| CI | every step passes within 180 minutes | CI trials (fresh clone, empty HOME, THREADS=8) passed 9 of 9 steps on `2cf9dc5`, with the flow in 1,777 s, and on `4002bf9`, whose later commits change only documents | trials, `2cf9dc5` and `4002bf9` | met |
+| CI | every step passes within 180 minutes | a CI trial (fresh clone, empty HOME, THREADS=8) passed 9 of 9 steps on `0011b84`, with the flow in 1,713 s, and built `12_eco.odb` and `13_final.odb` of both levels equal byte for byte to run 58's; the later commits change only documents and records | trial, `0011b84` | met |
 
 CORR_LEN is 6, because every accepted value gave more partition cells than
 the requirements' estimate of 68,000 and 6 gave the fewest (Mallard-BMA
