@@ -92,4 +92,5 @@ netlists at both levels and both rates, so the settled word, which has no
 reset, is known when each domain leaves reset. The sign-off command's
 crossing check passed on trial a's partition (12 of 12 items, cfg_data now a
 synchroniser) and its equivalence check proved it (5 of 5 items), in a
-``--only`` run that is not a sign-off. Run 58 signs off trial b.
+``--only`` run that is not a sign-off. No ECO or metal patch was made, so none stays in the tree. Run 58 signs
+off trial b.
